@@ -1,0 +1,176 @@
+Drumheller-CRU interface manual
+===============================
+
+The block ``cru`` has one symbol stream in, one out, a register port on its
+own clock and the test ports. Every port is registered at the boundary. All
+outputs are driven by flip-flops. The function behind the ports is specified
+in the plan (doc/plan.rst).
+
+Ports
+-----
+
+.. table:: Ports
+
+   ===================  =====  =====  ==========  ===============================================
+   port                 dir    bits   clock       function
+   ===================  =====  =====  ==========  ===============================================
+   ``clk_core``         in     1                  datapath clock, 741 ps
+   ``rst_core_n``       in     1      async       core reset, active low
+   ``cfg_clk``          in     1                  register port clock, 10 ns
+   ``rst_cfg_n``        in     1      async       register port reset, active low
+   ``eq_valid``         in     1      clk_core    two symbols in this cycle
+   ``eq_sof``           in     1      clk_core    frame start, looked at only with ``eq_valid``
+   ``eq_mod``           in     2      clk_core    modulation, taken at an accepted ``eq_sof``
+   ``eq_data``          in     64     clk_core    I and Q of two symbols
+   ``dm_valid``         out    1      clk_core    two corrected symbols in this cycle
+   ``dm_sof``           out    1      clk_core    first cycle of a frame
+   ``dm_mod``           out    2      clk_core    modulation of the frame, 0 when not valid
+   ``dm_data``          out    64     clk_core    corrected symbols, 0 when not valid
+   ``st_slip``          out    1      clk_core    one-cycle pulse: a slip was corrected
+   ``st_slip_dir``      out    1      clk_core    direction of that slip, 0 when no pulse
+   ``st_frame_error``   out    1      clk_core    one-cycle pulse for each framing error
+   ``st_lock``          out    1      clk_core    phase track locked
+   ``cfg_req``          in     1      cfg_clk     request, held until acknowledged
+   ``cfg_write``        in     1      cfg_clk     1 for a write, held with ``cfg_req``
+   ``cfg_addr``         in     8      cfg_clk     register index, held with ``cfg_req``
+   ``cfg_wdata``        in     32     cfg_clk     write data, held with ``cfg_req``
+   ``cfg_ack``          out    1      cfg_clk     acknowledge
+   ``cfg_rdata``        out    32     cfg_clk     read data while ``cfg_ack`` is high, else 0
+   ``scan_en``          in     1                  scan shift enable, 0 in functional mode
+   ``scan_in``          in     17                 chain inputs, chain 16 on ``cfg_clk``
+   ``scan_out``         out    17                 chain outputs, 0 before scan insertion
+   ===================  =====  =====  ==========  ===============================================
+
+In ``eq_data`` and ``dm_data``, bits 15:0 are I and bits 31:16 are Q of the
+earlier symbol, and bits 47:32 and 63:48 those of the later one. Each is a
+16-bit two's complement fraction.
+
+Symbol stream
+-------------
+
+The equalizer drives the inputs for every rising edge of ``clk_core``. There
+is no backpressure. The framing rules are in the plan (Frames): an accepted
+frame holds at most 1,024 cycles, opens with ``eq_sof`` and ``eq_valid`` at
+least 1,024 cycles after the last accepted one, and ends at its 1,024th cycle
+or at the first cycle with ``eq_valid`` low. ``eq_sof`` inside an open frame is
+ignored, and the frame goes on.
+
+Every accepted cycle leaves on the demapper port exactly 2,332 cycles after it
+was presented on the equalizer port, with ``dm_valid`` high, ``dm_sof`` high
+in the frame's first cycle and ``dm_mod`` equal to the frame's ``eq_mod``.
+Every other cycle leaves with all ``dm_`` outputs 0. A frame shorter than 16
+cycles is dropped and leaves as 0.
+
+``st_frame_error`` pulses 2 cycles after the offending cycle was presented.
+``st_slip`` and ``st_slip_dir`` are aligned with the ``dm_sof`` of the frame at
+whose first pilot the slip is corrected. ``st_lock`` is set once two
+consecutive forward innovations of the smoother are within +-2,048 phase LSB
+(11.25 degrees), and cleared by a directly loaded measurement, by an
+innovation outside that range and by the core reset.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake on ``cfg_clk``. The host raises
+``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and holds them
+until it sees ``cfg_ack`` high. ``cfg_ack`` then stays high, with
+``cfg_rdata`` valid for a read, until the block sees ``cfg_req`` low, and
+falls in the cycle after. The host raises ``cfg_req`` again only after it has
+seen ``cfg_ack`` low. A register access is acknowledged in the cycle after
+the request is seen. A status read and an access that waits for a commit are
+acknowledged later, within the bounds below.
+
+.. table:: Registers
+
+   =====  =================  ======  =============  ==========================================
+   index  name               access  reset value    contents
+   =====  =================  ======  =============  ==========================================
+   0x00   ``ID``             R       0x43525501     block identifier
+   0x01   ``PILOT_LO``       RW      0x6C93E41B     pilot codes 0 to 15, code k in bits 2k+1:2k
+   0x02   ``PILOT_HI``       RW      0x2DB471C8     pilot codes 16 to 31
+   0x03   ``GAIN_FORWARD``   RW      0x10008000     alpha in 15:0, beta in 31:16
+   0x04   ``GAIN_BACKWARD``  RW      0x08008000     gamma in 15:0, delta in 31:16
+   0x08   ``COMMIT``         RW      0x00000000     write bit 0 = 1: commit; read: bit 0 commit
+                                                    pending, bit 1 core in reset
+   0x10   ``STATUS``         R                      7:0 slips, 15:8 framing errors (both
+                                                    saturating at 255), 29:16 accepted frames
+                                                    (modulo 16,384), 30 lock, 31 core in reset
+   =====  =================  ======  =============  ==========================================
+
+Registers 0x01 to 0x04 are shadow registers. A read returns the shadow value.
+Writes to read-only registers and to unused indices are acknowledged and have
+no effect. Reads of unused indices return 0. The values active in the core
+are those of the last completed commit. The core applies a commit at the next
+accepted frame start, or at once when no frame has been accepted since the
+core reset. The status counters are cleared by the core reset alone.
+
+Requests that meet
+------------------
+
+.. table:: Outcomes
+
+   ========================================  ==================================================
+   case                                      outcome
+   ========================================  ==================================================
+   shadow write while a commit is pending    acknowledged only after the commit completes; the
+                                             commit carries the old value
+   ``COMMIT`` write while one is pending     acknowledged after the pending one completes, then
+                                             starts a new commit
+   shadow or ``COMMIT`` read while pending   acknowledged at once, shadow value
+   ``STATUS`` read against status updates    the read returns the counters of one core cycle,
+                                             taken when the core sees the request; order free
+   commit against an ``eq_sof``              a commit completed before the ``eq_sof`` is taken
+                                             for that frame, one completed later is not
+   ``eq_sof`` inside an open frame           ignored, counted as a framing error
+   any access during ``rst_cfg_n``           not acknowledged, no effect
+   access in flight when ``rst_cfg_n`` falls  dropped, never acknowledged; the host restarts it
+                                             after the reset
+   ``STATUS`` read while the core is in      acknowledged with 0x80000000
+   reset or meeting a core reset
+   commit while the core is in reset         held pending, completed after the core reset
+   ========================================  ==================================================
+
+Resets
+------
+
+Both resets are asynchronous, active low and sampled by two-stage
+synchronizers. A reset acts 2 to 3 cycles of its own clock after the port
+falls and ends 2 to 3 cycles after it rises. No port accepts a transfer while
+the logic behind it is in reset.
+
+.. table:: Reset lengths
+
+   ===============  ============================  ==================================
+   reset            minimum low time              what it must clear
+   ===============  ============================  ==================================
+   ``rst_core_n``   64 cycles of ``clk_core``     synchronizer, clock gate enable,
+                    (47.4 ns)                     window histories (16 cycles), and
+                                                  three ``cfg_clk`` edges for the
+                                                  register side to see it
+   ``rst_cfg_n``    8 cycles of ``cfg_clk``       synchronizer and handshake state on
+                    (80 ns)                       both sides
+   ===============  ============================  ==================================
+
+Core reset alone
+   Every frame in flight is lost, and every ``dm_`` and ``st_`` output is 0
+   from at most 4 cycles after ``rst_core_n`` falls until the first new frame
+   leaves. The frame records, the Kalman state, window sums, unwrap count,
+   status counters and handshake state are cleared. Frame acceptance stays
+   closed, and ``eq_`` inputs are ignored, until the register side has
+   committed its current shadow registers again and the core has applied
+   them. That takes at most 4 ``cfg_clk`` cycles and 8 ``clk_core`` cycles
+   after the reset ends. A commit pending at the reset completes then. The
+   register port goes on working. A status read during the core reset
+   returns 0x80000000.
+
+Register reset alone
+   Shadow registers return to their reset values, any transfer in flight is
+   dropped, and ``cfg_ack`` and ``cfg_rdata`` are 0. The core goes on with its
+   active configuration. When the reset ends, the register side commits the
+   reset values, so the active configuration again equals what a read
+   returns. The core applies them at the next accepted frame start.
+
+Both resets
+   The core starts with the reset values once the register side's first
+   commit after the resets has been applied. If the register reset ends
+   first, its commit waits for the core.

@@ -1,0 +1,410 @@
+Drumheller-CRU specification
+============================
+
+Drumheller-CRU is the pilot-aided carrier recovery unit of one polarization of
+an E-band single-carrier backhaul modem. It takes two equalized symbols per
+cycle from the equalizer at 1.35 GHz (2.7 GBd), removes the carrier phase and
+hands the corrected symbols to the demapper at a constant latency. The phase
+is tracked in two steps. A steady-state Kalman smoother follows the 32 known
+pilots at the start of every frame, and a blind phase search (BPS) refines the
+residual phase symbol by symbol. Slips of the search against the pilot track
+are corrected at the next frame start.
+
+The block is one flat level ``cru`` (top module ``cru``) on ASAP7, with about
+80,000 placed cells and ten ``fakeram_256x64`` macros. Ports and registers, as
+seen from outside, are specified in the interface manual (doc/interface.rst).
+This document fixes the function bit by bit, the pipeline, the clocking and
+the floorplan. The bit-exact reference model in ``model/`` follows it.
+
+Data flow
+---------
+
+Symbols enter on the west edge and are written into the delay line at once.
+While a frame waits there, its pilots are correlated with the programmed
+pattern and the Kalman smoother, which has also seen the pilots of the next
+two frames, produces the frame's phase track. When the frame leaves the delay
+line, each symbol is derotated by the track, the search measures the residual
+phase on 8-bit copies, slips are corrected, and the final rotator applies the
+total phase to the full-precision symbol. Corrected symbols leave on the east
+edge.
+
+.. table:: Units
+
+   ==================  =======================================================  ================
+   unit                function                                                 clock
+   ==================  =======================================================  ================
+   ``cru_input``       port registers, frame acceptance, framing errors,        ``clk_core``
+                       frame records, output-side framing
+   ``cru_pilot``       pilot correlation and CORDIC arctangent                  gated
+   ``cru_smoother``    forward and backward Kalman passes, one multiplier       ``clk_core``
+   ``cru_delay``       ten banks, addressing, read bank select                  ``clk_core``
+   ``cru_interp``      phase track of each symbol                               ``clk_core``
+   ``cru_coarse``      coarse derotation, 8-bit copies, copy registers          gated
+   ``cru_bps_lane``    one test phase for one symbol: rotation, decision,       gated
+                       squared distance (2 x ``TEST_PHASES`` instances)
+   ``cru_bps_window``  32-symbol window sums for one test phase                 gated
+                       (``TEST_PHASES`` instances)
+   ``cru_bps_select``  minimum over the test phases for both symbols            gated
+   ``cru_slip``        unwrap and slip correction                               gated
+   ``cru_rotator``     total phase, cosine and sine, complex multiply,          gated
+                       rounding and saturation
+   ``cru_cfg``         register port, shadow registers, commit and status       both
+                       handshakes
+   ``cru_sram``        wrapper of one ``fakeram_256x64``
+   ``cru_clock_gate``  wrapper of the kit's integrated clock gate
+   ``cru_sync``        two-stage synchronizer
+   ==================  =======================================================  ================
+
+Number formats
+--------------
+
+.. table:: Formats
+
+   =================  =========================================================
+   quantity           format
+   =================  =========================================================
+   symbol component   16-bit two's complement fraction, value ``x / 32768``
+   phase              16-bit unsigned fraction of a turn, value ``p / 65536``,
+                      wraps modulo 65536
+   track phase        32 bits, 16 integer bits of phase LSB and 16 fraction
+                      bits, wraps modulo 2^32
+   frequency          32-bit two's complement, phase LSB per symbol with 16
+                      fraction bits
+   gain               16-bit unsigned fraction, value ``g / 65536``
+   copy component     8-bit two's complement, one copy LSB is 256 symbol LSB
+   =================  =========================================================
+
+Two rounding operators are used. ``rnd(v, k)`` divides by ``2^k`` and rounds
+to nearest with ties away from zero, ``sign(v) * floor((|v| + 2^(k-1)) / 2^k)``.
+In hardware it is ``(v + 2^(k-1) - (v < 0)) >>> k``. ``>>>`` is an arithmetic
+shift, which rounds towards minus infinity. ``satN`` clamps to the N-bit two's
+complement range. Wrapping differences of phases are taken modulo the width
+and read as two's complement.
+
+Modulation and decisions
+------------------------
+
+``eq_mod`` is 0 for QPSK, 1 for 16-QAM and 2 for 64-QAM. Code 3 is reserved
+and is handled as 64-QAM. The constellation levels are odd multiples of a unit
+``u`` on each axis.
+
+.. table:: Constellations
+
+   ===========  ========================  =====================  ==============
+   modulation   levels, symbol LSB        unit in copy LSB       outer level
+   ===========  ========================  =====================  ==============
+   QPSK         +-16384                   ``u = 64``, ``m = 6``  64
+   16-QAM       +-8192, +-24576           ``u = 32``, ``m = 5``  96
+   64-QAM       +-4096 ... +-28672        ``u = 16``, ``m = 4``  112
+   ===========  ========================  =====================  ==============
+
+The decision on one 9-bit component ``y`` is
+``d = clamp(((y >>> (m+1)) << (m+1)) + 2^m, -L, L)`` with ``L`` the outer level.
+
+Pilots are QPSK. Pilot ``k`` (0 to 31) of a frame has the 2-bit code
+``pattern[2k+1:2k]`` of the 64-bit pattern ``{PILOT_HI, PILOT_LO}``. Code bit 0
+set makes I negative and bit 1 set makes Q negative, so the pilot point is
+``((1 - 2 c0) * 16384, (1 - 2 c1) * 16384)``. The pattern in force is the one
+that was active when the frame's ``eq_sof`` was accepted, and it is stored in
+the frame's record. Both its uses (correlation at the input and pilot
+decisions in the search, over 2,304 cycles later) take that copy.
+
+Frames
+------
+
+A frame is at most 1,024 cycles (2,048 symbols). Symbol ``2t`` of a frame is
+bits 31:0 of ``eq_data`` in the frame's cycle ``t`` and symbol ``2t + 1`` is
+bits 63:32. The first 16 cycles carry the 32 pilots.
+
+* An ``eq_sof`` with ``eq_valid`` opens a frame when frame acceptance is open
+  and at least 1,024 cycles have passed since the last accepted ``eq_sof``, or
+  none was accepted since the core reset. Its ``eq_mod`` is taken for the
+  whole frame.
+* Any other ``eq_sof`` with ``eq_valid`` less than 1,024 cycles after the last
+  accepted one is ignored and is a framing error.
+* Inside a frame, the first cycle with ``eq_valid`` low ends the frame. Unless
+  it is the frame's cycle 1,024, this is a framing error. The frame keeps the
+  cycles before it.
+* A frame that ends within its first 16 cycles has incomplete pilots. It is
+  dropped: its cycles leave with ``dm_valid`` low and it gives the smoother no
+  measurement.
+* Cycles outside an accepted frame leave with ``dm_valid`` low and zero data.
+  ``eq_sof`` without ``eq_valid`` is not looked at.
+
+Frame acceptance is closed while the core is in reset and after it until the
+configuration fetched from the register side is active (see Resets).
+
+A record is kept for each accepted frame in a four-entry FIFO: start position
+in the delay line, length, modulation, pilot pattern, the interval to the
+previous measured frame, and later the forward Kalman state and the track
+parameters. Four entries cover every frame alive between its ``eq_sof`` and
+its last output cycle (at most 2,304 + 1,024 + 42 cycles) at the 1,024-cycle
+minimum spacing.
+
+Delay line
+----------
+
+A free-running cycle counter ``T`` counts 0 to 2,559 from the core reset.
+In cycle ``T`` the write goes to bank ``floor(T / 256)`` and the read to bank
+``floor(T / 256) + 1 mod 10``, both at address ``T mod 256``. A word is
+therefore read exactly 2,304 cycles after it was written, and a bank never
+sees a read and a write together. Only the two active banks are enabled. The
+read data is selected with the bank number registered one cycle after the
+read, so the word is in a register two cycles after its read address.
+
+Every cycle is written, with zero data outside accepted frames. The output
+side rebuilds valid, frame start, modulation and the pilot flag from the
+frame records. A record's frame starts at the read in which
+``(T + 256) mod 2560`` equals the record's start position.
+
+The kit's model of ``fakeram_256x64`` ORs a write into the old word. The
+project's simulations use a model of its own that overwrites, named as the
+macro (``sim/fakeram_256x64.v``).
+
+Pilot estimator
+---------------
+
+During the first 16 cycles of an accepted frame the 32 pilots ``r_k`` are
+correlated with the pattern. With ``a = 1 - 2 c0`` and ``b = 1 - 2 c1`` from
+pilot ``k``'s code,
+
+* ``CI = sum(a * rI_k + b * rQ_k)`` and ``CQ = sum(a * rQ_k - b * rI_k)``,
+
+exact in 24 bits. Their angle is the carrier phase. It is found by a CORDIC
+in vectoring mode on 26-bit ``x`` and ``y`` and a 20-bit angle ``z`` in units
+of 2^-20 turn:
+
+#. ``x = CI``, ``y = CQ``, ``z = 0``. If ``x < 0``: ``x = -CI``, ``y = -CQ``,
+   ``z = 2^19``.
+#. For ``i = 0`` to 15, with the old values on the right: if ``y >= 0``,
+   ``x += y >>> i``, ``y -= x >>> i``, ``z += A_i``; otherwise
+   ``x -= y >>> i``, ``y += x >>> i``, ``z -= A_i``. ``z`` wraps modulo 2^20.
+#. The measured phase is ``((z + 8) >> 4) mod 65536``.
+
+``A_i = round(2^20 * atan(2^-i) / (2 pi))``: 131072, 77376, 40884, 20753,
+10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20, 10, 5.
+
+The measurement belongs to the centre of the pilots, symbol 15.5 of the frame.
+It is handed to the smoother at most 64 cycles after the frame's start.
+
+Kalman smoother
+---------------
+
+The state of frame ``n`` is a track phase ``p_n`` and a frequency ``f_n``. The
+interval ``D`` between two measured frames is counted in symbols, twice the
+cycles between their starts. Gains ``alpha`` and ``beta`` (register
+GAIN_FORWARD) and ``gamma`` and ``delta`` (GAIN_BACKWARD) are those active when
+the computation starts. All arithmetic is modulo 2^32 unless stated.
+
+Forward pass, when the measurement ``z`` of frame ``m`` arrives:
+
+* If no frame was measured since the core reset, or the previous measured
+  frame started more than 4,096 cycles earlier, the measurement is loaded
+  directly: ``p_m = z << 16`` and ``f_m = f_prev`` (0 after reset).
+* Otherwise ``q = p_prev + f_prev * D`` (the product taken modulo 2^32, ``D``
+  at most 8,192), ``E = (z << 16) - q`` as a signed 32-bit value,
+  ``p_m = q + ((alpha * E) >>> 16)`` and ``f_m = f_prev + ((beta * E) >>> 27)``.
+
+The shift by 27 is 16 for the gain and 11 for the 2,048 symbols of a frame, so
+``beta`` is a steady-state gain for continuous frames and the prediction itself
+uses the elapsed time.
+
+Backward pass, one step from a smoothed successor ``s_m`` to frame ``n``:
+``q = p_n + f_n * D``, ``B = s_m - q`` as a signed 32-bit value,
+``s_n = p_n + ((gamma * B) >>> 16)`` and ``sf_n = f_n + ((delta * B) >>> 27)``.
+Without a successor, ``s_n = p_n`` and ``sf_n = f_n``.
+
+A frame's track is computed at its deadline, 2,200 cycles after its start, so
+that latency never depends on traffic. The measurement of a later frame ``m``
+is used for frame ``n`` only if ``m`` started at most 2,072 cycles after ``n``
+(its forward pass is then complete by the deadline) and at most 4,096 cycles
+after the measured frame before it. With continuous frames, frames ``n+1`` and
+``n+2`` are both used (lag two). With fewer, the lag shortens.
+
+* ``s`` of the last used frame is its ``p``. Each earlier one, down to ``n``,
+  takes one backward step.
+* The track runs from phase ``A_n`` at symbol 15.5 with a step ``h_n`` per half
+  symbol.
+* ``A_n = B_(n-1)`` when frame ``n - 1`` was measured, started exactly 1,024
+  cycles before ``n`` and had a continuous successor (below). Otherwise
+  ``A_n = s_n``.
+* Frame ``n`` has a continuous successor when frame ``n + 1`` is used, started
+  exactly 1,024 cycles after ``n``, and ``n`` had all 1,024 cycles. Then
+  ``B_n = s_(n+1)`` and ``h_n = (B_n - A_n) >>> 12``, so the track meets the
+  next frame's smoothed phase at its pilot centre. Otherwise
+  ``h_n = sf_n >>> 1`` and the frequency alone carries the track through the
+  frame.
+
+The smoother has one 17 x 33-bit signed multiplier, shared serially. The
+forward pass takes priority, and both passes of a frame finish within 64
+cycles.
+
+Phase track and coarse derotation
+---------------------------------
+
+For cycle ``t`` of frame ``n`` the track phases of its two symbols are
+``theta(2t) = A_n - 31 h_n + 4 t h_n`` and ``theta(2t+1) = theta(2t) + 2 h_n``,
+so that ``theta`` at half-symbol position 31 (symbol 15.5) is ``A_n``. The
+interpolator accumulates them with all 16 fraction bits. The coarse index of
+a symbol is ``c = (theta + 2^23) >> 24 mod 256``, the nearest 1/256 turn.
+
+The coarse sine table is ``T[j] = round(128 sin(2 pi j / 256))`` for ``j`` 0 to
+64. With ``j = c[5:0]``, ``sr = T[j]`` and ``cr = T[64 - j]``, the quadrant
+``c[7:6]`` gives ``(cos, sin)`` as ``(cr, sr)``, ``(-sr, cr)``, ``(-cr, -sr)``
+and ``(sr, -cr)`` for 0 to 3. The 8-bit copy of symbol ``z`` is
+
+* ``xI = sat8(rnd(zI cos + zQ sin, 15))``,
+* ``xQ = sat8(rnd(zQ cos - zI sin, 15))``,
+
+and is zero for a symbol outside an accepted frame. The copy, the modulation,
+the pilot flag and the pilot code of each symbol are held in one copy
+register for each lane group.
+
+Blind phase search
+------------------
+
+Test phase ``b`` (0 to ``TEST_PHASES`` - 1) is
+``phi_b = round(b * 16384 / TEST_PHASES) - 8192``, rounded half up, so the
+test phases span the quarter turn of the square constellations' ambiguity.
+Its coefficients are ``cb = round(128 cos(2 pi phi_b / 65536))`` and
+``sb = round(128 sin(2 pi phi_b / 65536))``. The table for every count from 6
+to 20 is generated by ``rtl/gen_test_phases.py``.
+
+Each lane derotates one copy by its test phase,
+``yI = rnd(xI cb + xQ sb, 7)`` and ``yQ = rnd(xQ cb - xI sb, 7)`` (9 bits),
+decides each component as above (pilots against their pilot point, 64 on each
+axis with the code's signs), and outputs the squared distance
+``min((yI - dI)^2 + (yQ - dQ)^2, 2047)``. The clip keeps every 32-symbol sum
+(at most 65,504) exact in 16 bits, so window sums never saturate.
+
+The distance entering a window is forced to zero for a symbol outside an
+accepted frame and while the core is in reset. The window for symbol ``k``
+holds the distances of symbols ``k - 16`` to ``k + 15``, counted over every
+cycle (two symbols a cycle, inside frames or not). Each window keeps a running
+sum. The pair sum of the two entering distances and that of the two leaving
+ones are formed in the stage before the loop, so the loop is one 16-bit
+addition.
+
+The select takes, for each symbol, the test phase with the smallest window
+sum. A tie goes to the test phase nearest zero (smallest ``|phi_b|``), and then
+to the lower index. The result is the residual phase ``r = phi_b``.
+
+Unwrap and slip correction
+--------------------------
+
+A 2-bit quarter-turn count ``q`` is kept, in two's complement (0, 1, -2, -1).
+For every symbol in order (the earlier symbol of a cycle first), with ``r``
+this symbol's residual and ``r'`` the previous symbol's (0 after reset):
+
+#. If ``r - r' > 8192``, ``q = q - 1``. If ``r - r' < -8192``, ``q = q + 1``.
+#. At the first symbol of an accepted frame, where the pilots tie the track to
+   the carrier, a nonzero ``q`` is a slip. ``q`` is set to 0, ``st_slip`` pulses
+   in the cycle in which ``dm_sof`` leaves, and ``st_slip_dir`` is the sign bit
+   of ``q`` before the correction (0 for a slip ahead, 1 for a slip behind).
+#. The corrected residual is ``r + 16384 q mod 65536``.
+
+A quarter-turn jump of the carrier inside a frame is seen by the search as a
+smooth crossing of the +-45 degree edge, which the unwrap follows. The pilots
+of the next frame then reveal it, and it is corrected and flagged there.
+
+Final rotator
+-------------
+
+The total phase of a symbol is ``P = 256 c + r_corrected mod 65536``, with
+``c`` the coarse index that its copy was derotated by. The fine sine table is
+``S[i] = round(32768 sin(pi i / 256))`` for ``i`` 0 to 128 (17 bits). With
+``a = P[13:7]`` and ``f = P[6:0]``:
+
+* ``sr = S[a] + (((S[a+1] - S[a]) f + 64) >> 7)``,
+* ``cr = S[128-a] - (((S[128-a] - S[127-a]) f + 64) >> 7)``,
+
+and the quadrant ``P[15:14]`` maps them as for the coarse table. The linear
+interpolation is within 0.16 LSB of the true value. The output symbol is
+
+* ``oI = sat16(rnd(zI cos + zQ sin, 15))``,
+* ``oQ = sat16(rnd(zQ cos - zI sin, 15))``,
+
+and is zero outside accepted frames.
+
+Pipeline and latency
+--------------------
+
+The pipeline is counted from the cycle ``R`` in which a read address is
+presented to a bank. The table holds for ``TEST_PHASES`` = 16 and gives the
+cycle in which each result is in a register.
+
+.. table:: Pipeline
+
+   ======================================================  ========  ===========
+   step                                                    cycles    ready at
+   ======================================================  ========  ===========
+   bank read and bank select                               2         R + 2
+   coarse derotation, rounding, copy registers             3         R + 5
+   test rotation, decision, squared distance               3         R + 8
+   window: gather the later 16 symbols, then running sum   9         R + 17
+   minimum select, ``ceil(ceil(log2(TEST_PHASES)) / 2)``   2         R + 19
+   unwrap and slip correction                              2         R + 21
+   total phase, cosine and sine                            3         R + 24
+   complex multiply, rounding, saturation                  2         R + 26
+   output register                                         1         R + 27
+   ======================================================  ========  ===========
+
+The latency from read to output is 27 cycles, inside the 36 allowed. From the
+equalizer port to the demapper port it is 1 (port register) + 2,304 + 27 =
+2,332 cycles for every symbol. The testbench prints this as
+``FIGURE latency_cycles``. The 64-bit symbol travels beside the search in a
+register pipeline. A stage holds 380 to 580 ps of logic at the slow corner.
+The usable path is 741 - 22 (uncertainty) - 77 (derated clock-to-output) - 26
+(setup) - 4 (clock OCV) = 612 ps, and the stage-fill target is 65% of the
+period (482 ps) in every arithmetic stage of the search and the rotator.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk_core`` drives every register, gate and bank of the datapath. Its
+insertion delay is at most 380 ps at every corner. ``cfg_clk`` (100 MHz,
+asynchronous) drives only the register side of ``cru_cfg``.
+
+Clock gates (``cru_clock_gate``, test enable on ``scan_en``) stop the coarse
+derotator, the search array and the rotator when no frame is in flight, and
+the pilot estimator between pilot blocks. Each enable is registered. The
+output-side enable is on during reset and for 48 cycles after the last
+in-frame symbol is read, which drains the pipeline and fills every window
+history with zeros. The pilot enable opens on the registered accepted
+``eq_sof`` and closes when its measurement is handed over. The port
+registers, the frame records, the smoother and the output valid and frame
+start registers run on the ungated clock.
+
+There are no asynchronous resets, because the kit's scan flip-flops have none.
+Each reset port is sampled by a two-stage ``cru_sync`` in its own domain. Data
+pipeline registers have no reset. Every recursive state has one: window sums,
+the Kalman state, the unwrap count, the frame records, counters and the
+handshake state.
+
+Configuration reaches ``clk_core`` through shadow registers and a four-phase
+commit handshake, and is applied at the next accepted frame start. Status
+returns through a four-phase request handshake with held data, whose holding
+register is not reset. Each domain's reset state is passed to the other
+through ``cru_sync``. Both are qualified crossings: the core captures the
+shadow registers only while the synchronized commit request is high, and the
+register side reads the status holding register only while the synchronized
+status acknowledge is high, and the other side holds the data stable through
+the whole handshake. The reset lengths, what a reset of one domain alone does
+and the outcome of every access that meets a reset are given in the interface
+manual.
+
+Scan
+----
+
+Full scan uses 16 chains in ``clk_core`` and one in ``cfg_clk``. Flip-flops are
+swapped for scan flip-flops after the floorplan and stitched by location after
+the first global placement, so no chain mixes clocks. No chain ends on a
+synchronizer's first stage. The ports ``scan_en``, ``scan_in[16:0]`` and
+``scan_out[16:0]`` are in the RTL, with the outputs tied low before insertion.
+Chain 16 is the ``cfg_clk`` chain. The ASAP7 scan flip-flop has only an
+inverted output, so a chain may invert.
+
+Floorplan
+---------
+
+The floorplan is derived in doc/floorplan.rst from the trial synthesis.

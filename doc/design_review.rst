@@ -1,0 +1,73 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each row gives the failing case
+they showed, its severity, the fix now in the specification (doc/plan.rst and
+doc/interface.rst), and the test or run that covers it. Runs are the
+testbench runs (``test=NAME``), the reference model's unit tests
+(``model/test_model.py``) and the sign-off and project checks. A second
+reading of the plan added rows S1 to S5.
+
+.. table:: Findings
+
+   ====  ===========================================  ========  ==========================================  ==========================================
+   id    failing case                                 severity  fix                                         covered by
+   ====  ===========================================  ========  ==========================================  ==========================================
+   R1    QPSK pilots sliced as 16-QAM pull any        high      pilot flag and codes travel with the first  ``test=pilots`` (noise-free 16-QAM and
+         window with 13 or more pilots to the                   16 cycles, pilots decided against the       64-QAM, every symbol near frame starts)
+         -28 degree test phase                                  frame's pattern
+   R2    saturated window sums go to zero after a     high      distances clipped at 2,047, so 32-symbol    ``test=modswitch``, model test of the clip
+         modulation switch and a far lane wins                  sums (at most 65,504) are exact in 16 bits
+   R3    recursive state without reset, X from idle   high      core reset clears sums, Kalman state,       gate-level runs from random starts, the
+         banks reaching the sums                                unwrap count and records; copies zero       four-state run of ``scripts/xcheck``,
+                                                                outside frames; distances forced to zero    ``test=reset_core``
+                                                                during reset and outside frames
+   R4    first stage cuts leave search and rotator    high      stages cut from synthesized delays to 380   stage-fill report on the placed and routed
+         stages at 46 to 59% of the period                      to 580 ps; the window loop is one 16-bit    database
+                                                                addition after the pair sums
+   R5    a 500 to 650 ps stage band cannot fit in     high      usable path derived as 612 ps, target       placed timing at SS with scan flops, gates,
+         the period                                             band 482 to 612 ps                          OCV and uncertainty
+   R6    "read at t + 2304 in bank w + 1" gives a     high      addressing stated per cycle T, read         latency assertion on every symbol in every
+         2,048-cycle delay                                      position (T + 256) mod 2560                 run, ``FIGURE latency_cycles``
+   R7    gates closed during reset and after a        high      output-side enable on during reset and for  ``test=framing`` (gaps, zero outputs after
+         burst leave stale outputs                              48 cycles after the last read, port and     a burst), ``test=reset_core``, four-state
+                                                                valid registers ungated, pilot gate on the  run
+                                                                registered ``eq_sof``, smoother ungated
+   R8    both resets during a commit tear the         high      reset states cross by ``cru_sync``, commits ``test=reset_cfg``, ``test=reset_both``,
+         configuration; a core reset alone leaves               held during core reset, four-phase          ``test=config``
+         defaults while reads return programmed                 handshake, refetch after core reset,
+         values                                                 default commit after register reset
+   R9    no mode repairs shift hold; chains ending    high      flow SDC leaves ``scan_en`` free, sign-off  ``signoff`` timing in ``shift`` at FF, scan
+         on synchronizer first stages                           modes hold it; chains avoid first stages    shift simulation, ``crossings``
+   R10   end strips of 13.9 um beside a centred       high      row flush with the south-west corner in     ``signoff run --early`` taps,
+         SRAM row get no taps                                   facing pairs, narrow strips blocked         ``scripts/check_floorplan.tcl``
+   R11   the modulation tag and rotator operands      medium    one register copy per lane group for every  fanout check on the routed database
+         drive far more than 32 sinks                           broadcast and for the rotator operands
+   R12   a fixed two-cycle minimum tree misses at     medium    tree cycles follow ``TEST_PHASES``          placed timing and stage fill at the chosen
+         20 test phases and under-fills at 6                                                                count
+   R13   total phase, cosine and sine do not fit in   medium    three stages                                placed timing
+         two stages
+   R14   16-bit frequency drifts 5.6 degrees over a   medium    16 fraction bits in the track; reference    model test of a constant frequency over a
+         frame; pilot phase belongs to symbol 15.5              at half-symbol position 31                  frame
+   R15   the kit's SRAM model ORs writes              medium    own overwriting model named as the macro    every RTL and gate-level run through the
+                                                                                                            delay line
+   S1    each frame derotated by its own phase        high      continuous track from ``A_n`` to the next   ``test=modulations`` (frequency offset and
+         jumps at frame boundaries, and the window              frame's smoothed phase, frequency alone     phase noise), ``test=gaps``
+         across the jump picks the wrong phase                  before a gap
+   S2    a zero lane input has a nonzero distance,    high      distances, not lane inputs, forced to zero  ``test=reset_core`` (QPSK at full level
+         so a cleared sum differs from its history              during reset and outside frames             after reset)
+   S3    the smoother has no rule for its first       high      direct load after reset and after a gap     ``test=gaps`` (first frame at 0.45 turn,
+         frame or for gaps                                      over 4,096 cycles, prediction over the      gaps between frames), model tests
+                                                                elapsed time
+   S4    a new pilot pattern is applied to older      high      pattern stored in each frame's record at    ``test=config`` (commit with frames in
+         frames still in the delay line                         ``eq_sof``                                  flight)
+   S5    a frame right after a core reset uses the    high      acceptance closed until the fetched         ``test=reset_core`` (``eq_sof`` in the
+         old configuration                                      configuration is active, bound stated       first cycle after the reset ends)
+   ====  ===========================================  ========  ==========================================  ==========================================
+
+The reviewers also raised the tie rule of the select and the window span
+(fixed in the plan), the insertion-delay margin (about 360 ps estimated against
+380 ps, so the tree is planned from the first layout), one hold delay cell on
+every SRAM input at the fast corner, and the status holding register, which is
+not reset because the other side may sample it.

@@ -1,0 +1,654 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import sys
+from dataclasses import dataclass, field
+
+import numpy as np
+
+HERE = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[1] / "model"))
+
+import cru_model as cru  # noqa: E402
+
+LATENCY = 2332
+FIRST_FRAME = 320
+RESET_CYCLES = 128
+CFG_RESET_CYCLES = 108
+CORE_RESET_CYCLES = 64
+
+# bench time of one register transfer, and of one that crosses to the core
+OP_CYCLES = 100
+CROSSING_OP_CYCLES = 200
+
+
+@dataclass
+class FrameSpec:
+    start: int
+    modulation: int
+    length: int = 1024
+    config: cru.Config = cru.Config()
+    noise: float = 0.0
+    clean: bool = False
+    gain: int = 1
+    live: bool = True
+    killed_at: int = None
+    early_sof: tuple = ()
+    sent: np.ndarray = None
+    directed: set = field(default_factory=set)
+    corners: list = field(default_factory=list)
+
+
+class Scenario:
+    def __init__(self, name, cycles, seed, covers):
+        self.name = name
+        self.covers = covers
+        self.rng = np.random.default_rng(seed)
+        self.stim = cru.Stimulus.idle(cycles)
+        self.stim.eq_data[:] = self.rng.integers(-32768, 32768, (cycles, 4))
+        self.stim.eq_mod[:] = self.rng.integers(0, 4, cycles)
+        # eq_sof toggles while eq_valid is low, where it must not be looked at
+        self.stim.eq_sof[:] = self.rng.integers(0, 2, cycles)
+        self.phase = np.zeros(2 * cycles)
+        self.frames = []
+        self.ops = []
+        self.ops_free = 0
+        self.extra_sof = []
+        self.busy = []
+
+    @property
+    def cycles(self):
+        return self.stim.cycles
+
+    # resets
+
+    def reset_core(self, start, length):
+        self.stim.rst_core_n[start:start + length] = 0
+
+    def reset_cfg(self, start, length):
+        self.stim.rst_cfg_n[start:start + length] = 0
+
+    # carrier
+
+    def carrier(self, offset, frequency=0.0, phase_noise=0.0, start=0):
+        k = np.arange(len(self.phase) - 2 * start)
+        walk = np.cumsum(self.rng.normal(0.0, phase_noise, len(k))) if phase_noise else 0.0
+        self.phase[2 * start:] = offset + frequency * k + walk
+
+    def ramp(self, symbol, turns, span):
+        k = np.arange(len(self.phase)) - symbol
+        self.phase += turns * np.clip(k / span, 0.0, 1.0)
+
+    # traffic
+
+    def frame(self, start, modulation, **options):
+        spec = FrameSpec(start, modulation, **options)
+        self.frames.append(spec)
+        return spec
+
+    def sof(self, cycle):
+        self.extra_sof.append(cycle)
+
+    def valid_burst(self, start, length):
+        self.busy.append((start, length))
+
+    def op(self, cycle, op, register=0, data=None, queued=False):
+        if not queued and cycle < self.ops_free:
+            raise AssertionError(f"{self.name}: register operation at {cycle} starts before "
+                                 f"the one ahead of it ends ({self.ops_free})")
+        self.ops.append(cru.CfgOp(cycle, op, register, data))
+        self.ops_free = max(cycle, self.ops_free) + transfer_cycles(self.ops[-1])
+
+    def write(self, cycle, register, data, queued=False):
+        self.op(cycle, cru.OP_WRITE, register, data, queued)
+
+    def read(self, cycle, register, compare=True, queued=False):
+        self.op(cycle, cru.OP_READ if compare else cru.OP_READ_IGNORE, register, queued=queued)
+
+    def commit(self, cycle, queued=False):
+        self.write(cycle, cru.REG_COMMIT, 1, queued)
+
+    def program(self, cycle, config, registers=(cru.REG_PILOT_LO, cru.REG_PILOT_HI,
+                                                cru.REG_GAIN_FORWARD, cru.REG_GAIN_BACKWARD)):
+        values = {cru.REG_PILOT_LO: config.pilot_lo, cru.REG_PILOT_HI: config.pilot_hi,
+                  cru.REG_GAIN_FORWARD: config.gain_forward, cru.REG_GAIN_BACKWARD: config.gain_backward}
+        for n, register in enumerate(registers):
+            self.write(cycle + OP_CYCLES * n, register, values[register])
+        return cycle + OP_CYCLES * len(registers)
+
+    def build(self):
+        stim = self.stim
+        for start, length in self.busy:
+            stim.eq_valid[start:start + length] = 1
+            stim.eq_sof[start:start + length] = 0
+        for spec in self.frames:
+            span = slice(spec.start, spec.start + spec.length)
+            stim.eq_valid[span] = 1
+            stim.eq_sof[span] = 0
+            stim.eq_sof[spec.start] = 1
+            stim.eq_mod[spec.start] = spec.modulation
+            end = spec.start + spec.length
+            if spec.length < 1024 and end < self.cycles:
+                stim.eq_valid[end] = 0
+            for cycle in spec.early_sof:
+                stim.eq_sof[cycle] = 1
+            spec.sent = spec.gain * ideal_symbols(self.rng, spec.modulation, 2 * spec.length, spec.config)
+            stim.eq_data[span] = channel(self.rng, spec.sent, self.phase[2 * spec.start:2 * end], spec.noise)
+        for cycle in self.extra_sof:
+            stim.eq_valid[cycle] = 1
+            stim.eq_sof[cycle] = 1
+
+
+def transfer_cycles(op):
+    crossing = op.op == cru.OP_POLL_COMMIT or op.register == cru.REG_STATUS
+    crossing |= op.op == cru.OP_WRITE and op.register == cru.REG_COMMIT
+    return CROSSING_OP_CYCLES if crossing else OP_CYCLES
+
+
+def bench_schedule(scenario):
+    # an op cut by a register reset is restarted by the host when the reset ends
+    resets = cru.low_intervals(scenario.stim.rst_cfg_n)
+    free = 0
+    schedule = []
+    for op in scenario.ops:
+        start = max(op.cycle, free)
+        for fall, rise in resets:
+            if fall <= start < rise:
+                start = rise
+        end = start + transfer_cycles(op)
+        for fall, rise in resets:
+            if start < fall < end:
+                start, end = rise, rise + transfer_cycles(op)
+        schedule.append((op, start, end))
+        free = end
+    return schedule
+
+
+def check_register_timing(scenario):
+    starts = np.flatnonzero(scenario.stim.eq_valid & scenario.stim.eq_sof)
+    windows = [(start, end) for op, start, end in bench_schedule(scenario)
+               if op.op == cru.OP_WRITE and op.register == cru.REG_COMMIT]
+    windows += [(rise, rise + CROSSING_OP_CYCLES) for fall, rise in cru.low_intervals(scenario.stim.rst_cfg_n)]
+    core = cru.CruModel().core_resets(scenario.stim)
+    for start, end in windows:
+        if any(reset.fall <= start <= reset.accept for reset in core):
+            continue
+        near = starts[(starts > start - 200) & (starts < end + 200)]
+        if len(near):
+            raise AssertionError(f"{scenario.name}: commit between {start} and {end} is near eq_sof at {near[0]}")
+
+
+def ideal_symbols(rng, modulation, count, config):
+    levels = np.array(cru.SYMBOL_LEVELS[modulation], dtype=np.int64)
+    points = levels[rng.integers(0, len(levels), (count, 2))]
+    for k in range(min(cru.PILOT_COUNT, count)):
+        a, b = cru.pilot_signs(config.pilot_code(k))
+        points[k] = (a * cru.PILOT_LEVEL, b * cru.PILOT_LEVEL)
+    return points
+
+
+def channel(rng, points, phase, noise):
+    angle = 2 * np.pi * phase
+    cos, sin = np.cos(angle), np.sin(angle)
+    z_i = points[:, 0] * cos - points[:, 1] * sin
+    z_q = points[:, 0] * sin + points[:, 1] * cos
+    if noise:
+        z_i = z_i + rng.normal(0.0, noise, len(z_i))
+        z_q = z_q + rng.normal(0.0, noise, len(z_q))
+    data = np.zeros((len(points) // 2, 4), dtype=np.int64)
+    data[:, 0] = np.clip(np.rint(z_i[0::2]), -32768, 32767)
+    data[:, 1] = np.clip(np.rint(z_q[0::2]), -32768, 32767)
+    data[:, 2] = np.clip(np.rint(z_i[1::2]), -32768, 32767)
+    data[:, 3] = np.clip(np.rint(z_q[1::2]), -32768, 32767)
+    return data
+
+
+def nearest_level(values, modulation):
+    levels = np.array(cru.SYMBOL_LEVELS[modulation], dtype=np.int64)
+    return levels[np.argmin(np.abs(values[:, None] - levels[None, :]), axis=1)]
+
+
+# self-checks on the model's answer
+
+def output_symbols(result, spec):
+    stream = result.stream
+    frame = next(f for f in result.frames if f.start == spec.start)
+    k = np.flatnonzero((stream["frame"] == frame.index) & stream["output"])
+    return frame, k, stream["o_i"][k], stream["o_q"][k]
+
+
+def symbol_errors(result, spec):
+    frame, k, o_i, o_q = output_symbols(result, spec)
+    symbol = result.stream["symbol"][k]
+    sent = spec.sent[symbol]
+    pilot = symbol < cru.PILOT_COUNT
+    gain = spec.gain
+    d_i = gain * np.where(pilot, np.sign(o_i) * cru.PILOT_LEVEL, nearest_level(o_i / gain, spec.modulation))
+    d_q = gain * np.where(pilot, np.sign(o_q) * cru.PILOT_LEVEL, nearest_level(o_q / gain, spec.modulation))
+    wrong = (d_i != sent[:, 0]) | (d_q != sent[:, 1])
+    keep = np.array([s not in spec.directed for s in symbol], dtype=bool)
+    z_i, z_q = result.stream["z_i"][k], result.stream["z_q"][k]
+    clipped = (np.abs(z_i) >= 32767) | (np.abs(z_q) >= 32767)
+    return wrong & keep, symbol, keep & ~clipped
+
+
+def check_latency(scenario, result):
+    expected = np.zeros(scenario.cycles, dtype=bool)
+    for spec in scenario.frames:
+        if not spec.live:
+            continue
+        end = spec.start + spec.length
+        for i in range(spec.start, end):
+            o = i + LATENCY
+            if spec.killed_at is None or o < spec.killed_at:
+                expected[o] = True
+    valid = np.array([row["dm_valid"] for row in result.expect], dtype=bool)
+    care = np.array([row["care"] for row in result.expect], dtype=bool)
+    mismatch = np.flatnonzero((valid != expected) & care)
+    if len(mismatch):
+        raise AssertionError(f"{scenario.name}: dm_valid differs from inputs shifted by {LATENCY} "
+                             f"at cycle {mismatch[0]}")
+    if result.latency != LATENCY:
+        raise AssertionError(f"{scenario.name}: model latency {result.latency}")
+    for spec in scenario.frames:
+        if spec.live and (spec.killed_at is None or spec.start + LATENCY < spec.killed_at):
+            row = result.expect[spec.start + LATENCY]
+            if not (row["dm_sof"] and row["dm_mod"] == spec.modulation):
+                raise AssertionError(f"{scenario.name}: dm_sof or dm_mod wrong for frame {spec.start}")
+
+
+def check_decisions(scenario, result):
+    figures = []
+    for spec in scenario.frames:
+        if not spec.live:
+            continue
+        wrong, symbol, unclipped = symbol_errors(result, spec)
+        errors, symbols = int(wrong.sum()), len(wrong)
+        clean_errors = int((wrong & unclipped).sum())
+        if spec.clean and (errors or not unclipped.all()):
+            raise AssertionError(f"{scenario.name}: clean frame {spec.start} has {errors} decision errors "
+                                 f"and {int((~unclipped).sum())} clipped or directed symbols")
+        figures.append((spec.start, spec.modulation, errors, clean_errors, int(unclipped.sum()), symbols))
+    return figures
+
+
+# rounding ties in the final rotator
+
+def place_ties(scenario, result, frames, count):
+    stream = result.stream
+    wanted = {"i+": count, "i-": count, "q+": count, "q-": count}
+    offsets = np.arange(-24, 25)
+    d_i, d_q = np.meshgrid(offsets, offsets, indexing="ij")
+    for spec in frames:
+        frame = next(f for f in result.frames if f.start == spec.start)
+        base = 2 * (spec.start + LATENCY)
+        for symbol in range(64, 2 * spec.length, 37):
+            if symbol in spec.directed:
+                continue
+            k = base + symbol
+            cos, sin = (int(v) for v in cru.fine_cos_sin(int(stream["phase"][k])))
+            c = int(stream["coarse"][k])
+            i, half = spec.start + symbol // 2, 2 * (symbol % 2)
+            z_i = int(scenario.stim.eq_data[i, half]) + d_i
+            z_q = int(scenario.stim.eq_data[i, half + 1]) + d_q
+            copy_i, copy_q = cru.coarse_copy(z_i, z_q, np.full(z_i.shape, c))
+            same = (copy_i == stream["copy_i"][k]) & (copy_q == stream["copy_q"][k])
+            same &= (np.abs(z_i) < 32768) & (np.abs(z_q) < 32768)
+            product_i = z_i * cos + z_q * sin
+            product_q = z_q * cos - z_i * sin
+            for key, product in (("i", product_i), ("q", product_q)):
+                for sign in "+-":
+                    if wanted[key + sign] <= 0:
+                        continue
+                    hit = same & ((product & 0x7FFF) == 0x4000)
+                    hit &= (product > 0) if sign == "+" else (product < 0)
+                    where = np.argwhere(hit)
+                    if len(where):
+                        a, b = where[0]
+                        scenario.stim.eq_data[i, half] = z_i[a, b]
+                        scenario.stim.eq_data[i, half + 1] = z_q[a, b]
+                        spec.directed.add(symbol)
+                        wanted[key + sign] -= 1
+                        break
+                else:
+                    continue
+                break
+    return count * 4 - sum(wanted.values())
+
+
+def count_ties(result):
+    stream = result.stream
+    output = stream["output"]
+    cos, sin = cru.fine_cos_sin(stream["phase"])
+    products = (stream["z_i"] * cos + stream["z_q"] * sin, stream["z_q"] * cos - stream["z_i"] * sin)
+    ties = {}
+    for key, product in zip("iq", products):
+        hit = output & ((product & 0x7FFF) == 0x4000)
+        ties[key + "+"] = int((hit & (product > 0)).sum())
+        ties[key + "-"] = int((hit & (product < 0)).sum())
+    return ties
+
+
+def check_saturation(scenario, result):
+    # a full-scale corner has magnitude 46,340, so one component must leave at the limit
+    stream = result.stream
+    count = 0
+    for spec in scenario.saturate:
+        base = 2 * (spec.start + LATENCY)
+        for symbol in spec.corners:
+            k = base + symbol
+            limits = [value for value in (stream["o_i"][k], stream["o_q"][k]) if value in (32767, -32768)]
+            if not limits:
+                raise AssertionError(f"arith: corner symbol {symbol} of frame {spec.start} not saturated")
+            count += 1
+    return count
+
+
+# runs
+
+def standard_start(scenario):
+    scenario.reset_core(0, RESET_CYCLES)
+    scenario.reset_cfg(0, RESET_CYCLES)
+
+
+def continuous(scenario, modulations, first=FIRST_FRAME, **options):
+    return [scenario.frame(first + 1024 * n, modulation, **options) for n, modulation in enumerate(modulations)]
+
+
+def run_workload():
+    s = Scenario("workload", 7800, 101, "continuous frames, mixed modulation, noise, frequency offset")
+    standard_start(s)
+    s.carrier(0.07, frequency=2.0e-5, phase_noise=1.0e-4)
+    continuous(s, [cru.QAM64, cru.QAM16, cru.QPSK, cru.QAM64, cru.QAM16], noise=350.0)
+    return s
+
+
+def run_modulations():
+    s = Scenario("modulations", 7800, 202, "every modulation with noise, phase noise and frequency offset")
+    standard_start(s)
+    s.carrier(-0.21, frequency=-3.0e-5, phase_noise=2.0e-4)
+    frames = continuous(s, [cru.QPSK, cru.QAM16, cru.QAM64, cru.QAM64, cru.QAM16])
+    for spec, noise in zip(frames, (2000.0, 1000.0, 650.0, 450.0, 600.0)):
+        spec.noise = noise
+    return s
+
+
+def run_modswitch():
+    s = Scenario("modswitch", 7800, 303, "modulation switching frame to frame at full scale, clipped "
+                                         "distances and exact window sums")
+    standard_start(s)
+    s.carrier(0.245, frequency=1.2e-6)
+    frames = continuous(s, [cru.QPSK, cru.QAM64, cru.QPSK, cru.QAM16, cru.QAM64], clean=True)
+    # QPSK at twice its level clips every lane at 2,047, so the sums reach 65,504 before each switch
+    for spec in frames:
+        if spec.modulation == cru.QPSK:
+            spec.gain = 2
+    return s
+
+
+def run_pilots():
+    s = Scenario("pilots", 7800, 404, "noise-free 16-QAM and 64-QAM, pilots decided against the pattern")
+    standard_start(s)
+    s.carrier(0.74, frequency=1.0e-6)
+    continuous(s, [cru.QAM16, cru.QAM64, cru.QAM16, cru.QAM64, cru.QAM64], clean=True)
+    return s
+
+
+def run_slip():
+    s = Scenario("slip", 7600, 505, "quarter-turn carrier jumps inside frames, flagged on st_slip at "
+                                    "the next frame start")
+    standard_start(s)
+    s.carrier(0.02, frequency=4.0e-6)
+    starts = [FIRST_FRAME, 1444, 2568, 3692, 4816]
+    modulations = [cru.QAM16, cru.QPSK, cru.QAM16, cru.QPSK, cru.QAM16]
+    for start, modulation in zip(starts, modulations):
+        s.frame(start, modulation, clean=True)
+    s.frames[-1].length = 400
+    s.ramp(2 * 1444 + 900, 0.25, 160)
+    s.ramp(2 * 3692 + 1200, -0.25, 160)
+    s.expected_slips = {2568: 0, 4816: 1}
+    s.expected_errors = [5216]
+    return s
+
+
+def run_arith():
+    s = Scenario("arith", 7800, 606, "phase wrap, rounding ties and output saturation")
+    standard_start(s)
+    s.carrier(0.10, frequency=-2.5e-5)
+    frames = continuous(s, [cru.QAM16, cru.QAM64, cru.QPSK, cru.QAM16, cru.QAM64], noise=150.0)
+    s.saturate = frames[:3]
+    return s
+
+
+def run_framing():
+    s = Scenario("framing", 7990, 707, "valid dropping in a frame, early eq_sof, gaps, short frame, "
+                                       "zero outputs after a burst")
+    standard_start(s)
+    s.carrier(-0.4, frequency=1.5e-5, phase_noise=1.0e-4)
+    s.frame(FIRST_FRAME, cru.QAM16, noise=300.0, early_sof=(FIRST_FRAME + 500,))
+    s.frame(1344, cru.QPSK, length=700, noise=300.0)
+    s.sof(2150)
+    s.valid_burst(2200, 50)
+    s.frame(2400, cru.QAM64, length=10, live=False)
+    s.frame(3424, cru.QAM64, noise=300.0, early_sof=(3424 + 1, 3424 + 1023))
+    s.frame(4600, cru.QPSK, noise=300.0)
+    s.valid_burst(5624, 80)
+    s.expected_errors = [820, 2044, 2150, 2410, 3425, 4447]
+    return s
+
+
+def run_reset_core():
+    s = Scenario("reset_core", 7800, 808, "core reset alone in mid-traffic at 64 cycles, eq_sof in the "
+                                          "first cycle after it, shadow fetch")
+    standard_start(s)
+    s.carrier(0.18, frequency=1.0e-5, phase_noise=5.0e-5)
+    fall = 2368 + 520
+    rise = fall + CORE_RESET_CYCLES
+    frames = continuous(s, [cru.QAM16, cru.QAM64, cru.QPSK], noise=200.0)
+    frames[0].killed_at = fall
+    frames[1].live = frames[2].live = False
+    fetched = cru.Config(0x1B6C93E4, cru.SHADOW_RESET[cru.REG_PILOT_HI], 0x20006000, 0x10006000)
+    s.program(1500, fetched, (cru.REG_PILOT_LO, cru.REG_GAIN_FORWARD, cru.REG_GAIN_BACKWARD))
+    s.read(1850, cru.REG_STATUS)
+    s.read(fall + 8, cru.REG_STATUS)
+    s.reset_core(fall, CORE_RESET_CYCLES)
+    s.valid_burst(fall, 3392 - fall)
+    s.sof(rise)
+    s.frame(3392, cru.QAM64, config=fetched, noise=200.0)
+    s.frame(4416, cru.QAM16, config=fetched, noise=200.0)
+    s.read(3392 + 400, cru.REG_STATUS)
+    s.read(3392 + 600, cru.REG_PILOT_LO)
+    return s
+
+
+def run_reset_cfg():
+    s = Scenario("reset_cfg", 7990, 909, "register reset alone in mid-traffic and in each cycle of a "
+                                         "commit and a status read, long gap with direct load")
+    standard_start(s)
+    s.carrier(-0.07, frequency=2.5e-5)
+    other = cru.Config(0xA5A5C33C, 0x0FF0936C, 0x18006000, 0x0C006000)
+    s.commit(s.program(360, other))
+    s.frame(FIRST_FRAME, cru.QAM16, noise=200.0)
+    s.frame(1344, cru.QAM64, config=other, noise=200.0)
+    cycle = 1560
+    cases = [("commit", 0), ("commit", 14), ("commit", 41), ("commit", 81), ("status", 0), ("status", 27)]
+    for kind, offset in cases:
+        if kind == "commit":
+            cycle = s.program(cycle, other, (cru.REG_PILOT_LO, cru.REG_PILOT_HI))
+            s.commit(cycle)
+        else:
+            s.read(cycle, cru.REG_STATUS, compare=False)
+        fall = cycle + offset
+        rise = fall + CFG_RESET_CYCLES
+        s.reset_cfg(fall, CFG_RESET_CYCLES)
+        s.read(rise, cru.REG_PILOT_LO, queued=True)
+        cycle = rise + CROSSING_OP_CYCLES + OP_CYCLES
+    s.read(cycle, cru.REG_GAIN_FORWARD)
+    s.frame(5620, cru.QAM16, length=16, noise=200.0)
+    s.expected_errors = [5636]
+    return s
+
+
+def run_reset_both():
+    s = Scenario("reset_both", 7800, 1010, "both resets together at their minimum lengths in mid-traffic, "
+                                           "then traffic on the reset values")
+    standard_start(s)
+    s.carrier(0.29, frequency=-1.0e-5)
+    other = cru.Config(0x3C3CA5A5, 0x936C0FF0, 0x08004000, 0x10004000)
+    s.commit(s.program(360, other))
+    fall = 2368 + 500
+    s.frame(FIRST_FRAME, cru.QAM64, noise=200.0, killed_at=fall)
+    s.frame(1344, cru.QAM16, config=other, noise=200.0, live=False)
+    s.frame(2368, cru.QPSK, config=other, noise=200.0, live=False)
+    s.reset_core(fall, CORE_RESET_CYCLES)
+    s.reset_cfg(fall, CFG_RESET_CYCLES)
+    s.valid_burst(fall, 3392 - fall)
+    s.sof(fall + CORE_RESET_CYCLES)
+    s.read(fall + CFG_RESET_CYCLES, cru.REG_PILOT_LO)
+    s.read(fall + CFG_RESET_CYCLES + OP_CYCLES, cru.REG_PILOT_HI)
+    s.frame(3392, cru.QAM16, noise=200.0)
+    s.frame(4416, cru.QAM64, noise=200.0)
+    s.read(4416 + 400, cru.REG_STATUS)
+    return s
+
+
+def run_config():
+    s = Scenario("config", 7800, 1111, "commit of a new pattern and gains with frames in flight, write "
+                                       "during a pending commit, register and status reads")
+    standard_start(s)
+    s.carrier(-0.33, frequency=2.0e-6, phase_noise=5.0e-5)
+    first = cru.Config(0x93E41B6C, 0xB471C82D, 0x20006000, 0x04004000)
+    second = cru.Config(first.pilot_lo, 0x71C82DB4, first.gain_forward, first.gain_backward)
+    cycle = s.program(340, first)
+    s.commit(cycle)
+    s.write(cycle + 1, cru.REG_PILOT_HI, second.pilot_hi, queued=True)
+    s.read(cycle + 2, cru.REG_PILOT_HI, queued=True)
+    s.op(cycle + 3, cru.OP_POLL_COMMIT, cru.REG_COMMIT, queued=True)
+    s.read(cycle + 4, cru.REG_COMMIT, compare=False, queued=True)
+    for n, register in enumerate((cru.REG_PILOT_LO, cru.REG_GAIN_FORWARD, cru.REG_GAIN_BACKWARD)):
+        s.read(1450 + OP_CYCLES * n, register)
+    s.read(1750, cru.REG_STATUS)
+    s.read(1950, cru.REG_ID)
+    s.read(2050, 0x20)
+    s.write(2150, cru.REG_ID, 0x12345678)
+    s.read(2250, cru.REG_ID)
+    s.commit(2700)
+    s.commit(2701, queued=True)
+    s.op(2702, cru.OP_POLL_COMMIT, cru.REG_COMMIT, queued=True)
+    s.commit(s.program(3560, cru.Config()))
+    s.read(4750, cru.REG_STATUS)
+    s.write(4950, 0x31, 0xFFFFFFFF)
+    s.read(5050, 0x31)
+    s.read(5150, cru.REG_PILOT_HI)
+    s.read(6200, cru.REG_STATUS)
+    s.frame(FIRST_FRAME, cru.QAM16, noise=250.0)
+    s.frame(1344, cru.QAM64, config=first, noise=250.0)
+    s.frame(2368, cru.QPSK, config=first, noise=250.0)
+    s.frame(3392, cru.QAM16, config=second, noise=250.0)
+    s.frame(4416, cru.QAM64, noise=250.0)
+    return s
+
+
+def run_gaps():
+    s = Scenario("gaps", 7250, 1212, "gaps between frames, first frame after reset at 0.45 turn, "
+                                     "frames of 12, 15 and 16 cycles")
+    standard_start(s)
+    s.carrier(0.45, frequency=1.5e-5, start=FIRST_FRAME)
+    s.frame(FIRST_FRAME, cru.QAM16, clean=True)
+    s.frame(1644, cru.QAM64, clean=True)
+    s.frame(2700, cru.QAM16, length=12, live=False)
+    s.frame(3800, cru.QPSK, clean=True)
+    s.frame(4824, cru.QAM16, length=16, clean=True)
+    s.frame(5848, cru.QAM64, length=15, live=False)
+    s.expected_errors = [2712, 4840, 5863]
+    return s
+
+
+RUNS = [run_workload, run_modulations, run_modswitch, run_pilots, run_slip, run_arith, run_framing,
+        run_reset_core, run_reset_cfg, run_reset_both, run_config, run_gaps]
+
+
+def generate(make, model):
+    scenario = make()
+    scenario.build()
+    if scenario.name == "arith":
+        for spec in scenario.saturate:
+            for n, corner in enumerate(((32767, 32767), (-32768, -32768), (-32768, 32767), (32767, -32768))):
+                for symbol in range(100 + 2 * n, 2 * spec.length - 64, 128):
+                    i, half = spec.start + symbol // 2, 2 * (symbol % 2)
+                    scenario.stim.eq_data[i, half:half + 2] = corner
+                    spec.directed.add(symbol)
+                    spec.corners.append(symbol)
+        first = model.run(scenario.stim, scenario.ops)
+        placed = place_ties(scenario, first, scenario.frames, 6)
+        scenario.placed_ties = placed
+    result = model.run(scenario.stim, scenario.ops)
+    scenario.figures = checks(scenario, result)
+    return scenario, result
+
+
+def checks(scenario, result):
+    check_latency(scenario, result)
+    check_register_timing(scenario)
+    errors = [i for i in result.frame_errors]
+    expected = getattr(scenario, "expected_errors", None)
+    if expected is not None and errors != expected:
+        raise AssertionError(f"{scenario.name}: framing errors {errors}, expected {expected}")
+    if expected is None and errors:
+        raise AssertionError(f"{scenario.name}: unexpected framing errors {errors}")
+    slips = {f.start: f.slip for f in result.frames if f.slip is not None}
+    wanted = getattr(scenario, "expected_slips", {})
+    if slips != wanted:
+        raise AssertionError(f"{scenario.name}: slips {slips}, expected {wanted}")
+    if scenario.name == "modswitch":
+        sums = result.stream["sums"]
+        if sums.max() > 65504 or sums.max() < 60000:
+            raise AssertionError(f"modswitch: largest window sum {sums.max()}, wanted 60,000 to 65,504")
+    if scenario.name == "arith":
+        ties = count_ties(result)
+        if min(ties.values()) < 1 or check_saturation(scenario, result) < 1:
+            raise AssertionError(f"arith: ties {ties}")
+    return check_decisions(scenario, result)
+
+
+def write_run(scenario, result, directory):
+    cru.write_hex(directory / f"{scenario.name}.stim", scenario.stim.words(), 18)
+    cru.write_hex(directory / f"{scenario.name}.expect", result.expect_words(), 18)
+    words = [op.word() for op in result.cfg_ops] + [0]
+    cru.write_hex(directory / f"{scenario.name}.cfg", words, 24)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=pathlib.Path, default=HERE)
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--list", action="store_true")
+    args = parser.parse_args()
+    if args.list:
+        for make in RUNS:
+            scenario = make()
+            print(f"{scenario.name:12s} {scenario.cycles:5d}  {scenario.covers}")
+        return
+    model = cru.CruModel()
+    args.out.mkdir(parents=True, exist_ok=True)
+    for make in RUNS:
+        name = make.__name__[4:]
+        if args.only and name not in args.only:
+            continue
+        scenario, result = generate(make, model)
+        write_run(scenario, result, args.out)
+        figures = scenario.figures
+        errors = sum(row[2] for row in figures)
+        symbols = sum(row[5] for row in figures)
+        unclipped_errors = sum(row[3] for row in figures)
+        unclipped = sum(row[4] for row in figures)
+        slips = sum(1 for f in result.frames if f.slip is not None)
+        rate = errors / symbols if symbols else 0.0
+        unclipped_rate = unclipped_errors / unclipped if unclipped else 0.0
+        print(f"{scenario.name:12s} cycles {scenario.cycles:5d}  symbols {symbols:6d}  errors {errors:4d}  "
+              f"ser {rate:.2e}  unclipped ser {unclipped_rate:.2e}  slips {slips}  "
+              f"frame errors {len(result.frame_errors)}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,290 @@
+module cru_input (
+  input clk,
+  input reset,
+
+  input eq_valid,
+  input eq_sof,
+  input [1:0] eq_mod,
+  input [63:0] eq_data,
+
+  input accept_open,
+  input [63:0] active_pattern,
+  input [11:0] position,
+
+  output frame_accepted,
+  output frame_error,
+  output [63:0] write_data,
+  output reg pilot_start,
+  output reg [63:0] pilot_data,
+
+  input pilot_done,
+  output measurement_valid,
+
+  input forward_valid,
+  input [31:0] forward_phase,
+  input [31:0] forward_frequency,
+  input [12:0] forward_interval,
+
+  output reg job_valid,
+  output [31:0] job_phase,
+  output [31:0] job_frequency,
+  output job_full,
+  output job_next_valid,
+  output [31:0] job_next_phase,
+  output [31:0] job_next_frequency,
+  output [12:0] job_next_interval,
+  output job_far_valid,
+  output [31:0] job_far_phase,
+  output [12:0] job_far_interval,
+
+  input track_valid,
+  input [31:0] track_start,
+  input [31:0] track_step,
+
+  output reg rd_valid,
+  output reg rd_sof,
+  output reg [1:0] rd_mod,
+  output reg rd_pilot,
+  output reg [3:0] rd_pilot_code,
+  output reg [31:0] rd_phase_start,
+  output reg [31:0] rd_phase_step
+);
+
+  // port registers
+  reg valid_port;
+  reg sof_port;
+  reg [1:0] mod_port;
+  reg [63:0] data_port;
+
+  always @(posedge clk) begin
+    valid_port <= eq_valid;
+    sof_port <= eq_sof;
+    mod_port <= eq_mod;
+    data_port <= eq_data;
+  end
+
+  // frame acceptance
+  reg frame_open;
+  reg [9:0] frame_index;
+  reg [10:0] since_accept;
+  wire sof_seen;
+  wire spacing_met;
+  wire accept;
+  wire continue_frame;
+  wire in_frame;
+
+  assign sof_seen = valid_port & sof_port;
+  assign spacing_met = since_accept[10];
+  assign accept = sof_seen & spacing_met & accept_open & ~reset;
+  assign continue_frame = frame_open & valid_port;
+  assign in_frame = accept | continue_frame;
+
+  assign frame_accepted = accept;
+  assign frame_error = (sof_seen & ~spacing_met) | (frame_open & ~valid_port);
+  assign write_data = {64{in_frame}} & data_port;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      frame_open <= 1'b0;
+      frame_index <= 10'd0;
+      since_accept <= 11'd1024;
+    end else begin
+      if (accept) begin
+        frame_open <= 1'b1;
+        frame_index <= 10'd1;
+      end else if (continue_frame) begin
+        frame_open <= (frame_index != 10'd1023);
+        frame_index <= frame_index + 10'd1;
+      end else begin
+        frame_open <= 1'b0;
+      end
+      if (accept) begin
+        since_accept <= 11'd1;
+      end else if (~since_accept[10]) begin
+        since_accept <= since_accept + 11'd1;
+      end
+    end
+  end
+
+  // pilot hand-off
+  always @(posedge clk) begin
+    pilot_start <= accept;
+    pilot_data <= write_data;
+  end
+
+  // frame records
+  reg [3:0] record_valid;
+  reg [3:0] record_forward;
+  reg [1:0] write_pointer;
+  reg [1:0] read_pointer;
+  reg [11:0] record_start [0:3];
+  reg [10:0] record_length [0:3];
+  reg [1:0] record_mod [0:3];
+  reg [63:0] record_pattern [0:3];
+  reg [31:0] record_phase [0:3];
+  reg [31:0] record_frequency [0:3];
+  reg [12:0] record_interval [0:3];
+  reg [31:0] record_track_start [0:3];
+  reg [31:0] record_track_step [0:3];
+  wire [1:0] newest;
+  wire [1:0] second;
+  wire [1:0] third;
+  wire start_hit;
+  wire head_kept;
+
+  assign newest = write_pointer - 2'd1;
+  assign second = read_pointer + 2'd1;
+  assign third = read_pointer + 2'd2;
+
+  always @(posedge clk) begin
+    if (accept) begin
+      record_start[write_pointer] <= position;
+      record_mod[write_pointer] <= mod_port;
+      record_length[write_pointer] <= 11'd1;
+    end
+    if (continue_frame) begin
+      record_length[newest] <= {1'b0, frame_index} + 11'd1;
+    end
+    if (pilot_start) begin
+      record_pattern[newest] <= active_pattern;
+    end
+    if (forward_valid) begin
+      record_phase[newest] <= forward_phase;
+      record_frequency[newest] <= forward_frequency;
+      record_interval[newest] <= forward_interval;
+    end
+    if (track_valid) begin
+      record_track_start[read_pointer] <= track_start;
+      record_track_step[read_pointer] <= track_step;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      record_valid <= 4'd0;
+      record_forward <= 4'd0;
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+    end else begin
+      if (accept) begin
+        record_valid[write_pointer] <= 1'b1;
+        record_forward[write_pointer] <= 1'b0;
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (forward_valid) begin
+        record_forward[newest] <= 1'b1;
+      end
+      if (start_hit) begin
+        record_valid[read_pointer] <= 1'b0;
+        read_pointer <= read_pointer + 2'd1;
+      end
+    end
+  end
+
+  // measurement only for frames with all pilots
+  assign measurement_valid = pilot_done & record_valid[newest] & (|record_length[newest][10:4]);
+
+  // positions 2200 cycles back and one read ahead
+  reg [11:0] deadline_position;
+  reg [11:0] read_next;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      deadline_position <= 12'd360;
+      read_next <= 12'd257;
+    end else begin
+      if (deadline_position == 12'd2559) begin
+        deadline_position <= 12'd0;
+      end else begin
+        deadline_position <= deadline_position + 12'd1;
+      end
+      if (read_next == 12'd2559) begin
+        read_next <= 12'd0;
+      end else begin
+        read_next <= read_next + 12'd1;
+      end
+    end
+  end
+
+  // smoother job at the deadline
+  wire deadline_hit;
+  wire second_ready;
+  wire third_ready;
+
+  assign deadline_hit = record_valid[read_pointer] & record_forward[read_pointer] & (record_start[read_pointer] == deadline_position);
+  assign second_ready = record_valid[second] & record_forward[second];
+  assign third_ready = record_valid[third] & record_forward[third];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      job_valid <= 1'b0;
+    end else begin
+      job_valid <= deadline_hit;
+    end
+  end
+
+  assign job_phase = record_phase[read_pointer];
+  assign job_frequency = record_frequency[read_pointer];
+  assign job_full = record_length[read_pointer][10];
+  assign job_next_valid = second_ready | third_ready;
+  assign job_next_phase = second_ready ? record_phase[second] : record_phase[third];
+  assign job_next_frequency = second_ready ? record_frequency[second] : record_frequency[third];
+  assign job_next_interval = second_ready ? record_interval[second] : record_interval[third];
+  assign job_far_valid = second_ready & third_ready;
+  assign job_far_phase = record_phase[third];
+  assign job_far_interval = record_interval[third];
+
+  // output-side framing
+  reg [9:0] frame_left;
+  reg [3:0] pilot_left;
+  reg [59:0] code_shift;
+  wire [10:0] head_length;
+  wire [10:0] head_rest;
+  wire [63:0] head_pattern;
+
+  assign start_hit = record_valid[read_pointer] & (record_start[read_pointer] == read_next);
+  assign head_length = record_length[read_pointer];
+  assign head_kept = |head_length[10:4];
+  assign head_rest = head_length - 11'd1;
+  assign head_pattern = record_pattern[read_pointer];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      rd_valid <= 1'b0;
+      rd_sof <= 1'b0;
+      rd_pilot <= 1'b0;
+      frame_left <= 10'd0;
+      pilot_left <= 4'd0;
+    end else if (start_hit) begin
+      rd_valid <= head_kept;
+      rd_sof <= head_kept;
+      rd_pilot <= head_kept;
+      frame_left <= head_kept ? head_rest[9:0] : 10'd0;
+      pilot_left <= head_kept ? 4'd15 : 4'd0;
+    end else begin
+      rd_valid <= (frame_left != 10'd0);
+      rd_sof <= 1'b0;
+      rd_pilot <= (pilot_left != 4'd0);
+      if (frame_left != 10'd0) begin
+        frame_left <= frame_left - 10'd1;
+      end
+      if (pilot_left != 4'd0) begin
+        pilot_left <= pilot_left - 4'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start_hit) begin
+      rd_mod <= record_mod[read_pointer];
+      rd_pilot_code <= head_pattern[3:0];
+      code_shift <= head_pattern[63:4];
+      rd_phase_start <= record_track_start[read_pointer];
+      rd_phase_step <= record_track_step[read_pointer];
+    end else begin
+      rd_pilot_code <= code_shift[3:0];
+      code_shift <= {4'd0, code_shift[59:4]};
+    end
+  end
+
+endmodule

@@ -55,7 +55,7 @@ least 1,024 cycles after the last accepted one, and ends at its 1,024th cycle
 or at the first cycle with ``eq_valid`` low. ``eq_sof`` inside an open frame is
 ignored, and the frame goes on.
 
-Every accepted cycle leaves on the demapper port exactly 2,332 cycles after it
+Every accepted cycle leaves on the demapper port exactly 2,333 cycles after it
 was presented on the equalizer port, with ``dm_valid`` high, ``dm_sof`` high
 in the frame's first cycle and ``dm_mod`` equal to the frame's ``eq_mod``.
 Every other cycle leaves with all ``dm_`` outputs 0. A frame shorter than 16
@@ -100,9 +100,19 @@ acknowledged later, within the bounds below.
 Registers 0x01 to 0x04 are shadow registers. A read returns the shadow value.
 Writes to read-only registers and to unused indices are acknowledged and have
 no effect. Reads of unused indices return 0. The values active in the core
-are those of the last completed commit. The core applies a commit at the next
-accepted frame start, or at once when no frame has been accepted since the
-core reset. The status counters are cleared by the core reset alone.
+are those of the last completed commit. A commit completes when the core
+captures the shadow registers. The core applies it at the next accepted frame
+start, or at once when no frame has been accepted since the core reset. A
+frame accepted in the cycle of the capture does not take it. The status
+counters are cleared by the core reset alone.
+
+COMMIT bit 0 reads 1 from the write that starts a commit until its handshake
+has returned to idle, 2 to 3 ``cfg_clk`` cycles after the capture. It also
+reads 1 while the commit that follows a reset is due, so COMMIT reads 0x3
+during a core reset and 0x1 after a register reset until the reset values
+are committed. Polling bit 0 until it is 0 therefore tells the host that the
+core holds the current shadow registers. Writing 0 to bit 0 is acknowledged
+at once and has no effect.
 
 Requests that meet
 ------------------
@@ -117,17 +127,29 @@ Requests that meet
    ``COMMIT`` write while one is pending     acknowledged after the pending one completes, then
                                              starts a new commit
    shadow or ``COMMIT`` read while pending   acknowledged at once, shadow value
+   shadow write while the core is in reset   acknowledged at once when no host commit is held;
+                                             the write is carried by the commit that follows
+                                             the core reset
    ``STATUS`` read against status updates    the read returns the counters of one core cycle,
                                              taken when the core sees the request; order free
-   commit against an ``eq_sof``              a commit completed before the ``eq_sof`` is taken
-                                             for that frame, one completed later is not
+   commit against an ``eq_sof``              a commit captured before the cycle of the
+                                             ``eq_sof`` is taken for that frame, one captured
+                                             in that cycle or later is not
    ``eq_sof`` inside an open frame           ignored, counted as a framing error
-   any access during ``rst_cfg_n``           not acknowledged, no effect
-   access in flight when ``rst_cfg_n`` falls  dropped, never acknowledged; the host restarts it
-                                             after the reset
-   ``STATUS`` read while the core is in      acknowledged with 0x80000000
-   reset or meeting a core reset
-   commit while the core is in reset         held pending, completed after the core reset
+   request high when ``rst_cfg_n`` falls     never acknowledged, even if held through the
+                                             reset; the host drops it and raises it again
+                                             after the reset. An access already under way may
+                                             still be acknowledged up to 3 ``cfg_clk`` cycles
+                                             after the fall
+   request raised during ``rst_cfg_n``       served after the register side leaves reset
+   ``STATUS`` read while the core is in      acknowledged with 0x80000000; the register side
+   reset or meeting a core reset             sees the core reset 2 to 3 ``cfg_clk`` cycles late
+                                             at both ends, so 0x80000000 can also answer a read
+                                             up to 3 cycles after the reset ends
+   commit while the core is in reset         held pending, completed in one handshake with the
+                                             refetch after the core reset
+   register reset with a commit captured     the commit of the reset values replaces it, so
+   but not yet applied                       the next frame takes the reset values
    ========================================  ==================================================
 
 Resets
@@ -173,4 +195,6 @@ Register reset alone
 Both resets
    The core starts with the reset values once the register side's first
    commit after the resets has been applied. If the register reset ends
-   first, its commit waits for the core.
+   first, its commit waits for the core. If the core reset ends first, frame
+   acceptance stays closed until that commit, however long the register
+   reset lasts.

@@ -338,8 +338,9 @@ Pipeline and latency
 --------------------
 
 The pipeline is counted from the cycle ``R`` in which a read address is
-presented to a bank. The table holds for ``TEST_PHASES`` = 16 and gives the
-cycle in which each result is in a register.
+presented to a bank. The table holds for ``TEST_PHASES`` = 20, the count set
+by the trial synthesis (see Size), and gives the cycle in which each result
+is in a register.
 
 .. table:: Pipeline
 
@@ -350,19 +351,21 @@ cycle in which each result is in a register.
    coarse derotation, rounding, copy registers             3         R + 5
    test rotation, decision, squared distance               3         R + 8
    window: gather the later 16 symbols, then running sum   9         R + 17
-   minimum select, ``ceil(ceil(log2(TEST_PHASES)) / 2)``   2         R + 19
-   unwrap and slip correction                              2         R + 21
-   total phase, cosine and sine                            3         R + 24
-   complex multiply, rounding, saturation                  2         R + 26
-   output register                                         1         R + 27
+   minimum select, ``ceil(ceil(log2(TEST_PHASES)) / 2)``   3         R + 20
+   unwrap and slip correction                              2         R + 22
+   total phase, cosine and sine                            3         R + 25
+   complex multiply, rounding, saturation                  2         R + 27
+   output register                                         1         R + 28
    ======================================================  ========  ===========
 
-The latency from read to output is 27 cycles, inside the 36 allowed. From the
-equalizer port to the demapper port it is 1 (port register) + 2,304 + 27 =
-2,332 cycles for every symbol. With 17 to 20 test phases the select takes
-three cycles, and the figures are 28 and 2,333. The testbench prints this as
-``FIGURE latency_cycles``. The 64-bit symbol travels beside the search in a
-register pipeline. A stage holds 380 to 580 ps of logic at the slow corner.
+The latency from read to output is 28 cycles, inside the 36 allowed. From the
+equalizer port to the demapper port it is 1 (port register) + 2,304 + 28 =
+2,333 cycles for every symbol. With 6 to 16 test phases the select takes two
+cycles, and the figures are 27 and 2,332. The testbench prints the port to
+port figure as ``FIGURE latency_cycles``.
+
+The 64-bit symbol travels beside the search in a register pipeline. A stage
+holds 380 to 580 ps of logic at the slow corner.
 The usable path is 741 - 22 (uncertainty) - 77 (derated clock-to-output) - 26
 (setup) - 4 (clock OCV) = 612 ps, and the stage-fill target is 65% of the
 period (482 ps) in every arithmetic stage of the search and the rotator.
@@ -412,6 +415,18 @@ synchronizer's first stage. The ports ``scan_en``, ``scan_in[16:0]`` and
 ``scan_out[16:0]`` are in the RTL, with the outputs tied low before insertion.
 Chain 16 is the ``cfg_clk`` chain. The ASAP7 scan flip-flop has only an
 inverted output, so a chain may invert.
+
+Size
+----
+
+The first synthesis of the full design at 16 test phases gave 68,260 cells
+(14,879 flip-flops) and 70,673 placed cells. Each test phase adds two lanes, a
+window and a share of the select, about 2,200 cells, so ``TEST_PHASES`` is set
+to 20, the nearest count to 80,000 placed cells within the accepted range of 6
+to 20. Twenty test phases also narrow the search step to 819 or 820 phase LSB
+(4.5 degrees). ``COPIES`` is 10, one copy register for each pair of lanes, so
+that no copy bit drives more than 32 sinks. The counts by run are kept in
+runs/.
 
 Floorplan
 ---------

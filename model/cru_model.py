@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-TEST_PHASES = 16
+TEST_PHASES = 20
 
 FRAME_CYCLES = 1024
 PILOT_CYCLES = 16

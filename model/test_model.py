@@ -269,9 +269,9 @@ class Pipeline(unittest.TestCase):
         valid = [row["dm_valid"] for row in result.expect]
         for frame in result.frames:
             for t in (0, 511, 1023):
-                self.assertEqual(valid[frame.start + t + 2332], 1)
-            self.assertEqual(result.expect[frame.start + 2332]["dm_sof"], 1)
-            self.assertEqual(valid[frame.start + 2331], 0 if frame.index == 0 else 1)
+                self.assertEqual(valid[frame.start + t + cru.latency_cycles()], 1)
+            self.assertEqual(result.expect[frame.start + cru.latency_cycles()]["dm_sof"], 1)
+            self.assertEqual(valid[frame.start + cru.latency_cycles() - 1], 0 if frame.index == 0 else 1)
         self.assertEqual(sum(valid), 2048)
 
     def test_modulation_switch_at_full_scale(self):

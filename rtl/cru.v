@@ -1,6 +1,6 @@
 module cru #(
-  parameter TEST_PHASES = 16,
-  parameter COPIES = 4
+  parameter TEST_PHASES = 20,
+  parameter COPIES = 10
 ) (
   input clk_core,
   input rst_core_n,
@@ -105,6 +105,7 @@ module cru #(
   wire pilot_done;
   wire [15:0] pilot_phase;
   wire measurement_valid;
+  wire [31:0] measurement_gain;
   wire forward_valid;
   wire [31:0] forward_phase;
   wire [31:0] forward_frequency;
@@ -141,6 +142,7 @@ module cru #(
     .eq_data(eq_data),
     .accept_open(accept_open),
     .active_pattern(active_pattern),
+    .active_gain_forward(gain_forward),
     .position(position),
     .frame_accepted(frame_accepted),
     .frame_error(frame_error),
@@ -149,6 +151,7 @@ module cru #(
     .pilot_data(pilot_data),
     .pilot_done(pilot_done),
     .measurement_valid(measurement_valid),
+    .measurement_gain(measurement_gain),
     .forward_valid(forward_valid),
     .forward_phase(forward_phase),
     .forward_frequency(forward_frequency),
@@ -177,6 +180,8 @@ module cru #(
   );
 
   // pilot estimator on its own gate
+  // The enable follows busy one cycle late, so the estimator gets one more
+  // edge after its result, and that edge clears the hand-over pulse.
   reg pilot_enable;
   wire pilot_clk;
 
@@ -207,7 +212,7 @@ module cru #(
     .reset(reset),
     .measurement_valid(measurement_valid),
     .measurement_phase(pilot_phase),
-    .gain_forward(gain_forward),
+    .measurement_gain(measurement_gain),
     .gain_backward(gain_backward),
     .forward_valid(forward_valid),
     .forward_phase(forward_phase),

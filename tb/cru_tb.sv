@@ -2,7 +2,7 @@
 
 module cru_tb;
 
-  localparam int LATENCY_SPEC = 2332;
+  localparam int LATENCY_SPEC = 2333;
   localparam int FRAME_CYCLES = 1024;
   localparam int PILOT_CYCLES = 16;
   localparam int STIM_DEPTH = 32768;

@@ -11,7 +11,7 @@ sys.path.insert(0, str(HERE.parents[1] / "model"))
 
 import cru_model as cru  # noqa: E402
 
-LATENCY = 2332
+LATENCY = cru.latency_cycles()
 FIRST_FRAME = 320
 RESET_CYCLES = 128
 CFG_RESET_CYCLES = 108

@@ -211,7 +211,7 @@ module cru_cfg (
   end
 
   // commit handshake, register side
-  // A core reset aborts the handshake and leaves the commit due, so the core
+  // a core reset aborts the handshake and leaves the commit due, so the core
   // fetches the shadow registers again once its reset has ended.
   always @(posedge cfg_clk) begin
     if (cfg_reset) begin
@@ -240,7 +240,7 @@ module cru_cfg (
   end
 
   // commit handshake, core side
-  // After a reset of either side the request must be seen low before the
+  // after a reset of either side the request must be seen low before the
   // next capture.
   reg commit_ready;
   wire commit_capture = commit_ready & commit_request_seen & ~cfg_reset_seen & ~core_reset;
@@ -336,7 +336,7 @@ module cru_cfg (
   end
 
   // status handshake, core side
-  // The holding register has no reset, so that a core reset cannot change it
+  // the holding register has no reset, so that a core reset cannot change it
   // while the register side may be sampling it.
   reg status_ready;
   wire status_capture = status_ready & status_request_seen & ~cfg_reset_seen & ~core_reset;

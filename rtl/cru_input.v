@@ -9,6 +9,7 @@ module cru_input (
 
   input accept_open,
   input [63:0] active_pattern,
+  input [31:0] active_gain_forward,
   input [11:0] position,
 
   output frame_accepted,
@@ -19,6 +20,7 @@ module cru_input (
 
   input pilot_done,
   output measurement_valid,
+  output reg [31:0] measurement_gain,
 
   input forward_valid,
   input [31:0] forward_phase,
@@ -145,8 +147,10 @@ module cru_input (
     if (continue_frame) begin
       record_length[newest] <= {1'b0, frame_index} + 11'd1;
     end
+    // taken a cycle after acceptance, once a pending commit is applied
     if (pilot_start) begin
       record_pattern[newest] <= active_pattern;
+      measurement_gain <= active_gain_forward;
     end
     if (forward_valid) begin
       record_phase[newest] <= forward_phase;

@@ -4,7 +4,7 @@ module cru_smoother (
 
   input measurement_valid,
   input [15:0] measurement_phase,
-  input [31:0] gain_forward,
+  input [31:0] measurement_gain,
   input [31:0] gain_backward,
 
   output reg forward_valid,
@@ -70,14 +70,22 @@ module cru_smoother (
   reg far_valid;
   reg [31:0] phase_far;
   reg [12:0] interval_far;
+  reg [15:0] alpha;
+  reg [15:0] beta;
+  reg [15:0] gamma;
+  reg [15:0] delta;
 
   always @(posedge clk) begin
     if (measurement_valid) begin
       measurement <= measurement_phase;
       interval <= since;
       direct <= ~measured | (since > 13'd4096);
+      alpha <= measurement_gain[15:0];
+      beta <= measurement_gain[31:16];
     end
     if (job_valid) begin
+      gamma <= gain_backward[15:0];
+      delta <= gain_backward[31:16];
       phase_now <= job_phase;
       frequency_now <= job_frequency;
       full_now <= job_full;
@@ -173,10 +181,6 @@ module cru_smoother (
   assign product_slow = {{11{product[47]}}, product[47:27]};
 
   // working registers
-  reg [15:0] alpha;
-  reg [15:0] beta;
-  reg [15:0] gamma;
-  reg [15:0] delta;
   reg [31:0] phase_prev;
   reg [31:0] frequency_prev;
   reg [31:0] predicted;
@@ -221,13 +225,9 @@ module cru_smoother (
     if (start_forward) begin
       operand_a <= {3'b000, interval, 1'b0};
       operand_b <= {frequency_prev[31], frequency_prev};
-      alpha <= gain_forward[15:0];
-      beta <= gain_forward[31:16];
     end else if (start_backward) begin
       operand_a <= {3'b000, interval_far, 1'b0};
       operand_b <= {frequency_next[31], frequency_next};
-      gamma <= gain_backward[15:0];
-      delta <= gain_backward[31:16];
     end else if (mode == FORWARD) begin
       if (step == 4'd4) begin
         operand_a <= {1'b0, alpha};

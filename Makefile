@@ -1,0 +1,92 @@
+BUILD = build
+TOP = cru
+TEST_PHASES = 20
+PYTHON = python3
+
+design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); v = $(1); print(*(v if isinstance(v, list) else [v]))')
+RTL_FILES := $(call design,d["files"])
+BENCH_TOP := $(call design,d["bench"]["top"])
+BENCH_FILES := $(call design,d["bench"]["files"])
+BENCH_DATA := $(call design,d["bench"]["data"])
+PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
+SIM_MODELS = $(sort $(wildcard sim/*.v))
+BENCH_SOURCES = $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
+
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/cru.v
+SYNTH_SDC = $(SYNTH_DIR)/cru.sdc
+FLOW_SDC = constraints/cru_flow.sdc
+STAMPS = $(BUILD)/stamps
+
+all: synth
+
+include tools/tools.mk
+include flow/flow.mk
+
+# A stamp holds the sha256 of a stage's inputs and settings. It is rewritten
+# only when that content changes, so make's date check follows content.
+# $(1): files, $(2): settings
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# install a result only where it differs, so that later stages keep their dates
+# $(1): new file, $(2): installed file
+define install_changed
+	@cmp -s $(1) $(2) || cp $(1) $(2)
+endef
+
+# synthesis
+$(STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_TOOL_FILES),$(SYNTH_VERSION) $(SYNTH_COMMAND))
+
+$(SYNTH_DIR)/synth.done: $(STAMPS)/synth.sha
+	$(call run_synthesis,$(SYNTH_DIR)/run)
+	$(call install_changed,$(SYNTH_DIR)/run/$(TOP).v,$(SYNTH_NETLIST))
+	$(call install_changed,$(FLOW_SDC),$(SYNTH_SDC))
+	@cp $(SYNTH_DIR)/run/cells.txt $(SYNTH_DIR)/run/synth.log $(SYNTH_DIR)/
+	@cat $(SYNTH_DIR)/cells.txt
+	@touch $@
+
+$(SYNTH_NETLIST) $(SYNTH_SDC): $(SYNTH_DIR)/synth.done ;
+
+synth: $(SYNTH_DIR)/synth.done
+
+# equivalence of the synthesized netlist and the RTL
+$(STAMPS)/equiv.sha: FORCE $(SYNTH_NETLIST)
+	$(call content_stamp,$(RTL_FILES) $(SYNTH_NETLIST) tools/eqcheck.mk,$(SYNTH_VERSION) $(EQUIV_VERSION) TEST_PHASES=$(TEST_PHASES))
+
+$(BUILD)/equiv/pass: $(STAMPS)/equiv.sha
+	@rm -f $@
+	$(call run_equivalence,$(BUILD)/equiv/synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/run/stages)
+	@touch $@
+
+equiv: $(BUILD)/equiv/pass
+
+# testbench, every run of design.json
+$(STAMPS)/bench.sha: FORCE
+	$(call content_stamp,design.json $(BENCH_SOURCES) $(shell find $(BENCH_DATA) -type f | sort),$(SIM_VERSION) $(SIM))
+
+$(BUILD)/bench/pass: $(STAMPS)/bench.sha
+	@rm -f $@
+	$(call run_bench,$(BUILD)/bench/runs)
+	@touch $@
+
+bench: $(BUILD)/bench/pass
+
+# lint
+$(STAMPS)/lint.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SIM_MODELS),$(SYNTH_VERSION) $(LINT_COMMAND))
+
+$(BUILD)/lint/pass: $(STAMPS)/lint.sha
+	@rm -f $@
+	$(call run_lint,$(BUILD)/lint/lint.log)
+	@touch $@
+
+lint: $(BUILD)/lint/pass
+
+FORCE:
+
+.PHONY: all synth equiv bench lint FORCE

@@ -39,6 +39,7 @@ endef
 
 # layout
 PNR = laypnr -no_init -no_splash -threads $(THREADS) -exit
+PNR_HOOKS = tools/pnr_hooks.tcl
 
 # simulation
 SIM = poppy sim --threads $(THREADS) --seed 1
@@ -64,4 +65,4 @@ define run_bench
 	[ -s $(1)/runs.txt ] && [ $$failed -eq 0 ]
 endef
 
-include tools/eqcheck.mk
+include tools/equiv.mk

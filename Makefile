@@ -56,7 +56,7 @@ synth: $(SYNTH_DIR)/synth.done
 
 # equivalence of the synthesized netlist and the RTL
 $(STAMPS)/equiv.sha: FORCE $(SYNTH_NETLIST)
-	$(call content_stamp,$(RTL_FILES) $(SYNTH_NETLIST) tools/eqcheck.mk,$(SYNTH_VERSION) $(EQUIV_VERSION) TEST_PHASES=$(TEST_PHASES))
+	$(call content_stamp,$(RTL_FILES) $(SYNTH_NETLIST) tools/equiv.mk,$(SYNTH_VERSION) $(EQUIV_VERSION) TEST_PHASES=$(TEST_PHASES))
 
 $(BUILD)/equiv/pass: $(STAMPS)/equiv.sha
 	@rm -f $@

@@ -1,0 +1,107 @@
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+# paths
+set design cru
+set layout_dir [env_or LAYOUT_DIR build/layout]
+set report_dir $layout_dir/reports
+set synth_netlist [env_or SYNTH_NETLIST build/synth/cru.v]
+set flow_sdc [env_or FLOW_SDC constraints/cru_flow.sdc]
+set thread_count 8
+
+# platform
+set platform_dir [env_or PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags [env_or FLOW_VT_TAGS {R L SL}]
+set cell_lefs {}
+set cell_gds {}
+foreach tag $vt_tags {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+set macro_master fakeram_256x64
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
+set rc_rules $platform_dir/rcx_patterns.rules
+set set_rc_script $platform_dir/setRC.tcl
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+
+# corners
+set corners {slow fast}
+set corner_tag(slow) SS
+set corner_tag(fast) FF
+foreach corner $corners {
+    set tag $corner_tag($corner)
+    set libs($corner) {}
+    foreach vt $vt_tags {
+        set dir $platform_dir/lib/NLDM
+        lappend libs($corner) \
+            $dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
+            $dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+            $dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    }
+    # the macro has one view, read into both corners
+    lappend libs($corner) $macro_lib
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG*}
+
+# layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set clock_wire_layer M5
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set top_supply_layers {M8 M9}
+# the platform leaves M8 and M9 without resistance, which drop analysis needs
+set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# floorplan
+set utilization 0.63
+set aspect_ratio 1.5
+set core_margin 2.16
+set channel_width 4.0
+# back to back, a macro's wide M4 supply pins need 72 nm to the next one's obstruction
+set macro_gap 0.072
+set tap_strip_min 14.0
+set hold_buffers_per_input 5
+set hold_band_density 0.5
+set tap_distance 25
+
+# placement
+set place_density 0.70
+set port_buffer BUFx2_ASAP7_75t_L
+set scan_chains_core 16
+set scan_chain_cfg 16
+set sync_first_stage *.first_stage*
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set insertion_limit 380
+
+# repair
+set setup_margin 0
+set hold_margin 12
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# route
+set layer_adjustment 0.25
+set route_iterations 64
+set route_start_slack 15
+
+# finish
+set macro_power 0.0025
+# every flavour, so that each gap matches the implant of its neighbours
+set fill_cells {}
+foreach tag $vt_tags {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}

@@ -1,0 +1,63 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/scan.tcl
+load_design floorplan
+hook place
+
+# first placement, then chains by location
+global_placement -timing_driven -routability_driven -density $place_density
+scan_stitch $layout_dir/scan_chains.txt
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+
+# the hold band has done its work once the logic is spread; legal placement allows no fixed cell under it
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
+}
+
+# ports, drive limits, ties (scan_en gets its buffer tree here)
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design
+set ties {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} { dict set ties $master 1 }
+}
+foreach master [dict keys $ties] {
+    repair_tie_fanout -separation 2 $master/[expr {[string match TIEHI* $master] ? "H" : "L"}]
+}
+
+# scan_en tree: buffers and the largest fanout behind the port
+set nets [list [[$block findBTerm scan_en] getNet]]
+set buffers 0
+set widest 0
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr fanout
+        set inst [$iterm getInst]
+        if {[llength [signal_inputs $inst]] == 1 && ![is_register $inst]} {
+            incr buffers
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+    set widest [expr {max($widest, $fanout)}]
+}
+puts [format "place: scan_en tree of %d buffers, largest fanout %d" $buffers $widest]
+
+# setup at the slow corner with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1
+save_stage place
+report_stage place

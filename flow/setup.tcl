@@ -1,0 +1,125 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/config.tcl
+set_thread_count $thread_count
+file mkdir $layout_dir $report_dir
+
+# the tool's own settings, if any, come from a hook file given by make
+if {[env_or PNR_HOOKS ""] ne ""} {
+    source $::env(PNR_HOOKS)
+}
+
+proc hook {point} {
+    if {[info commands ::pnr_hook_$point] ne ""} {
+        ::pnr_hook_$point
+    }
+}
+
+proc hook_args {step} {
+    if {[info exists ::pnr_args($step)]} { return $::pnr_args($step) }
+    return {}
+}
+
+proc read_libraries {} {
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    read_lef $::macro_lef
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        foreach lib $::libs($corner) { read_liberty -corner $corner $lib }
+    }
+}
+
+proc read_constraints {} {
+    read_sdc $::flow_sdc
+    source $::set_rc_script
+    set_wire_rc -clock -layer $::clock_wire_layer
+    foreach {layer resistance} $::top_layer_resistance {
+        set_layer_rc -layer $layer -resistance $resistance
+    }
+
+    # delay cells stay free for hold repair
+    set barred {}
+    foreach pattern $::dont_use {
+        foreach cell [get_lib_cells -quiet $pattern] {
+            set name [get_name $cell]
+            if {![string match HB* $name]} { lappend barred $name }
+        }
+    }
+    set_dont_use [lsort -unique $barred]
+}
+
+# from the netlist (floorplan, constraints once the flops are swapped) or from a saved stage
+proc load_design {{stage ""}} {
+    read_libraries
+    if {$stage eq ""} {
+        read_verilog $::synth_netlist
+        link_design $::design
+        hook setup
+        return
+    }
+    read_db $::layout_dir/$stage.odb
+    read_constraints
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    hook setup
+}
+
+# extracted parasitics reach timing through a SPEF, read for each corner
+proc extracted_timing {name} {
+    extract_parasitics -ext_model_file $::rc_rules
+    write_spef $::layout_dir/$name.spef
+    foreach corner $::corners {
+        read_spef -corner $corner $::layout_dir/$name.spef
+    }
+}
+
+proc save_stage {stage} {
+    global_connect
+    write_db $::layout_dir/$stage.odb
+    write_def $::layout_dir/$stage.def
+}
+
+proc report_stage {stage} {
+    set file $::report_dir/$stage.txt
+    set out [open $file w]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cells 0
+    set area 0.0
+    array set flavor {R 0 L 0 SL 0}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} continue
+        if {[$master getType] eq "CORE_WELLTAP"} continue
+        incr cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} { incr flavor($vt) }
+    }
+    puts $out [format "stage %s" $stage]
+    puts $out [format "cells %d" $cells]
+    puts $out [format "cell_area_um2 %.1f" $area]
+    foreach vt {R L SL} {
+        puts $out [format "cells_%svt_pct %.1f" [string tolower $vt] [expr {100.0 * $flavor($vt) / max(1, $cells)}]]
+    }
+    foreach corner $::corners {
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            foreach clock {clk_core cfg_clk} {
+                with_output_to_variable text { report_clock_latency -clock $clock -corner $corner -digits 1 }
+                if {[regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $text -> early late]} {
+                    puts $out [format "insertion_%s_%s_ps %.1f" $clock $corner $late]
+                }
+            }
+        }
+        puts $out [format "setup_wns_%s_ps %.1f" $corner [worst_slack -max -corner $corner]]
+        puts $out [format "setup_tns_%s_ps %.1f" $corner [total_negative_slack -max -corner $corner]]
+        puts $out [format "hold_wns_%s_ps %.1f" $corner [worst_slack -min -corner $corner]]
+        puts $out [format "hold_tns_%s_ps %.1f" $corner [total_negative_slack -min -corner $corner]]
+    }
+    close $out
+    set in [open $file]
+    puts [read $in]
+    close $in
+    report_design_area
+}

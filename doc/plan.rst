@@ -110,8 +110,9 @@ set makes I negative and bit 1 set makes Q negative, so the pilot point is
 that was active when the frame's ``eq_sof`` was accepted, and it is stored in
 the frame's record. Both its uses (correlation at the input and pilot
 decisions in the search, over 2,304 cycles later) take that copy. The forward
-Kalman pass of a frame uses the gains of the frame's own record, and the
-backward pass those active at the frame's deadline.
+Kalman pass of a frame uses the gains of the frame's own record. The backward
+pass samples the active gains in the cycle after the frame's deadline, so a
+frame accepted in the deadline cycle itself brings its gains to it.
 
 Frames
 ------

@@ -648,16 +648,13 @@ class CruModel:
 
     # pilots, smoother, track
 
-    def config_at(self, accepted_configs, epoch, cycle):
-        def latest(limit):
-            config = None
-            for frame_epoch, start, active in accepted_configs:
-                if frame_epoch == epoch and start < limit:
-                    config = active
-            return config
-        config = latest(cycle)
-        if self.strict and latest(cycle - 16) != latest(cycle + 16):
-            raise ValueError(f"frame start too close to the deadline at {cycle} with a new configuration")
+    def config_at(self, accepted_configs, epoch, deadline):
+        # backward gains are sampled the cycle after the deadline, so a frame accepted in it counts
+        config = None
+        for frame_epoch, start, active in accepted_configs:
+            if frame_epoch != epoch or start > deadline:
+                continue
+            config = active
         return config
 
     def smooth(self, frames, accepted_configs):

@@ -213,6 +213,17 @@ class Smoother(unittest.TestCase):
         self.assertIsNone(late.innovation)
         self.assertEqual(late.p, late.measurement << 16)
 
+    def test_backward_gains_sampled_after_the_deadline(self):
+        old, new = cru.Config(), cru.Config(gain_backward=0x0400F000)
+        deadline = 320 + cru.DEADLINE_CYCLES
+        model = cru.CruModel()
+        for start, expected in ((deadline - 1, new), (deadline + 1, old), (deadline + 4, old)):
+            accepted = [(0, 320, old), (0, 1344, old), (0, start, new)]
+            self.assertEqual(model.config_at(accepted, 0, deadline), expected)
+        self.assertEqual(model.config_at([(0, 320, old), (1, deadline - 1, new)], 0, deadline), old)
+        self.assertEqual(model.config_at([(0, 320, old), (0, deadline, old)], 0, deadline), old)
+        self.assertEqual(model.config_at([(0, 320, old), (0, deadline, new)], 0, deadline), new)
+
     def test_constant_frequency_track_has_no_drift(self):
         rng = np.random.default_rng(11)
         position = 2 * np.arange(2048) - 31

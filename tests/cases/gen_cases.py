@@ -37,6 +37,7 @@ class FrameSpec:
     sent: np.ndarray = None
     directed: set = field(default_factory=set)
     corners: list = field(default_factory=list)
+    overloads: dict = field(default_factory=dict)
 
 
 class Scenario:
@@ -329,6 +330,62 @@ def count_ties(result):
     return ties
 
 
+# copies at the positive limit
+
+OVERLOAD_KINDS = (("i", 0), ("i", 1), ("q", 0), ("q", 1))
+
+
+def place_overloads(scenario, result, spec, first, span=96):
+    # A full-scale point along the track, or a quarter turn ahead of it, takes the I or Q component
+    # of its copy past +127. Each lane and component gets its own stretch, one point every 4 symbols.
+    stream = result.stream
+    base = 2 * (spec.start + LATENCY)
+    for n, (component, part) in enumerate(OVERLOAD_KINDS):
+        symbols = [symbol for symbol in range(first + n * span, first + (n + 1) * span)
+                   if symbol % 4 == part and symbol not in spec.directed]
+        for symbol in symbols:
+            turns = int(stream["theta"][base + symbol]) / 2.0 ** 32 + (0.25 if component == "q" else 0.0)
+            cos, sin = np.cos(2 * np.pi * turns), np.sin(2 * np.pi * turns)
+            radius = 32767 / max(abs(cos), abs(sin))
+            i, half = spec.start + symbol // 2, 2 * (symbol % 2)
+            scenario.stim.eq_data[i, half] = np.clip(np.rint(radius * cos), -32767, 32767)
+            scenario.stim.eq_data[i, half + 1] = np.clip(np.rint(radius * sin), -32767, 32767)
+            spec.directed.add(symbol)
+        spec.overloads[(component, part)] = symbols
+
+
+def wrapped_search(stream, component, part):
+    # the search as it would run if the positive saturation of one copy component wrapped instead
+    cos, sin = cru.coarse_cos_sin(stream["coarse"])
+    full = {"i": cru.rnd(stream["z_i"] * cos + stream["z_q"] * sin, 15),
+            "q": cru.rnd(stream["z_q"] * cos - stream["z_i"] * sin, 15)}
+    live = stream["live"]
+    lane = (np.arange(len(live)) % 2) == part
+    copies = {"i": stream["copy_i"].copy(), "q": stream["copy_q"].copy()}
+    wrap = lane & live & (full[component] > 127)
+    copies[component][wrap] = ((full[component][wrap] + 128) & 255) - 128
+    distances = cru.lane_distances(copies["i"], copies["q"], stream["modulation"], stream["pilot"],
+                                   stream["pilot_i"], stream["pilot_q"])
+    distances[~live] = 0
+    return cru.select_phase(cru.window_sums(distances))[1]
+
+
+def check_overloads(scenario, result):
+    stream = result.stream
+    moved = {}
+    for spec in scenario.overload:
+        base = 2 * (spec.start + LATENCY)
+        for (component, part), symbols in spec.overloads.items():
+            k = base + np.array(symbols)
+            if not (stream["copy_" + component][k] == 127).all():
+                raise AssertionError(f"arith: overload copies of frame {spec.start} not at +127")
+            best = wrapped_search(stream, component, part)
+            low, high = k.min() - 16, k.max() + 16
+            moved[component + str(part)] = int((best[low:high] != stream["best"][low:high]).sum())
+    if min(moved.values()) < 64:
+        raise AssertionError(f"arith: wrapped copies move too few selections {moved}")
+
+
 def check_saturation(scenario, result):
     # a full-scale corner has magnitude 46,340, so one component must leave at the limit
     stream = result.stream
@@ -412,11 +469,13 @@ def run_slip():
 
 
 def run_arith():
-    s = Scenario("arith", 7800, 606, "phase wrap, rounding ties and output saturation")
+    s = Scenario("arith", 7800, 606, "phase wrap, rounding ties, output and copy saturation")
     standard_start(s)
     s.carrier(0.10, frequency=-2.5e-5)
     frames = continuous(s, [cru.QAM16, cru.QAM64, cru.QPSK, cru.QAM16, cru.QAM64], noise=150.0)
     s.saturate = frames[:3]
+    # the last frame's track is the furthest from the axes, where full-scale points overload a copy most
+    s.overload = frames[4:]
     return s
 
 
@@ -513,39 +572,48 @@ def run_reset_both():
 
 
 def run_config():
-    s = Scenario("config", 7800, 1111, "commit of a new pattern and gains with frames in flight, write "
-                                       "during a pending commit, register and status reads")
+    s = Scenario("config", 7990, 1111, "commit of a new pattern and gains with frames in flight, write "
+                                       "during a pending commit, backward gains changed just after a "
+                                       "deadline, register and status reads")
     standard_start(s)
     s.carrier(-0.33, frequency=2.0e-6, phase_noise=5.0e-5)
+    # a carrier step late in the first frame gives its backward step a large error, so gamma shows
+    s.ramp(2 * FIRST_FRAME + 1700, 0.02, 200)
     first = cru.Config(0x93E41B6C, 0xB471C82D, 0x20006000, 0x04004000)
-    second = cru.Config(first.pilot_lo, 0x71C82DB4, first.gain_forward, first.gain_backward)
+    late = cru.Config(first.pilot_lo, first.pilot_hi, first.gain_forward, 0x0400F000)
+    second = cru.Config(late.pilot_lo, 0x71C82DB4, late.gain_forward, late.gain_backward)
     cycle = s.program(340, first)
     s.commit(cycle)
-    s.write(cycle + 1, cru.REG_PILOT_HI, second.pilot_hi, queued=True)
-    s.read(cycle + 2, cru.REG_PILOT_HI, queued=True)
+    s.write(cycle + 1, cru.REG_GAIN_BACKWARD, late.gain_backward, queued=True)
+    s.read(cycle + 2, cru.REG_GAIN_BACKWARD, queued=True)
     s.op(cycle + 3, cru.OP_POLL_COMMIT, cru.REG_COMMIT, queued=True)
     s.read(cycle + 4, cru.REG_COMMIT, compare=False, queued=True)
-    for n, register in enumerate((cru.REG_PILOT_LO, cru.REG_GAIN_FORWARD, cru.REG_GAIN_BACKWARD)):
+    for n, register in enumerate((cru.REG_PILOT_LO, cru.REG_GAIN_FORWARD, cru.REG_PILOT_HI)):
         s.read(1450 + OP_CYCLES * n, register)
     s.read(1750, cru.REG_STATUS)
-    s.read(1950, cru.REG_ID)
-    s.read(2050, 0x20)
-    s.write(2150, cru.REG_ID, 0x12345678)
-    s.read(2250, cru.REG_ID)
-    s.commit(2700)
-    s.commit(2701, queued=True)
-    s.op(2702, cru.OP_POLL_COMMIT, cru.REG_COMMIT, queued=True)
+    s.commit(1950)
+    s.read(2150, cru.REG_ID)
+    s.read(2250, 0x20)
+    s.write(2350, cru.REG_ID, 0x12345678)
+    s.read(2450, cru.REG_ID)
+    s.write(2550, cru.REG_PILOT_HI, second.pilot_hi)
+    s.commit(2750)
+    s.commit(2751, queued=True)
+    s.op(2752, cru.OP_POLL_COMMIT, cru.REG_COMMIT, queued=True)
     s.commit(s.program(3560, cru.Config()))
-    s.read(4750, cru.REG_STATUS)
-    s.write(4950, 0x31, 0xFFFFFFFF)
-    s.read(5050, 0x31)
-    s.read(5150, cru.REG_PILOT_HI)
+    s.read(4950, cru.REG_STATUS)
+    s.write(5150, 0x31, 0xFFFFFFFF)
+    s.read(5250, 0x31)
+    s.read(5350, cru.REG_PILOT_HI)
     s.read(6200, cru.REG_STATUS)
     s.frame(FIRST_FRAME, cru.QAM16, noise=250.0)
     s.frame(1344, cru.QAM64, config=first, noise=250.0)
-    s.frame(2368, cru.QPSK, config=first, noise=250.0)
-    s.frame(3392, cru.QAM16, config=second, noise=250.0)
-    s.frame(4416, cru.QAM64, noise=250.0)
+    # Accepted two cycles after the deadline of the first frame, this frame applies the new
+    # backward gains, which the first frame's backward pass must not take.
+    s.frame(FIRST_FRAME + cru.DEADLINE_CYCLES + 2, cru.QPSK, config=late, noise=250.0)
+    s.frame(3546, cru.QAM16, config=second, noise=250.0)
+    s.frame(4570, cru.QAM64, noise=250.0)
+    s.late_gains = (FIRST_FRAME, first, late)
     return s
 
 
@@ -580,7 +648,10 @@ def generate(make, model):
                     spec.directed.add(symbol)
                     spec.corners.append(symbol)
         first = model.run(scenario.stim, scenario.ops)
-        placed = place_ties(scenario, first, scenario.frames, 6)
+        for spec in scenario.overload:
+            place_overloads(scenario, first, spec, 100)
+        second = model.run(scenario.stim, scenario.ops)
+        placed = place_ties(scenario, second, scenario.frames, 6)
         scenario.placed_ties = placed
     result = model.run(scenario.stim, scenario.ops)
     scenario.figures = checks(scenario, result)
@@ -608,7 +679,22 @@ def checks(scenario, result):
         ties = count_ties(result)
         if min(ties.values()) < 1 or check_saturation(scenario, result) < 1:
             raise AssertionError(f"arith: ties {ties}")
+        check_overloads(scenario, result)
+    if scenario.name == "config":
+        check_late_gains(scenario, result)
     return check_decisions(scenario, result)
+
+
+def check_late_gains(scenario, result):
+    start, before, after = scenario.late_gains
+    frame = next(f for f in result.frames if f.start == start)
+    if frame.backward_config != before:
+        raise AssertionError(f"config: frame {start} took the gains applied after its deadline")
+    used = [frame] + [later for later in result.frames if later.measured and later.epoch == frame.epoch
+                      and 0 < later.start - start <= cru.LAG_LIMIT_CYCLES]
+    moved = cru.signed32(cru.backward_chain(used, after)[0][0] - frame.smoothed)
+    if abs(moved) < 256 << 16:
+        raise AssertionError(f"config: the later backward gains move frame {start} by only {moved >> 16}")
 
 
 def write_run(scenario, result, directory):

@@ -1,0 +1,169 @@
+Drumheller-CRU verification
+===========================
+
+The RTL of ``cru`` is verified in simulation against a bit-exact reference
+model. From the same stimulus the model computes every word on the demapper
+port, every status pulse and every register read, and a self-checking
+testbench compares the RTL with it in every ``clk_core`` cycle. The sign-off
+check then measures the line and branch coverage of the runs and draws
+mutants of the RTL to see that the runs notice them.
+
+Reference model
+---------------
+
+The model in ``model/cru_model.py`` follows the specification (Drumheller-CRU
+specification) bit by bit: frame acceptance and framing errors, pilot
+correlation and CORDIC, the forward and backward Kalman passes, the phase
+track, the 8-bit copies, the search, unwrap and slip correction and the final
+rotator. It also follows the register port of the interface manual
+(Drumheller-CRU interface manual) at the level of whole transfers, with the
+shadow registers, commits, both resets and the refetch after a core reset.
+
+The model reads transfers at the cycle at which the host starts them, not at
+the cycle at which the core sees them. In its strict mode it therefore refuses
+stimulus whose outcome depends on the exact crossing, such as a commit within
+200 cycles of an ``eq_sof``, an ``eq_sof`` while acceptance may open after a
+reset, or a compared ``STATUS`` read within 300 cycles of a counter change.
+It also refuses a frame that applies a new configuration in the
+deadline cycle of an earlier frame. There the RTL gives the new backward gains
+to the earlier frame, where the specification's rule (the gains active at the
+deadline) gives the old ones. In every other cycle the two agree.
+
+The unit tests run with ``python3 -m unittest discover -s model``.
+
+.. table:: Unit tests of the model
+
+   ==============  ==============================================================
+   group           checks
+   ==============  ==============================================================
+   ``Arithmetic``  rounding with ties away from zero, saturation, the distance
+                   clip and exact window sums, the tie rule of the select, the
+                   test phase table for 6 to 20 phases, both sine tables, the
+                   CORDIC against ``atan2``
+   ``Smoother``    direct load after reset and after a gap of more than 4,096
+                   cycles, backward gains active at the deadline, a track
+                   without drift at constant frequency, the track joined across
+                   continuous frames
+   ``Slip``        unwrap across the +-45 degree edge and the slip flag at a
+                   frame start
+   ``Pipeline``    latency and output framing, a modulation switch at full
+                   scale, a wrong pilot pattern, the strict checks, stimulus
+                   words written and read back
+   ==============  ==============================================================
+
+Test vectors
+------------
+
+The generator ``tests/cases/gen_cases.py`` builds each run from a scenario
+with a fixed seed, runs the model and writes the stimulus, expect and register
+files. Before it writes them it checks that the model's answer does what the
+scenario intends, for example the latency of every frame, the absence of
+decision errors in noise-free frames, and framing errors and slips at the
+expected cycles. The file formats and the per-run checks are described with
+the vectors (Test vectors, Checks in the generator).
+
+Testbench
+---------
+
+The testbench ``tb/cru_tb.sv`` runs one vector set for each ``+test=NAME``. In
+every cycle it compares all ``dm_`` and ``st_`` outputs, ``st_lock`` aside,
+with the expect word where that word is marked as cared for. Independently of
+the vectors it checks the following.
+
+* Every accepted input cycle leaves after 2,333 cycles, with ``dm_sof`` and
+  ``dm_mod`` as sent, and nothing leaves that was not accepted.
+* Outputs are zero without ``dm_valid`` and during a core reset,
+  ``st_slip`` comes only with ``dm_sof``, and ``st_frame_error`` follows the
+  framing rules that the bench tracks from the inputs.
+* Every register transfer obeys the four-phase handshake, and every read
+  returns the shadow, reset, ``COMMIT`` or ``STATUS`` value that the bench
+  expects.
+
+The register script runs on ``cfg_clk`` beside the stimulus. After the vectors,
+the three reset runs inject resets at offsets of 0 to 9 ``cfg_clk`` cycles
+into commits and status reads, and the two runs with a core reset end with a
+long one. A watchdog ends a run that
+stops making progress. A run prints ``FIGURE latency_cycles``, the workload
+run also ``FIGURE symbols_per_cycle``, and a run that passes ends with
+``BENCH PASS``. All twelve runs together take under a second of simulation.
+
+.. table:: Runs
+
+   ===============  ==============================================================  ======
+   run              covers                                                          cycles
+   ===============  ==============================================================  ======
+   ``workload``     continuous frames of mixed modulation with noise, phase noise    7,800
+                    and frequency offset
+   ``modulations``  every modulation at several noise levels                         7,800
+   ``modswitch``    modulation changing frame to frame at full scale, distances      7,800
+                    clipped at 2,047, window sums up to 65,504
+   ``pilots``       noise-free 16-QAM and 64-QAM, pilots decided against the         7,800
+                    pattern
+   ``slip``         quarter-turn carrier ramps inside frames, slips ahead and        7,600
+                    behind flagged at the next frame
+   ``arith``        wrap of the track and total phase, rounding ties in the final    7,800
+                    rotator, saturation of the output and of the 8-bit copies
+   ``framing``      ``eq_valid`` low inside a frame, early ``eq_sof``, a 10-cycle    7,990
+                    frame, gaps, zero outputs after a burst
+   ``reset_core``   core reset in mid-traffic, ``eq_sof`` just after it, shadow      7,800
+                    values fetched by the core
+   ``reset_cfg``    register reset in mid-traffic and inside a commit and a status   7,990
+                    read, direct load after a long gap
+   ``reset_both``   both resets at their minimum lengths, traffic on the reset       7,800
+                    values afterwards
+   ``config``       commits with frames in flight, a write during a pending          7,990
+                    commit, queued commits, new backward gains applied 2 cycles
+                    after a deadline, reads of every register
+   ``gaps``         gaps between frames, a first frame at 0.45 turn, frames of 12,   7,250
+                    15 and 16 cycles
+   ===============  ==============================================================  ======
+
+Coverage and mutants
+--------------------
+
+The sign-off check counts coverage over all twelve runs, with each module's
+instances counted once. It also draws 30 mutants over all modules and 20 more
+in control logic and counts one as caught when some run fails or hangs.
+
+.. table:: Coverage and mutants
+
+   ==========================  =====================  =========
+   figure                      result                 bar
+   ==========================  =====================  =========
+   lines                       1,271 of 1,279, 99.4%  90%
+   branches                    860 of 866, 99.3%      90%
+   mutants, all modules        30 of 30 caught        26 of 30
+   mutants, control logic      18 of 20 caught        14 of 20
+   ==========================  =====================  =========
+
+One further mutant of the draw over all modules, a stuck constant in the core
+side of the commit handshake, was proved to change no output and was
+replaced. The uncovered lines are the branches for a register reset that the
+core sees while a commit or status request is still high, and four entries of
+the fine sine table that no run's total phase reaches.
+
+Mutants
+-------
+
+Two control mutants survive. No legal input can reach either of them.
+
+.. table:: Surviving mutants
+
+   =========================================  ===================================================
+   mutant                                     reason
+   =========================================  ===================================================
+   ``cru_input.v:151``, ``pilot_start``       The smoother reads ``measurement_gain`` only with
+   inverted as the load condition of          the frame's measurement, at most 64 cycles after
+   ``measurement_gain``                       acceptance. Once a frame is accepted, the active
+                                              forward gains change only at the next accepted
+                                              frame, at least 1,024 cycles later, or at a core
+                                              reset, which also discards the measurement, so
+                                              every load in between gives the same value.
+   ``cru_input.v:173``, ``accept`` inverted   The mutant clears the forward flag of the free
+   as the condition that clears               record entry in every cycle without an accept
+   ``record_forward``                         instead of at the accept. The cycle after the write
+                                              pointer moves is never an accept, so the flag is
+                                              already clear when the entry is taken, and every
+                                              reader of the flag also needs the entry's valid
+                                              bit, which is clear while it is free.
+   =========================================  ===================================================

@@ -65,6 +65,10 @@ link_design $top
 set source_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $source_gates]} { set_dont_touch $source_gates }
 
+# scan output gates stay, with their tied inputs, for the layout to stitch
+set scan_gates [get_cells -hierarchical -filter "ref_name =~ AND2x2_ASAP7_75t_L"]
+if {[llength $scan_gates]} { set_dont_touch $scan_gates }
+
 read_sdc -read_dir /opt/signoff $sdc
 
 # Port budgets count from the registers' mean clock arrival. Synthesis adds its

@@ -4,6 +4,7 @@
     "rtl/cru_sync.v",
     "rtl/cru_clock_gate.v",
     "rtl/cru_sram.v",
+    "rtl/cru_scan_gate.v",
     "rtl/cru_test_phase_table.v",
     "rtl/cru_delay.v",
     "rtl/cru_input.v",

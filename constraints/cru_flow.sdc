@@ -78,6 +78,11 @@ set_input_delay {*}$cfg -min 0 -add_delay [get_ports scan_en]
 set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks cfg_clk]
 set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks clk_core]
 
+# The scan output gates pass scan_en straight to the scan outputs. The enable
+# settles before a shift starts and the outputs are read only while it is
+# high, so this path through the gates is not timed.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
+
 # asynchronous resets
 # Their input delay is 0, because the bound below counts it into the path.
 set_input_delay {*}$core 0 [get_ports rst_core_n]

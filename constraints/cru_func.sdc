@@ -44,29 +44,17 @@ set_output_delay {*}$core -min 0 [get_ports dm_*]
 set_output_delay {*}$core -max 400 [get_ports st_*]
 set_output_delay {*}$core -min 0 [get_ports st_*]
 
-# clk_core: scan chains 0 to 15
-set core_scan_in {}
-set core_scan_out {}
-for {set chain 0} {$chain < 16} {incr chain} {
-  lappend core_scan_in "scan_in\[$chain\]"
-  lappend core_scan_out "scan_out\[$chain\]"
-}
-set_input_delay {*}$core -max 400 [get_ports $core_scan_in]
-set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 400 [get_ports $core_scan_out]
-set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+# scan inputs
+# The scan inputs reach only the scan data pins, which scan_en = 0 shuts off,
+# so they are held constant here and need no budget. The scan outputs are
+# gated by scan_en and stay at 0 in this mode.
+set_case_analysis 0 [get_ports scan_in*]
 
 # cfg_clk: register port
 set_input_delay {*}$cfg -max 5000 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$cfg -min 0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_output_delay {*}$cfg -max 5000 [get_ports {cfg_ack cfg_rdata[*]}]
 set_output_delay {*}$cfg -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
-
-# cfg_clk: scan chain 16
-set_input_delay {*}$cfg -max 5000 [get_ports {scan_in[16]}]
-set_input_delay {*}$cfg -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$cfg -max 5000 [get_ports {scan_out[16]}]
-set_output_delay {*}$cfg -min 0 [get_ports {scan_out[16]}]
 
 # test enable
 set_input_delay {*}$core 0 [get_ports scan_en]

@@ -122,6 +122,7 @@ proc scan_swap {} {
 }
 
 # point scan_out at the last register, taking the tie that held it low
+# (through a buffer, or through the scan output gate whose other input is scan_en)
 proc connect_scan_out {port net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -131,9 +132,18 @@ proc connect_scan_out {port net} {
     if {$old ne "NULL"} { set driver [net_driver $old] }
     if {$driver ne "" && ![string match *dbBTerm* $driver]} {
         set inst [$driver getInst]
-        set inputs [signal_inputs $inst]
-        if {[llength $inputs] == 1 && [[lindex $inputs 0] getNet] ne "NULL"} {
-            set load [lindex $inputs 0]
+        set tied {}
+        foreach input [signal_inputs $inst] {
+            set input_net [$input getNet]
+            if {$input_net eq "NULL"} continue
+            set source [net_driver $input_net]
+            if {$source ne "" && ![string match *dbBTerm* $source] \
+                    && [string match TIE* [[[$source getInst] getMaster] getName]]} {
+                lappend tied $input
+            }
+        }
+        if {[llength $tied] == 1} {
+            set load [lindex $tied 0]
             set old [$load getNet]
             set driver [net_driver $old]
         }

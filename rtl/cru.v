@@ -44,7 +44,11 @@ module cru #(
   localparam LATENCY = OUTPUT_AT + 1;
   localparam DRAIN = 48;
 
-  assign scan_out = 17'd0;
+  cru_scan_gate u_scan_gate (
+    .chain_end(17'd0),
+    .scan_en(scan_en),
+    .scan_out(scan_out)
+  );
 
   // resets
   wire core_released;
@@ -246,10 +250,17 @@ module cru #(
     .read_data(read_data)
   );
 
-  // output-side gate, held for the drain after the last read
+  // output-side gates, held for the drain after the last read
+  // One gate serves each lane group, one the spine (symbol pipeline, coarse
+  // derotation, select and slip) and one the rotator, so that each gated tree
+  // stays local. Every gate has its own copy of the enable register.
+  localparam SPINE_GATE = COPIES;
+  localparam ROTATOR_GATE = COPIES + 1;
+  localparam GATES = COPIES + 2;
+
   reg [5:0] drain;
-  reg output_enable;
-  wire output_clk;
+  reg [GATES-1:0] output_enable;
+  wire [GATES-1:0] output_clk;
 
   always @(posedge clk_core) begin
     if (reset) begin
@@ -262,15 +273,23 @@ module cru #(
   end
 
   always @(posedge clk_core) begin
-    output_enable <= reset | rd_valid | (drain != 6'd0);
+    output_enable <= {GATES{reset | rd_valid | (drain != 6'd0)}};
   end
 
-  cru_clock_gate u_output_gate (
-    .clk(clk_core),
-    .enable(output_enable),
-    .test_enable(scan_en),
-    .gated_clk(output_clk)
-  );
+  genvar gate;
+  generate
+    for (gate = 0; gate < GATES; gate = gate + 1) begin : output_gate
+      cru_clock_gate u_gate (
+        .clk(clk_core),
+        .enable(output_enable[gate]),
+        .test_enable(scan_en),
+        .gated_clk(output_clk[gate])
+      );
+    end
+  endgenerate
+
+  wire spine_clk = output_clk[SPINE_GATE];
+  wire rotator_clk = output_clk[ROTATOR_GATE];
 
   // control pipeline
   reg [OUTPUT_AT:1] valid_line;
@@ -313,7 +332,7 @@ module cru #(
   reg [63:0] symbol_line [COARSE_AT+1:ROTATE_AT];
   reg [15:0] coarse_line [COARSE_AT+1:ROTATE_AT];
 
-  always @(posedge output_clk) begin
+  always @(posedge spine_clk) begin
     symbol_line[COARSE_AT+1] <= read_data;
     coarse_line[COARSE_AT+1] <= {coarse_late, coarse_early};
     for (m = COARSE_AT + 2; m <= ROTATE_AT; m = m + 1) begin
@@ -332,7 +351,7 @@ module cru #(
   cru_coarse #(
     .COPIES(COPIES)
   ) u_coarse (
-    .clk(output_clk),
+    .clk(spine_clk),
     .symbol(read_data),
     .symbol_valid(valid_line[COARSE_AT]),
     .coarse_early(coarse_early),
@@ -362,7 +381,7 @@ module cru #(
         .TEST_PHASES(TEST_PHASES),
         .INDEX(b)
       ) u_lane_early (
-        .clk(output_clk),
+        .clk(output_clk[GROUP]),
         .copy(copy_early[16*GROUP+15:16*GROUP]),
         .mod(copy_mod[2*GROUP+1:2*GROUP]),
         .pilot(copy_pilot[GROUP]),
@@ -374,7 +393,7 @@ module cru #(
         .TEST_PHASES(TEST_PHASES),
         .INDEX(b)
       ) u_lane_late (
-        .clk(output_clk),
+        .clk(output_clk[GROUP]),
         .copy(copy_late[16*GROUP+15:16*GROUP]),
         .mod(copy_mod[2*GROUP+1:2*GROUP]),
         .pilot(copy_pilot[GROUP]),
@@ -383,7 +402,7 @@ module cru #(
       );
 
       cru_bps_window u_window (
-        .clk(output_clk),
+        .clk(output_clk[GROUP]),
         .reset(reset),
         .valid(valid_line[WINDOW_AT]),
         .distance_early(distance_early[11*b+10:11*b]),
@@ -405,7 +424,7 @@ module cru #(
   cru_bps_select #(
     .TEST_PHASES(TEST_PHASES)
   ) u_select (
-    .clk(output_clk),
+    .clk(spine_clk),
     .sum_early(sum_early),
     .sum_late(sum_late),
     .residual_early(residual_early),
@@ -413,7 +432,7 @@ module cru #(
   );
 
   cru_slip u_slip (
-    .clk(output_clk),
+    .clk(spine_clk),
     .reset(reset),
     .residual_early(residual_early),
     .residual_late(residual_late),
@@ -428,7 +447,7 @@ module cru #(
   wire [63:0] rotated;
 
   cru_rotator u_rotator (
-    .clk(output_clk),
+    .clk(rotator_clk),
     .symbol(symbol_line[ROTATE_AT]),
     .coarse_early(coarse_line[ROTATE_AT][7:0]),
     .coarse_late(coarse_line[ROTATE_AT][15:8]),

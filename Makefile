@@ -87,6 +87,74 @@ $(BUILD)/lint/pass: $(STAMPS)/lint.sha
 
 lint: $(BUILD)/lint/pass
 
+# equivalence of the last layout netlist and the RTL
+$(BUILD)/equiv/final.pass: $(LAYOUT_DIR)/final.odb
+	@rm -f $@
+	$(call run_equivalence,$(BUILD)/equiv/final,$(LAYOUT_DIR)/cru_final.v,$(SYNTH_DIR)/run/stages)
+	@touch $@
+
+equiv-final: $(BUILD)/equiv/final.pass
+
+# project checks of the targets that sign-off does not measure
+CHECKS_DIR = $(BUILD)/checks
+CHECK_TIMEOUT_S = 1800
+
+# $(1): name, $(2): script, $(3): settings
+define layout_check
+	@mkdir -p $(CHECKS_DIR)
+	@$(3) timeout $(CHECK_TIMEOUT_S) $(OPENROAD) -threads 1 -exit -no_splash $(2) > $(CHECKS_DIR)/$(1).log 2>&1; \
+	    status=$$?; grep -v -E '^\[(INFO|WARNING)' $(CHECKS_DIR)/$(1).log; \
+	    [ $$status -eq 0 ] || { echo "$(1): FAIL (exit $$status, log $(CHECKS_DIR)/$(1).log)"; exit 1; }
+endef
+
+check-slvt:
+	$(call layout_check,slvt,scripts/check_slvt.tcl)
+
+check-fanout:
+	$(call layout_check,fanout,scripts/check_fanout.tcl)
+
+stage-fill:
+	$(call layout_check,stage_fill,scripts/stage_fill.tcl)
+
+check-insertion:
+	$(call layout_check,insertion_func_slow,scripts/check_insertion.tcl,INSERTION_MODE=func INSERTION_CORNER=slow)
+	$(call layout_check,insertion_func_fast,scripts/check_insertion.tcl,INSERTION_MODE=func INSERTION_CORNER=fast)
+	$(call layout_check,insertion_shift_slow,scripts/check_insertion.tcl,INSERTION_MODE=shift INSERTION_CORNER=slow)
+	$(call layout_check,insertion_shift_fast,scripts/check_insertion.tcl,INSERTION_MODE=shift INSERTION_CORNER=fast)
+
+xcheck:
+	SIM='$(SIM)' scripts/xcheck
+
+scan-shift:
+	SIM='$(SIM)' OPENROAD='$(OPENROAD)' scripts/scan_shift
+
+project-checks:
+	$(MAKE) -k check-slvt check-fanout stage-fill check-insertion xcheck scan-shift check-floorplan
+
+# sign-off command and its configuration
+SIGNOFF = signoff
+SIGNOFF_CONFIG = signoff/cru.toml
+
+check-flow: $(LAYOUT_DIR)/final.odb
+	$(PYTHON) scripts/check_flow.py $(LAYOUT_DIR) signoff/pending
+
+signoff-early: $(LAYOUT_DIR)/place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
+
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+
+# every landing: function, the flow through detailed routing and its checks
+ci: signoff-function
+	$(MAKE) synth finish
+	$(MAKE) signoff-early check-floorplan check-flow equiv-final
+
+# the whole sign-off from the sources
+signoff: synth finish views
+	$(MAKE) equiv-final check-flow project-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cru
+
 FORCE:
 
-.PHONY: all synth equiv bench lint FORCE
+.PHONY: all synth equiv equiv-final bench lint check-flow signoff-early signoff-function ci signoff FORCE \
+    check-slvt check-fanout stage-fill check-insertion xcheck scan-shift project-checks

@@ -237,7 +237,8 @@ proc buffered_nets {net} {
     for {set index 0} {$index < [llength $nets] && $index < 256} {incr index} {
         foreach iterm [[lindex $nets $index] getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [single_input $inst] eq "" || [string match SDFH* [[$inst getMaster] getName]]} continue
+            set through [expr {[single_input $inst] ne "" || [string match u_scan_gate.* [$inst getName]]}]
+            if {![$iterm isInputSignal] || !$through || [string match SDFH* [[$inst getMaster] getName]]} continue
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
             }

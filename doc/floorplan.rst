@@ -1,0 +1,106 @@
+Floorplan and clocking
+======================
+
+The block is one rectangle with the SRAM row along its south edge and the
+logic above it, flowing west to east from the equalizer pins to the demapper
+pins. The scripts in ``flow/`` find every object by query (macros by master,
+pins by prefix, registers by clock), so the floorplan follows the netlist.
+The figures below are those that ``flow/floorplan.tcl`` printed for the
+netlist at ``TEST_PHASES`` = 20 (run 3 in runs/).
+
+Outline
+-------
+
+The core is sized from the synthesized cell area, the growth of the scan
+flip-flops that replace the plain ones after the floorplan, and the macros,
+at 63% starting utilization and an aspect ratio of 3:2.
+
+.. table:: Outline derivation
+
+   ==================================  ==============
+   item                                area (um2)
+   ==================================  ==============
+   synthesized standard cells          11,156.0
+   scan flip-flops over plain ones     1,268.3
+   10 macros of 16.72 x 42.00 um       7,022.4
+   total                               19,446.7
+   core at 63%                         30,867.8
+   core after snapping, 215.19 x       30,909.9
+   143.64 um (1.498:1)
+   ==================================  ==============
+
+The die adds a margin of 2.16 um on every side (219.51 x 147.96 um). The
+outline is fixed at RTL freeze.
+
+SRAM row
+--------
+
+The ten ``fakeram_256x64`` macros stand in one row flush with the core's
+south-west corner. Every macro has its pins on its west edge on M4, so the
+macros face each other in pairs, the first of a pair mirrored (MY) and the
+second unmirrored (R0), with a 4.0 um pin channel between them. Pairs stand
+back to back, 0.072 um apart, because abutting macros break the M4 wide-metal
+spacing rule. The row is 10 x 16.72 + 5 x 4.0 + 4 x 0.072 = 187.49 um long.
+
+A row of standard cells narrower than 14 um beside a macro gets no tap, so
+every channel and every gap between pairs is a hard placement blockage. The
+strip east of the row is 215.19 - 187.49 = 27.70 um wide and keeps its taps.
+Had the core been narrower than the row plus 14 um, the script would fold the
+row into two rows of five from the same corner.
+
+The macro inputs need about 50 ps of hold at every corner, about five delay
+buffers an input at the fast corner. A band of 2.97 um above the row is held
+at 50% placement density for them (740 inputs x 5 buffers x 0.0729 um2 =
+269.7 um2).
+
+Pins
+----
+
+.. table:: Pin placement
+
+   ==========  ==============================================  =========
+   edge        ports                                           layer
+   ==========  ==============================================  =========
+   west        ``eq_*``                                        M4
+   east        ``dm_*``                                        M4
+   north       ``clk_core`` (middle of the edge), ``cfg_*``,   M5
+               ``st_*``, ``scan_*``, ``rst_core_n``,
+               ``cfg_clk``, ``rst_cfg_n``
+   ==========  ==============================================  =========
+
+Power grid
+----------
+
+Signals route on M2 to M7, within the M1 to M7 of the specification. Power
+uses M1 and M2 rails under the rows, straps on M5 (0.12 um), M6 (0.288 um) and
+M7 (0.544 um) at a pitch of 5.4 um, and M8 and M9 straps of 1.6 um at a pitch
+of 10.8 um, which are the block's supply pins. The SRAMs' M4 supply pins are
+reached from the M5 straps that cross them. The M6 to M7 and M8 to M9 vias use
+cut pitches of 0.078 and 0.114 um, because the default arrays break the via
+spacing rules. Static IR drop is judged by the sign-off command with 2.5 mW
+for each SRAM, fed from the top straps.
+
+Clock tree
+----------
+
+``clk_core`` enters at the middle of the north edge. The tree builder buffers
+it with SLVT buffers on M5 wiring down to the sinks, with the skew bounded at
+30 ps. The clock gates stand at lane-group level: one gate for each of the ten
+lane groups (two test phases each, lanes and windows), one for the spine
+(symbol pipeline, coarse derotation, select and slip), one for the rotator and
+one for the pilot estimator. The SRAM clock pins are taken off the net before
+the tree is built and hung on the register tree afterwards, so that the
+macros are not balanced on a tree of their own. The insertion delay cap of
+380 ps is the tree's main constraint. ``cfg_clk`` gets its own small tree.
+
+Scan
+----
+
+After the floorplan every flip-flop is swapped for the scan flip-flop of the
+same drive and threshold voltage. After the first global placement the
+``clk_core`` registers are cut into 16 columns from west to east, each column
+is ordered down its west half and up its east half, and each becomes one
+chain. The 218 ``cfg_clk`` registers form chain 16. No chain ends on a
+synchronizer's first stage. Each chain ends on the scan output gate of its
+port, which holds the output at 0 while ``scan_en`` is low. The chain list is
+written to ``build/layout/scan_chains.txt``.

@@ -1,0 +1,66 @@
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/config.tcl
+
+proc fail {message} {
+    puts "FAIL $message"
+    exit 1
+}
+
+proc require {args} {
+    foreach file $args {
+        if {![file readable $file]} { fail "$file is missing" }
+    }
+}
+
+# the routed database once there is one, else the placed one
+proc layout_def {} {
+    set def [env_or CHECK_DEF ""]
+    if {$def eq ""} {
+        set def $::layout_dir/final.def
+        if {![file exists $def]} { set def $::layout_dir/place.def }
+    }
+    require $def
+    return $def
+}
+
+proc read_layout {def} {
+    require $::tech_lef {*}$::cell_lefs $::macro_lef
+    read_lef $::tech_lef
+    foreach lef $::cell_lefs { read_lef $lef }
+    read_lef $::macro_lef
+    read_def $def
+    set block [ord::get_db_block]
+    if {$block eq "NULL" || [llength [$block getInsts]] == 0} { fail "$def holds no placed instances" }
+    return $block
+}
+
+proc read_corner_libraries {corners} {
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        require {*}$::libs($corner)
+        foreach lib $::libs($corner) {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
+    }
+}
+
+# flip-flops and latches, scan or not
+proc is_register {inst} {
+    regexp {^(SDF|DFF|DHL|DLL)[^_]*_ASAP7} [[$inst getMaster] getName]
+}
+
+# a clock tree is built once the clock port drives buffers rather than registers
+proc tree_built {block} {
+    set net [[$block findBTerm clk_core] getNet]
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_register [$iterm getInst]]} { incr registers } else { incr others }
+    }
+    expr {$registers < 16 && $others > 0}
+}

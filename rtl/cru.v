@@ -301,6 +301,13 @@ module cru #(
   integer k;
   integer m;
 
+  // one copy of the coarse stage's valid for each quarter of the symbol gates
+  reg [7:0] coarse_valid;
+
+  always @(posedge clk_core) begin
+    coarse_valid <= {8{valid_line[COARSE_AT-1]}};
+  end
+
   always @(posedge clk_core) begin
     valid_line <= {valid_line[OUTPUT_AT-1:1], rd_valid};
     sof_line <= {sof_line[OUTPUT_AT-1:1], rd_sof};
@@ -316,6 +323,8 @@ module cru #(
   // track phase
   wire [7:0] coarse_early;
   wire [7:0] coarse_late;
+  wire [23:0] table_early;
+  wire [23:0] table_late;
 
   cru_interp u_interp (
     .clk(clk_core),
@@ -325,7 +334,9 @@ module cru #(
     .rd_phase_start(rd_phase_start),
     .rd_phase_step(rd_phase_step),
     .coarse_early(coarse_early),
-    .coarse_late(coarse_late)
+    .coarse_late(coarse_late),
+    .table_early(table_early),
+    .table_late(table_late)
   );
 
   // symbol and coarse index pipeline
@@ -353,9 +364,11 @@ module cru #(
   ) u_coarse (
     .clk(spine_clk),
     .symbol(read_data),
-    .symbol_valid(valid_line[COARSE_AT]),
+    .symbol_valid(coarse_valid),
     .coarse_early(coarse_early),
     .coarse_late(coarse_late),
+    .table_early(table_early),
+    .table_late(table_late),
     .mod({mod_high_line[COARSE_AT], mod_low_line[COARSE_AT]}),
     .pilot(pilot_line[COARSE_AT]),
     .pilot_code(code_line[COARSE_AT]),
@@ -418,6 +431,8 @@ module cru #(
   wire [15:0] residual_late;
   wire [15:0] corrected_early;
   wire [15:0] corrected_late;
+  wire [15:0] corrected_early_copy;
+  wire [15:0] corrected_late_copy;
   wire slip;
   wire slip_dir;
 
@@ -439,6 +454,8 @@ module cru #(
     .frame_first(sof_line[SLIP_AT]),
     .corrected_early(corrected_early),
     .corrected_late(corrected_late),
+    .corrected_early_copy(corrected_early_copy),
+    .corrected_late_copy(corrected_late_copy),
     .slip(slip),
     .slip_dir(slip_dir)
   );
@@ -453,6 +470,8 @@ module cru #(
     .coarse_late(coarse_line[ROTATE_AT][15:8]),
     .corrected_early(corrected_early),
     .corrected_late(corrected_late),
+    .corrected_early_copy(corrected_early_copy),
+    .corrected_late_copy(corrected_late_copy),
     .rotated(rotated)
   );
 

@@ -3,9 +3,11 @@ module cru_coarse #(
 ) (
   input clk,
   input [63:0] symbol,
-  input symbol_valid,
+  input [7:0] symbol_valid,
   input [7:0] coarse_early,
   input [7:0] coarse_late,
+  input [23:0] table_early,
+  input [23:0] table_late,
   input [1:0] mod,
   input pilot,
   input [3:0] pilot_code,
@@ -180,6 +182,21 @@ module cru_coarse #(
     end
   endfunction
 
+  // The coefficient copy for the high sample byte keeps each register bit on
+  // half of the multiplier.
+  function signed [24:0] split_product;
+    input [15:0] sample;
+    input [8:0] coefficient_by_low;
+    input [8:0] coefficient_by_high;
+    reg signed [24:0] low;
+    reg signed [24:0] high;
+    begin
+      low = $signed({1'b0, sample[7:0]}) * $signed(coefficient_by_low);
+      high = $signed(sample[15:8]) * $signed(coefficient_by_high);
+      split_product = low + (high <<< 8);
+    end
+  endfunction
+
   // side information
   reg [1:0] mod_1;
   reg pilot_1;
@@ -204,57 +221,85 @@ module cru_coarse #(
     for (part = 0; part < 2; part = part + 1) begin : lane
       wire [7:0] coarse = (part == 0) ? coarse_early : coarse_late;
 
-      // table and quadrant, symbol zero outside frames, coefficients once for each product
-      wire [5:0] index = coarse[5:0];
-      wire [8:0] sine_part = {1'b0, coarse_below(index)};
-      wire [8:0] cosine_part = {1'b0, coarse_above(~index)};
+      // table and quadrant, symbol zero outside frames, operands once for each product
+      wire [23:0] table_index = (part == 0) ? table_early : table_late;
+      wire [7:0] sine_low = coarse_below(coarse[5:0]);
+      wire [7:0] sine_high = coarse_below(table_index[5:0]);
+      wire [7:0] cosine_low = coarse_above(~table_index[13:8]);
+      wire [7:0] cosine_high = coarse_above(~table_index[21:16]);
+      wire [8:0] sine_part = {1'b0, sine_high[7:4], sine_low[3:0]};
+      wire [8:0] cosine_part = {1'b0, cosine_high[7:4], cosine_low[3:0]};
 
       reg signed [8:0] cosine_for_i;
       reg signed [8:0] cosine_for_q;
       reg signed [8:0] sine_for_i;
       reg signed [8:0] sine_for_q;
-      reg signed [15:0] in_i_1;
-      reg signed [15:0] in_q_1;
+      reg [8:0] cosine_for_i_copy;
+      reg [8:0] cosine_for_q_copy;
+      reg [8:0] sine_for_i_copy;
+      reg [8:0] sine_for_q_copy;
+      reg [15:0] in_i_for_cosine;
+      reg [15:0] in_i_for_sine;
+      reg [15:0] in_q_for_cosine;
+      reg [15:0] in_q_for_sine;
 
       always @(posedge clk) begin
         case (coarse[7:6])
           2'd0: begin
             cosine_for_i <= cosine_part;
+            cosine_for_i_copy <= cosine_part;
             sine_for_i <= sine_part;
+            sine_for_i_copy <= sine_part;
           end
           2'd1: begin
             cosine_for_i <= -sine_part;
+            cosine_for_i_copy <= -sine_part;
             sine_for_i <= cosine_part;
+            sine_for_i_copy <= cosine_part;
           end
           2'd2: begin
             cosine_for_i <= -cosine_part;
+            cosine_for_i_copy <= -cosine_part;
             sine_for_i <= -sine_part;
+            sine_for_i_copy <= -sine_part;
           end
           default: begin
             cosine_for_i <= sine_part;
+            cosine_for_i_copy <= sine_part;
             sine_for_i <= -cosine_part;
+            sine_for_i_copy <= -cosine_part;
           end
         endcase
         case (coarse[7:6])
           2'd0: begin
             cosine_for_q <= cosine_part;
+            cosine_for_q_copy <= cosine_part;
             sine_for_q <= sine_part;
+            sine_for_q_copy <= sine_part;
           end
           2'd1: begin
             cosine_for_q <= -sine_part;
+            cosine_for_q_copy <= -sine_part;
             sine_for_q <= cosine_part;
+            sine_for_q_copy <= cosine_part;
           end
           2'd2: begin
             cosine_for_q <= -cosine_part;
+            cosine_for_q_copy <= -cosine_part;
             sine_for_q <= -sine_part;
+            sine_for_q_copy <= -sine_part;
           end
           default: begin
             cosine_for_q <= sine_part;
+            cosine_for_q_copy <= sine_part;
             sine_for_q <= -cosine_part;
+            sine_for_q_copy <= -cosine_part;
           end
         endcase
-        in_i_1 <= symbol_valid ? symbol[part*32 +: 16] : 16'd0;
-        in_q_1 <= symbol_valid ? symbol[part*32+16 +: 16] : 16'd0;
+        in_i_for_cosine <= symbol_valid[4*part] ? symbol[part*32 +: 16] : 16'd0;
+        in_i_for_sine <= symbol_valid[4*part+1] ? symbol[part*32 +: 16] : 16'd0;
+        in_q_for_cosine <= symbol_valid[4*part+2] ? symbol[part*32+16 +: 16] : 16'd0;
+        in_q_for_sine <= symbol_valid[4*part+3] ? symbol[part*32+16 +: 16] : 16'd0;
       end
 
       // products
@@ -264,10 +309,10 @@ module cru_coarse #(
       reg signed [24:0] i_sine;
 
       always @(posedge clk) begin
-        i_cosine <= in_i_1 * cosine_for_i;
-        q_sine <= in_q_1 * sine_for_i;
-        q_cosine <= in_q_1 * cosine_for_q;
-        i_sine <= in_i_1 * sine_for_q;
+        i_cosine <= split_product(in_i_for_cosine, cosine_for_i, cosine_for_i_copy);
+        q_sine <= split_product(in_q_for_sine, sine_for_i, sine_for_i_copy);
+        q_cosine <= split_product(in_q_for_cosine, cosine_for_q, cosine_for_q_copy);
+        i_sine <= split_product(in_i_for_sine, sine_for_q, sine_for_q_copy);
       end
 
       // sums, rounding and saturation

@@ -11,7 +11,7 @@ module cru_delay (
   reg [11:0] count;
   reg [9:0] write_bank;
   reg [9:0] read_bank;
-  reg [9:0] read_bank_late;
+  reg [9:0] read_bank_late [0:3];
   reg [63:0] read_word;
   wire [9:0] bank_enable;
   wire [639:0] bank_data;
@@ -58,21 +58,30 @@ module cru_delay (
     end
   endgenerate
 
-  // read select
+  // read select, one copy of the bank select for each 16-bit part of the word
+  integer k;
+
   always @(posedge clk) begin
-    read_bank_late <= read_bank;
+    for (k = 0; k < 4; k = k + 1) begin
+      read_bank_late[k] <= read_bank;
+    end
   end
 
-  assign selected_word = ({64{read_bank_late[0]}} & bank_data[63:0])
-                       | ({64{read_bank_late[1]}} & bank_data[127:64])
-                       | ({64{read_bank_late[2]}} & bank_data[191:128])
-                       | ({64{read_bank_late[3]}} & bank_data[255:192])
-                       | ({64{read_bank_late[4]}} & bank_data[319:256])
-                       | ({64{read_bank_late[5]}} & bank_data[383:320])
-                       | ({64{read_bank_late[6]}} & bank_data[447:384])
-                       | ({64{read_bank_late[7]}} & bank_data[511:448])
-                       | ({64{read_bank_late[8]}} & bank_data[575:512])
-                       | ({64{read_bank_late[9]}} & bank_data[639:576]);
+  genvar part;
+  generate
+    for (part = 0; part < 4; part = part + 1) begin : select
+      assign selected_word[16*part +: 16] = ({16{read_bank_late[part][0]}} & bank_data[16*part +: 16])
+                                          | ({16{read_bank_late[part][1]}} & bank_data[64+16*part +: 16])
+                                          | ({16{read_bank_late[part][2]}} & bank_data[128+16*part +: 16])
+                                          | ({16{read_bank_late[part][3]}} & bank_data[192+16*part +: 16])
+                                          | ({16{read_bank_late[part][4]}} & bank_data[256+16*part +: 16])
+                                          | ({16{read_bank_late[part][5]}} & bank_data[320+16*part +: 16])
+                                          | ({16{read_bank_late[part][6]}} & bank_data[384+16*part +: 16])
+                                          | ({16{read_bank_late[part][7]}} & bank_data[448+16*part +: 16])
+                                          | ({16{read_bank_late[part][8]}} & bank_data[512+16*part +: 16])
+                                          | ({16{read_bank_late[part][9]}} & bank_data[576+16*part +: 16]);
+    end
+  endgenerate
 
   always @(posedge clk) begin
     read_word <= selected_word;

@@ -115,10 +115,22 @@ module cru_input (
   end
 
   // frame records
+  // read_pointer has one copy for each group of read loads
+  localparam POINTERS = 20;
+  localparam CONTROL = 0;
+  localparam PHASE = 1;
+  localparam FREQUENCY = 3;
+  localparam NEXT_PHASE = 5;
+  localparam NEXT_FREQUENCY = 7;
+  localparam FAR_PHASE = 9;
+  localparam INTERVALS = 11;
+  localparam PATTERN = 12;
+  localparam TRACK_START = 16;
+  localparam TRACK_STEP = 18;
   reg [3:0] record_valid;
   reg [3:0] record_forward;
   reg [1:0] write_pointer;
-  reg [1:0] read_pointer;
+  reg [1:0] read_pointer [0:POINTERS-1];
   reg [11:0] record_start [0:3];
   reg [10:0] record_length [0:3];
   reg [1:0] record_mod [0:3];
@@ -129,14 +141,25 @@ module cru_input (
   reg [31:0] record_track_start [0:3];
   reg [31:0] record_track_step [0:3];
   wire [1:0] newest;
-  wire [1:0] second;
-  wire [1:0] third;
+  wire [1:0] second [0:POINTERS-1];
+  wire [1:0] third [0:POINTERS-1];
+  wire second_ready [0:POINTERS-1];
+  wire third_ready [0:POINTERS-1];
   wire start_hit;
   wire head_kept;
+  integer k;
 
   assign newest = write_pointer - 2'd1;
-  assign second = read_pointer + 2'd1;
-  assign third = read_pointer + 2'd2;
+
+  genvar c;
+  generate
+    for (c = 0; c < POINTERS; c = c + 1) begin : pointer
+      assign second[c] = read_pointer[c] + 2'd1;
+      assign third[c] = read_pointer[c] + 2'd2;
+      assign second_ready[c] = record_valid[second[c]] & record_forward[second[c]];
+      assign third_ready[c] = record_valid[third[c]] & record_forward[third[c]];
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (accept) begin
@@ -158,8 +181,8 @@ module cru_input (
       record_interval[newest] <= forward_interval;
     end
     if (track_valid) begin
-      record_track_start[read_pointer] <= track_start;
-      record_track_step[read_pointer] <= track_step;
+      record_track_start[read_pointer[CONTROL]] <= track_start;
+      record_track_step[read_pointer[CONTROL]] <= track_step;
     end
   end
 
@@ -168,7 +191,9 @@ module cru_input (
       record_valid <= 4'd0;
       record_forward <= 4'd0;
       write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      for (k = 0; k < POINTERS; k = k + 1) begin
+        read_pointer[k] <= 2'd0;
+      end
     end else begin
       if (accept) begin
         record_valid[write_pointer] <= 1'b1;
@@ -179,8 +204,10 @@ module cru_input (
         record_forward[newest] <= 1'b1;
       end
       if (start_hit) begin
-        record_valid[read_pointer] <= 1'b0;
-        read_pointer <= read_pointer + 2'd1;
+        record_valid[read_pointer[CONTROL]] <= 1'b0;
+        for (k = 0; k < POINTERS; k = k + 1) begin
+          read_pointer[k] <= read_pointer[k] + 2'd1;
+        end
       end
     end
   end
@@ -212,12 +239,8 @@ module cru_input (
 
   // smoother job at the deadline
   wire deadline_hit;
-  wire second_ready;
-  wire third_ready;
 
-  assign deadline_hit = record_valid[read_pointer] & record_forward[read_pointer] & (record_start[read_pointer] == deadline_position);
-  assign second_ready = record_valid[second] & record_forward[second];
-  assign third_ready = record_valid[third] & record_forward[third];
+  assign deadline_hit = record_valid[read_pointer[CONTROL]] & record_forward[read_pointer[CONTROL]] & (record_start[read_pointer[CONTROL]] == deadline_position);
 
   always @(posedge clk) begin
     if (reset) begin
@@ -227,16 +250,21 @@ module cru_input (
     end
   end
 
-  assign job_phase = record_phase[read_pointer];
-  assign job_frequency = record_frequency[read_pointer];
-  assign job_full = record_length[read_pointer][10];
-  assign job_next_valid = second_ready | third_ready;
-  assign job_next_phase = second_ready ? record_phase[second] : record_phase[third];
-  assign job_next_frequency = second_ready ? record_frequency[second] : record_frequency[third];
-  assign job_next_interval = second_ready ? record_interval[second] : record_interval[third];
-  assign job_far_valid = second_ready & third_ready;
-  assign job_far_phase = record_phase[third];
-  assign job_far_interval = record_interval[third];
+  assign job_phase[15:0] = record_phase[read_pointer[PHASE]][15:0];
+  assign job_phase[31:16] = record_phase[read_pointer[PHASE+1]][31:16];
+  assign job_frequency[15:0] = record_frequency[read_pointer[FREQUENCY]][15:0];
+  assign job_frequency[31:16] = record_frequency[read_pointer[FREQUENCY+1]][31:16];
+  assign job_full = record_length[read_pointer[CONTROL]][10];
+  assign job_next_valid = second_ready[INTERVALS] | third_ready[INTERVALS];
+  assign job_next_phase[15:0] = second_ready[NEXT_PHASE] ? record_phase[second[NEXT_PHASE]][15:0] : record_phase[third[NEXT_PHASE]][15:0];
+  assign job_next_phase[31:16] = second_ready[NEXT_PHASE+1] ? record_phase[second[NEXT_PHASE+1]][31:16] : record_phase[third[NEXT_PHASE+1]][31:16];
+  assign job_next_frequency[15:0] = second_ready[NEXT_FREQUENCY] ? record_frequency[second[NEXT_FREQUENCY]][15:0] : record_frequency[third[NEXT_FREQUENCY]][15:0];
+  assign job_next_frequency[31:16] = second_ready[NEXT_FREQUENCY+1] ? record_frequency[second[NEXT_FREQUENCY+1]][31:16] : record_frequency[third[NEXT_FREQUENCY+1]][31:16];
+  assign job_next_interval = second_ready[INTERVALS] ? record_interval[second[INTERVALS]] : record_interval[third[INTERVALS]];
+  assign job_far_valid = second_ready[INTERVALS] & third_ready[INTERVALS];
+  assign job_far_phase[15:0] = record_phase[third[FAR_PHASE]][15:0];
+  assign job_far_phase[31:16] = record_phase[third[FAR_PHASE+1]][31:16];
+  assign job_far_interval = record_interval[third[INTERVALS]];
 
   // output-side framing
   reg [9:0] frame_left;
@@ -246,11 +274,14 @@ module cru_input (
   wire [10:0] head_rest;
   wire [63:0] head_pattern;
 
-  assign start_hit = record_valid[read_pointer] & (record_start[read_pointer] == read_next);
-  assign head_length = record_length[read_pointer];
+  assign start_hit = record_valid[read_pointer[CONTROL]] & (record_start[read_pointer[CONTROL]] == read_next);
+  assign head_length = record_length[read_pointer[CONTROL]];
   assign head_kept = |head_length[10:4];
   assign head_rest = head_length - 11'd1;
-  assign head_pattern = record_pattern[read_pointer];
+  assign head_pattern[15:0] = record_pattern[read_pointer[PATTERN]][15:0];
+  assign head_pattern[31:16] = record_pattern[read_pointer[PATTERN+1]][31:16];
+  assign head_pattern[47:32] = record_pattern[read_pointer[PATTERN+2]][47:32];
+  assign head_pattern[63:48] = record_pattern[read_pointer[PATTERN+3]][63:48];
 
   always @(posedge clk) begin
     if (reset) begin
@@ -280,11 +311,13 @@ module cru_input (
 
   always @(posedge clk) begin
     if (start_hit) begin
-      rd_mod <= record_mod[read_pointer];
+      rd_mod <= record_mod[read_pointer[CONTROL]];
       rd_pilot_code <= head_pattern[3:0];
       code_shift <= head_pattern[63:4];
-      rd_phase_start <= record_track_start[read_pointer];
-      rd_phase_step <= record_track_step[read_pointer];
+      rd_phase_start[15:0] <= record_track_start[read_pointer[TRACK_START]][15:0];
+      rd_phase_start[31:16] <= record_track_start[read_pointer[TRACK_START+1]][31:16];
+      rd_phase_step[15:0] <= record_track_step[read_pointer[TRACK_STEP]][15:0];
+      rd_phase_step[31:16] <= record_track_step[read_pointer[TRACK_STEP+1]][31:16];
     end else begin
       rd_pilot_code <= code_shift[3:0];
       code_shift <= {4'd0, code_shift[59:4]};

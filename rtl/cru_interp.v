@@ -6,7 +6,9 @@ module cru_interp (
   input [31:0] rd_phase_start,
   input [31:0] rd_phase_step,
   output [7:0] coarse_early,
-  output [7:0] coarse_late
+  output [7:0] coarse_late,
+  output [23:0] table_early,
+  output [23:0] table_late
 );
 
   localparam LATENCY = 2;
@@ -31,15 +33,22 @@ module cru_interp (
   wire [31:0] theta_late = theta + {step[30:0], 1'b0} + 32'h00800000;
   wire [31:0] theta_early = theta + 32'h00800000;
 
+  // three more copies of each index, one for each half of the two coarse tables
   reg [7:0] index_early;
   reg [7:0] index_late;
+  reg [23:0] index_early_copy;
+  reg [23:0] index_late_copy;
 
   always @(posedge clk) begin
     index_early <= theta_early[31:24];
     index_late <= theta_late[31:24];
+    index_early_copy <= {3{theta_early[31:24]}};
+    index_late_copy <= {3{theta_late[31:24]}};
   end
 
   assign coarse_early = index_early;
   assign coarse_late = index_late;
+  assign table_early = index_early_copy;
+  assign table_late = index_late_copy;
 
 endmodule

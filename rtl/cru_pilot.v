@@ -22,9 +22,14 @@ module cru_pilot (
   reg [18:0] pair_q;
   reg [23:0] sum_i;
   reg [23:0] sum_q;
+  reg sum_i_sign;
   reg [25:0] x;
   reg [25:0] y;
+  reg [2:0] y_sign;
   reg [19:0] angle;
+  reg [3:0] iteration_for_x [0:4];
+  reg [3:0] iteration_for_y [0:4];
+  integer k;
 
   // sequence
   always @(posedge clk) begin
@@ -77,12 +82,21 @@ module cru_pilot (
     pair_q <= {term_early_q[17], term_early_q} + {term_late_q[17], term_late_q};
   end
 
+  // sum_i_sign is a copy of sum_i[23] for the start of y and angle
+  wire [23:0] sum_i_first;
+  wire [23:0] sum_i_added;
+
+  assign sum_i_first = {{5{pair_i[18]}}, pair_i};
+  assign sum_i_added = sum_i + {{5{pair_i[18]}}, pair_i};
+
   always @(posedge clk) begin
     if (step == 6'd2) begin
-      sum_i <= {{5{pair_i[18]}}, pair_i};
+      sum_i <= sum_i_first;
+      sum_i_sign <= sum_i_first[23];
       sum_q <= {{5{pair_q[18]}}, pair_q};
     end else if (step >= 6'd3 && step <= 6'd17) begin
-      sum_i <= sum_i + {{5{pair_i[18]}}, pair_i};
+      sum_i <= sum_i_added;
+      sum_i_sign <= sum_i_added[23];
       sum_q <= sum_q + {{5{pair_q[18]}}, pair_q};
     end
   end
@@ -93,8 +107,13 @@ module cru_pilot (
   wire [25:0] wide_q;
   wire signed [25:0] x_signed;
   wire signed [25:0] y_signed;
+  wire [25:0] x_by_copy [0:4];
+  wire [25:0] y_by_copy [0:4];
   wire [25:0] x_shifted;
   wire [25:0] y_shifted;
+  wire [25:0] y_start;
+  wire [25:0] y_up;
+  wire [25:0] y_down;
   wire [19:0] rounded;
 
   always @(*) begin
@@ -122,27 +141,60 @@ module cru_pilot (
   assign wide_q = {{2{sum_q[23]}}, sum_q};
   assign x_signed = x;
   assign y_signed = y;
-  assign x_shifted = x_signed >>> iteration;
-  assign y_shifted = y_signed >>> iteration;
   assign rounded = angle + 20'd8;
+
+  // Each shifter slice takes its own copy of iteration, and each of x, y and
+  // angle its own copy of the sign of y.
+  assign x_by_copy[0] = x_signed >>> iteration_for_x[0];
+  assign x_by_copy[1] = x_signed >>> iteration_for_x[1];
+  assign x_by_copy[2] = x_signed >>> iteration_for_x[2];
+  assign x_by_copy[3] = x_signed >>> iteration_for_x[3];
+  assign x_by_copy[4] = x_signed >>> iteration_for_x[4];
+  assign y_by_copy[0] = y_signed >>> iteration_for_y[0];
+  assign y_by_copy[1] = y_signed >>> iteration_for_y[1];
+  assign y_by_copy[2] = y_signed >>> iteration_for_y[2];
+  assign y_by_copy[3] = y_signed >>> iteration_for_y[3];
+  assign y_by_copy[4] = y_signed >>> iteration_for_y[4];
+  assign x_shifted = {x_by_copy[4][25:20], x_by_copy[3][19:15], x_by_copy[2][14:10], x_by_copy[1][9:5], x_by_copy[0][4:0]};
+  assign y_shifted = {y_by_copy[4][25:20], y_by_copy[3][19:15], y_by_copy[2][14:10], y_by_copy[1][9:5], y_by_copy[0][4:0]};
+  assign y_start = sum_i_sign ? -wide_q : wide_q;
+  assign y_up = y + x_shifted;
+  assign y_down = y - x_shifted;
 
   always @(posedge clk) begin
     if (step == 6'd18) begin
       x <= sum_i[23] ? -wide_i : wide_i;
-      y <= sum_i[23] ? -wide_q : wide_q;
-      angle <= sum_i[23] ? 20'd524288 : 20'd0;
+      y <= y_start;
+      y_sign <= {3{y_start[25]}};
+      angle <= sum_i_sign ? 20'd524288 : 20'd0;
       iteration <= 4'd0;
+      for (k = 0; k < 5; k = k + 1) begin
+        iteration_for_x[k] <= 4'd0;
+        iteration_for_y[k] <= 4'd0;
+      end
     end else if (step >= 6'd19 && step <= 6'd34) begin
-      if (~y[25]) begin
+      if (~y_sign[0]) begin
         x <= x + y_shifted;
-        y <= y - x_shifted;
-        angle <= angle + arc;
       end else begin
         x <= x - y_shifted;
-        y <= y + x_shifted;
+      end
+      if (~y_sign[1]) begin
+        y <= y_down;
+        y_sign <= {3{y_down[25]}};
+      end else begin
+        y <= y_up;
+        y_sign <= {3{y_up[25]}};
+      end
+      if (~y_sign[2]) begin
+        angle <= angle + arc;
+      end else begin
         angle <= angle - arc;
       end
       iteration <= iteration + 4'd1;
+      for (k = 0; k < 5; k = k + 1) begin
+        iteration_for_x[k] <= iteration_for_x[k] + 4'd1;
+        iteration_for_y[k] <= iteration_for_y[k] + 4'd1;
+      end
     end
     if (step == 6'd35) begin
       phase <= rounded[19:4];

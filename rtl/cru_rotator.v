@@ -5,6 +5,8 @@ module cru_rotator (
   input [7:0] coarse_late,
   input [15:0] corrected_early,
   input [15:0] corrected_late,
+  input [15:0] corrected_early_copy,
+  input [15:0] corrected_late_copy,
   output [63:0] rotated
 );
 
@@ -438,6 +440,26 @@ module cru_rotator (
     end
   endfunction
 
+  // Each operand copy meets one half of the other operand, so that every
+  // register bit feeds a quarter of the multiplier.
+  function signed [32:0] split_product;
+    input [15:0] symbol_by_low;
+    input [15:0] symbol_by_high;
+    input [16:0] coefficient_by_low;
+    input [16:0] coefficient_by_high;
+    reg signed [32:0] low_low;
+    reg signed [32:0] high_low;
+    reg signed [32:0] low_high;
+    reg signed [32:0] high_high;
+    begin
+      low_low = $signed({1'b0, symbol_by_low[7:0]}) * $signed({1'b0, coefficient_by_low[7:0]});
+      high_low = $signed(symbol_by_low[15:8]) * $signed({1'b0, coefficient_by_high[7:0]});
+      low_high = $signed({1'b0, symbol_by_high[7:0]}) * $signed(coefficient_by_low[16:8]);
+      high_high = $signed(symbol_by_high[15:8]) * $signed(coefficient_by_high[16:8]);
+      split_product = low_low + (high_low <<< 8) + (low_high <<< 8) + (high_high <<< 16);
+    end
+  endfunction
+
   // symbol pipeline
   reg [63:0] symbol_1;
   reg [63:0] symbol_2;
@@ -457,25 +479,56 @@ module cru_rotator (
       wire [15:0] phase = {coarse + corrected[15:8], corrected[7:0]};
       wire [6:0] index = phase[13:7];
 
-      reg [6:0] index_1;
+      // the sine slices take their index from the second copy of the residual
+      wire [15:0] corrected_copy = (part == 0) ? corrected_early_copy : corrected_late_copy;
+      wire [15:0] phase_copy = {coarse + corrected_copy[15:8], corrected_copy[7:0]};
+      wire [6:0] index_copy = phase_copy[13:7];
+
+      // index and swap copies, one for each table slice of each base register
+      reg [6:0] index_for_cosine_below [0:2];
+      reg [6:0] index_for_cosine_above [0:2];
+      reg [6:0] index_for_sine_below [0:2];
+      reg [6:0] index_for_sine_above [0:2];
+      reg [2:0] swap_for_cosine;
+      reg [2:0] swap_for_sine;
       reg [8:0] sine_step_1;
       reg [8:0] cosine_step_1;
       reg [6:0] fraction_1;
+      reg [6:0] fraction_1_copy;
       reg [1:0] quadrant_1;
+      integer k;
 
       always @(posedge clk) begin
-        index_1 <= index;
+        for (k = 0; k < 3; k = k + 1) begin
+          index_for_cosine_below[k] <= index;
+          index_for_cosine_above[k] <= index;
+          index_for_sine_below[k] <= index_copy;
+          index_for_sine_above[k] <= index_copy;
+        end
+        swap_for_cosine <= {3{phase[14]}};
+        swap_for_sine <= {3{phase[14]}};
         sine_step_1 <= sine_slope(index);
         cosine_step_1 <= sine_slope(~index);
         fraction_1 <= phase[6:0];
+        fraction_1_copy <= phase[6:0];
         quadrant_1 <= phase[15:14];
       end
 
       // interpolation, bases read beside it and picked by quadrant
       wire [15:0] sine_product = sine_step_1 * fraction_1 + 16'd64;
-      wire [15:0] cosine_product = cosine_step_1 * fraction_1 + 16'd64;
-      wire [16:0] sine_base_1 = sine_below(index_1);
-      wire [16:0] cosine_base_1 = sine_above(~index_1);
+      wire [15:0] cosine_product = cosine_step_1 * fraction_1_copy + 16'd64;
+      wire [16:0] cosine_below_0 = sine_below(index_for_cosine_below[0]);
+      wire [16:0] cosine_below_1 = sine_below(index_for_cosine_below[1]);
+      wire [16:0] cosine_below_2 = sine_below(index_for_cosine_below[2]);
+      wire [16:0] cosine_above_0 = sine_above(~index_for_cosine_above[0]);
+      wire [16:0] cosine_above_1 = sine_above(~index_for_cosine_above[1]);
+      wire [16:0] cosine_above_2 = sine_above(~index_for_cosine_above[2]);
+      wire [16:0] sine_below_0 = sine_below(index_for_sine_below[0]);
+      wire [16:0] sine_below_1 = sine_below(index_for_sine_below[1]);
+      wire [16:0] sine_below_2 = sine_below(index_for_sine_below[2]);
+      wire [16:0] sine_above_0 = sine_above(~index_for_sine_above[0]);
+      wire [16:0] sine_above_1 = sine_above(~index_for_sine_above[1]);
+      wire [16:0] sine_above_2 = sine_above(~index_for_sine_above[2]);
 
       reg [16:0] cosine_base_2;
       reg [16:0] sine_base_2;
@@ -483,14 +536,20 @@ module cru_rotator (
       reg [8:0] cosine_offset_2;
       reg [1:0] quadrant_for_cosine;
       reg [1:0] quadrant_for_sine;
+      reg sine_flip_for_base;
 
       always @(posedge clk) begin
-        cosine_base_2 <= quadrant_1[0] ? sine_base_1 : cosine_base_1;
-        sine_base_2 <= quadrant_1[0] ? cosine_base_1 : sine_base_1;
+        cosine_base_2[5:0] <= swap_for_cosine[0] ? cosine_below_0[5:0] : cosine_above_0[5:0];
+        cosine_base_2[11:6] <= swap_for_cosine[1] ? cosine_below_1[11:6] : cosine_above_1[11:6];
+        cosine_base_2[16:12] <= swap_for_cosine[2] ? cosine_below_2[16:12] : cosine_above_2[16:12];
+        sine_base_2[5:0] <= swap_for_sine[0] ? sine_above_0[5:0] : sine_below_0[5:0];
+        sine_base_2[11:6] <= swap_for_sine[1] ? sine_above_1[11:6] : sine_below_1[11:6];
+        sine_base_2[16:12] <= swap_for_sine[2] ? sine_above_2[16:12] : sine_below_2[16:12];
         sine_offset_2 <= sine_product[15:7];
         cosine_offset_2 <= cosine_product[15:7];
         quadrant_for_cosine <= quadrant_1;
         quadrant_for_sine <= quadrant_1;
+        sine_flip_for_base <= quadrant_1[1];
       end
 
       // cosine and sine, each one sum with the sign folded in
@@ -505,9 +564,9 @@ module cru_rotator (
       wire sine_down = quadrant_for_sine[0];
       wire [16:0] sine_offset = sine_down ? {8'hff, ~cosine_offset_2} : {8'd0, sine_offset_2};
       wire [1:0] sine_carry = sine_flip ? (2'd2 - {1'b0, sine_down}) : {1'b0, sine_down};
-      wire [16:0] sine = (sine_base_2 ^ {17{sine_flip}}) + (sine_offset ^ {17{sine_flip}}) + {15'd0, sine_carry};
+      wire [16:0] sine = (sine_base_2 ^ {17{sine_flip_for_base}}) + (sine_offset ^ {17{sine_flip}}) + {15'd0, sine_carry};
 
-      // operand copies, one for each product
+      // operand copies, two for each product, the copy for the high half of the other operand
       reg signed [16:0] cosine_for_i;
       reg signed [16:0] cosine_for_q;
       reg signed [16:0] sine_for_i;
@@ -516,6 +575,14 @@ module cru_rotator (
       reg signed [15:0] in_i_for_sine;
       reg signed [15:0] in_q_for_cosine;
       reg signed [15:0] in_q_for_sine;
+      reg [16:0] cosine_for_i_copy;
+      reg [16:0] cosine_for_q_copy;
+      reg [16:0] sine_for_i_copy;
+      reg [16:0] sine_for_q_copy;
+      reg [15:0] in_i_for_cosine_copy;
+      reg [15:0] in_i_for_sine_copy;
+      reg [15:0] in_q_for_cosine_copy;
+      reg [15:0] in_q_for_sine_copy;
 
       always @(posedge clk) begin
         cosine_for_i <= cosine;
@@ -526,6 +593,14 @@ module cru_rotator (
         in_i_for_sine <= symbol_2[part*32 +: 16];
         in_q_for_cosine <= symbol_2[part*32+16 +: 16];
         in_q_for_sine <= symbol_2[part*32+16 +: 16];
+        cosine_for_i_copy <= cosine;
+        cosine_for_q_copy <= cosine;
+        sine_for_i_copy <= sine;
+        sine_for_q_copy <= sine;
+        in_i_for_cosine_copy <= symbol_2[part*32 +: 16];
+        in_i_for_sine_copy <= symbol_2[part*32 +: 16];
+        in_q_for_cosine_copy <= symbol_2[part*32+16 +: 16];
+        in_q_for_sine_copy <= symbol_2[part*32+16 +: 16];
       end
 
       // products
@@ -535,10 +610,10 @@ module cru_rotator (
       reg signed [32:0] i_sine;
 
       always @(posedge clk) begin
-        i_cosine <= in_i_for_cosine * cosine_for_i;
-        q_sine <= in_q_for_sine * sine_for_i;
-        q_cosine <= in_q_for_cosine * cosine_for_q;
-        i_sine <= in_i_for_sine * sine_for_q;
+        i_cosine <= split_product(in_i_for_cosine, in_i_for_cosine_copy, cosine_for_i, cosine_for_i_copy);
+        q_sine <= split_product(in_q_for_sine, in_q_for_sine_copy, sine_for_i, sine_for_i_copy);
+        q_cosine <= split_product(in_q_for_cosine, in_q_for_cosine_copy, cosine_for_q, cosine_for_q_copy);
+        i_sine <= split_product(in_i_for_sine, in_i_for_sine_copy, sine_for_q, sine_for_q_copy);
       end
 
       // sums, rounding and saturation

@@ -6,6 +6,8 @@ module cru_slip (
   input frame_first,
   output [15:0] corrected_early,
   output [15:0] corrected_late,
+  output [15:0] corrected_early_copy,
+  output [15:0] corrected_late_copy,
   output slip,
   output slip_dir
 );
@@ -60,6 +62,8 @@ module cru_slip (
 
   reg [15:0] corrected_early_2;
   reg [15:0] corrected_late_2;
+  reg [15:0] corrected_early_2_copy;
+  reg [15:0] corrected_late_2_copy;
   reg slip_2;
   reg slip_dir_2;
 
@@ -70,12 +74,16 @@ module cru_slip (
       turns <= turns_late;
     corrected_early_2 <= {residual_early_1[15:14] + kept_early, residual_early_1[13:0]};
     corrected_late_2 <= {residual_late_1[15:14] + turns_late, residual_late_1[13:0]};
+    corrected_early_2_copy <= {residual_early_1[15:14] + kept_early, residual_early_1[13:0]};
+    corrected_late_2_copy <= {residual_late_1[15:14] + turns_late, residual_late_1[13:0]};
     slip_2 <= first_1 & (turns_early != 2'd0);
     slip_dir_2 <= first_1 & turns_early[1];
   end
 
   assign corrected_early = corrected_early_2;
   assign corrected_late = corrected_late_2;
+  assign corrected_early_copy = corrected_early_2_copy;
+  assign corrected_late_copy = corrected_late_2_copy;
   assign slip = slip_2;
   assign slip_dir = slip_dir_2;
 

@@ -2,8 +2,11 @@ source [file dirname [info script]]/layout_common.tcl
 
 set limit [env_or FANOUT_LIMIT 32]
 set shown [env_or FANOUT_SHOWN 10]
-# the reset synchronizers' outputs feed the reset trees, which are not datapath
-set excluded [env_or FANOUT_EXCLUDE {u_core_sync.second_stage* u_cfg_sync.second_stage*}]
+# The reset synchronizers' outputs feed the reset trees, and two control
+# strobes (the smoother's backward-pass capture enable and the pilot start)
+# load whole register banks once a frame. None of them is datapath, so they
+# are reported but not held to the limit.
+set excluded [env_or FANOUT_EXCLUDE {u_core_sync.second_stage* u_cfg_sync.second_stage* u_input.job_valid* u_input.pilot_start*}]
 set def [layout_def]
 set block [read_layout $def]
 
@@ -54,6 +57,9 @@ foreach inst [$block getInsts] {
     foreach pattern $excluded { if {[string match $pattern $name]} { set reset 1 } }
     if {$reset} {
         incr skipped
+        set outputs [lmap iterm [$inst getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+        set net [[lindex $outputs 0] getNet]
+        if {$net ne "NULL"} { puts [format "not datapath: %s drives %d sinks" $name [sinks $net]] }
         continue
     }
     incr registers
@@ -76,7 +82,7 @@ if {$registers == 0} { fail "no registers in $def" }
 set ranked [lsort -integer -decreasing -index 1 $counts]
 set over [lmap entry $ranked { if {[lindex $entry 1] <= $limit} break; set entry }]
 
-puts [format "fanout: %d datapath registers in %s (%d reset synchronizer outputs left out), limit %d sinks" \
+puts [format "fanout: %d datapath registers in %s (%d reset and control registers left out), limit %d sinks" \
     $registers $def $skipped $limit]
 puts [format "%-64s %6s %6s" register sinks on_net]
 foreach entry [lrange $ranked 0 [expr {max($shown, min([llength $over], 50)) - 1}]] {

@@ -12,9 +12,9 @@ set stages {
     window   pair_sum   {^phase\[[0-9]+\]\.u_window\.step_(early|late)$}
     window   running    {^phase\[[0-9]+\]\.u_window\.window_(early|late)$}
     select   {level \1} {^u_select\.tree\[([0-9]+)\]\.joined\.(cut|result)\.(early|late)_(held|phase)$}
-    rotator  1          {^u_rotator\.lane\[[01]\]\.(index|sine_step|cosine_step|fraction|quadrant)_1$}
-    rotator  2          {^u_rotator\.lane\[[01]\]\.((sine|cosine)_(base|offset)_2|quadrant_for_(sine|cosine))$}
-    rotator  3          {^u_rotator\.lane\[[01]\]\.((sine|cosine)_for_[iq]|in_[iq]_for_(sine|cosine))$}
+    rotator  1          {^u_rotator\.lane\[[01]\]\.((sine|cosine)_step_1|fraction_1(_copy)?|quadrant_1|index_for_(sine|cosine)_(below|above)|swap_for_(sine|cosine))$}
+    rotator  2          {^u_rotator\.lane\[[01]\]\.((sine|cosine)_(base|offset)_2|quadrant_for_(sine|cosine)|sine_flip_for_base)$}
+    rotator  3          {^u_rotator\.lane\[[01]\]\.((sine|cosine)_for_[iq]|in_[iq]_for_(sine|cosine))(_copy)?$}
     rotator  4          {^u_rotator\.lane\[[01]\]\.[iq]_(sine|cosine)$}
     rotator  5          {^u_rotator\.lane\[[01]\]\.result$}
 }

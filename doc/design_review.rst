@@ -34,10 +34,10 @@ reading of the plan added rows S1 to S5.
          burst leave stale outputs                              48 cycles after the last read, port and     a burst), ``test=reset_core``, four-state
                                                                 valid registers ungated, pilot gate on the  run
                                                                 registered ``eq_sof``, smoother ungated
-   R8    both resets during a commit tear the         high      reset states cross by ``cru_sync``, commits ``test=reset_cfg``, ``test=reset_both``,
-         configuration; a core reset alone leaves               held during core reset, four-phase          ``test=config``
-         defaults while reads return programmed                 handshake, refetch after core reset,
-         values                                                 default commit after register reset
+   R8    both resets during a commit tear the         high      reset states cross by ``cru_sync``,         ``test=reset_cfg``, ``test=reset_both``,
+         configuration; a core reset alone leaves               commits held during core reset,             ``test=config``
+         defaults while reads return programmed                 four-phase handshake, refetch after core
+         values                                                 reset, default commit after register reset
    R9    no mode repairs shift hold; chains ending    high      flow SDC leaves ``scan_en`` free, sign-off  ``signoff`` timing in ``shift`` at FF, scan
          on synchronizer first stages                           modes hold it; chains avoid first stages    shift simulation, ``crossings``
    R10   end strips of 13.9 um beside a centred       high      row flush with the south-west corner in     ``signoff run --early`` taps,
@@ -52,18 +52,29 @@ reading of the plan added rows S1 to S5.
          frame; pilot phase belongs to symbol 15.5              at half-symbol position 31                  frame
    R15   the kit's SRAM model ORs writes              medium    own overwriting model named as the macro    every RTL and gate-level run through the
                                                                                                             delay line
-   S1    each frame derotated by its own phase        high      continuous track from ``A_n`` to the next   ``test=modulations`` (frequency offset and
-         jumps at frame boundaries, and the window              frame's smoothed phase, frequency alone     phase noise), ``test=gaps``
-         across the jump picks the wrong phase                  before a gap
-   S2    a zero lane input has a nonzero distance,    high      distances, not lane inputs, forced to zero  ``test=reset_core`` (QPSK at full level
-         so a cleared sum differs from its history              during reset and outside frames             after reset)
-   S3    the smoother has no rule for its first       high      direct load after reset and after a gap     ``test=gaps`` (first frame at 0.45 turn,
-         frame or for gaps                                      over 4,096 cycles, prediction over the      gaps between frames), model tests
-                                                                elapsed time
-   S4    a new pilot pattern is applied to older      high      pattern stored in each frame's record at    ``test=config`` (commit with frames in
-         frames still in the delay line                         ``eq_sof``                                  flight)
-   S5    a frame right after a core reset uses the    high      acceptance closed until the fetched         ``test=reset_core`` (``eq_sof`` in the
-         old configuration                                      configuration is active, bound stated       first cycle after the reset ends)
+   S1    each frame derotated by its own phase        high      continuous track from ``A_n`` to the next   ``test=pilots``, ``check_boundaries``
+         jumps at frame boundaries, and the window              frame's smoothed phase, frequency alone     (frequency sweeping 1.5 to 3.5 LSB per
+         across the jump picks the wrong phase                  before a gap                                symbol, no decision error in the first and
+                                                                                                            last 64 symbols of each 64-QAM frame)
+   S2    a zero lane input has a nonzero distance,    high      distances, not lane inputs, forced to zero  ``test=reset_core``,
+         so a cleared sum differs from its history              during reset and outside frames             ``check_window_after_reset`` (noise-free
+                                                                                                            QPSK at +-32 and zero phase, every
+                                                                                                            residual the test phase nearest zero)
+   S3    the smoother has no rule for its first       high      direct load after reset and after a gap     ``test=gaps``,
+         frame or for gaps                                      over 4,096 cycles, prediction over the      ``check_direct_load_after_reset`` and
+                                                                elapsed time                                ``check_elapsed_prediction`` (first frame
+                                                                                                            at 0.45 turn, 1,536-cycle gap at 4 LSB per
+                                                                                                            symbol); ``test=reset_cfg``,
+                                                                                                            ``check_direct_load_after_gap``; model
+                                                                                                            tests
+   S4    a new pilot pattern is applied to older      high      pattern stored in each frame's record at    ``test=config``,
+         frames still in the delay line                         ``eq_sof``                                  ``check_pattern_in_flight`` (frames
+                                                                                                            leaving under a pattern a quarter turn off
+                                                                                                            on up to 16 pilots)
+   S5    a frame right after a core reset uses the    high      acceptance closed until the fetched         ``test=reset_core``,
+         old configuration                                      configuration is active, bound stated       ``check_first_frame_after_reset``
+                                                                                                            (``eq_sof`` in the first cycle after the
+                                                                                                            reset, fetched pattern)
    ====  ===========================================  ========  ==========================================  ==========================================
 
 The reviewers also raised the tie rule of the select and the window span

@@ -76,6 +76,11 @@ class Scenario:
         walk = np.cumsum(self.rng.normal(0.0, phase_noise, len(k))) if phase_noise else 0.0
         self.phase[2 * start:] = offset + frequency * k + walk
 
+    def sweep(self, first, last, symbols, start=0):
+        # frequency moving linearly from first to last phase LSB per symbol over the given symbols
+        k = np.arange(len(self.phase) - 2 * start)
+        self.phase[2 * start:] += (first * k + 0.5 * (last - first) / symbols * k * k) / 65536
+
     def ramp(self, symbol, turns, span):
         k = np.arange(len(self.phase)) - symbol
         self.phase += turns * np.clip(k / span, 0.0, 1.0)
@@ -444,10 +449,13 @@ def run_modswitch():
 
 
 def run_pilots():
-    s = Scenario("pilots", 7800, 404, "noise-free 16-QAM and 64-QAM, pilots decided against the pattern")
+    s = Scenario("pilots", 7800, 404, "noise-free 16-QAM and 64-QAM, pilots decided against the pattern, "
+                                      "carrier frequency sweeping so that the track must stay continuous")
     standard_start(s)
-    s.carrier(0.74, frequency=1.0e-6)
-    continuous(s, [cru.QAM16, cru.QAM64, cru.QAM16, cru.QAM64, cru.QAM64], clean=True)
+    s.carrier(0.74)
+    s.sweep(1.5, 3.5, 5 * 2048, start=FIRST_FRAME)
+    frames = continuous(s, [cru.QAM16, cru.QAM64, cru.QAM64, cru.QAM64, cru.QAM64], clean=True)
+    s.boundaries = frames[1:]
     return s
 
 
@@ -498,7 +506,7 @@ def run_framing():
 
 def run_reset_core():
     s = Scenario("reset_core", 7800, 808, "core reset alone in mid-traffic at 64 cycles, eq_sof in the "
-                                          "first cycle after it, shadow fetch")
+                                          "first cycle after it, shadow fetch, clean QPSK at zero phase after it")
     standard_start(s)
     s.carrier(0.18, frequency=1.0e-5, phase_noise=5.0e-5)
     fall = 2368 + 520
@@ -513,8 +521,10 @@ def run_reset_core():
     s.reset_core(fall, CORE_RESET_CYCLES)
     s.valid_burst(fall, 3392 - fall)
     s.sof(rise)
-    s.frame(3392, cru.QAM64, config=fetched, noise=200.0)
+    s.carrier(0.0, start=3392)
+    first = s.frame(3392, cru.QPSK, config=fetched, clean=True)
     s.frame(4416, cru.QAM16, config=fetched, noise=200.0)
+    s.after_reset = (rise, first, fetched)
     s.read(3392 + 400, cru.REG_STATUS)
     s.read(3392 + 600, cru.REG_PILOT_LO)
     return s
@@ -528,7 +538,7 @@ def run_reset_cfg():
     other = cru.Config(0xA5A5C33C, 0x0FF0936C, 0x18006000, 0x0C006000)
     s.commit(s.program(360, other))
     s.frame(FIRST_FRAME, cru.QAM16, noise=200.0)
-    s.frame(1344, cru.QAM64, config=other, noise=200.0)
+    before = s.frame(1344, cru.QAM64, config=other, clean=True)
     cycle = 1560
     cases = [("commit", 0), ("commit", 14), ("commit", 41), ("commit", 81), ("status", 0), ("status", 27)]
     for kind, offset in cases:
@@ -543,8 +553,9 @@ def run_reset_cfg():
         s.read(rise, cru.REG_PILOT_LO, queued=True)
         cycle = rise + CROSSING_OP_CYCLES + OP_CYCLES
     s.read(cycle, cru.REG_GAIN_FORWARD)
-    s.frame(5620, cru.QAM16, length=16, noise=200.0)
+    after = s.frame(5620, cru.QAM16, length=16, clean=True)
     s.expected_errors = [5636]
+    s.long_gap = (before, after)
     return s
 
 
@@ -618,17 +629,24 @@ def run_config():
 
 
 def run_gaps():
-    s = Scenario("gaps", 7250, 1212, "gaps between frames, first frame after reset at 0.45 turn, "
-                                     "frames of 12, 15 and 16 cycles")
+    s = Scenario("gaps", 7400, 1212, "first frame after reset at 0.45 turn, gap of 1,536 cycles with a "
+                                     "frequency offset, frames of 12, 15 and 16 cycles")
     standard_start(s)
-    s.carrier(0.45, frequency=1.5e-5, start=FIRST_FRAME)
-    s.frame(FIRST_FRAME, cru.QAM16, clean=True)
-    s.frame(1644, cru.QAM64, clean=True)
-    s.frame(2700, cru.QAM16, length=12, live=False)
-    s.frame(3800, cru.QPSK, clean=True)
-    s.frame(4824, cru.QAM16, length=16, clean=True)
-    s.frame(5848, cru.QAM64, length=15, live=False)
-    s.expected_errors = [2712, 4840, 5863]
+    s.carrier(0.45)
+    s.carrier(0.45, frequency=4.0 / 65536, start=1344)
+    # a faster frequency gain learns the offset before the gap, so the elapsed time matters
+    s.write(560, cru.REG_GAIN_FORWARD, 0x8000C000)
+    s.commit(760)
+    first = s.frame(FIRST_FRAME, cru.QAM16, clean=True)
+    s.frame(1344, cru.QAM64, clean=True)
+    before = s.frame(2368, cru.QAM64, clean=True)
+    after = s.frame(3904, cru.QAM64, clean=True)
+    s.frame(4940, cru.QAM16, length=16, clean=True)
+    s.frame(5964, cru.QAM16, length=12, live=False)
+    s.frame(6988, cru.QAM64, length=15, live=False)
+    s.expected_errors = [4956, 5976, 7003]
+    s.first_after_reset = first
+    s.short_gap = (before, after)
     return s
 
 
@@ -682,6 +700,17 @@ def checks(scenario, result):
         check_overloads(scenario, result)
     if scenario.name == "config":
         check_late_gains(scenario, result)
+        check_pattern_in_flight(scenario, result)
+    if scenario.name == "pilots":
+        check_boundaries(scenario, result)
+    if scenario.name == "reset_core":
+        check_window_after_reset(scenario, result)
+        check_first_frame_after_reset(scenario, result)
+    if scenario.name == "gaps":
+        check_direct_load_after_reset(scenario, result)
+        check_elapsed_prediction(scenario, result)
+    if scenario.name == "reset_cfg":
+        check_direct_load_after_gap(scenario, result)
     return check_decisions(scenario, result)
 
 
@@ -695,6 +724,139 @@ def check_late_gains(scenario, result):
     moved = cru.signed32(cru.backward_chain(used, after)[0][0] - frame.smoothed)
     if abs(moved) < 256 << 16:
         raise AssertionError(f"config: the later backward gains move frame {start} by only {moved >> 16}")
+
+
+def record(result, spec):
+    return next(f for f in result.frames if f.start == spec.start)
+
+
+def edge_errors(result, spec, span=64):
+    wrong, symbol, _ = symbol_errors(result, spec)
+    near = (symbol < span) | (symbol >= 2 * spec.length - span)
+    return int((wrong & near).sum()), int((wrong & (symbol < span)).sum())
+
+
+def check_boundaries(scenario, result):
+    # the frequency changes from frame to frame, so a frame derotated by its own phase or frequency
+    # alone jumps against the next at the boundary
+    slopes = []
+    for spec in scenario.boundaries:
+        phase = scenario.phase[2 * spec.start:2 * (spec.start + spec.length)]
+        wander = (phase.max() - phase.min()) * 360
+        slopes.append(np.polyfit(np.arange(len(phase)), phase, 1)[0] * 65536)
+        if wander < 18:
+            raise AssertionError(f"pilots: carrier wanders only {wander:.1f} degrees in frame {spec.start}")
+        errors, _ = edge_errors(result, spec)
+        if errors:
+            raise AssertionError(f"pilots: frame {spec.start} has {errors} decision errors in its first and "
+                                 f"last 64 symbols")
+    if min(np.abs(np.diff(slopes))) < 0.25:
+        raise AssertionError(f"pilots: frame frequencies {slopes} too close for a constant frequency to fail")
+    successors = [spec for spec in scenario.boundaries if record(result, spec).successor_phase is not None]
+    if len(successors) < 3:
+        raise AssertionError("pilots: fewer than three swept frames have a continuous successor")
+
+
+def check_window_after_reset(scenario, result):
+    # nominal QPSK copies sit at +-32, where a zero copy is 2,047 from every decision
+    rise, spec, _ = scenario.after_reset
+    frame, k, _, _ = output_symbols(result, spec)
+    stream = result.stream
+    if not ((np.abs(stream["copy_i"][k]) == 32).all() and (np.abs(stream["copy_q"][k]) == 32).all()):
+        raise AssertionError(f"reset_core: copies of frame {spec.start} are not all at +-32")
+    phases = [row[0] for row in cru.test_phase_table()]
+    nearest = min(phases, key=abs)
+    moved = int((stream["residual"][k] != nearest).sum())
+    wrong, _, _ = symbol_errors(result, spec)
+    if moved or wrong.any():
+        raise AssertionError(f"reset_core: first frame after the reset has {moved} residuals other than "
+                             f"{nearest} and {int(wrong.sum())} decision errors")
+
+
+def check_first_frame_after_reset(scenario, result):
+    rise, spec, fetched = scenario.after_reset
+    if any(f.start == rise for f in result.frames) or rise in result.frame_errors:
+        raise AssertionError(f"reset_core: eq_sof at {rise}, the first cycle after the reset, was looked at")
+    row = result.expect[rise + LATENCY]
+    if row["dm_valid"] or row["dm_sof"]:
+        raise AssertionError(f"reset_core: output for the eq_sof at {rise}")
+    frame = record(result, spec)
+    reset_pattern = cru.Config()
+    changed = sum(fetched.pilot_code(k) != reset_pattern.pilot_code(k) for k in range(cru.PILOT_COUNT))
+    if frame.config != fetched or changed < 16:
+        raise AssertionError("reset_core: first frame after the reset does not take the fetched pattern")
+    wrong, symbol, _ = symbol_errors(result, spec)
+    pilots = int((wrong & (symbol < cru.PILOT_COUNT)).sum())
+    if pilots:
+        raise AssertionError(f"reset_core: {pilots} pilots of frame {spec.start} decided wrongly")
+
+
+def check_direct_load_after_reset(scenario, result):
+    spec = scenario.first_after_reset
+    frame = record(result, spec)
+    pilots = scenario.phase[2 * spec.start:2 * (spec.start + cru.PILOT_CYCLES)]
+    if np.abs(pilots - 0.45).max() > 1e-9 or scenario.phase[2 * (spec.start + spec.length) - 1] != 0.45:
+        raise AssertionError("gaps: first frame is not at 0.45 turn with zero frequency")
+    if frame.innovation is not None or frame.p != frame.measurement << 16 or frame.f != 0:
+        raise AssertionError("gaps: first frame after the reset is not loaded directly")
+    wrong, _, _ = symbol_errors(result, spec)
+    if wrong.any():
+        raise AssertionError(f"gaps: first frame after the reset has {int(wrong.sum())} decision errors")
+
+
+def check_elapsed_prediction(scenario, result):
+    before, after = scenario.short_gap
+    previous, frame = record(result, before), record(result, after)
+    if frame.innovation is None or not 1024 < frame.start - previous.start <= cru.GAP_LIMIT_CYCLES:
+        raise AssertionError("gaps: the frame after the short gap is not predicted")
+    # the same step predicted over one frame instead of the elapsed time
+    z = frame.measurement << 16
+    predicted = (previous.p + previous.f * 2048) & cru.MASK32
+    shifted = (predicted + ((frame.config.alpha * cru.signed32(z - predicted)) >> 16)) & cru.MASK32
+    moved = abs(cru.signed32(shifted - frame.p)) >> 16
+    if moved < 512:
+        raise AssertionError(f"gaps: a prediction over 2,048 symbols moves frame {after.start} by only "
+                             f"{moved} phase LSB")
+    for spec in (before, after):
+        wrong, _, _ = symbol_errors(result, spec)
+        if wrong.any():
+            raise AssertionError(f"gaps: frame {spec.start} next to the gap has {int(wrong.sum())} errors")
+
+
+def check_direct_load_after_gap(scenario, result):
+    before, after = scenario.long_gap
+    previous, frame = record(result, before), record(result, after)
+    measured = [f for f in result.frames if f.measured and previous.start < f.start < frame.start]
+    if measured or frame.start - previous.start <= cru.GAP_LIMIT_CYCLES:
+        raise AssertionError("reset_cfg: no gap of more than 4,096 cycles before the last frame")
+    if frame.innovation is not None or frame.p != frame.measurement << 16 or frame.f != previous.f:
+        raise AssertionError("reset_cfg: the frame after the long gap is not loaded directly")
+    if abs(previous.f) < 1 << 12:
+        raise AssertionError("reset_cfg: no frequency estimate to carry over the gap")
+    for spec in (before, after):
+        wrong, _, _ = symbol_errors(result, spec)
+        if wrong.any():
+            raise AssertionError(f"reset_cfg: frame {spec.start} next to the gap has {int(wrong.sum())} errors")
+
+
+def check_pattern_in_flight(scenario, result):
+    # a frame leaving after a later frame has applied another pattern keeps the one of its record
+    shown = 0
+    for spec in scenario.frames:
+        frame = record(result, spec)
+        leaving = frame.start + LATENCY
+        active = [f.config for f in result.frames if f.epoch == frame.epoch and f.start <= leaving][-1]
+        quarter = sum(bin(frame.config.pilot_code(k) ^ active.pilot_code(k)).count("1") == 1
+                      for k in range(cru.PILOT_COUNT))
+        if not quarter:
+            continue
+        _, errors = edge_errors(result, spec)
+        if frame.config != spec.config or errors or frame.slip is not None:
+            raise AssertionError(f"config: frame {spec.start} has {errors} decision errors in its first 64 "
+                                 f"symbols under a later pattern")
+        shown = max(shown, quarter)
+    if shown < 8:
+        raise AssertionError("config: no frame leaves under a pattern a quarter turn off on 8 pilots")
 
 
 def write_run(scenario, result, directory):

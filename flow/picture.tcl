@@ -11,4 +11,5 @@ set options {}
 foreach control {Nets/Power Nets/Ground} {
     lappend options -display_option [list $control false]
 }
-save_image -width 2400 {*}$options $layout_dir/$stage.png
+set width [env_or PICTURE_WIDTH 2400]
+save_image -width $width {*}$options $layout_dir/$stage.png

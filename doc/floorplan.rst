@@ -6,7 +6,7 @@ logic above it, flowing west to east from the equalizer pins to the demapper
 pins. The scripts in ``flow/`` find every object by query (macros by master,
 pins by prefix, registers by clock), so the floorplan follows the netlist.
 The figures below are those that ``flow/floorplan.tcl`` printed for the
-netlist at ``TEST_PHASES`` = 20 (run 3 in runs/).
+netlist at ``TEST_PHASES`` = 20 frozen at RTL freeze (run 5 in runs/).
 
 Outline
 -------
@@ -20,17 +20,17 @@ at 63% starting utilization and an aspect ratio of 3:2.
    ==================================  ==============
    item                                area (um2)
    ==================================  ==============
-   synthesized standard cells          11,156.0
-   scan flip-flops over plain ones     1,268.3
+   synthesized standard cells          11,706.5
+   scan flip-flops over plain ones     1,333.9
    10 macros of 16.72 x 42.00 um       7,022.4
-   total                               19,446.7
-   core at 63%                         30,867.8
-   core after snapping, 215.19 x       30,909.9
-   143.64 um (1.498:1)
+   total                               20,062.7
+   core at 63%                         31,845.6
+   core after snapping, 218.592 x      31,870.7
+   145.800 um (1.499:1)
    ==================================  ==============
 
-The die adds a margin of 2.16 um on every side (219.51 x 147.96 um). The
-outline is fixed at RTL freeze.
+The die adds a margin of 2.16 um on every side (222.912 x 150.120 um,
+33,463 um2). The outline is fixed at RTL freeze.
 
 SRAM row
 --------
@@ -44,7 +44,7 @@ spacing rule. The row is 10 x 16.72 + 5 x 4.0 + 4 x 0.072 = 187.49 um long.
 
 A row of standard cells narrower than 14 um beside a macro gets no tap, so
 every channel and every gap between pairs is a hard placement blockage. The
-strip east of the row is 215.19 - 187.49 = 27.70 um wide and keeps its taps.
+strip east of the row is 218.59 - 187.49 = 31.10 um wide and keeps its taps.
 Had the core been narrower than the row plus 14 um, the script would fold the
 row into two rows of five from the same corner.
 

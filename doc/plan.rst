@@ -426,8 +426,19 @@ window and a share of the select, about 2,200 cells, so ``TEST_PHASES`` is set
 to 20, the nearest count to 80,000 placed cells within the accepted range of 6
 to 20. Twenty test phases also narrow the search step to 819 or 820 phase LSB
 (4.5 degrees). ``COPIES`` is 10, one copy register for each pair of lanes, so
-that no copy bit drives more than 32 sinks. The counts by run are kept in
-runs/.
+that no copy bit drives more than 32 sinks. The register copies that placed
+timing called for (doc/duplication.rst) brought the design to 82,228
+synthesized cells and 84,622 placed cells, and 90,687 after the clock tree,
+hold repair and routing. The counts by run are kept in runs/.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``TEST_PHASES`` = 20 with the outline of
+doc/floorplan.rst: a core of 218.592 x 145.800 um at 63% starting
+utilization, 3:2, in a die of 222.912 x 150.120 um. A later change of the RTL
+needs a reason from a report, a review or a failing test, and the runs
+record it.
 
 Floorplan
 ---------

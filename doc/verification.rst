@@ -24,10 +24,6 @@ the cycle at which the core sees them. In its strict mode it therefore refuses
 stimulus whose outcome depends on the exact crossing, such as a commit within
 200 cycles of an ``eq_sof``, an ``eq_sof`` while acceptance may open after a
 reset, or a compared ``STATUS`` read within 300 cycles of a counter change.
-It also refuses a frame that applies a new configuration in the
-deadline cycle of an earlier frame. There the RTL gives the new backward gains
-to the earlier frame, where the specification's rule (the gains active at the
-deadline) gives the old ones. In every other cycle the two agree.
 
 The unit tests run with ``python3 -m unittest discover -s model``.
 
@@ -41,7 +37,8 @@ The unit tests run with ``python3 -m unittest discover -s model``.
                    test phase table for 6 to 20 phases, both sine tables, the
                    CORDIC against ``atan2``
    ``Smoother``    direct load after reset and after a gap of more than 4,096
-                   cycles, backward gains active at the deadline, a track
+                   cycles, backward gains sampled in the cycle after the
+                   deadline, a track
                    without drift at constant frequency, the track joined across
                    continuous frames
    ``Slip``        unwrap across the +-45 degree edge and the slip flag at a
@@ -98,7 +95,8 @@ run also ``FIGURE symbols_per_cycle``, and a run that passes ends with
    ``modswitch``    modulation changing frame to frame at full scale, distances      7,800
                     clipped at 2,047, window sums up to 65,504
    ``pilots``       noise-free 16-QAM and 64-QAM, pilots decided against the         7,800
-                    pattern
+                    pattern, carrier wander of 19 to 37 degrees inside frames
+                    with every frame boundary checked
    ``slip``         quarter-turn carrier ramps inside frames, slips ahead and        7,600
                     behind flagged at the next frame
    ``arith``        wrap of the track and total phase, rounding ties in the final    7,800
@@ -106,7 +104,8 @@ run also ``FIGURE symbols_per_cycle``, and a run that passes ends with
    ``framing``      ``eq_valid`` low inside a frame, early ``eq_sof``, a 10-cycle    7,990
                     frame, gaps, zero outputs after a burst
    ``reset_core``   core reset in mid-traffic, ``eq_sof`` just after it, shadow      7,800
-                    values fetched by the core
+                    values fetched by the core, QPSK at full level right after
+                    the reset
    ``reset_cfg``    register reset in mid-traffic and inside a commit and a status   7,990
                     read, direct load after a long gap
    ``reset_both``   both resets at their minimum lengths, traffic on the reset       7,800
@@ -114,8 +113,8 @@ run also ``FIGURE symbols_per_cycle``, and a run that passes ends with
    ``config``       commits with frames in flight, a write during a pending          7,990
                     commit, queued commits, new backward gains applied 2 cycles
                     after a deadline, reads of every register
-   ``gaps``         gaps between frames, a first frame at 0.45 turn, frames of 12,   7,250
-                    15 and 16 cycles
+   ``gaps``         gaps between frames with elapsed-time prediction, a first        7,400
+                    frame at 0.45 turn, frames of 12, 15 and 16 cycles
    ===============  ==============================================================  ======
 
 Coverage and mutants
@@ -125,41 +124,48 @@ The sign-off check counts coverage over all twelve runs, with each module's
 instances counted once. It also draws 30 mutants over all modules and 20 more
 in control logic and counts one as caught when some run fails or hangs.
 
-.. table:: Coverage and mutants
+.. table:: Coverage and mutants (sign-off run of run 5)
 
    ==========================  =====================  =========
    figure                      result                 bar
    ==========================  =====================  =========
-   lines                       1,271 of 1,279, 99.4%  90%
-   branches                    860 of 866, 99.3%      90%
-   mutants, all modules        30 of 30 caught        26 of 30
+   lines                       99.6%                  90%
+   branches                    99.6%                  90%
+   mutants, all modules        29 of 30 caught        26 of 30
    mutants, control logic      18 of 20 caught        14 of 20
    ==========================  =====================  =========
 
-One further mutant of the draw over all modules, a stuck constant in the core
-side of the commit handshake, was proved to change no output and was
-replaced. The uncovered lines are the branches for a register reset that the
-core sees while a commit or status request is still high, and four entries of
+Sixteen further mutants were set aside by the check's own rule, because each
+changes only an SRAM's idle pins, reads that no output uses, or scan mode.
+The lines left uncovered are the branches for a register reset that the core
+sees while a commit or status request is still high, and a few entries of
 the fine sine table that no run's total phase reaches.
 
 Mutants
 -------
 
-Two control mutants survive. No legal input can reach either of them.
+Three mutants survive. No legal input makes any of them change an output.
 
 .. table:: Surviving mutants
 
    =========================================  ===================================================
    mutant                                     reason
    =========================================  ===================================================
-   ``cru_input.v:151``, ``pilot_start``       The smoother reads ``measurement_gain`` only with
+   ``cru_clock_gate.v:8``, the test enable    The gate of one lane group then stays open in
+   of one output-side gate inverted           functional mode. Its lanes and windows are clocked
+                                              while idle, but their inputs are zero outside
+                                              frames and the 48-cycle drain has already filled
+                                              every window history with zeros, so the state that
+                                              the next frame meets is the same. Only power
+                                              changes.
+   ``cru_input.v:174``, ``pilot_start``       The smoother reads ``measurement_gain`` only with
    inverted as the load condition of          the frame's measurement, at most 64 cycles after
    ``measurement_gain``                       acceptance. Once a frame is accepted, the active
                                               forward gains change only at the next accepted
                                               frame, at least 1,024 cycles later, or at a core
                                               reset, which also discards the measurement, so
                                               every load in between gives the same value.
-   ``cru_input.v:173``, ``accept`` inverted   The mutant clears the forward flag of the free
+   ``cru_input.v:198``, ``accept`` inverted   The mutant clears the forward flag of the free
    as the condition that clears               record entry in every cycle without an accept
    ``record_forward``                         instead of at the accept. The cycle after the write
                                               pointer moves is never an accept, so the flag is

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of synthesis and layout at full size, from the commit
+named. Slack is the flow's own figure at the end of the stage reached (setup
+at SS, hold at FF, with estimated or extracted parasitics as that stage
+has them). Sign-off figures are in the run records.
+
+.. table:: Runs
+
+   ===  =========  ==============  ===========  =========  ==========  =========  ========  =====  ==========  ==================================
+   run  commit     stage reached   WNS (ps)     TNS (ps)   hold (ps)   overflow   DRC       cells  area (um2)  note
+   ===  =========  ==============  ===========  =========  ==========  =========  ========  =====  ==========  ==================================
+   1    19891d0    placement       +9.2         0          -2.9        n/a        n/a       70673  11022       ``TEST_PHASES`` = 16, trial
+   2    dcbe9b3    final           +10.1        0          +12.7       0          0         87531  13047       ``TEST_PHASES`` = 20
+   3    8b6ffba    global route    -119.8       n/a        n/a         0          n/a       86704  13077       stopped at the route gate
+   4    8b6ffba    final           +6.6         0          +10.9       0          0         86704  13077       lane-group gates, scan gates
+   5    c5d9c18    final           +5.6         0          +11.2       0          0         90687  13725       register copies, RTL freeze
+   ===  =========  ==============  ===========  =========  ==========  =========  ========  =====  ==========  ==================================
+
+Records of the runs that decided something: ``run01_trial.rst``,
+``run03_scan_gate_path.rst``, ``run04_signoff.rst`` and ``run05_signoff.rst``.
+``signoff.csv`` holds the main figures of run 5's sign-off, written by the
+sign-off command's record option.

@@ -173,3 +173,33 @@ Three mutants survive. No legal input makes any of them change an output.
                                               reader of the flag also needs the entry's valid
                                               bit, which is clear while it is free.
    =========================================  ===================================================
+
+Project checks
+--------------
+
+The targets that the sign-off command does not measure have short checks of
+their own, run by ``make project-checks`` on the routed database and by CI
+where they need only the placed one. Each was run once on a bad input and
+failed there.
+
+.. table:: Project checks
+
+   ================================  ============================================  ==========================================
+   check                             target                                        bad input that failed it
+   ================================  ============================================  ==========================================
+   ``scripts/check_slvt.tcl``        SLVT cells at most 28%                        every cell switched to SLVT (100%)
+   ``scripts/check_fanout.tcl``      no datapath register over 32 sinks            the layout before the register copies (108
+                                                                                   registers over)
+   ``scripts/stage_fill.tcl``        every search and rotator stage at least 65%   rotator result registers moved to the far
+                                     of the period, meeting setup                  corner (-635.9 ps)
+   ``scripts/check_insertion.tcl``   insertion delay at most 380 ps, every sink,   two tree buffers moved (592.3 ps)
+                                     both corners and modes
+   ``scripts/xcheck``                no unknown control output after reset, four   ``dm_valid`` fed from ``eq_sof`` in a copy
+                                     states                                        of the RTL (345 unknown samples)
+   ``scripts/scan_shift``            every chain shifts as recorded                an SI pin removed, a flop moved to the
+                                                                                   other clock, a chain list edited
+   ``scripts/check_floorplan.tcl``   utilization, outline, blockages, pin sides,   one macro turned from MY to R0
+                                     macro orientation, chains, layers
+   ``scripts/check_flow.py``         no negative slack or router marker that       a report with -3 ps of hold and one marker
+                                     signoff/pending does not list
+   ================================  ============================================  ==========================================

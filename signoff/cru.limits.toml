@@ -84,3 +84,9 @@ min = 2.0
 figure = "latency_spread"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline fixed at RTL freeze: core 218.592 x 145.800 um at 63% starting utilization, die 222.912 x 150.120 um
+[[goal]]
+figure = "die_area_um2"
+min = 33460
+max = 33467

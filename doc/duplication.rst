@@ -39,43 +39,45 @@ Duplicated registers
 
 Copies of the rotator and the coarse derotation are per lane (``lane[0]``
 and ``lane[1]``). Sinks are the largest count of any bit of any copy on the
-placed layout at ``TEST_PHASES`` = 20, scan input included.
+routed database of run 5 at ``TEST_PHASES`` = 20, scan input included, as
+the fanout check counts them (``scripts/check_fanout.tcl`` on
+``final.def``, every register listed).
 
 .. table:: Duplicated registers
 
    =============================================  ======  ===============================================  =====
    register, as first written                     copies  load group of each copy                          sinks
    =============================================  ======  ===============================================  =====
-   ``u_rotator.lane.index_1``                     12      ``index_for_cosine_below[0:2]``,                 25
+   ``u_rotator.lane.index_1``                     12      ``index_for_cosine_below[0:2]``,                 30
                                                           ``index_for_cosine_above[0:2]``: bits 5:0, 11:6
                                                           and 16:12 of the two tables into
                                                           ``cosine_base_2``; ``index_for_sine_below``,
                                                           ``index_for_sine_above``: the same into
                                                           ``sine_base_2``
-   ``u_rotator.lane.quadrant_1[0]``               6       ``swap_for_cosine[0:2]``,                        17
+   ``u_rotator.lane.quadrant_1[0]``               6       ``swap_for_cosine[0:2]``,                        19
                                                           ``swap_for_sine[0:2]``: base select of the
                                                           same slices
-   ``u_rotator.lane.fraction_1``                  2       ``fraction_1``: sine slope product;              25
+   ``u_rotator.lane.fraction_1``                  2       ``fraction_1``: sine slope product;              24
                                                           ``fraction_1_copy``: cosine slope product
-   ``u_rotator.lane.quadrant_for_sine[1]``        2       ``quadrant_for_sine``: offset sign and carry;    25
+   ``u_rotator.lane.quadrant_for_sine[1]``        2       ``quadrant_for_sine``: offset sign and carry;    20
                                                           ``sine_flip_for_base``: base sign
-   ``u_rotator.lane.{cosine,sine}_for_{i,q}``     2 each  plain name: low byte of the symbol operand;      29
+   ``u_rotator.lane.{cosine,sine}_for_{i,q}``     2 each  plain name: low byte of the symbol operand;      24
                                                           ``_copy``: high byte
-   ``u_rotator.lane.in_{i,q}_for_{cosine,sine}``  2 each  plain name: coefficient bits 7:0;                29
+   ``u_rotator.lane.in_{i,q}_for_{cosine,sine}``  2 each  plain name: coefficient bits 7:0;                26
                                                           ``_copy``: coefficient bits 16:8
-   ``u_coarse.lane.in_i_1``                       2       ``in_i_for_cosine``, ``in_i_for_sine``:          31
+   ``u_coarse.lane.in_i_1``                       2       ``in_i_for_cosine``, ``in_i_for_sine``:          28
                                                           one product each
-   ``u_coarse.lane.in_q_1``                       2       ``in_q_for_cosine``, ``in_q_for_sine``           31
-   ``u_coarse.lane.{cosine,sine}_for_{i,q}``      2 each  plain name: low symbol byte; ``_copy``: high     23
+   ``u_coarse.lane.in_q_1``                       2       ``in_q_for_cosine``, ``in_q_for_sine``           28
+   ``u_coarse.lane.{cosine,sine}_for_{i,q}``      2 each  plain name: low symbol byte; ``_copy``: high     25
                                                           symbol byte
-   ``u_smoother.operand_a``                       6       ``operand_a[0:1]``: ``part_low``,                12
+   ``u_smoother.operand_a``                       6       ``operand_a[0:1]``: ``part_low``,                11
                                                           ``[2:3]``: ``part_middle``, ``[4:5]``:
                                                           ``part_high``; even copy with the low six bits
                                                           of the ``operand_b`` segment, odd copy with
                                                           the high six
    ``u_smoother.operand_b``                       2       ``operand_b[0]``: low half of ``operand_a``      13
                                                           (bits 8:0); ``operand_b[1]``: high half
-   ``u_smoother.product[47]``                     3       ``product[47]``: ``product_gain``;               24
+   ``u_smoother.product[47]``                     3       ``product[47]``: ``product_gain``;               20
                                                           ``product_sign[0]``: sign extension into
                                                           ``frequency_new``; ``product_sign[1]``: into
                                                           ``frequency_smoothed``
@@ -84,14 +86,14 @@ placed layout at ``TEST_PHASES`` = 20, scan input included.
                                                           ``forward_frequency``; ``[8:11]``: bytes of
                                                           ``frequency_prev``, with ``lock`` and
                                                           ``streak`` on ``[11]``
-   ``u_smoother.used_next``                       8       ``used_next[0:3]``: bytes of ``smoothed``;       19
+   ``u_smoother.used_next``                       8       ``used_next[0:3]``: bytes of ``smoothed``;       18
                                                           ``[4:7]``: bytes of
                                                           ``frequency_smoothed_hold``
-   ``u_smoother.used_far``                        4       bytes of ``smoothed_next``                       17
+   ``u_smoother.used_far``                        4       bytes of ``smoothed_next``                       18
    ``u_smoother.continuous``                      4       bytes of ``track_step``, and the matching        19
                                                           copy of ``carry_valid``
    ``u_smoother.carry_valid``                     4       bytes of ``start_phase``                         23
-   ``u_delay.read_bank_late``                     4       ``read_bank_late[0:3]``: one 16-bit part of      27
+   ``u_delay.read_bank_late``                     4       ``read_bank_late[0:3]``: one 16-bit part of      31
                                                           the read word each
    ``u_input.read_pointer``                       20      ``[0]``: deadline and start compares, record     20
                                                           writes, ``head_length``, ``rd_mod``;
@@ -111,15 +113,15 @@ placed layout at ``TEST_PHASES`` = 20, scan input included.
    ``u_pilot.y[25]``                              4       ``y[25]``: shifter sign fill; ``y_sign[0]``:     24
                                                           x update, ``[1]``: y update, ``[2]``: angle
                                                           update
-   ``u_pilot.sum_i[23]``                          2       ``sum_i[23]``: start of x; ``sum_i_sign``:       21
+   ``u_pilot.sum_i[23]``                          2       ``sum_i[23]``: start of x; ``sum_i_sign``:       28
                                                           start of y and angle
-   ``u_interp.index_early``, ``index_late``       4 each  plain name: symbol pipeline, quadrant and sine   n/a
+   ``u_interp.index_early``, ``index_late``       4 each  plain name: symbol pipeline, quadrant and sine   27
                                                           table bits 3:0; ``_copy`` slices 0, 1, 2: sine
                                                           bits 7:4, cosine bits 3:0, cosine bits 7:4
-   ``valid_line[2]`` (top)                        8       ``coarse_valid[0:7]``: one 16-bit quarter of     n/a
+   ``valid_line[2]`` (top)                        8       ``coarse_valid[0:7]``: one 16-bit quarter of     17
                                                           the symbol gates of each lane of the coarse
                                                           derotation
-   ``u_slip.corrected_early_2``, ``_late_2``      2 each  plain name: total phase of the cosine slices;    n/a
+   ``u_slip.corrected_early_2``, ``_late_2``      2 each  plain name: total phase of the cosine slices;    28
                                                           ``_copy``: total phase of the sine slices
    =============================================  ======  ===============================================  =====
 
@@ -139,5 +141,6 @@ a frame, and ``u_input.pilot_start`` loads the code shift register of the
 pilot estimator and ``measurement_gain`` once a frame. They are control
 strobes, not datapath, so the fanout check reports them without holding them
 to the limit, and the layout buffers them as trees. The synchronized resets
-are treated the same way. The copies marked n/a were added after the placed
-run that set the others and are measured by the next layout (runs/).
+are treated the same way. On the routed database of run 5 they drive 787
+(``job_valid``), 198 (``pilot_start``), 610 (core reset) and 99 (register-port
+reset) sinks.

@@ -93,6 +93,37 @@ the tree is built and hung on the register tree afterwards, so that the
 macros are not balanced on a tree of their own. The insertion delay cap of
 380 ps is the tree's main constraint. ``cfg_clk`` gets its own small tree.
 
+The counts below come from the routed netlist of run 5
+(``build/layout/cru_final.v``), tracing each gate's ``GCLK`` through the tree
+buffers to register clock pins. The shares are of all 18,297 flip-flops.
+
+.. table:: Clock gates and the registers behind them (routed netlist, run 5)
+
+   =============================  ================================================  ==========  =======  ===========
+   gate instance                  registers behind it                               flip-flops  share    tree
+                                                                                                         buffers
+   =============================  ================================================  ==========  =======  ===========
+   ``output_gate[g].u_gate``,     lane group ``g``: ``u_window`` (832),             1,016 each  5.55%    27 to 48
+   ``g`` = 0 to 9                 ``u_lane_early`` (92) and ``u_lane_late`` (92)                each
+                                  of test phases ``2g`` and ``2g + 1``
+   ``output_gate[10].u_gate``     spine: ``symbol_line`` (1,280), ``u_coarse``      2,905       15.88%   106
+                                  (876), ``u_select`` (326), ``coarse_line``
+                                  (320), ``u_slip`` (103)
+   ``output_gate[11].u_gate``     ``u_rotator``                                     1,346       7.36%    64
+   ``u_pilot_gate``               ``u_pilot``                                       362         1.98%    10
+   all 13 gates                                                                     14,773      80.74%
+   ungated ``clk_core``           ``u_input`` with the port registers (1,329),      3,306       18.07%
+                                  ``u_smoother`` (1,166), core side of ``u_cfg``
+                                  (332), ``u_delay`` (136), ``u_interp`` (114),
+                                  control pipeline, output registers, gate
+                                  enables and ``u_core_sync`` (229)
+   ``cfg_clk``                    register side of ``u_cfg`` (216),                 218         1.19%
+                                  ``u_cfg_sync`` (2)
+   =============================  ================================================  ==========  =======  ===========
+
+The ten lane groups hold 55.5% of the flip-flops, so the output-side gates
+together stop 78.8% of them between frames.
+
 Scan
 ----
 

@@ -386,7 +386,8 @@ in-frame symbol is read, which drains the pipeline and fills every window
 history with zeros. The pilot enable opens on the registered accepted
 ``eq_sof`` and closes when its measurement is handed over. The port
 registers, the frame records, the smoother and the output valid and frame
-start registers run on the ungated clock.
+start registers run on the ungated clock. The cycles in which each gate is
+open are fixed below (Clock gate windows).
 
 There are no asynchronous resets, because the kit's scan flip-flops have none.
 Each reset port is sampled by a two-stage ``cru_sync`` in its own domain. Data
@@ -405,6 +406,62 @@ status acknowledge is high, and the other side holds the data stable through
 the whole handshake. The reset lengths, what a reset of one domain alone does
 and the outcome of every access that meets a reset are given in the interface
 manual.
+
+Clock gate windows
+~~~~~~~~~~~~~~~~~~
+
+Cycles are counted as the testbench counts them: edge ``n`` is the rising edge
+of ``clk_core`` that begins cycle ``n``, and an input driven in cycle ``s`` is
+taken at edge ``s + 1``. A gate is open at edge ``n`` when it passes that edge
+to its units, which is when its enable register was set in cycle ``n - 1``.
+For an ``eq_sof`` accepted in input cycle ``s``, frame cycle ``s + t`` is read
+from the delay line in cycle ``R + t``, with ``R = s + 2,305``, and leaves on
+the demapper port in cycle ``R + t + 28``. ``R`` is the first read and ``L``
+the last read of frames that follow each other with fewer than 48 cycles
+between one frame's last read and the next one's first.
+
+.. table:: Clock gate windows
+
+   ======================  ===============================================  ====================  ==============
+   gate                    units                                            open at edges         units first
+                                                                                                  need the frame
+   ======================  ===============================================  ====================  ==============
+   ``output_gate[g]``,     lane group ``g``: ``u_lane_early``,              ``R + 2`` to          ``R + 6``
+   ``g`` = 0 to 9          ``u_lane_late`` and ``u_window`` of test         ``L + 49``
+                           phases ``2g`` and ``2g + 1``
+   ``output_gate[10]``     spine: symbol and coarse index pipeline,         ``R + 2`` to          ``R + 3``
+                           ``cru_coarse``, ``cru_bps_select``,              ``L + 49``
+                           ``cru_slip``
+   ``output_gate[11]``     ``cru_rotator``                                  ``R + 2`` to          ``R + 23``
+                                                                            ``L + 49``
+   ``u_pilot_gate``        ``cru_pilot``                                    ``s + 3`` to          ``s + 3``
+                                                                            ``s + 39``
+   all 13                  (core reset)                                     ``r + 4`` to
+                                                                            ``r' + 3``
+   all 13                  (``scan_en`` high in cycle ``n - 1``)            ``n``
+   ======================  ===============================================  ====================  ==============
+
+* The output gates open one edge before the spine takes the frame's first read
+  word (registered at ``R + 2``), and stay open for the 48 edges ``L + 2`` to
+  ``L + 49`` of the drain. Seen at the ports, they pass every edge from 26
+  cycles before a frame's first ``dm_valid`` to 21 cycles after its last. A
+  frame shorter than 16 cycles is not read and does not open them.
+* The pilot gate passes the 37 edges ``s + 3`` to ``s + 39`` for every accepted
+  ``eq_sof``, also for a frame that is then dropped: edge ``s + 3`` takes
+  ``pilot_start`` and the first pilots, ``s + 38`` the result and the hand-over
+  pulse, and ``s + 39`` clears the pulse.
+* With ``rst_core_n`` low from cycle ``r`` and high again from cycle ``r'``,
+  each changed once a cycle after a falling clock edge, the core is in reset in
+  cycles ``r + 2`` to ``r' + 1`` and every gate passes edges ``r + 4`` to
+  ``r' + 3``. A port that changes at any other time can move each end one cycle
+  later. The reset clears the drain, so after it the output gates stay closed
+  until the next read.
+* Every gate is open in every cycle while ``scan_en`` is high, whatever its
+  enable: ``scan_en`` high through the low phase of cycle ``n - 1`` opens edge
+  ``n``, and the gate follows its enable again from the first edge after
+  ``scan_en`` falls.
+* A gate passes no other edge, and never more than one rising edge in a cycle.
+  Before the first core reset the enables are unknown.
 
 Scan
 ----

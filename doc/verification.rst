@@ -82,7 +82,7 @@ into commits and status reads, and the two runs with a core reset end with a
 long one. A watchdog ends a run that
 stops making progress. A run prints ``FIGURE latency_cycles``, the workload
 run also ``FIGURE symbols_per_cycle``, and a run that passes ends with
-``BENCH PASS``. All twelve runs together take under a second of simulation.
+``BENCH PASS``. All twelve runs together take about a second of simulation.
 
 .. table:: Runs
 
@@ -117,6 +117,55 @@ run also ``FIGURE symbols_per_cycle``, and a run that passes ends with
                     frame at 0.45 turn, frames of 12, 15 and 16 cycles
    ===============  ==============================================================  ======
 
+Clock-gate checks
+-----------------
+
+No output shows whether a clock gate closes, so the gate bench watches the
+gated clocks themselves. It is the testbench compiled with
+``tb/cru_gate_probes.sv``, which binds a small probe into every instance of
+the kit's clock gate ``ICGx2_ASAP7_75t_L``. Each probe enrolls under its
+instance name and counts the rising edges of ``GCLK``. The main bench may not
+reach inside the design and also runs on the netlists, so it compiles without
+the probes, and there the gate checks print that they did not run. The gate
+bench is an extra bench of the sign-off configuration with the runs ``gaps``,
+``framing`` and ``reset_core`` and the plusarg ``+gate_checks``, under which a
+run fails unless all 13 gates (ten lane groups, spine, rotator, pilot
+estimator) enroll. The names are found also when the RTL is flattened, as in
+the mutant check. In every cycle from four cycles after the first core reset,
+each gate is compared with the windows of the plan (Clock gate windows),
+predicted from the inputs and resets that the bench drives and the latency of
+2,305 cycles from an accepted input to its read:
+
+* a gate passes no edge while its units are idle, from the end of the drain or
+  of the pilot window to the next read or accepted ``eq_sof``;
+* it passes every edge of its window, from the first, which the plan puts no
+  later than the first edge at which its units take the frame
+  (``R + 2`` against ``R + 3`` for the spine, ``R + 6`` for the lane groups,
+  ``R + 23`` for the rotator, ``s + 3`` for the pilot estimator), and every
+  edge of a core reset;
+* it passes every edge while ``scan_en`` is high, and never two in a cycle.
+
+The edges between a core reset's fall and its taking effect, and frames whose
+acceptance after a reset the bench cannot predict, are not judged. Every run
+except ``workload``, whose activity the power check uses, ends with 8 cycles
+of ``scan_en`` high once all gates are closed and every output has been
+compared. Output and register-port checks stop there, because on a netlist
+``scan_en`` shifts the scan chains. A run of the gate bench prints how many
+frame openings and gate-cycles it judged, and fails if it judged none.
+
+On a copy of the RTL with the test enable of ``output_gate[2]`` inverted,
+each gate-bench run fails with ``clock gate output_gate[2] (lane group 2: ...)
+passed an edge while its units are idle`` at the first idle edge after the
+first reset, and with missing edges under ``scan_en``, with no output word
+different. Copies with the spine gate's enable one cycle late, a drain of 47
+cycles, a pilot enable that is not registered, or the rotator gate's test
+enable tied low fail too.
+
+The sign-off command counts an extra bench for coverage and mutants, but not
+at a release. At a release the clock-gate mutant therefore survives again,
+and the gated clocks are checked only by the gate bench of the normal
+sign-off run.
+
 Coverage and mutants
 --------------------
 
@@ -144,20 +193,24 @@ the fine sine table that no run's total phase reaches.
 Mutants
 -------
 
-Three mutants survive. No legal input makes any of them change an output.
+Two mutants survive. No legal input makes either change an output.
+
+The mutant ``cru_clock_gate.v:8``, the test enable of ``output_gate[2]``
+inverted, survived the sign-off of run 5, because a gate that never closes
+changes no output. The gate bench catches it (Clock-gate checks). A run of
+the sign-off command's function checks alone (``--only
+lock,design,bench,coverage,mutants``) on the frozen RTL with the gate bench
+gave 30 of 30 caught over all modules and 18 of 20 in control logic, the
+clock-gate mutant caught by ``cru_tb.test=framing,gate_checks``, and lines and
+branches at 99.6%. By the main bench alone, which is what counts at a
+release, the figures stay at 29 of 30 and 18 of 20, and the clock-gate mutant
+survives there.
 
 .. table:: Surviving mutants
 
    =========================================  ===================================================
    mutant                                     reason
    =========================================  ===================================================
-   ``cru_clock_gate.v:8``, the test enable    The gate of one lane group then stays open in
-   of one output-side gate inverted           functional mode. Its lanes and windows are clocked
-                                              while idle, but their inputs are zero outside
-                                              frames and the 48-cycle drain has already filled
-                                              every window history with zeros, so the state that
-                                              the next frame meets is the same. Only power
-                                              changes.
    ``cru_input.v:174``, ``pilot_start``       The smoother reads ``measurement_gain`` only with
    inverted as the load condition of          the frame's measurement, at most 64 cycles after
    ``measurement_gain``                       acceptance. Once a frame is accepted, the active

@@ -19,6 +19,14 @@ sdc = ["constraints/cru_shift.sdc"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# The gate bench is the main bench with a probe bound into every clock gate
+# cell. The main bench may not reach inside the design, and the gating shows
+# at no port, so the gate windows of the plan are checked here.
+[[extra_bench]]
+top = "cru_tb"
+files = ["tb/cru_tb.sv", "tb/cru_gate_probes.sv"]
+plusargs = ["+test=gaps +gate_checks", "+test=framing +gate_checks", "+test=reset_core +gate_checks"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,5 +1,23 @@
 `timescale 1ns/1ps
 
+// Clock-gate probes enroll here. They are bound into the clock gate cells by
+// tb/cru_gate_probes.sv, which only the gate bench compiles, because the main
+// bench must not reach inside the design and also runs on netlists.
+package cru_tb_gates;
+  localparam int MOST = 64;
+  int count = 0;
+  string names [MOST];
+  int unsigned rises [MOST];
+
+  function automatic int enroll(input string name);
+    if (count >= MOST) return -1;
+    names[count] = name;
+    rises[count] = 0;
+    count++;
+    return count - 1;
+  endfunction
+endpackage
+
 module cru_tb;
 
   localparam int LATENCY_SPEC = 2333;
@@ -15,6 +33,26 @@ module cru_tb;
   localparam int STALE_LIMIT = 4000;
   localparam int STRESS_OFFSETS = 10;
   localparam real CFG_PERIOD_NS = 10.0;
+
+  // clock gates, as the plan gives them (Clock gate windows). Edge n is the
+  // rising edge of clk_core that begins cycle n; input word s is taken at edge
+  // s + 1, and an accepted input cycle s is read from the delay line in cycle
+  // s + 2,305 and leaves 28 cycles after its read.
+  localparam int GATES = 13;
+  localparam int LANE_GATES = 10;
+  localparam int SPINE_GATE = 10;
+  localparam int ROTATOR_GATE = 11;
+  localparam int PILOT_GATE = 12;
+  localparam int READ_TO_OUTPUT = 28;
+  localparam int READ_AFTER_INPUT = LATENCY_SPEC - READ_TO_OUTPUT;
+  localparam int OUTPUT_OPEN = 2;       // output gates pass edges R + 2 ...
+  localparam int OUTPUT_DRAIN = 48;     // ... to L + 1 + 48, from first read R to last read L
+  localparam int PILOT_OPEN = 3;        // the pilot gate passes edges s + 3 ...
+  localparam int PILOT_LAST = 39;       // ... to s + 39, s the input cycle of an accepted eq_sof
+  localparam int RESET_OPEN = 4;        // a core reset opens every gate from edge r + 4 ...
+  localparam int RESET_CLOSE = 3;       // ... to r' + 3, rst_core_n falling in cycle r and rising in r'
+  localparam int SCAN_CYCLES = 8;
+  localparam int GATE_REPORT_LIMIT = 3;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_PILOT_LO = 8'h01;
@@ -160,6 +198,40 @@ module cru_tb;
   int  in_first;
   int  in_last;
 
+  // clock-gate state
+  typedef struct packed {
+    logic        maybe;
+    logic [31:0] cycle;
+  } read_entry_t;
+
+  read_entry_t reads_due[$];
+  bit  gates_looked;
+  bit  gates_on;
+  int  gate_slot [GATES];
+  int unsigned gate_rises [GATES];
+  int  gate_misses [GATES];
+  int  gate_leaks [GATES];
+  int  gate_open_checks;
+  int  gate_closed_checks;
+  int  gate_scan_checks;
+  int  output_openings;
+  int  pilot_openings;
+  int  out_open_until;
+  int  out_window_read;
+  int  out_unsure_until;
+  int  pilot_from;
+  int  pilot_until;
+  int  pilot_sof;
+  int  pilot_unsure_from;
+  int  pilot_unsure_until;
+  int  gate_reset_from;
+  int  gate_reset_until;
+  int  gate_blind_from;
+  int  gate_blind_until;
+  int  scan_from;
+  int  scan_to;
+  bit  outputs_over;
+
   // register side model
   logic [31:0] shadow [1:4];
   logic [31:0] status_ref;
@@ -285,6 +357,34 @@ module cru_tb;
     req_at_edge_prev = 0;
     ack_last = 0;
     rdata_last = 32'h0;
+    gates_looked = 0;
+    gates_on = 0;
+    for (int g = 0; g < GATES; g++) begin
+      gate_slot[g] = -1;
+      gate_rises[g] = 0;
+      gate_misses[g] = 0;
+      gate_leaks[g] = 0;
+    end
+    gate_open_checks = 0;
+    gate_closed_checks = 0;
+    gate_scan_checks = 0;
+    output_openings = 0;
+    pilot_openings = 0;
+    out_open_until = -1000;
+    out_window_read = -1000;
+    out_unsure_until = -1000;
+    pilot_from = -1000;
+    pilot_until = -1000;
+    pilot_sof = -1000;
+    pilot_unsure_from = -1000;
+    pilot_unsure_until = -1000;
+    gate_reset_from = 32'h7FFF_FFFF;
+    gate_reset_until = -1000;
+    gate_blind_from = -1000;
+    gate_blind_until = -1000;
+    scan_from = 32'h7FFF_FFFF;
+    scan_to = 32'h7FFF_FFFF;
+    outputs_over = 0;
     reset_shadows();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -360,6 +460,8 @@ module cru_tb;
     forever begin
       @(negedge clk_core);
       check_outputs(cycle);
+      check_gates(cycle);
+      scan_en = cycle >= scan_from && cycle < scan_to;
       apply_inputs(cycle);
       track_resets(cycle);
       track_inputs(cycle);
@@ -376,7 +478,9 @@ module cru_tb;
     int horizon;
     symbol_entry_t entry;
 
-    // outputs are open for four cycles after rst_core_n falls
+    // outputs are open for four cycles after rst_core_n falls, and are not
+    // looked at once the scan window at the end of a run has begun
+    if (outputs_over) return;
     judged = core_reset_seen && now >= core_first_fall + 5;
     quiet = core_reset_seen && now >= core_fall && now <= core_fall + 4;
     if (!judged) return;
@@ -485,6 +589,10 @@ module cru_tb;
       core_reset_seen = 1;
       core_fall = now;
       core_reset_epoch++;
+      gate_reset_from = now + RESET_OPEN;
+      gate_reset_until = 32'h7FFF_FFFF;
+      gate_blind_from = now + 1;
+      gate_blind_until = now + RESET_OPEN - 1;
       fetch_pending = 1;
       frame_open = 0;
       none_since_reset = 1;
@@ -493,6 +601,7 @@ module cru_tb;
     end
     if (rst_core_n && !core_port_prev) begin
       core_rise = now;
+      gate_reset_until = now + RESET_CLOSE;
       if (open_cycle < now + open_delay_core) open_cycle = now + open_delay_core;
       auto_core_read_due = 1;
     end
@@ -509,6 +618,7 @@ module cru_tb;
 
   task automatic flush_tracker();
     accepted.delete();
+    reads_due.delete();
     frame_open = 0;
     none_since_reset = 1;
     maybe_active = 0;
@@ -521,6 +631,15 @@ module cru_tb;
     entry.mod = frame_mod;
     entry.cycle = now;
     accepted.push_back(entry);
+    reads_due.push_back('{maybe: frame_maybe, cycle: now + READ_AFTER_INPUT});
+  endtask
+
+  // a frame with incomplete pilots is dropped: it is neither read nor left
+  task automatic drop_frame(input int length);
+    repeat (length) begin
+      void'(accepted.pop_back());
+      void'(reads_due.pop_back());
+    end
   endtask
 
   task automatic framing_error(input int now);
@@ -547,7 +666,7 @@ module cru_tb;
     if (frame_open) begin
       if (!eq_valid) begin
         if (frame_length < FRAME_CYCLES) framing_error(now);
-        if (frame_length < PILOT_CYCLES) repeat (frame_length) void'(accepted.pop_back());
+        if (frame_length < PILOT_CYCLES) drop_frame(frame_length);
         frame_open = 0;
       end else begin
         if (eq_sof) framing_error(now);
@@ -565,6 +684,14 @@ module cru_tb;
         none_since_reset = 0;
         last_sof = now;
         push_symbol(now, 1'b1);
+        if (maybe) begin
+          pilot_unsure_from = now + PILOT_OPEN;
+          pilot_unsure_until = now + PILOT_LAST;
+        end else begin
+          pilot_sof = now;
+          pilot_from = now + PILOT_OPEN;
+          pilot_until = now + PILOT_LAST;
+        end
       end else begin
         framing_error(now);
       end
@@ -590,7 +717,7 @@ module cru_tb;
   end
 
   always @(negedge cfg_clk) begin
-    if (cfg_judged) begin
+    if (cfg_judged && !outputs_over) begin
       if ($isunknown({cfg_ack, cfg_rdata})) begin
         report($sformatf("cycle %0d: unknown value on cfg_ack or cfg_rdata", cycle));
       end else begin
@@ -897,6 +1024,203 @@ module cru_tb;
     if (core) long_core_reset();
   endtask
 
+  // clock gates
+  function automatic string gate_title(input int g);
+    if (g < LANE_GATES) return $sformatf("output_gate[%0d] (lane group %0d: lanes and windows of test phases %0d and %0d)", g, g, 2 * g, 2 * g + 1);
+    if (g == SPINE_GATE) return "output_gate[10] (spine: symbol pipeline, coarse derotation, select, slip)";
+    if (g == ROTATOR_GATE) return "output_gate[11] (rotator)";
+    return "u_pilot_gate (pilot estimator)";
+  endfunction
+
+  // the edge, after the read R of a frame's first cycle (or after its accepted
+  // eq_sof for the pilot estimator), at which the gate's units first take the frame
+  function automatic int first_use(input int g);
+    if (g < LANE_GATES) return 6;
+    if (g == SPINE_GATE) return 3;
+    if (g == ROTATOR_GATE) return 23;
+    return 3;
+  endfunction
+
+  function automatic int text_at(input string text, input string part);
+    for (int at = 0; at + part.len() <= text.len(); at++)
+      if (text.substr(at, at + part.len() - 1) == part) return at;
+    return -1;
+  endfunction
+
+  // the gate of an enrolled probe, by the instance name in the RTL (also when
+  // the RTL is flattened, as the mutant check does); -1 for another name
+  function automatic int gate_of(input string name);
+    int at;
+    int number;
+    int digits;
+    if (text_at(name, "u_pilot_gate") >= 0) return PILOT_GATE;
+    at = text_at(name, "output_gate[");
+    if (at < 0) return -1;
+    at += 12;
+    number = 0;
+    digits = 0;
+    while (at < name.len() && name.getc(at) >= "0" && name.getc(at) <= "9") begin
+      number = 10 * number + (name.getc(at) - "0");
+      digits++;
+      at++;
+    end
+    if (digits == 0 || at >= name.len() || name.getc(at) != "]" || number >= GATES - 1) return -1;
+    return number;
+  endfunction
+
+  task automatic find_gates();
+    bit complete;
+    int g;
+    gates_looked = 1;
+    if (cru_tb_gates::count == 0) begin
+      if ($test$plusargs("gate_checks"))
+        report($sformatf("+gate_checks given but no clock gate enrolled; the RTL has %0d clock gates", GATES));
+      else
+        $display("NOTE clock-gate checks not run: no probe is bound (the gate bench binds them)");
+      return;
+    end
+    complete = 1;
+    for (int slot = 0; slot < cru_tb_gates::count; slot++) begin
+      g = gate_of(cru_tb_gates::names[slot]);
+      if (g < 0) begin
+        report($sformatf("clock gate %s is none of the RTL's 13 gates", cru_tb_gates::names[slot]));
+        complete = 0;
+      end else if (gate_slot[g] >= 0) begin
+        report($sformatf("clock gate %s found twice", gate_title(g)));
+        complete = 0;
+      end else begin
+        gate_slot[g] = slot;
+      end
+    end
+    for (g = 0; g < GATES; g++) begin
+      if (gate_slot[g] < 0) begin
+        report($sformatf("clock gate %s not found; %0d of the expected %0d gates enrolled", gate_title(g), cru_tb_gates::count, GATES));
+        complete = 0;
+      end
+      if ((g == PILOT_GATE ? PILOT_OPEN : OUTPUT_OPEN) > first_use(g))
+        report($sformatf("the spec opens %s after its units take the first symbol", gate_title(g)));
+    end
+    if (!complete) return;
+    for (g = 0; g < GATES; g++) gate_rises[g] = cru_tb_gates::rises[gate_slot[g]];
+    gates_on = 1;
+    $display("clock-gate checks on %0d gates", GATES);
+  endtask
+
+  task automatic gate_error(input int g, input bit missed, input string text);
+    if (missed) gate_misses[g]++;
+    else gate_leaks[g]++;
+    if ((missed ? gate_misses[g] : gate_leaks[g]) <= GATE_REPORT_LIMIT) report(text);
+    else errors++;
+  endtask
+
+  // the reason that the spec gives for an edge that did not come
+  function automatic string open_reason(input int g, input int now, input bit scan_prev, input bit reset_open, input bit opening);
+    if (scan_prev) return "scan_en was high in the cycle before, which opens every gate";
+    if (g == PILOT_GATE && now >= pilot_from && now <= pilot_until) begin
+      if (now == pilot_from)
+        return $sformatf("this is the first edge after the eq_sof accepted in cycle %0d, at which the estimator takes the frame's first pilots", pilot_sof);
+      return $sformatf("the eq_sof accepted in cycle %0d keeps it open from cycle %0d to %0d", pilot_sof, pilot_from, pilot_until);
+    end
+    if (g != PILOT_GATE && now <= out_open_until) begin
+      if (opening)
+        return $sformatf("the frame read from cycle %0d opens it here, %0d edges before its units take the first symbol (cycle %0d)",
+                         out_window_read, first_use(g) - OUTPUT_OPEN, out_window_read + first_use(g));
+      return $sformatf("reads from cycle %0d keep it open until cycle %0d", out_window_read, out_open_until);
+    end
+    if (reset_open) return "the core is in reset";
+    return "";
+  endfunction
+
+  // every cycle: the edge that began it passed each gate exactly when the spec opens the gate
+  task automatic check_gates(input int now);
+    read_entry_t entry;
+    bit scan_prev;
+    bit reset_open;
+    bit blind;
+    bit opening;
+    bit want;
+    bit unsure;
+    int unsigned count;
+    int rose;
+
+    if (!gates_looked) find_gates();
+    scan_prev = scan_en === 1'b1;
+
+    // reads whose window begins at this edge
+    opening = 0;
+    while (reads_due.size() > 0 && int'(reads_due[0].cycle) + OUTPUT_OPEN <= now) begin
+      entry = reads_due.pop_front();
+      if (entry.maybe) begin
+        out_unsure_until = int'(entry.cycle) + OUTPUT_DRAIN + 1;
+      end else begin
+        if (out_open_until < now - 1) begin
+          opening = 1;
+          out_window_read = int'(entry.cycle);
+        end
+        out_open_until = int'(entry.cycle) + OUTPUT_DRAIN + 1;
+      end
+    end
+
+    reset_open = now >= gate_reset_from && now <= gate_reset_until;
+    blind = !core_reset_seen || now < core_first_fall + RESET_OPEN || (now >= gate_blind_from && now <= gate_blind_until);
+    if (!gates_on) return;
+
+    for (int g = 0; g < GATES; g++) begin
+      count = cru_tb_gates::rises[gate_slot[g]];
+      rose = int'(count - gate_rises[g]);
+      gate_rises[g] = count;
+      if (blind) continue;
+      if (g == PILOT_GATE) begin
+        want = scan_prev || reset_open || (now >= pilot_from && now <= pilot_until);
+        unsure = now >= pilot_unsure_from && now <= pilot_unsure_until;
+      end else begin
+        want = scan_prev || reset_open || now <= out_open_until;
+        unsure = now <= out_unsure_until;
+      end
+      if (rose > 1)
+        gate_error(g, 1'b0, $sformatf("cycle %0d: clock gate %s passed %0d rising edges in one cycle", now, gate_title(g), rose));
+      if (unsure) continue;
+      if (want && rose == 0) begin
+        gate_error(g, 1'b1, $sformatf("cycle %0d: clock gate %s passed no edge, but %s", now, gate_title(g),
+                                      open_reason(g, now, scan_prev, reset_open, opening)));
+      end else if (!want && rose != 0) begin
+        if (g == PILOT_GATE)
+          gate_error(g, 1'b0, $sformatf("cycle %0d: clock gate %s passed an edge while its units are idle (no eq_sof accepted within %0d cycles, no core reset, scan_en low)",
+                                        now, gate_title(g), PILOT_LAST));
+        else
+          gate_error(g, 1'b0, $sformatf("cycle %0d: clock gate %s passed an edge while its units are idle (no read within the %0d-cycle drain, no core reset, scan_en low)",
+                                        now, gate_title(g), OUTPUT_DRAIN));
+      end
+      if (!want) gate_closed_checks++;
+      else if (scan_prev) gate_scan_checks++;
+      else gate_open_checks++;
+      if (g == 0 && opening && !scan_prev && !reset_open) output_openings++;
+      if (g == PILOT_GATE && now == pilot_from && !scan_prev && !reset_open) pilot_openings++;
+    end
+  endtask
+
+  // the workload run gives the switching activity for power, so it keeps scan_en low
+  function automatic bit scan_run();
+    return test_name != "workload";
+  endfunction
+
+  // scan_en high for a few cycles once every gate is closed and every output
+  // has been compared. On a netlist this shifts the scan chains, so nothing
+  // is compared from here on.
+  task automatic scan_window();
+    int quiet;
+    quiet = out_open_until;
+    if (quiet < out_unsure_until) quiet = out_unsure_until;
+    if (quiet < pilot_until) quiet = pilot_until;
+    if (quiet < pilot_unsure_until) quiet = pilot_unsure_until;
+    if (quiet < gate_reset_until) quiet = gate_reset_until;
+    while (cycle < quiet + 8 || !rst_core_n) @(negedge clk_core);
+    outputs_over = 1;
+    scan_from = cycle + 2;
+    scan_to = scan_from + SCAN_CYCLES;
+    while (cycle < scan_to + 4) @(negedge clk_core);
+  endtask
+
   task automatic finish_run(input string reason);
     real rate_in;
     real rate_out;
@@ -917,6 +1241,19 @@ module cru_tb;
       if (rate_in == 2.0 && rate_out != 2.0)
         report($sformatf("continuous input gave %0.4f symbols per cycle", rate_out));
     end
+    if (gates_on) begin
+      $display("clock gates: %0d frame openings of the output gates and %0d of the pilot gate at their first edge, %0d gate-cycles open, %0d closed, %0d with scan_en",
+               output_openings, pilot_openings, gate_open_checks, gate_closed_checks, gate_scan_checks);
+      for (int g = 0; g < GATES; g++)
+        if (gate_misses[g] + gate_leaks[g] > 0)
+          $display("clock gate %s: %0d edges missing where the spec opens it, %0d passed where it closes it", gate_title(g), gate_misses[g], gate_leaks[g]);
+      if (reason == "") begin
+        if (gate_closed_checks == 0) report("clock gates: no idle cycle was judged");
+        if (output_openings == 0 || pilot_openings == 0) report("clock gates: no frame opening was judged");
+        if (scan_run() && gate_scan_checks != GATES * SCAN_CYCLES)
+          report($sformatf("clock gates: %0d gate-cycles judged with scan_en high, expected %0d", gate_scan_checks, GATES * SCAN_CYCLES));
+      end
+    end
     if (mismatches > 0) $display("%0d output words differ from the vectors", mismatches);
     if (reason != "") $display("BENCH FAIL (%0d errors, %0d mismatches, %s)", errors, mismatches, reason);
     else if (errors + mismatches == 0) $display("BENCH PASS");
@@ -932,6 +1269,7 @@ module cru_tb;
     wait (drained);
     if (is_reset_run()) run_stress();
     host_done = 1;
+    if (scan_run()) scan_window();
     repeat (4) @(negedge cfg_clk);
     finish_run("");
   end

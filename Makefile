@@ -128,8 +128,25 @@ xcheck:
 scan-shift:
 	SIM='$(SIM)' OPENROAD='$(OPENROAD)' scripts/scan_shift
 
+# abstract views against the routed block, one timing session a corner, the LEF with the slow one
+ABSTRACT_LEF = $(HANDOFF_DIR)/cru.lef
+ABSTRACT_LIB_slow = $(HANDOFF_DIR)/cru_ss.lib
+ABSTRACT_LIB_fast = $(HANDOFF_DIR)/cru_ff.lib
+ABSTRACT_SDC_slow = $(HANDOFF_DIR)/cru_model_ss.sdc
+ABSTRACT_SDC_fast = $(HANDOFF_DIR)/cru_model_ff.sdc
+ABSTRACT_SPEF_slow = $(HANDOFF_DIR)/cru_ss.spef
+ABSTRACT_SPEF_fast = $(HANDOFF_DIR)/cru_ff.spef
+abstract_lef_slow = $(ABSTRACT_LEF)
+
+check-abstract:
+	$(MAKE) -k check-abstract-slow check-abstract-fast
+
+check-abstract-slow check-abstract-fast: check-abstract-%:
+	$(call layout_check,abstract_$*,scripts/check_abstract.tcl,ABSTRACT_CORNER=$* ABSTRACT_LEF=$(abstract_lef_$*) \
+	    ABSTRACT_LIB=$(ABSTRACT_LIB_$*) ABSTRACT_SDC=$(ABSTRACT_SDC_$*) ABSTRACT_SPEF=$(ABSTRACT_SPEF_$*))
+
 project-checks:
-	$(MAKE) -k check-slvt check-fanout stage-fill check-insertion xcheck scan-shift check-floorplan
+	$(MAKE) -k check-slvt check-fanout stage-fill check-insertion xcheck scan-shift check-floorplan check-abstract
 
 # sign-off command and its configuration
 SIGNOFF = signoff
@@ -150,11 +167,12 @@ ci: signoff-function
 	$(MAKE) signoff-early check-floorplan check-flow equiv-final
 
 # the whole sign-off from the sources
-signoff: synth finish views
+signoff: synth finish handoff
 	$(MAKE) equiv-final check-flow project-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cru
 
 FORCE:
 
 .PHONY: all synth equiv equiv-final bench lint check-flow signoff-early signoff-function ci signoff FORCE \
-    check-slvt check-fanout stage-fill check-insertion xcheck scan-shift project-checks
+    check-slvt check-fanout stage-fill check-insertion xcheck scan-shift project-checks \
+    check-abstract check-abstract-slow check-abstract-fast

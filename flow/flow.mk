@@ -18,31 +18,24 @@ define layout_stage
 	@$(PNR) flow/$(1).tcl > $(LAYOUT_LOGS)/$(1).log 2>&1 || (tail -40 $(LAYOUT_LOGS)/$(1).log; exit 1)
 endef
 
-$(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,floorplan)
+# A stage runs again when the content of its inputs changes, whatever their
+# dates. Its stamp holds their sha256 and the command, and depends on the
+# stage before, so that the stages still run in order.
+# $(1): stage, $(2): inputs
+define layout_inputs
+$(STAMPS)/layout_$(1).sha: FORCE $(filter %.odb $(SYNTH_NETLIST),$(2))
+	$$(call content_stamp,$(2) $(LAYOUT_COMMON) $(PNR_HOOKS),$(PNR))
 
-$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,place)
+$(LAYOUT_DIR)/$(1).odb: $(STAMPS)/layout_$(1).sha
+	$$(call layout_stage,$(1))
+endef
 
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/place.odb flow/cts.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,cts)
-
-$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/cts.odb flow/route.tcl $(LAYOUT_COMMON)
-	$(call layout_stage,route)
-
-$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/route.odb flow/eco.tcl $(ECO_EDITS) $(LAYOUT_COMMON)
-	$(call layout_stage,eco)
-
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/eco.odb flow/finish.tcl flow/merge_gds.py $(LAYOUT_COMMON)
-	$(call layout_stage,finish)
-
-$(LAYOUT_DIR)/views/cru.lef: $(LAYOUT_DIR)/final.odb flow/views.tcl $(LAYOUT_COMMON)
-	@mkdir -p $(LAYOUT_LOGS)
-	@echo "layout: views (logs in $(LAYOUT_LOGS)/views_*.log)"
-	@for corner in slow fast; do \
-	    VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(LAYOUT_LOGS)/views_$$corner.log 2>&1 \
-	        || { tail -40 $(LAYOUT_LOGS)/views_$$corner.log; exit 1; }; \
-	done
+$(eval $(call layout_inputs,floorplan,$(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl))
+$(eval $(call layout_inputs,place,$(LAYOUT_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl))
+$(eval $(call layout_inputs,cts,$(LAYOUT_DIR)/place.odb flow/cts.tcl))
+$(eval $(call layout_inputs,route,$(LAYOUT_DIR)/cts.odb flow/route.tcl))
+$(eval $(call layout_inputs,eco,$(LAYOUT_DIR)/route.odb flow/eco.tcl $(ECO_EDITS)))
+$(eval $(call layout_inputs,finish,$(LAYOUT_DIR)/eco.odb flow/finish.tcl flow/merge_gds.py))
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
@@ -50,7 +43,6 @@ cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route.odb
 eco: $(LAYOUT_DIR)/eco.odb
 finish: $(LAYOUT_DIR)/final.odb
-views: $(LAYOUT_DIR)/views/cru.lef
 
 # rerun one stage from the database of the one before, whatever make thinks of the dates
 $(addprefix redo-,$(LAYOUT_STAGES)): redo-%:
@@ -66,4 +58,123 @@ picture: $(LAYOUT_DIR)/$(PICTURE_STAGE).def flow/picture.tcl
 check-floorplan: $(LAYOUT_DIR)/place.def
 	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
-.PHONY: $(LAYOUT_STAGES) views picture check-floorplan $(addprefix redo-,$(LAYOUT_STAGES))
+.PHONY: $(LAYOUT_STAGES) picture check-floorplan $(addprefix redo-,$(LAYOUT_STAGES))
+
+# hand-off views, from the routed database
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_LOGS = $(HANDOFF_WORK)/logs
+HANDOFF_THREADS = 4
+HANDOFF_RUN ?= $(basename $(notdir $(lastword $(sort $(wildcard runs/run[0-9]*.rst)))))
+HANDOFF_SPEF = $(HANDOFF_WORK)/cru.spef
+HANDOFF_COMMON = flow/routed_setup.tcl $(LAYOUT_COMMON)
+HANDOFF_TIMER = $(OPENROAD) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
+export HANDOFF_THREADS HANDOFF_WORK HANDOFF_SPEF
+
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = ss ff
+handoff_corner_ss = slow
+handoff_corner_ff = fast
+HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
+HANDOFF_FILES = cru.gds cru.lef cru.v scan_chains.txt $(foreach corner,$(HANDOFF_CORNERS), \
+    cru_$(corner).lib cru_$(corner).spef cru_model_$(corner).sdc $(foreach mode,$(HANDOFF_MODES),cru_$(mode)_$(corner).sdc))
+
+# one session: its log, and the tail of the log on failure
+# $(1): name, $(2): command, $(3): environment
+define handoff_session
+	@mkdir -p $(HANDOFF_LOGS)
+	@echo "handoff: $(1) (log in $(HANDOFF_LOGS)/$(1).log)"
+	@$(3) $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || (tail -40 $(HANDOFF_LOGS)/$(1).log; exit 1)
+endef
+
+# the layout's own thread count stays with the layout stages
+$(HANDOFF_WORK)/cru_ss.lib $(HANDOFF_WORK)/cru.lef $(HANDOFF_WORK)/cru_ff.lib: private THREADS = $(HANDOFF_THREADS)
+
+# Parasitics: one extraction, with the kit's via resistance, serves both
+# corners. It runs in the sign-off's extractor, because the layout tool's
+# finds a fifth of the coupling capacitances in the same DEF.
+$(HANDOFF_SPEF): $(LAYOUT_DIR)/final.odb flow/extract.tcl $(LAYOUT_COMMON)
+	$(call handoff_session,extract,$(HANDOFF_TIMER) flow/extract.tcl)
+
+# A mode's standalone constraints at a corner, and the port slacks under the
+# committed SDC and under the standalone one. These sessions run in the
+# sign-off's timer, because the layout tool times an output delay with a
+# reference pin in its own way, and the standalone files must match sign-off.
+# $(1): mode, $(2): corner
+define handoff_constraints
+$(HANDOFF_WORK)/cru_$(1)_$(2).sdc $(HANDOFF_WORK)/slacks_$(1)_$(2)_committed.tsv &: constraints/cru_$(1).sdc \
+    $(HANDOFF_SPEF) $(LAYOUT_DIR)/final.odb flow/handoff_sdc.tcl $(HANDOFF_COMMON)
+	$$(call handoff_session,sdc_$(1)_$(2),$$(HANDOFF_TIMER) flow/handoff_sdc.tcl,HANDOFF_CORNER=$(handoff_corner_$(2)) \
+	    HANDOFF_SDC=constraints/cru_$(1).sdc HANDOFF_TARGET=$(HANDOFF_WORK)/cru_$(1)_$(2).sdc \
+	    HANDOFF_SLACKS=$(HANDOFF_WORK)/slacks_$(1)_$(2)_committed.tsv)
+
+$(HANDOFF_WORK)/slacks_$(1)_$(2)_standalone.tsv: $(HANDOFF_WORK)/cru_$(1)_$(2).sdc flow/port_slacks.tcl $(HANDOFF_COMMON)
+	$$(call handoff_session,slacks_$(1)_$(2),$$(HANDOFF_TIMER) flow/port_slacks.tcl,HANDOFF_CORNER=$(handoff_corner_$(2)) \
+	    HANDOFF_SDC=$(HANDOFF_WORK)/cru_$(1)_$(2).sdc HANDOFF_SLACKS=$$@)
+endef
+$(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_constraints,$(word 1,$(subst _, ,$(case))),$(word 2,$(subst _, ,$(case))))))
+
+$(HANDOFF_WORK)/slacks.txt: $(foreach case,$(HANDOFF_CASES),$(addprefix $(HANDOFF_WORK)/slacks_$(case)_,committed.tsv standalone.tsv)) \
+    flow/compare_slacks.py
+	@$(PYTHON_EXE) flow/compare_slacks.py $(foreach case,$(HANDOFF_CASES), \
+	    --case $(case) $(addprefix $(HANDOFF_WORK)/slacks_$(case)_,committed.tsv standalone.tsv)) > $@.new \
+	    || { cat $@.new; rm -f $@.new; exit 1; }
+	@tail -1 $@.new && mv $@.new $@
+
+# timing models: the merged-mode flow SDC without driving cells, one corner a session
+# $(1): corner
+define handoff_model
+$(HANDOFF_WORK)/cru_model_$(1).sdc: $(FLOW_SDC) $(HANDOFF_SPEF) $(LAYOUT_DIR)/final.odb flow/handoff_sdc.tcl $(HANDOFF_COMMON)
+	$$(call handoff_session,sdc_model_$(1),$$(HANDOFF_TIMER) flow/handoff_sdc.tcl,HANDOFF_CORNER=$(handoff_corner_$(1)) \
+	    HANDOFF_SDC=$(FLOW_SDC) HANDOFF_TARGET=$$@ HANDOFF_MODEL=1)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
+
+# the abstract comes with the slow model
+$(HANDOFF_WORK)/cru_ss.lib $(HANDOFF_WORK)/cru.lef &: $(HANDOFF_WORK)/cru_model_ss.sdc flow/views.tcl $(LAYOUT_COMMON)
+	$(call handoff_session,views_ss,$(PNR) flow/views.tcl,HANDOFF_CORNER=slow)
+
+$(HANDOFF_WORK)/cru_ff.lib: $(HANDOFF_WORK)/cru_model_ff.sdc flow/views.tcl $(LAYOUT_COMMON)
+	$(call handoff_session,views_ff,$(PNR) flow/views.tcl,HANDOFF_CORNER=fast)
+
+$(HANDOFF_WORK)/arcs.txt: $(HANDOFF_WORK)/cru_ss.lib $(HANDOFF_WORK)/cru_ff.lib flow/model_arcs.py
+	@$(PYTHON_EXE) flow/model_arcs.py $(filter %.lib,$^) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# the folder for the top level
+$(HANDOFF_DIR)/cru.gds: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(@D) && cp $(LAYOUT_DIR)/cru.gds $@
+
+$(HANDOFF_DIR)/cru.v: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(@D) && cp $(LAYOUT_DIR)/cru_final.v $@
+
+$(HANDOFF_DIR)/scan_chains.txt: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(@D) && cp $(LAYOUT_DIR)/scan_chains.txt $@
+
+$(HANDOFF_DIR)/cru_%.spef: $(HANDOFF_SPEF)
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/cru.lef: $(HANDOFF_WORK)/cru.lef
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/cru_%.lib: $(HANDOFF_WORK)/cru_%.lib $(HANDOFF_WORK)/arcs.txt
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/cru_model_%.sdc: $(HANDOFF_WORK)/cru_model_%.sdc
+	@mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF_DIR)/cru_%.sdc: $(HANDOFF_WORK)/cru_%.sdc $(HANDOFF_WORK)/slacks.txt
+	@mkdir -p $(@D) && cp $< $@
+
+# the manifest is written anew each time, since the commit moves without the files
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/manifest.py
+	@$(PYTHON_EXE) flow/manifest.py --folder $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' $(HANDOFF_FILES)
+	@echo "handoff: $(HANDOFF_DIR), sign-off run $(HANDOFF_RUN)"
+
+views: $(addprefix $(HANDOFF_DIR)/,cru.lef cru_ss.lib cru_ff.lib)
+
+# the committed copies, which sign-off compares with a new build
+update-views: views
+	cp $(addprefix $(HANDOFF_DIR)/,cru.lef cru_ss.lib cru_ff.lib) views/
+
+.PHONY: handoff views update-views

@@ -232,27 +232,76 @@ Project checks
 
 The targets that the sign-off command does not measure have short checks of
 their own, run by ``make project-checks`` on the routed database and by CI
-where they need only the placed one. Each was run once on a bad input and
-failed there.
+where they need only the placed one. Each check fails on a bad input, and the
+sign-off configuration plants every such input again as a fault entry (last
+column). The sign-off run copies the project and its build, runs the check's
+make target in the clean copy, where it must pass, and again after the fault's
+patch or damage script, where it must fail with the line that the entry gives.
+The faults that need the routed database are planted only at a release.
 
 .. table:: Project checks
 
-   ================================  ============================================  ==========================================
-   check                             target                                        bad input that failed it
-   ================================  ============================================  ==========================================
-   ``scripts/check_slvt.tcl``        SLVT cells at most 28%                        every cell switched to SLVT (100%)
-   ``scripts/check_fanout.tcl``      no datapath register over 32 sinks            the layout before the register copies (108
+   ================================  ============================================  ==========================================  ========================
+   check                             target                                        bad input that fails it                     fault entry
+   ================================  ============================================  ==========================================  ========================
+   ``scripts/check_slvt.tcl``        SLVT cells at most 28%                        every cell switched to SLVT (100%)          ``all_slvt``
+   ``scripts/check_fanout.tcl``      no datapath register over 32 sinks            the copies of the duplication table         ``copies_merged``
+                                                                                   joined back into one register each (116
                                                                                    registers over)
-   ``scripts/stage_fill.tcl``        every search and rotator stage at least 65%   rotator result registers moved to the far
-                                     of the period, meeting setup                  corner (-635.9 ps)
-   ``scripts/check_insertion.tcl``   insertion delay at most 380 ps, every sink,   two tree buffers moved (592.3 ps)
-                                     both corners and modes
-   ``scripts/xcheck``                no unknown control output after reset, four   ``dm_valid`` fed from ``eq_sof`` in a copy
+   ``scripts/stage_fill.tcl``        every search and rotator stage at least 65%   rotator result registers moved to the far   ``far_result``
+                                     of the period, meeting setup                  corner (stage 5 at -599.4 ps)
+   ``scripts/check_insertion.tcl``   insertion delay at most 380 ps, every sink,   the two buffers under the clock root with   ``far_tree_buffers``
+                                     both corners and modes                        the most sinks moved to far corners
+                                                                                   (507.4 ps, 9,635 sinks over)
+   ``scripts/xcheck``                no unknown control output after reset, four   ``dm_valid`` fed from ``eq_sof`` in a copy  ``dm_valid_from_sof``
                                      states                                        of the RTL (345 unknown samples)
-   ``scripts/scan_shift``            every chain shifts as recorded                an SI pin removed, a flop moved to the
-                                                                                   other clock, a chain list edited
-   ``scripts/check_floorplan.tcl``   utilization, outline, blockages, pin sides,   one macro turned from MY to R0
+   ``scripts/scan_shift``            every chain shifts as recorded                an SI pin removed, a flop moved to the      ``scan_si_removed``,
+                                                                                   other clock, a chain list edited            ``scan_other_clock``,
+                                                                                                                               ``scan_list_edited``
+   ``scripts/check_floorplan.tcl``   utilization, outline, blockages, pin sides,   one macro turned from MY to R0              ``macro_turned``
                                      macro orientation, chains, layers
-   ``scripts/check_flow.py``         no negative slack or router marker that       a report with -3 ps of hold and one marker
-                                     signoff/pending does not list
-   ================================  ============================================  ==========================================
+   ``scripts/check_flow.py``         no negative slack or router marker that       a report with -3 ps of hold, and one with   ``flow_hold``,
+                                     signoff/pending does not list                 one router marker                           ``flow_marker``
+   ``scripts/check_abstract.tcl``    LEF size, pins, supply straps and             pin ``eq_sof`` moved 0.192 um along its     ``abstract_pin_moved``
+                                     obstructions over the core on M1 to M7 as     edge in a copy of the LEF
+                                     in the routed database, and every Liberty
+                                     arc of both corners within 2 ps or 2% (the
+                                     larger) of flat timing under the model's
+                                     own constraints. Each input's worst setup
+                                     and hold requirement and each output's
+                                     clock-to-output delay are measured on the
+                                     flat paths, clock insertion included. They
+                                     are compared with the model's tables at the
+                                     same port slew and load, with the
+                                     constraints' cell derates put on the delay
+                                     arcs as a timer does.
+   ================================  ============================================  ==========================================  ========================
+
+The damage scripts in ``tests/faults`` edit the copy's DEF files with OpenROAD
+and write them back in place. They use relative paths only, so that they
+change the copy and never the real build. The copies of the duplication table
+are found by their shared data net, except the enabled ones, whose data mux
+holds their own output. Those are matched by name and bit.
+
+A rewritten ``final.def`` is newer than the extracted SPEF files, so
+``stage_fill.tcl`` and ``check_insertion.tcl`` fall back to placement
+estimates. On estimates the clean routed layout already misses setup in two
+stages (window pair sum by 16.8 ps, rotator stage 4 by 0.1 ps), which would
+hide what the fault does. The two faults that move cells therefore give only
+the nets of the moved cells a placement estimate and write it into both SPEF
+files after the DEF. The moved result registers also lengthen the output nets
+of their neighbours on the scan chain, which are rotator registers too, so
+rotator stages 2 to 4 miss setup as well as stage 5.
+
+The ``check-flow`` target names the routed database as a prerequisite.
+Make decides by content stamps whether that database is up to date, and the
+stamps hash databases that the fault copy leaves out, so the fault calls the
+target with ``-o build/layout/final.odb``.
+
+``scripts/check_flow.py`` first counted the markers of ``eco_drc.rpt``
+whenever that file existed. In the signed-off build the ECO stage routed
+nothing and its report is left from an earlier run, so a marker in
+``route_drc.rpt`` alone passed. The check now takes the larger count of the
+two reports, and ``flow_marker`` plants a marker in ``route_drc.rpt`` alone.
+
+At a release the faults take about 8 minutes of the sign-off run.

@@ -36,12 +36,14 @@ for key, name in (("setup_wns_slow_ps", "setup"), ("hold_wns_fast_ps", "hold"),
     elif final[key] < 0 and f"cru:flow:{name}" not in pending:
         failures.append(f"{key} = {final[key]} ps")
 
-# router markers of the last detailed route
+# Router markers of both detailed routes. An ECO that reroutes nothing leaves
+# an older eco_drc.rpt behind, so the larger count is taken.
 markers = 0
 for name in ("route_drc.rpt", "eco_drc.rpt"):
     path = layout / "reports" / name
     if path.exists():
-        markers = len(re.findall(r"^\s*violation type", path.read_text(), re.MULTILINE | re.IGNORECASE))
+        count = len(re.findall(r"^\s*violation type", path.read_text(), re.MULTILINE | re.IGNORECASE))
+        markers = max(markers, count)
 if not (layout / "reports" / "route_drc.rpt").exists():
     failures.append("route_drc.rpt is missing")
 elif markers and "cru:flow:drc" not in pending:

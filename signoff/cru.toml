@@ -68,3 +68,102 @@ scheme = "qualified"
 from = ["u_cfg.status_holding"]
 to = ["u_cfg.read_data"]
 reason = "status snapshot held through the status handshake, read only while the synchronized status acknowledge is high"
+
+[[fault]]
+name = "all_slvt"
+build = "openroad -threads 1 -exit -no_splash tests/faults/all_slvt.tcl"
+command = "make check-slvt"
+says = "FAIL SLVT share 100.00% is over 28%"
+needs = ["build/layout/final.def"]
+release = true
+
+[[fault]]
+name = "copies_merged"
+build = "openroad -threads 1 -exit -no_splash tests/faults/merge_copies.tcl"
+command = "make check-fanout"
+says = "FAIL 116 registers drive more than 32 sinks"
+needs = ["build/layout/final.def"]
+release = true
+
+[[fault]]
+name = "far_result"
+build = "openroad -threads 1 -exit -no_splash tests/faults/far_result.tcl && python3 tests/faults/splice_spef.py build/faults/far_result.spef build/faults/far_result.nets build/layout/cru_slow.spef build/layout/cru_fast.spef"
+command = "make stage-fill"
+says = "FAIL 4 stages under 65% or failing setup: rotator 2: VIOLATED, rotator 3: VIOLATED, rotator 4: VIOLATED, rotator 5: VIOLATED"
+needs = ["build/layout/final.def", "build/layout/cru_slow.spef", "build/layout/cru_fast.spef"]
+release = true
+
+[[fault]]
+name = "far_tree_buffers"
+build = "openroad -threads 1 -exit -no_splash tests/faults/far_tree_buffers.tcl && python3 tests/faults/splice_spef.py build/faults/far_tree_buffers.spef build/faults/far_tree_buffers.nets build/layout/cru_slow.spef build/layout/cru_fast.spef"
+command = "make check-insertion"
+says = "FAIL 9635 sinks of clk_core over 380 ps in func at the slow corner"
+needs = ["build/layout/final.def", "build/layout/cru_slow.spef", "build/layout/cru_fast.spef"]
+release = true
+
+[[fault]]
+name = "dm_valid_from_sof"
+patch = "tests/faults/dm_valid_from_sof.patch"
+command = "make xcheck"
+says = "ERROR: tests/xcheck_tb.sv:282: unknown control outputs after reset"
+
+[[fault]]
+name = "scan_si_removed"
+build = "openroad -threads 1 -exit -no_splash tests/faults/scan_si_removed.tcl"
+command = "make scan-shift"
+says = "chain  3 clk_core 1130 flops, inverting 0: BROKEN (clk_core alone, output unknown in 65 of the 65 steps after the chain is full)"
+needs = ["build/layout/final.def", "build/layout/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "scan_other_clock"
+build = "openroad -threads 1 -exit -no_splash tests/faults/scan_other_clock.tcl"
+command = "make scan-shift"
+says = "chain 16 cfg_clk   218 flops, inverting 0: MIXED CLOCKS (cfg_clk alone, output unknown in 65 of the 65 steps after the chain is full)"
+needs = ["build/layout/final.def", "build/layout/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "scan_list_edited"
+build = "python3 tests/faults/scan_list_edited.py"
+command = "make scan-shift"
+says = "chain  5 clk_core 1129 flops, inverting 1: MISMATCH (clk_core alone, shifts as 1130 flops, inverting 0)"
+needs = ["build/layout/final.def", "build/layout/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "macro_turned"
+build = "openroad -threads 1 -exit -no_splash tests/faults/macro_turned.tcl"
+command = "make check-floorplan"
+says = "FAIL row0.orientations          R0 R0 MY R0 MY R0 MY R0 MY R0"
+needs = ["build/layout/floorplan.def", "build/layout/place.def", "build/layout/scan_chains.txt"]
+
+# The target names the routed database as a prerequisite, whose stamps hash
+# databases that the copy leaves out, so -o keeps make from remaking it.
+[[fault]]
+name = "flow_hold"
+build = "sh tests/faults/flow_report.sh hold"
+command = "make -o build/layout/final.odb check-flow"
+says = "check_flow: FAIL hold_wns_fast_ps = -3.0 ps"
+
+[[fault]]
+name = "flow_marker"
+build = "sh tests/faults/flow_report.sh marker"
+command = "make -o build/layout/final.odb check-flow"
+says = "check_flow: FAIL 1 router DRC markers"
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "tclsh tests/faults/move_abstract_pin.tcl build/handoff/cru.lef"
+command = "make check-abstract"
+says = "FAIL lef: pin eq_sof is M4"
+needs = ["build/layout/final.def", "build/handoff/cru.lef", "build/handoff/cru_ss.lib", "build/handoff/cru_ff.lib", "build/handoff/cru_model_ss.sdc", "build/handoff/cru_model_ff.sdc", "build/handoff/cru_ss.spef", "build/handoff/cru_ff.spef"]
+release = true
+
+[[rebuilt]]
+committed = "views/cru.lef"
+built = "build/handoff/cru.lef"
+
+[[rebuilt]]
+committed = "views/cru_*.lib"
+built = "build/handoff/cru_*.lib"

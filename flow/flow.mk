@@ -21,21 +21,21 @@ endef
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Its stamp holds their sha256 and the command, and depends on the
 # stage before, so that the stages still run in order.
-# $(1): stage, $(2): inputs
+# $(1): stage, $(2): inputs, $(3): database it writes
 define layout_inputs
 $(STAMPS)/layout_$(1).sha: FORCE $(filter %.odb $(SYNTH_NETLIST),$(2))
 	$$(call content_stamp,$(2) $(LAYOUT_COMMON) $(PNR_HOOKS),$(PNR))
 
-$(LAYOUT_DIR)/$(1).odb: $(STAMPS)/layout_$(1).sha
+$(LAYOUT_DIR)/$(3).odb: $(STAMPS)/layout_$(1).sha
 	$$(call layout_stage,$(1))
 endef
 
-$(eval $(call layout_inputs,floorplan,$(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl))
-$(eval $(call layout_inputs,place,$(LAYOUT_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl))
-$(eval $(call layout_inputs,cts,$(LAYOUT_DIR)/place.odb flow/cts.tcl))
-$(eval $(call layout_inputs,route,$(LAYOUT_DIR)/cts.odb flow/route.tcl))
-$(eval $(call layout_inputs,eco,$(LAYOUT_DIR)/route.odb flow/eco.tcl $(ECO_EDITS)))
-$(eval $(call layout_inputs,finish,$(LAYOUT_DIR)/eco.odb flow/finish.tcl flow/merge_gds.py))
+$(eval $(call layout_inputs,floorplan,$(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl,floorplan))
+$(eval $(call layout_inputs,place,$(LAYOUT_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl,place))
+$(eval $(call layout_inputs,cts,$(LAYOUT_DIR)/place.odb flow/cts.tcl,cts))
+$(eval $(call layout_inputs,route,$(LAYOUT_DIR)/cts.odb flow/route.tcl,route))
+$(eval $(call layout_inputs,eco,$(LAYOUT_DIR)/route.odb flow/eco.tcl $(ECO_EDITS),eco))
+$(eval $(call layout_inputs,finish,$(LAYOUT_DIR)/eco.odb flow/finish.tcl flow/merge_gds.py,final))
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb

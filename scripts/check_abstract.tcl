@@ -2,10 +2,11 @@ source [file dirname [info script]]/layout_common.tcl
 
 set corner [env_or ABSTRACT_CORNER slow]
 if {$corner ni $corners} { fail "ABSTRACT_CORNER $corner is none of $corners" }
+set tag [dict get {slow ss fast ff} $corner]
 set lef [env_or ABSTRACT_LEF ""]
-set lib [env_or ABSTRACT_LIB $layout_dir/views/cru_$corner.lib]
-set sdc [env_or ABSTRACT_SDC $layout_dir/views/cru_views.sdc]
-set spef [env_or ABSTRACT_SPEF $layout_dir/cru_$corner.spef]
+set lib [env_or ABSTRACT_LIB build/handoff/cru_$tag.lib]
+set sdc [env_or ABSTRACT_SDC build/handoff/cru_model_$tag.sdc]
+set spef [env_or ABSTRACT_SPEF build/handoff/cru_$tag.spef]
 set def [env_or CHECK_DEF $layout_dir/final.def]
 set limit_ps 2.0
 set limit_pct 2.0

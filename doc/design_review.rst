@@ -7,7 +7,8 @@ they showed, its severity, the fix now in the specification (doc/plan.rst and
 doc/interface.rst), and the test or run that covers it. Runs are the
 testbench runs (``test=NAME``), the reference model's unit tests
 (``model/test_model.py``) and the sign-off and project checks. A second
-reading of the plan added rows S1 to S5.
+reading of the plan added rows S1 to S5, and a reading of the signed-off
+layout and its hand-off added rows C1 to C4.
 
 .. table:: Findings
 
@@ -75,6 +76,19 @@ reading of the plan added rows S1 to S5.
          old configuration                                      configuration is active, bound stated       ``check_first_frame_after_reset``
                                                                                                             (``eq_sof`` in the first cycle after the
                                                                                                             reset, fetched pattern)
+   C1    the test enable of one output-side clock     medium    gate windows fixed in the plan (Clock gate  gate bench (extra bench, ``gaps``,
+         gate inverted leaves the gate open in                  windows); the design is unchanged           ``framing``, ``reset_core`` with
+         functional mode, and every run passes                                                              ``+gate_checks``), mutant
+                                                                                                            ``cru_clock_gate.v:8`` caught
+   C2    the project checks were seen to fail on a    medium    each bad input is a ``[[fault]]`` of the    sign-off ``faults`` check, the release
+         bad input once by hand, so a later change              sign-off configuration, planted again by    run
+         can leave one that passes everything                   the sign-off command
+   C3    the abstract views were not held to the      high      ``scripts/check_abstract.tcl``: LEF size,   ``make check-abstract`` in ``make
+         routed block; a top level timed by them                pins, straps and obstructions, Liberty      signoff``, its ``[[fault]]``, and
+         can miss what flat timing shows                        arcs against flat timing                    ``[[rebuilt]]`` on the committed views
+   C4    the constraints source a helper outside      medium    standalone SDC for each mode and corner,    slack of every port group equal with
+         the repository, which a top level cannot               port delays written out as numbers from     either SDC (``make handoff``)
+         read                                                   the routed database
    ====  ===========================================  ========  ==========================================  ==========================================
 
 The reviewers also raised the tie rule of the select and the window span

@@ -116,8 +116,8 @@ delay does.
    ============  ==================  ==================
    clock         SS                  FF
    ============  ==================  ==================
-   ``clk_core``  154.9 to 186.8 ps   98.4 to 123.3 ps
-   ``cfg_clk``   42.9 to 48.9 ps     28.1 to 31.9 ps
+   ``clk_core``  155.2 to 187.7 ps   98.5 to 124.2 ps
+   ``cfg_clk``   42.5 to 48.4 ps     27.9 to 31.6 ps
    ============  ==================  ==================
 
 The build checks that every input has a setup and a hold arc, every output a
@@ -144,9 +144,12 @@ Clocks and budgets
 ------------------
 
 ``clk_core`` is shared with the equalizer and the demapper on one tree, so
-the block's insertion delay is part of their flop-to-flop paths. It is at
-most 380 ps at every corner. The port budgets count from the mean clock
-arrival at the block's registers.
+the block's insertion delay is part of their flop-to-flop paths. The port
+budgets inside the block count from the mean clock arrival at the block's
+registers, and the top level balances its own flops to the arrival at the
+port registers below. The figures come from ``scripts/report_boundary.tcl``
+on the routed database of run 5 with sign-off's parasitics, in functional
+mode, as late arrivals with the 5% late derate.
 
 .. table:: Port budgets
 
@@ -161,18 +164,244 @@ arrival at the block's registers.
    ``rst_core_n``, ``rst_cfg_n``      asynchronous            synchronized inside
    =================================  ======================  ==========================
 
-The scan outputs are held at 0 while ``scan_en`` is low, so they need no
-functional timing at the top. ``scan_en`` must be held at 0 in functional
-mode and at 1 throughout a shift. Chain 16 shifts on ``cfg_clk``, the others
-on ``clk_core``, and both clocks run at 10 ns in shift.
+.. table:: Clock arrival at the port registers (run 5)
+
+   ============  =========  ===========================  ===========================
+   clock         registers  SS: min / mean / max (ps)    FF: min / mean / max (ps)
+   ============  =========  ===========================  ===========================
+   ``clk_core``  140        199.8 / 204.2 / 207.7        120.3 / 124.8 / 130.7
+   ``cfg_clk``   75         63.1 / 63.6 / 64.3           37.8 / 38.3 / 38.9
+   ============  =========  ===========================  ===========================
+
+The latest ``clk_core`` sink of the whole tree, gated branches included, is
+reached after 215.9 ps at SS and 134.2 ps at FF, against the cap of 380 ps.
+
+Pins
+----
+
+Every signal pin is a rectangle 0.024 um wide and 0.084 um deep on the die
+edge, placed by the pin placer next to the registers behind it, so the bits
+of a bus are not in index order. The LEF (``views/cru.lef``) gives each pin's
+exact position. The table gives pin centres in um from the die's lower-left
+corner (run 5).
+
+.. table:: Pin groups
+
+   ============================  =====  =====  ============================  ==========
+   ports                         edge   layer  span along the edge           min. pitch
+   ============================  =====  =====  ============================  ==========
+   ``eq_data``, ``eq_mod``,      west   M4     y 49.164 to 119.820           0.096
+   ``eq_valid``, ``eq_sof``
+   ``dm_data``, ``dm_mod``,      east   M4     y 49.164 to 113.004           0.096
+   ``dm_valid``, ``dm_sof``
+   ``cfg_*``, ``rst_cfg_n``      north  M5     x 17.292 to 35.052            0.096
+   ``st_*``, ``rst_core_n``      north  M5     x 115.500 to 148.044          0.096
+   ``scan_in``, ``scan_out``     north  M5     x 4.236 to 212.076, one pair  0.096
+                                               over each chain's column
+   ``scan_en``                   north  M5     x 128.268
+   ``clk_core``                  north  M5     x 110.508 (middle of the
+                                               edge)
+   ``cfg_clk``                   north  M5     x 29.964
+   ============================  =====  =====  ============================  ==========
+
+The centres of the north pins are at y 150.078, of the west pins at x 0.042
+and of the east pins at x 222.870.
+
+Timing at the boundary
+----------------------
+
+The tables give the models' figures with the constraints' derates, at an
+input slew of 0 ps and a load of 4 fF, as ``make check-abstract`` printed
+them for the routed database of run 5. Each is the worst of its group. A
+setup or hold figure is the time that the data must be stable before or
+after the clock edge at the block's clock pin (a negative setup means that
+the data may arrive after the edge). Clock to output runs from that edge to
+the output pin, insertion delay included.
+
+.. table:: Inputs: setup and hold at the block's pins
+
+   =======================  ============  ==============  ==============
+   ports                    clock         SS (ps)         FF (ps)
+                                          setup / hold    setup / hold
+   =======================  ============  ==============  ==============
+   ``eq_data``              ``clk_core``  -7.4 / 61.6     -27.7 / 67.0
+   ``eq_mod``               ``clk_core``  27.5 / 34.5     -20.2 / 60.0
+   ``eq_valid``             ``clk_core``  -14.7 / 75.5    -31.4 / 68.2
+   ``eq_sof``               ``clk_core``  20.4 / 39.4     -17.7 / 48.9
+   ``cfg_addr``             ``cfg_clk``   85.8 / -30.5    28.1 / -8.0
+   ``cfg_wdata``            ``cfg_clk``   70.2 / -15.8    34.0 / -11.1
+   ``cfg_req``              ``cfg_clk``   74.6 / -34.7    29.9 / -7.3
+   ``cfg_write``            ``cfg_clk``   73.8 / -33.8    25.3 / -6.9
+   ``scan_in[0:15]``        ``clk_core``  29.1 / 85.5     -16.2 / 68.3
+   ``scan_in[16]``          ``cfg_clk``   66.6 / -27.4    24.3 / -4.8
+   ``scan_en``              ``clk_core``  165.1 / 93.6    99.3 / 69.4
+   ``scan_en``              ``cfg_clk``   270.6 / -81.8   149.9 / -63.5
+   ``rst_core_n``           ``clk_core``  -103.8 / 147.4  -73.4 / 107.2
+   ``rst_cfg_n``            ``cfg_clk``   4.5 / 30.2      -5.0 / 16.9
+   =======================  ============  ==============  ==============
+
+.. table:: Outputs: clock to output
+
+   =======================  ============  ==============  ==============
+   ports                    from          SS (ps)         FF (ps)
+                                          max / min       max / min
+   =======================  ============  ==============  ==============
+   ``dm_data``              ``clk_core``  341.0 / 293.8   191.6 / 166.5
+   ``dm_mod``               ``clk_core``  343.8 / 299.2   193.1 / 168.7
+   ``dm_valid``             ``clk_core``  345.5 / 299.9   196.1 / 170.9
+   ``dm_sof``               ``clk_core``  341.4 / 295.9   194.1 / 169.0
+   ``st_frame_error``       ``clk_core``  408.3 / 351.3   232.1 / 201.4
+   ``st_lock``              ``clk_core``  373.4 / 322.1   212.1 / 184.2
+   ``st_slip``              ``clk_core``  363.9 / 318.5   203.2 / 178.2
+   ``st_slip_dir``          ``clk_core``  328.4 / 287.1   183.0 / 160.4
+   ``cfg_ack``              ``cfg_clk``   266.9 / 227.4   129.5 / 110.9
+   ``cfg_rdata``            ``cfg_clk``   267.5 / 232.0   128.8 / 111.9
+   ``scan_out[0:15]``       ``clk_core``  349.9 / 300.0   197.0 / 175.1
+   ``scan_out[16]``         ``cfg_clk``   265.3 / 232.0   133.6 / 117.1
+   ``scan_out``             ``scan_en``   307.6 / 249.6   166.7 / 136.8
+   =======================  ============  ==============  ==============
+
+The resets are asynchronous at the top. Their arcs describe the first stage
+of each synchronizer and are given for a top level that bounds the reset
+path, as the block's own constraints do (one ``clk_core`` period, no hold
+check). The path from ``scan_en`` to the scan outputs only matters in shift.
 
 Power
 -----
 
-The supply pins are the M8 and M9 straps of the block, VDD and VSS. The top
-level connects to them from above, as it will feed them. Static IR drop
-inside the block is budgeted at 3% of the supply with 2.5 mW for each SRAM.
-The drop of the top level's own grid adds to it.
+The sign-off power run of run 5 gives 116.8 mW at TT in functional mode at
+741 ps, with the activity of the testbench run ``workload`` (5,868 ns: five
+continuous frames of mixed modulation with noise, phase noise and frequency
+offset, 2.0 symbols a cycle). The activity comes from a simulation without
+cell delays, so glitch power is left out.
+
+.. table:: Power of run 5, TT, workload run
+
+   =====================  ==========
+   part                   power (mW)
+   =====================  ==========
+   clock tree             9.12
+   SRAMs (ten)            62.73
+   registers              30.56
+   logic                  14.44
+   total                  116.84
+   leakage, in the above  1.48
+   =====================  ==========
+
+The SRAM figure comes from the macro's Liberty and the specification's
+2.5 mW a macro, not from a characterized view, so it is an estimate. Leakage
+at SS is several times that at TT.
+
+A top-level power run should expect these gated clocks (doc/plan.rst, Clock
+gate windows). The ten lane-group gates, the spine and the rotator gate open
+one edge before the first delay-line read of a frame and close 48 cycles
+after the last, so they run continuously under back-to-back frames and stop
+between bursts. They hold 78.8% of the 18,297 flip-flops. The pilot gate runs
+for 37 cycles after each accepted frame start, and every gate is open while
+``scan_en`` is high. Between bursts only the ungated 19.3% of the flip-flops
+(port registers, frame records, smoother and ``cfg_clk`` registers) and the
+SRAM clocks keep toggling.
+
+Power grid
+----------
+
+The supply pins are straps of 1.6 um on M8 (horizontal) and M9 (vertical)
+at a pitch of 10.8 um, which the top level lands its own straps on. Below
+them the block has its own mesh on M5 to M7 and the M1 and M2 rails, and no
+internal power domain.
+
+.. table:: Supply straps, centre lines in um from the die's lower-left corner
+
+   ======  =====  =========================================  =====================
+   net     layer  centre lines                               extent
+   ======  =====  =========================================  =====================
+   VSS     M8     y = 4.16 + 10.8 k, k = 0 to 13             x 2.16 to 220.96
+   VDD     M8     y = 9.56 + 10.8 k, k = 0 to 12             x 2.16 to 220.75
+   VSS     M9     x = 4.16 + 10.8 k, k = 0 to 20             y 2.15 to 147.97
+   VDD     M9     x = 9.56 + 10.8 k, k = 0 to 19             y 2.15 to 147.97
+   ======  =====  =========================================  =====================
+
+The sign-off drop of the block is 0.88% on VDD (6.17 mV) and 0.80% on VSS
+(5.61 mV), static, with the workload's power and each M9 strap held at the
+ideal supply. The top level and the block share 3% of the supply, so the top
+level's grid and bumps may drop at most 2.12% up to the block's M9 straps,
+and must feed every one of them.
+
+Test
+----
+
+``scan_en`` high shifts every chain and opens every clock gate, and
+``scan_en`` low is functional mode and capture. It changes only between
+clock edges and must settle at the block's pin before the next edge by the
+setup of the boundary table (165.1 ps to ``clk_core`` and 270.6 ps to
+``cfg_clk`` at SS), and stay for its hold after it. In shift both clocks run
+at 10 ns and every scan port, ``scan_en`` among them, has a 5 ns budget. Chain 16 shifts on ``cfg_clk``, the others on
+``clk_core``. While ``scan_en`` is low every scan output is held at 0 by an
+AND gate, so the outputs need no functional timing at the top.
+
+.. table:: Scan chains (``build/handoff/scan_chains.txt``)
+
+   ===========  ============  ======  ==========
+   chains       clock         length  inverting
+   ===========  ============  ======  ==========
+   0            ``clk_core``  1,129   yes
+   1 to 15      ``clk_core``  1,130   no
+   16           ``cfg_clk``   218     no
+   ===========  ============  ======  ==========
+
+The ASAP7 scan flip-flop has only an inverted output, so a chain inverts
+where it holds an odd number of inversions. The file gives the flops of each
+chain in order from ``scan_in`` to ``scan_out``.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each is synchronized in its
+own domain. They may be asserted in any order with their clocks running.
+``rst_core_n`` must stay low for at least 64 ``clk_core`` cycles (47.4 ns)
+and ``rst_cfg_n`` for at least 8 ``cfg_clk`` cycles (80 ns). After both are
+released, the core accepts its first frame once the register side's first
+commit has been applied, at most 4 ``cfg_clk`` and 8 ``clk_core`` cycles
+after the later release. A core reset alone drops the frames in flight and
+holds every ``dm_`` and ``st_`` output at 0 until the next frame leaves, and
+the register port goes on working. A register reset alone returns the shadow
+registers to their reset values while the core goes on with its active
+configuration, which the reset values replace at the next accepted frame.
+The interface manual (doc/interface.rst, Resets) gives the details.
+
+Keep-outs and obstructions
+--------------------------
+
+The abstract blocks every layer from M1 to M9 over the whole die, so the top
+level routes no signal over the block and reaches it only at its pins and
+straps. The die has a margin of 2.16 um round the core with no cell in it,
+and the block needs no further halo. The top level must leave room to route
+to the pins on M4 on the west and east edges and on M5 on the north edge.
+
+What was not analysed
+---------------------
+
+* Crosstalk delay and noise. The SPEF holds the coupling capacitances, but
+  the timer counts them as grounded capacitance, and no tool of the flow or
+  the sign-off computes a delay change or a glitch from a switching
+  neighbour.
+* Electromigration. The ASAP7 technology LEF gives no current-density limits,
+  so there is nothing to check wires and vias against.
+* ATPG fault coverage. No ATPG tool is part of the project. The chains are
+  shown to shift by simulation of the routed netlist, and the stuck-at
+  coverage of a test set is not known.
+* Dynamic IR drop. The drop is static only.
+* Antenna rules. The kit has none, so the sign-off's antenna check does not
+  apply.
+
+The following figures are estimates:
+
+* every path into and out of the SRAMs, whose timing view is typical only
+  and carries a 10% derate either way at every corner (worst slack 103.6 ps
+  setup and 90.3 ps hold at SS, 268.3 ps setup and 13.6 ps hold at FF);
+* the SRAM power and therefore the static IR drop;
+* power without glitches, from a zero-delay simulation;
+* on-chip variation as a flat 5% derate on cells and nets.
 
 Frame alignment
 ---------------

@@ -197,14 +197,13 @@ Two mutants survive. No legal input makes either change an output.
 
 The mutant ``cru_clock_gate.v:8``, the test enable of ``output_gate[2]``
 inverted, survived the sign-off of run 5, because a gate that never closes
-changes no output. The gate bench catches it (Clock-gate checks). A run of
-the sign-off command's function checks alone (``--only
-lock,design,bench,coverage,mutants``) on the frozen RTL with the gate bench
-gave 30 of 30 caught over all modules and 18 of 20 in control logic, the
-clock-gate mutant caught by ``cru_tb.test=framing,gate_checks``, and lines and
-branches at 99.6%. By the main bench alone, which is what counts at a
-release, the figures stay at 29 of 30 and 18 of 20, and the clock-gate mutant
-survives there.
+changes no output. The gate bench catches it (Clock-gate checks). The whole
+sign-off of run 6 gave 30 of 30 caught over all modules and 18 of 20 in
+control logic with the gate bench, the clock-gate mutant caught by
+``cru_tb.test=framing,gate_checks``. The release run of run 6 counts the main
+bench alone and gave 29 of 30 and 18 of 20, with the clock-gate mutant among
+its survivors, so the table below lists the two mutants that survive both
+benches.
 
 .. table:: Surviving mutants
 
@@ -305,3 +304,34 @@ nothing and its report is left from an earlier run, so a marker in
 two reports, and ``flow_marker`` plants a marker in ``route_drc.rpt`` alone.
 
 At a release the faults take about 8 minutes of the sign-off run.
+
+Sign-off runs
+-------------
+
+The whole sign-off (``make signoff``) runs every check of the sign-off
+command with the main bench and the gate bench, and plants the four faults
+that need no routed database. The release run (``signoff run
+signoff/cru.toml --release``) counts the main bench alone for coverage and
+mutants, and plants all twelve faults. For release 1.0 both ran on a clean
+clone of commit 5445bf0 and passed with 31 checks, the release run in 1,771 s
+(runs/run06_signoff.rst, runs/run06_release.rst).
+
+.. table:: Verification checks of the release run (run 6)
+
+   =============  ==============================================================  ==========================
+   check          what it ran                                                     result
+   =============  ==============================================================  ==========================
+   ``design``     design.json, sources and the bench's portable forms             14 of 14
+   ``bench``      the twelve runs on the RTL                                      16 of 16
+   ``coverage``   lines and branches of the twelve runs                           99.6% and 99.6%
+   ``mutants``    30 mutants over all modules, 20 in control logic                29 of 30, 18 of 20
+   ``gatesim``    every run on the synthesized and the routed netlist, from       24 of 24
+                  three random starts and from all ones
+   ``equiv``      routed netlist against the synthesized one                      6 of 6
+   ``rtl``        routed netlist against the RTL, by proof and 20,000 random      7 of 7
+                  cycles where the proof is incomplete (2,067 of 55,746 points)
+   ``crossings``  every crossing and asynchronous input with its scheme           8 of 8
+   ``faults``     the twelve project-check faults                                 12 of 12
+   ``rebuilt``    committed LEF and models against the ones just built           3 of 3
+   =============  ==============================================================  ==========================
+

@@ -313,7 +313,7 @@ command with the main bench and the gate bench, and plants the four faults
 that need no routed database. The release run (``signoff run
 signoff/cru.toml --release``) counts the main bench alone for coverage and
 mutants, and plants all twelve faults. For release 1.0 both ran on a clean
-clone of commit 5445bf0 and passed with 31 checks, the release run in 1,771 s
+clone of commit 019a596 and passed with 31 checks, the release run in 1,728 s
 (runs/run06_signoff.rst, runs/run06_release.rst).
 
 .. table:: Verification checks of the release run (run 6)

@@ -16,7 +16,7 @@ has them). Sign-off figures are in the run records.
    3    8b6ffba    global route    -119.8       n/a        n/a         0          n/a       86704  13077       stopped at the route gate
    4    8b6ffba    final           +6.6         0          +10.9       0          0         86704  13077       lane-group gates, scan gates
    5    c5d9c18    final           +5.6         0          +11.2       0          0         90687  13725       register copies, RTL freeze
-   6    5445bf0    final           +5.6         0          +11.2       0          0         90687  13725       clean clone, release 1.0
+   6    019a596    final           +5.6         0          +11.2       0          0         90687  13725       clean clone, release 1.0
    ===  =========  ==============  ===========  =========  ==========  =========  ========  =====  ==========  ==================================
 
 Records of the runs that decided something: ``run01_trial.rst``,

@@ -4,31 +4,32 @@ Run 6: release 1.0
 The release run judged the clean clone of run 6 (run06_signoff.rst) right
 after ``make signoff``, with ``signoff run signoff/cru.toml --release``. A
 release counts the main testbench alone for coverage and mutants, and plants
-every fault, those that need the routed database too. It took 1,771 s and
-ended in SIGNOFF PASS.
+every fault, those that need the routed database too. It took 1,728 s and
+ended in SIGNOFF PASS. The same run on the earlier clean clone of 5445bf0
+gave the same result in 1,771 s.
 
 ::
 
    PASS  rebuilt      3 of 3 items passed, 1 s
-   PASS  bench        16 of 16 items passed, 102 s
-   PASS  crossings    8 of 8 items passed, 198 s
-   PASS  equiv        6 of 6 items passed, 221 s
-   PASS  slack        36 of 36 items passed, 257 s
-   PASS  coverage     3 of 3 items passed, 306 s
-   PASS  mutants      2 of 2 items passed, 366 s
+   PASS  bench        16 of 16 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 222 s
+   PASS  crossings    8 of 8 items passed, 245 s
+   PASS  slack        36 of 36 items passed, 291 s
+   PASS  coverage     3 of 3 items passed, 429 s
+   PASS  mutants      2 of 2 items passed, 435 s
            note: survivor 13 (all): rtl/cru_clock_gate.v:8: output_gate[0].u_gate.test_enable inverted at pin SE of output_gate[2].u_gate.gate
            note: survivor 95 (control): rtl/cru_input.v:174: u_input.pilot_start inverted as the condition of 'if (pilot_start) begin', in the logic of u_input.measurement_gain
            note: survivor 100 (control): rtl/cru_input.v:198: u_input.accept inverted as the condition of 'if (accept) begin', in the logic of u_input.record_forward
-   PASS  lvs          7 of 7 items passed, 430 s
-   PASS  routing      6 of 6 items passed, 573 s
-   PASS  gatesim      24 of 24 items passed, 613 s
-   PASS  clocks       16 of 16 items passed, 675 s
-   PASS  drc          3 of 3 items passed, 710 s
-   PASS  power        4 of 4 items passed, 728 s
-   PASS  ir           2 of 2 items passed, 853 s
-   PASS  rtl          7 of 7 items passed, 1136 s
+   PASS  lvs          7 of 7 items passed, 495 s
+   PASS  routing      6 of 6 items passed, 531 s
+   PASS  gatesim      24 of 24 items passed, 771 s
+   PASS  clocks       16 of 16 items passed, 785 s
+   PASS  drc          3 of 3 items passed, 815 s
+   PASS  power        4 of 4 items passed, 847 s
+   PASS  ir           2 of 2 items passed, 983 s
+   PASS  rtl          7 of 7 items passed, 1246 s
    PASS  goals        4 of 4 items passed, 0 s
-   PASS  faults       12 of 12 items passed, 612 s
+   PASS  faults       12 of 12 items passed, 461 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS cru: 31 passed; not applicable: frozen, antenna, levels
 

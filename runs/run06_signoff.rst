@@ -1,36 +1,38 @@
 Run 6: clean-clone sign-off with the frozen outline
 ====================================================
 
-Run 6 is release 1.0 built from a clean clone of commit 5445bf0 with an empty
+Run 6 is release 1.0 built from a clean clone of commit 019a596 with an empty
 ``build/``. ``make signoff`` ran synthesis, the layout, the hand-off views,
 the final equivalence check, the flow check and the project checks, and then
 the whole sign-off with the locked limits that now hold the outline as a
-goal on ``die_area_um2`` (33,460 to 33,467 um2). It took 3,207 s in all. The
+goal on ``die_area_um2`` (33,460 to 33,467 um2). It took 3,462 s in all. The
 synthesized netlist and the routed DEF are identical to run 5's, and so are
-the sign-off's parasitics but for their date line.
+the sign-off's parasitics but for their date line. An earlier clean clone of
+commit 5445bf0, which differs only in the documents and in the default file
+names of the abstract check, gave the same checks and figures in 3,207 s.
 
 ::
 
    PASS  rebuilt      3 of 3 items passed, 1 s
-   PASS  bench        16 of 16 items passed, 95 s
-   PASS  equiv        6 of 6 items passed, 206 s
-   PASS  crossings    8 of 8 items passed, 222 s
-   PASS  slack        36 of 36 items passed, 316 s
-   PASS  coverage     3 of 3 items passed, 336 s
-   PASS  mutants      2 of 2 items passed, 382 s
-   PASS  lvs          7 of 7 items passed, 448 s
+   PASS  bench        16 of 16 items passed, 105 s
+   PASS  crossings    8 of 8 items passed, 238 s
+   PASS  equiv        6 of 6 items passed, 260 s
+   PASS  slack        36 of 36 items passed, 306 s
+   PASS  coverage     3 of 3 items passed, 356 s
+   PASS  mutants      2 of 2 items passed, 404 s
+   PASS  lvs          7 of 7 items passed, 477 s
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-   PASS  routing      6 of 6 items passed, 628 s
-   PASS  gatesim      24 of 24 items passed, 647 s
-   PASS  clocks       16 of 16 items passed, 769 s
-   PASS  drc          3 of 3 items passed, 772 s
+   PASS  routing      6 of 6 items passed, 612 s
+   PASS  gatesim      24 of 24 items passed, 682 s
+   PASS  power        4 of 4 items passed, 738 s
+   PASS  clocks       16 of 16 items passed, 748 s
+   PASS  drc          3 of 3 items passed, 774 s
            note: the deck ran on 74 of the die's 368 windows; --seed draws others
            note: 71368 markers lie in 14 rules that stock blocks break too, and are not judged
-   PASS  power        4 of 4 items passed, 820 s
-   PASS  ir           2 of 2 items passed, 960 s
-   PASS  rtl          7 of 7 items passed, 1145 s
+   PASS  ir           2 of 2 items passed, 891 s
+   PASS  rtl          7 of 7 items passed, 1174 s
    PASS  goals        4 of 4 items passed, 0 s
-   PASS  faults       4 of 4 items passed, 40 s
+   PASS  faults       4 of 4 items passed, 65 s
            note: 8 faults are planted only at a release
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS cru: 31 passed; not applicable: frozen, antenna, levels

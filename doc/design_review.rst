@@ -86,7 +86,7 @@ layout and its hand-off added rows C1 to C4.
    C3    the abstract views were not held to the      high      ``scripts/check_abstract.tcl``: LEF size,   ``make check-abstract`` in ``make
          routed block; a top level timed by them                pins, straps and obstructions, Liberty      signoff``, its ``[[fault]]``, and
          can miss what flat timing shows                        arcs against flat timing                    ``[[rebuilt]]`` on the committed views
-   C4    the constraints source a helper outside      medium    standalone SDC for each mode and corner,    slack of every port group equal with
+   C4    the constraints source a script outside      medium    standalone SDC for each mode and corner,    slack of every port group equal with
          the repository, which a top level cannot               port delays written out as numbers from     either SDC (``make handoff``)
          read                                                   the routed database
    ====  ===========================================  ========  ==========================================  ==========================================

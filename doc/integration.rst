@@ -58,7 +58,7 @@ Standalone constraints
 
 The sign-off constraints count each port budget from a register of the tree
 whose clock arrival lies nearest the mean, which only a session with the
-sign-off helper and the routed block can name. The standalone files hold the
+sign-off command's SDC procedures and the routed block can name. The standalone files hold the
 same constraints with nothing sourced and the clocks always propagated. Each
 port delay is written as a number, the budget plus that register's clock
 arrival at the corner for an input, and the budget minus it for an output. The

@@ -3,7 +3,7 @@ source [file dirname [info script]]/routed_setup.tcl
 set source_sdc $::env(HANDOFF_SDC)
 set target_sdc $::env(HANDOFF_TARGET)
 set model [expr {[env_or HANDOFF_MODEL 0] ne "0"}]
-set helper /opt/signoff/sdc.tcl
+set arrival_script /opt/signoff/sdc.tcl
 
 load_routed $::env(HANDOFF_SPEF) $source_sdc
 if {[env_or HANDOFF_SLACKS ""] ne ""} {
@@ -69,7 +69,7 @@ foreach line [split [string trimright $text] \n] {
     if {[regexp {clock_tree_built|at_mean_arrival} $line]} { error "$source_sdc: can't write out: $line" }
 
     if {[regexp {^\s*source\s+(\S+)} $line -> file]} {
-        if {$file ne $helper} { error "$source_sdc: sources $file, which a standalone file can't" }
+        if {$file ne $arrival_script} { error "$source_sdc: sources $file, which a standalone file can't" }
         emit $out "# clock arrival at $corner_tag($corner), added to input and taken off output budgets"
         foreach clock [lsort [dict values $anchors]] {
             emit $out [format "# %s: mean %.2f ps, late %.2f ps and early %.2f ps at %s" \

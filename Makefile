@@ -166,11 +166,15 @@ signoff-function:
 ci: signoff-function
 	$(MAKE) synth finish
 	$(MAKE) signoff-early check-floorplan check-flow equiv-final
+	$(MAKE) eco-layout eco-equiv
 
 # the whole sign-off from the sources
 signoff: synth finish handoff
 	$(MAKE) equiv-final check-flow project-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cru
+	$(MAKE) eco-layout eco-handoff
+	$(MAKE) eco-equiv eco-check-flow eco-checks
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/cru_eco
 
 FORCE:
 

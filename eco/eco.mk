@@ -114,3 +114,8 @@ eco-signoff-run:
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/cru_eco
 
 .PHONY: eco-equiv eco-handoff eco-checks eco-signoff-run
+
+eco-check-flow: $(ECO_LAYOUT)/final.odb
+	$(PYTHON) scripts/check_flow.py $(ECO_LAYOUT) signoff/pending eco_drc.rpt
+
+.PHONY: eco-check-flow

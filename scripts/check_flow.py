@@ -5,6 +5,7 @@ from pathlib import Path
 
 layout = Path(sys.argv[1] if len(sys.argv) > 1 else "build/layout")
 pending_file = Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending")
+required = sys.argv[3] if len(sys.argv) > 3 else "route_drc.rpt"
 
 # open rows of the project's own flow keys
 pending = set()
@@ -44,8 +45,8 @@ for name in ("route_drc.rpt", "eco_drc.rpt"):
     if path.exists():
         count = len(re.findall(r"^\s*violation type", path.read_text(), re.MULTILINE | re.IGNORECASE))
         markers = max(markers, count)
-if not (layout / "reports" / "route_drc.rpt").exists():
-    failures.append("route_drc.rpt is missing")
+if not (layout / "reports" / required).exists():
+    failures.append(f"{required} is missing")
 elif markers and "cru:flow:drc" not in pending:
     failures.append(f"{markers} router DRC markers")
 

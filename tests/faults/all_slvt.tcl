@@ -1,6 +1,6 @@
 source scripts/layout_common.tcl
 
-set def build/layout/final.def
+set def $layout_dir/final.def
 set block [read_layout $def]
 set db [ord::get_db]
 

@@ -1,10 +1,10 @@
 source scripts/layout_common.tcl
 
-set def build/layout/final.def
+set def $layout_dir/final.def
 set block [read_layout $def]
 
 # the flop halfway along chain 3 loses its scan input
-set in [open build/layout/scan_chains.txt]
+set in [open $layout_dir/scan_chains.txt]
 set length ""
 set name ""
 while {[gets $in line] >= 0} {

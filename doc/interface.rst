@@ -66,7 +66,12 @@ cycles is dropped and leaves as 0.
 whose first pilot the slip is corrected. ``st_lock`` is set once two
 consecutive forward innovations of the smoother are within +-2,048 phase LSB
 (11.25 degrees), and cleared by a directly loaded measurement, by an
-innovation outside that range and by the core reset.
+innovation outside that range and by the core reset. For a frame whose
+``eq_sof`` is accepted in input cycle ``s``, the change that its measurement
+causes is seen on ``st_lock`` from ``clk_core`` cycle ``s + 49``. If the frame
+starts 2,165 to 2,177 cycles after an earlier measured frame that started in
+cycle ``s'``, its forward pass waits for that frame's backward pass, and the
+change is seen from cycle ``s' + 2,227`` (50 to 62 cycles after ``s``).
 
 Register port
 -------------

@@ -52,8 +52,8 @@ Test vectors
 ------------
 
 The generator ``tests/cases/gen_cases.py`` builds each run from a scenario
-with a fixed seed, runs the model and writes the stimulus, expect and register
-files. Before it writes them it checks that the model's answer does what the
+with a fixed seed, runs the model and writes the stimulus, expect, register and
+lock files. Before it writes them it checks that the model's answer does what the
 scenario intends, for example the latency of every frame, the absence of
 decision errors in noise-free frames, and framing errors and slips at the
 expected cycles. The file formats and the per-run checks are described with
@@ -63,8 +63,9 @@ Testbench
 ---------
 
 The testbench ``tb/cru_tb.sv`` runs one vector set for each ``+test=NAME``. In
-every cycle it compares all ``dm_`` and ``st_`` outputs, ``st_lock`` aside,
-with the expect word where that word is marked as cared for. Independently of
+every cycle it compares all ``dm_`` and ``st_`` outputs with the expect word
+where that word is marked as cared for, ``st_lock`` against the run's list of
+lock changes. Independently of
 the vectors it checks the following.
 
 * Every accepted input cycle leaves after 2,333 cycles, with ``dm_sof`` and
@@ -94,9 +95,10 @@ run also ``FIGURE symbols_per_cycle``, and a run that passes ends with
    ``modulations``  every modulation at several noise levels                         7,800
    ``modswitch``    modulation changing frame to frame at full scale, distances      7,800
                     clipped at 2,047, window sums up to 65,504
-   ``pilots``       noise-free 16-QAM and 64-QAM, pilots decided against the         7,800
-                    pattern, carrier wander of 19 to 37 degrees inside frames
-                    with every frame boundary checked
+   ``pilots``       lock set and cleared through outliers, a direct load and a      29,950
+                    core reset, then noise-free 16-QAM and 64-QAM, pilots
+                    decided against the pattern, carrier wander of 19 to 37
+                    degrees inside frames with every frame boundary checked
    ``slip``         quarter-turn carrier ramps inside frames, slips ahead and        7,600
                     behind flagged at the next frame
    ``arith``        wrap of the track and total phase, rounding ties in the final    7,800

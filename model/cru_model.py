@@ -16,6 +16,17 @@ GAP_LIMIT_CYCLES = 4096
 FRAME_ERROR_CYCLES = 2
 LOCK_LIMIT = 2048 << 16
 
+# smoother schedule, counted from the input cycle of the frame's eq_sof
+FORWARD_READY_CYCLES = 39
+FORWARD_BUSY_CYCLES = 9
+BACKWARD_READY_CYCLES = DEADLINE_CYCLES + 3
+BACKWARD_BUSY_CYCLES = 14
+
+# st_lock shows the result of a forward pass 10 cycles after the pass starts
+LOCK_OUTPUT_CYCLES = 10
+LOCK_CYCLES = FORWARD_READY_CYCLES + LOCK_OUTPUT_CYCLES
+LOCK_END_WORD = 0xFFFFFFFF
+
 # outputs are left open for 4 cycles after rst_core_n falls and are 0 after
 RESET_OPEN_CYCLES = 4
 
@@ -252,6 +263,50 @@ def backward_chain(used, config):
         smoothed[j] = (frame.p + ((config.gamma * error) >> 16)) & MASK32
         frequency[j] = signed32(frame.f + ((config.delta * error) >> 27))
     return smoothed, frequency
+
+
+# lock detector
+
+LOCK_START = (0, 0, 0)
+
+
+def lock_step(state, innovation):
+    # state is (lock, in-range count, out-of-range count); a direct load has no innovation
+    lock, inside, outside = state
+    if innovation is None:
+        return LOCK_START
+    if abs(innovation) <= LOCK_LIMIT:
+        inside = min(inside + 1, 2)
+        return int(lock or inside == 2), inside, 0
+    return 0, 0, min(outside + 1, 2)
+
+
+def forward_starts(group):
+    # The smoother runs one pass at a time and starts a waiting forward pass first. A forward
+    # pass that becomes ready while a backward pass runs waits for it, which delays st_lock.
+    forward = sorted((frame.start + FORWARD_READY_CYCLES, frame.index) for frame in group)
+    backward = sorted(frame.start + BACKWARD_READY_CYCLES for frame in group)
+    starts = {}
+    free = 0
+    while forward:
+        ready = min(forward[0][0], backward[0]) if backward else forward[0][0]
+        cycle = max(free, ready)
+        if forward[0][0] <= cycle:
+            starts[forward.pop(0)[1]] = cycle
+            free = cycle + FORWARD_BUSY_CYCLES
+        else:
+            backward.pop(0)
+            free = cycle + BACKWARD_BUSY_CYCLES
+    return starts
+
+
+def lock_at(changes, cycle):
+    value = 0
+    for when, level in changes:
+        if when > cycle:
+            break
+        value = level
+    return value
 
 
 # phase track and coarse derotation
@@ -492,6 +547,7 @@ class Result:
     frame_errors: list
     latency: int
     status: dict = field(default_factory=dict)
+    lock: list = field(default_factory=list)
 
     def expect_words(self):
         words = []
@@ -502,6 +558,9 @@ class Result:
             words.append(word)
         words.append(0)
         return words
+
+    def lock_words(self):
+        return [cycle << 4 | value for cycle, value in self.lock] + [LOCK_END_WORD]
 
 
 class CruModel:
@@ -785,7 +844,29 @@ class CruModel:
 
     # status register
 
-    def status_value(self, cycle, frames, frame_errors, slips, core_resets):
+    def lock_changes(self, frames, core_resets):
+        falls = sorted(reset.fall for reset in core_resets)
+        changes = [(0, 0)]
+        by_epoch = {}
+        for frame in frames:
+            if frame.measured:
+                by_epoch.setdefault(frame.epoch, []).append(frame)
+        for group in by_epoch.values():
+            end = min([fall for fall in falls if fall > group[0].start], default=None)
+            starts = forward_starts(group)
+            state = LOCK_START
+            for frame in group:
+                cycle = starts[frame.index] + LOCK_OUTPUT_CYCLES
+                if end is not None and cycle >= end:
+                    break
+                state = lock_step(state, frame.innovation)
+                if state[0] != changes[-1][1]:
+                    changes.append((cycle, state[0]))
+            if end is not None and changes[-1][1]:
+                changes.append((end, 0))
+        return changes
+
+    def status_value(self, cycle, frames, frame_errors, slips, core_resets, lock):
         for reset in core_resets:
             if reset.fall <= cycle < reset.rise + RESET_OPEN_CYCLES:
                 return STATUS_IN_RESET
@@ -793,19 +874,8 @@ class CruModel:
         accepted = sum(1 for frame in frames if epoch_start <= frame.start <= cycle)
         errors = sum(1 for i in frame_errors if epoch_start <= i <= cycle)
         slip_count = sum(1 for o in slips if epoch_start <= o <= cycle)
-        lock = 0
-        run = 0
-        for frame in frames:
-            if not (frame.measured and epoch_start <= frame.start <= cycle):
-                continue
-            if frame.innovation is None:
-                lock, run = 0, 0
-            elif abs(frame.innovation) <= LOCK_LIMIT:
-                run += 1
-                lock = 1 if run >= 2 else lock
-            else:
-                lock, run = 0, 0
-        return min(slip_count, 255) | min(errors, 255) << 8 | (accepted % 16384) << 16 | lock << 30
+        return (min(slip_count, 255) | min(errors, 255) << 8 | (accepted % 16384) << 16
+                | lock_at(lock, cycle) << 30)
 
     # whole run
 
@@ -824,25 +894,26 @@ class CruModel:
         slips = self.correct(stream, core_resets)
 
         expect = self.expect_rows(stim, stream, frames, frame_errors, slips, core_resets)
+        lock = self.lock_changes(frames, core_resets)
         status = {}
         for n, value in reads.items():
             op = cfg_ops[n]
             if value == "status":
-                value = self.status_value(op.cycle, frames, frame_errors, slips, core_resets)
+                value = self.status_value(op.cycle, frames, frame_errors, slips, core_resets, lock)
                 if self.strict and value == STATUS_IN_RESET:
                     if not any(reset.fall + RESET_OPEN_CYCLES <= op.cycle <= reset.rise - 16
                                for reset in core_resets):
                         raise ValueError(f"STATUS read at {op.cycle} too close to a core reset edge")
                 elif self.strict:
                     for probe in (op.cycle - STATUS_QUIET_CYCLES, op.cycle + STATUS_QUIET_CYCLES):
-                        if self.status_value(probe, frames, frame_errors, slips, core_resets) != value:
+                        if self.status_value(probe, frames, frame_errors, slips, core_resets, lock) != value:
                             raise ValueError(f"STATUS read at {op.cycle} is not in a quiet window")
                 status[n] = value
             op.data = value
         for frame in frames:
             first = frame.start + self.latency
             frame.slip = slips.get(first)
-        return Result(expect, frames, cfg_ops, stream, core_resets, frame_errors, self.latency, status)
+        return Result(expect, frames, cfg_ops, stream, core_resets, frame_errors, self.latency, status, lock)
 
     def check_commit_spacing(self, stim, commits, core_resets):
         starts = np.flatnonzero(stim.eq_valid & stim.eq_sof)

@@ -260,6 +260,82 @@ class Smoother(unittest.TestCase):
         self.assertEqual(decision_errors(result, sent), 0)
 
 
+INSIDE = 100 << 16
+OUTSIDE = 3000 << 16
+
+
+def lock_levels(innovations):
+    state = cru.LOCK_START
+    levels = []
+    for innovation in innovations:
+        state = cru.lock_step(state, innovation)
+        levels.append(state[0])
+    return levels
+
+
+def measured_frames(starts, innovations, epoch=1):
+    frames = []
+    for n, (start, innovation) in enumerate(zip(starts, innovations)):
+        frame = cru.Frame(n, epoch, start, 0, cru.Config(), length=1024)
+        frame.innovation = innovation
+        frames.append(frame)
+    return frames
+
+
+class LockDetector(unittest.TestCase):
+    def test_set_by_two_innovations_in_range(self):
+        self.assertEqual(lock_levels([INSIDE]), [0])
+        self.assertEqual(lock_levels([INSIDE, -INSIDE, INSIDE]), [0, 1, 1])
+
+    def test_range_holds_its_limits(self):
+        for limit in (cru.LOCK_LIMIT, -cru.LOCK_LIMIT):
+            self.assertEqual(lock_levels([limit, limit]), [0, 1])
+        for beyond in (cru.LOCK_LIMIT + 1, -cru.LOCK_LIMIT - 1):
+            self.assertEqual(lock_levels([beyond, beyond]), [0, 0])
+
+    def test_outlier_breaks_the_pair(self):
+        self.assertEqual(lock_levels([INSIDE, OUTSIDE, INSIDE]), [0, 0, 0])
+        self.assertEqual(lock_levels([INSIDE, OUTSIDE, INSIDE, INSIDE]), [0, 0, 0, 1])
+
+    def test_cleared_by_one_outlier(self):
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE]), [0, 1, 0])
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, INSIDE, INSIDE]), [0, 1, 0, 0, 1])
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, INSIDE, OUTSIDE]), [0, 1, 0, 0, 0])
+
+    def test_cleared_by_a_direct_load(self):
+        self.assertEqual(lock_levels([INSIDE, INSIDE, None, INSIDE, INSIDE]), [0, 1, 0, 0, 1])
+        self.assertEqual(lock_levels([INSIDE, None, INSIDE]), [0, 0, 0])
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, None, OUTSIDE]), [0, 1, 0, 0, 0])
+
+    def test_cleared_by_the_core_reset(self):
+        model = cru.CruModel()
+        frames = measured_frames([320, 1344, 2368], [None, INSIDE, INSIDE])
+        frames += measured_frames([3600, 4624, 5648], [None, INSIDE, INSIDE], epoch=2)
+        resets = [cru.CoreReset(0, 128, 288, 128), cru.CoreReset(3000, 3064, 3224, 3064)]
+        self.assertEqual(model.lock_changes(frames, resets), [(0, 0), (2417, 1), (3000, 0), (5697, 1)])
+        # a result that would be seen after the fall is lost
+        resets[1] = cru.CoreReset(2410, 2474, 2634, 2474)
+        self.assertEqual(model.lock_changes(frames, resets), [(0, 0), (5697, 1)])
+
+    def test_change_seen_49_cycles_after_eq_sof(self):
+        self.assertEqual(cru.LOCK_CYCLES, 49)
+        model = cru.CruModel()
+        resets = [cru.CoreReset(0, 128, 288, 128)]
+        for spacing, seen in ((2164, 49), (2165, 62), (2170, 57), (2177, 50), (2178, 49)):
+            # the last forward pass meets the first frame's backward pass
+            frames = measured_frames([320, 1420, 320 + spacing], [None, INSIDE, INSIDE])
+            changes = model.lock_changes(frames, resets)
+            self.assertEqual(changes, [(0, 0), (320 + spacing + seen, 1)], spacing)
+
+    def test_status_lock_bit_follows_st_lock(self):
+        stim, _ = build_stimulus([cru.QPSK, cru.QPSK, cru.QPSK], phase=0.1, seed=12)
+        ops = [cru.CfgOp(1844, cru.OP_READ, cru.REG_STATUS), cru.CfgOp(2868, cru.OP_READ, cru.REG_STATUS)]
+        result = cru.CruModel().run(stim, ops)
+        self.assertEqual(result.lock, [(0, 0), (2368 + cru.LOCK_CYCLES, 1)])
+        self.assertEqual([result.status[n] >> 30 & 1 for n in (0, 1)], [0, 1])
+        self.assertEqual(result.lock_words(), [0, (2368 + cru.LOCK_CYCLES) << 4 | 1, cru.LOCK_END_WORD])
+
+
 class Slip(unittest.TestCase):
     def test_unwrap_follows_the_edge_and_flags_the_slip(self):
         unwrap = cru.Unwrap()

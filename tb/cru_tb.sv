@@ -25,6 +25,7 @@ module cru_tb;
   localparam int PILOT_CYCLES = 16;
   localparam int STIM_DEPTH = 32768;
   localparam int CFG_DEPTH = 4096;
+  localparam int LOCK_DEPTH = 1024;
   localparam int REPORT_LIMIT = 12;
   localparam int ACCESS_TIMEOUT = 200;
   localparam int REGISTER_ACK_LIMIT = 3;
@@ -68,6 +69,7 @@ module cru_tb;
   // a care word that no legal output can match, so a missing or short expect file fails
   localparam logic [71:0] EXPECT_FILL = {1'b1, 7'b0, 64'hDEAD_0000_0000_BEEF};
   localparam logic [95:0] CFG_FILL = {24'hFF_FFFF, 4'hF, 68'h0};
+  localparam logic [31:0] LOCK_END = 32'hFFFF_FFFF;
 
   // ports
   logic        clk_core;
@@ -137,6 +139,11 @@ module cru_tb;
   logic [95:0] cfg_ops [CFG_DEPTH];
   int          stim_length;
   int          cfg_length;
+
+  // st_lock changes: cycle in 31:4, value in 0
+  logic [31:0] lock_words [LOCK_DEPTH];
+  int          lock_length;
+  int          lock_index;
 
   // bookkeeping
   int  errors;
@@ -306,6 +313,7 @@ module cru_tb;
   // setup
   initial begin
     string base;
+    string cases;
     int    period_ps;
 
     errors = 0;
@@ -401,11 +409,14 @@ module cru_tb;
       expect_words[index] = EXPECT_FILL;
     end
     for (int index = 0; index < CFG_DEPTH; index++) cfg_ops[index] = CFG_FILL;
+    for (int index = 0; index < LOCK_DEPTH; index++) lock_words[index] = LOCK_END;
 
-    base = {"tests/cases/", test_name};
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+    base = {cases, "/", test_name};
     $readmemh({base, ".stim"}, stim);
     $readmemh({base, ".expect"}, expect_words);
     $readmemh({base, ".cfg"}, cfg_ops);
+    $readmemh({base, ".lock"}, lock_words);
 
     stim_length = -1;
     for (int index = 0; index < STIM_DEPTH && stim_length < 0; index++)
@@ -413,6 +424,10 @@ module cru_tb;
     cfg_length = -1;
     for (int index = 0; index < CFG_DEPTH && cfg_length < 0; index++)
       if (cfg_ops[index] == 96'h0) cfg_length = index;
+    lock_length = -1;
+    for (int index = 0; index < LOCK_DEPTH && lock_length < 0; index++)
+      if (lock_words[index] == LOCK_END) lock_length = index;
+    lock_index = 0;
 
     $display("run %s, clk_core period %0d ps, %0d cycles, %0d register operations",
              test_name, period_ps, stim_length, cfg_length);
@@ -425,6 +440,8 @@ module cru_tb;
     end else begin
       if (expect_words[0] == EXPECT_FILL || expect_words[stim_length - 1] == EXPECT_FILL)
         report($sformatf("%s.expect missing or shorter than the stimulus", base));
+      if (lock_length <= 0 || lock_words[0] != 32'h0)
+        report($sformatf("%s.lock missing, not starting at cycle 0 or without end word", base));
       start_inputs();
     end
   end
@@ -501,6 +518,7 @@ module cru_tb;
                    now, want[70], want[69], want[68:67], want[66], want[65], want[64], want[63:0],
                    have[70], have[69], have[68:67], have[66], have[65], have[64], have[63:0]);
       end
+      check_lock(now, want[71]);
     end
 
     // output rules
@@ -563,6 +581,17 @@ module cru_tb;
     out_last = now;
     in_last = entry.cycle;
     out_symbols += 2;
+  endtask
+
+  // st_lock against the change list, in the cycles the expect word cares about
+  task automatic check_lock(input int now, input bit care);
+    logic want;
+    while (lock_index + 1 < lock_length && int'(lock_words[lock_index + 1][31:4]) <= now) lock_index++;
+    want = lock_length > 0 ? lock_words[lock_index][0] : 1'b0;
+    if (!care || lock_length <= 0 || st_lock === want) return;
+    mismatches++;
+    if (mismatches <= REPORT_LIMIT && !finished)
+      $display("MISMATCH cycle %0d expected lock %b, actual lock %b", now, want, st_lock);
   endtask
 
   task automatic apply_inputs(input int now);

@@ -448,13 +448,61 @@ def run_modswitch():
     return s
 
 
+# Each frame has its start after the frame before, its pilot offset from the carrier in phase LSB
+# and the innovation it must give (d direct load, i within the lock range, o outside it). The last
+# frame starts 2,170 cycles after the direct load, so its forward pass waits for that frame's
+# backward pass.
+LOCK_STEPS = (
+    ("lock", ((0, 0, "d"), (1024, 0, "i"), (1024, 0, "i"))),
+    ("outlier", ((1024, 3072, "o"),)),
+    ("recovery", ((1024, 768, "i"), (1024, 384, "i"))),
+    ("two outliers", ((1024, -2176, "o"), (1024, 2304, "o"))),
+    ("lock again", ((1024, 0, "i"), (1024, 0, "i"))),
+    ("outlier, in range, outlier", ((1024, -2816, "o"), (1024, -512, "i"), (1024, 1920, "o"))),
+    ("lock before the gap", ((1024, 0, "i"), (1024, 0, "i"))),
+    ("direct load after the gap", ((4200, 0, "d"),)),
+    ("lock after the direct load", ((1100, 0, "i"), (1070, 0, "i"))),
+)
+LOCK_MARGIN = 512 << 16
+
+
+def lock_sequence(scenario, first):
+    steps = []
+    start = first
+    for name, frames in LOCK_STEPS:
+        for after, offset, kind in frames:
+            start += after
+            spec = scenario.frame(start, cru.QAM16)
+            pilots = slice(2 * start, 2 * start + cru.PILOT_COUNT)
+            scenario.phase[pilots] += offset / 65536
+            steps.append((spec, kind, name))
+    return steps
+
+
 def run_pilots():
-    s = Scenario("pilots", 7800, 404, "noise-free 16-QAM and 64-QAM, pilots decided against the pattern, "
-                                      "carrier frequency sweeping so that the track must stay continuous")
+    s = Scenario("pilots", 29950, 404, "lock detector through outliers, a direct load and a core reset, "
+                                       "then noise-free 16-QAM and 64-QAM, pilots decided against the "
+                                       "pattern, carrier frequency sweeping so that the track must stay "
+                                       "continuous")
     standard_start(s)
     s.carrier(0.74)
-    s.sweep(1.5, 3.5, 5 * 2048, start=FIRST_FRAME)
-    frames = continuous(s, [cru.QAM16, cru.QAM64, cru.QAM64, cru.QAM64, cru.QAM64], clean=True)
+    s.lock_steps = lock_sequence(s, FIRST_FRAME)
+    last = s.lock_steps[-1][0].start
+    fall = last + 1024 + 100
+    s.reset_core(fall, CORE_RESET_CYCLES)
+    for spec, _, _ in s.lock_steps:
+        if spec.start + LATENCY + spec.length > fall:
+            spec.killed_at = fall
+            spec.live = spec.start + LATENCY < fall
+    s.lock_reset = fall
+    # STATUS once locked and once after the first of the three outliers
+    locked = [spec for spec, _, name in s.lock_steps if name == "lock again"][-1]
+    outlier = [spec for spec, _, name in s.lock_steps if name.startswith("outlier,")][0]
+    s.read(locked.start + 512, cru.REG_STATUS)
+    s.read(outlier.start + 512, cru.REG_STATUS)
+    sweep = fall + CORE_RESET_CYCLES + 256
+    s.sweep(1.5, 3.5, 5 * 2048, start=sweep)
+    frames = continuous(s, [cru.QAM16, cru.QAM64, cru.QAM64, cru.QAM64, cru.QAM64], first=sweep, clean=True)
     s.boundaries = frames[1:]
     return s
 
@@ -703,6 +751,7 @@ def checks(scenario, result):
         check_pattern_in_flight(scenario, result)
     if scenario.name == "pilots":
         check_boundaries(scenario, result)
+        check_lock_steps(scenario, result)
     if scenario.name == "reset_core":
         check_window_after_reset(scenario, result)
         check_first_frame_after_reset(scenario, result)
@@ -755,6 +804,30 @@ def check_boundaries(scenario, result):
     successors = [spec for spec in scenario.boundaries if record(result, spec).successor_phase is not None]
     if len(successors) < 3:
         raise AssertionError("pilots: fewer than three swept frames have a continuous successor")
+
+
+def check_lock_steps(scenario, result):
+    for spec, kind, name in scenario.lock_steps:
+        innovation = record(result, spec).innovation
+        if kind == "d":
+            right = innovation is None
+        elif kind == "i":
+            right = innovation is not None and abs(innovation) <= cru.LOCK_LIMIT - LOCK_MARGIN
+        else:
+            right = innovation is not None and abs(innovation) > cru.LOCK_LIMIT + LOCK_MARGIN
+        if not right:
+            shown = "none" if innovation is None else innovation >> 16
+            raise AssertionError(f"pilots: frame {spec.start} ({name}) has innovation {shown}, wanted {kind}")
+    # both rules hold lock before the direct load and before the core reset
+    direct = next(spec for spec, _, name in scenario.lock_steps if name.startswith("direct load"))
+    for cycle in (direct.start + cru.LOCK_CYCLES - 1, scenario.lock_reset - 1):
+        if not cru.lock_at(result.lock, cycle):
+            raise AssertionError(f"pilots: st_lock low in cycle {cycle}")
+    group = [record(result, spec) for spec, _, _ in scenario.lock_steps if spec.start >= direct.start]
+    meeting = group[-1]
+    late = cru.forward_starts(group)[meeting.index] - meeting.start - cru.FORWARD_READY_CYCLES
+    if late < 1:
+        raise AssertionError(f"pilots: forward pass of frame {meeting.start} does not meet a backward pass")
 
 
 def check_window_after_reset(scenario, result):
@@ -864,6 +937,7 @@ def write_run(scenario, result, directory):
     cru.write_hex(directory / f"{scenario.name}.expect", result.expect_words(), 18)
     words = [op.word() for op in result.cfg_ops] + [0]
     cru.write_hex(directory / f"{scenario.name}.cfg", words, 24)
+    cru.write_hex(directory / f"{scenario.name}.lock", result.lock_words(), 8)
 
 
 def main():

@@ -29,7 +29,7 @@ model = ["sim/fakeram_256x64.v"]
 [[extra_bench]]
 top = "cru_tb"
 files = ["build/eco/src/tb/cru_tb.sv", "build/eco/src/tb/cru_gate_probes.sv"]
-plusargs = ["+test=gaps +gate_checks", "+test=framing +gate_checks", "+test=reset_core +gate_checks"]
+plusargs = ["+test=gaps +gate_checks +cases=build/eco/src/tests/cases", "+test=framing +gate_checks +cases=build/eco/src/tests/cases", "+test=reset_core +gate_checks +cases=build/eco/src/tests/cases"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -89,3 +89,33 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+[[rebuilt]]
+committed = "views/cru.lef"
+built = "build/eco/handoff/cru.lef"
+
+[[rebuilt]]
+committed = "views/cru_*.lib"
+built = "build/eco/handoff/cru_*.lib"
+
+# faults of the ECO's own build and of the project checks on its database
+[[fault]]
+name = "eco_rule_reverted"
+build = 'sed -i "s/(in_range \& (lock | streak) | lock \& streak)/in_range \& (lock | streak)/" build/eco/src/rtl/cru_smoother.v && ! grep -q "lock & streak" build/eco/src/rtl/cru_smoother.v'
+fails = "bench"
+
+[[fault]]
+name = "eco_all_slvt"
+build = "LAYOUT_DIR=build/eco/layout openroad -threads 1 -exit -no_splash tests/faults/all_slvt.tcl"
+command = "make check-slvt LAYOUT_DIR=build/eco/layout CHECKS_DIR=build/eco/checks"
+says = "FAIL SLVT share 100.00% is over 28%"
+needs = ["build/eco/layout/final.def"]
+release = true
+
+[[fault]]
+name = "eco_scan_si_removed"
+build = "LAYOUT_DIR=build/eco/layout openroad -threads 1 -exit -no_splash tests/faults/scan_si_removed.tcl"
+command = "make scan-shift LAYOUT_DIR=build/eco/layout SCAN_DIR=build/eco/checks/scan_shift"
+says = "chain  3 clk_core 1130 flops, inverting 0: BROKEN (clk_core alone, output unknown in 65 of the 65 steps after the chain is full)"
+needs = ["build/eco/layout/final.def", "build/eco/layout/scan_chains.txt"]
+release = true

@@ -119,3 +119,9 @@ eco-check-flow: $(ECO_LAYOUT)/final.odb
 	$(PYTHON) scripts/check_flow.py $(ECO_LAYOUT) signoff/pending eco_drc.rpt
 
 .PHONY: eco-check-flow
+
+# views/ holds release 1.1's views, views/release_1.0/ those of 1.0
+eco-update-views: eco-handoff
+	cp $(addprefix $(ECO_HANDOFF)/,cru.lef cru_ss.lib cru_ff.lib) views/
+
+.PHONY: eco-update-views

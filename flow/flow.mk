@@ -174,7 +174,8 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/manifest.py
 views: $(addprefix $(HANDOFF_DIR)/,cru.lef cru_ss.lib cru_ff.lib)
 
 # the committed copies, which sign-off compares with a new build
+VIEWS_DIR ?= views/release_1.0
 update-views: views
-	cp $(addprefix $(HANDOFF_DIR)/,cru.lef cru_ss.lib cru_ff.lib) views/
+	cp $(addprefix $(HANDOFF_DIR)/,cru.lef cru_ss.lib cru_ff.lib) $(VIEWS_DIR)/
 
 .PHONY: handoff views update-views

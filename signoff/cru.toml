@@ -161,9 +161,9 @@ needs = ["build/layout/final.def", "build/handoff/cru.lef", "build/handoff/cru_s
 release = true
 
 [[rebuilt]]
-committed = "views/cru.lef"
+committed = "views/release_1.0/cru.lef"
 built = "build/handoff/cru.lef"
 
 [[rebuilt]]
-committed = "views/cru_*.lib"
+committed = "views/release_1.0/cru_*.lib"
 built = "build/handoff/cru_*.lib"

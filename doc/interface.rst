@@ -65,8 +65,13 @@ cycles is dropped and leaves as 0.
 ``st_slip`` and ``st_slip_dir`` are aligned with the ``dm_sof`` of the frame at
 whose first pilot the slip is corrected. ``st_lock`` is set once two
 consecutive forward innovations of the smoother are within +-2,048 phase LSB
-(11.25 degrees), and cleared by a directly loaded measurement, by an
-innovation outside that range and by the core reset. For a frame whose
+(11.25 degrees). It is cleared by two consecutive innovations outside that
+range, by a directly loaded measurement and by the core reset. A single
+innovation outside the range leaves it set, and an in-range innovation between
+two outside it starts that count again. A directly loaded measurement also
+clears both counts, so the next innovation is the first of a new count. This
+is the rule of release 1.1. Release 1.0 cleared ``st_lock`` on a single
+innovation outside the range. For a frame whose
 ``eq_sof`` is accepted in input cycle ``s``, the change that its measurement
 causes is seen on ``st_lock`` from ``clk_core`` cycle ``s + 49``. If the frame
 starts 2,165 to 2,177 cycles after an earlier measured frame that started in

@@ -30,7 +30,8 @@ class FrameSpec:
     config: cru.Config = cru.Config()
     noise: float = 0.0
     clean: bool = False
-    gain: int = 1
+    gain: float = 1
+    turns: tuple = None
     live: bool = True
     killed_at: int = None
     early_sof: tuple = ()
@@ -139,7 +140,13 @@ class Scenario:
             for cycle in spec.early_sof:
                 stim.eq_sof[cycle] = 1
             spec.sent = spec.gain * ideal_symbols(self.rng, spec.modulation, 2 * spec.length, spec.config)
-            stim.eq_data[span] = channel(self.rng, spec.sent, self.phase[2 * spec.start:2 * end], spec.noise)
+            phase = self.phase[2 * spec.start:2 * end].copy()
+            if spec.turns is not None:
+                # the data turns against the pilots through the given (symbol, turn) points
+                data = np.arange(cru.PILOT_COUNT, 2 * spec.length)
+                points = np.array(spec.turns, dtype=float)
+                phase[data] += np.interp(data, points[:, 0], points[:, 1])
+            stim.eq_data[span] = channel(self.rng, spec.sent, phase, spec.noise)
         for cycle in self.extra_sof:
             stim.eq_valid[cycle] = 1
             stim.eq_sof[cycle] = 1
@@ -391,6 +398,53 @@ def check_overloads(scenario, result):
         raise AssertionError(f"arith: wrapped copies move too few selections {moved}")
 
 
+def squared_distances(stream):
+    # lane distances before the clip at 2,047
+    table = cru.test_phase_table()
+    cb = np.array([row[1] for row in table], dtype=np.int64)
+    sb = np.array([row[2] for row in table], dtype=np.int64)
+    x_i = stream["copy_i"][:, None]
+    x_q = stream["copy_q"][:, None]
+    y_i = cru.rnd(x_i * cb + x_q * sb, 7)
+    y_q = cru.rnd(x_q * cb - x_i * sb, 7)
+    shift = np.array(cru.DECISION_SHIFT, dtype=np.int64)[stream["modulation"]][:, None]
+    outer = np.array(cru.OUTER_LEVEL, dtype=np.int64)[stream["modulation"]][:, None]
+    pilot = stream["pilot"][:, None]
+    d_i = np.where(pilot, stream["pilot_i"][:, None], cru.decide(y_i, shift, outer))
+    d_q = np.where(pilot, stream["pilot_q"][:, None], cru.decide(y_q, shift, outer))
+    distances = (y_i - d_i) ** 2 + (y_q - d_q) ** 2
+    distances[~stream["live"]] = 0
+    return distances
+
+
+def check_clamp(scenario, result):
+    # every lane of test phases 1 to 19, clipped at 1,791 instead of 2,047, would move the
+    # selection of some symbols, and each of them is selected with a window sum above 32,767
+    spec = scenario.clamped
+    stream = result.stream
+    k = np.flatnonzero(stream["frame"] == record(result, spec).index)
+    low, high = k.min(), k.max() + 17
+    raw = squared_distances(stream)[low - 17:high + 17]
+    clipped = np.minimum(raw, 2047)
+    sums = stream["sums"][low - 17:high + 17]
+    best = stream["best"][low - 17:high + 17]
+    parity = (np.arange(low - 17, high + 17) % 2)
+    moved = {}
+    for b in range(1, cru.TEST_PHASES):
+        for part in (0, 1):
+            lane = clipped[:, b].copy()
+            hit = (parity == part) & (raw[:, b] > 1791) & (raw[:, b] <= 2047)
+            lane[hit] = 2047
+            changed = sums.copy()
+            changed[:, b] = cru.window_sums(lane[:, None])[:, 0]
+            moved[(b, part)] = int((cru.select_phase(changed)[1] != best).sum())
+    high_sums = {b: int(((best == b) & (sums[np.arange(len(best)), best] > 32767)).sum())
+                 for b in range(1, cru.TEST_PHASES)}
+    if min(moved.values()) < 1 or min(high_sums.values()) < 1:
+        raise AssertionError(f"modswitch: lanes clipped at 1,791 move {moved}, selections above 32,767 {high_sums}")
+    return moved, high_sums
+
+
 def check_saturation(scenario, result):
     # a full-scale corner has magnitude 46,340, so one component must leave at the limit
     stream = result.stream
@@ -445,6 +499,12 @@ def run_modswitch():
     for spec in frames:
         if spec.modulation == cru.QPSK:
             spec.gain = 2
+    # Just under twice the level, the best test phase has distances of 1,792 to 2,047 and sums
+    # above 32,767. The data turns through test phases 1 to 19 against the pilots. At this level
+    # test phase 19 beats test phase 0 even at -45 degrees, because its coefficients are shorter.
+    frames[2].gain = 1.95
+    frames[2].turns = ((32, -0.122), (2047, 0.117))
+    s.clamped = frames[2]
     return s
 
 
@@ -464,15 +524,18 @@ def run_slip():
                                     "the next frame start")
     standard_start(s)
     s.carrier(0.02, frequency=4.0e-6)
-    starts = [FIRST_FRAME, 1444, 2568, 3692, 4816]
+    # Frame 2420 starts 2,100 cycles after the first, just past the lag limit, and frame 3528
+    # 2,158 cycles after the second, so that its forward pass runs at the second's deadline.
+    starts = [FIRST_FRAME, 1370, 2420, 3528, 4816]
     modulations = [cru.QAM16, cru.QPSK, cru.QAM16, cru.QPSK, cru.QAM16]
     for start, modulation in zip(starts, modulations):
         s.frame(start, modulation, clean=True)
     s.frames[-1].length = 400
-    s.ramp(2 * 1444 + 900, 0.25, 160)
-    s.ramp(2 * 3692 + 1200, -0.25, 160)
-    s.expected_slips = {2568: 0, 4816: 1}
+    s.ramp(2 * 1370 + 900, 0.25, 160)
+    s.ramp(2 * 3528 + 1200, -0.25, 160)
+    s.expected_slips = {2420: 0, 4816: 1}
     s.expected_errors = [5216]
+    s.read(5600, cru.REG_STATUS)
     return s
 
 
@@ -612,6 +675,8 @@ def run_config():
     s.commit(2751, queued=True)
     s.op(2752, cru.OP_POLL_COMMIT, cru.REG_COMMIT, queued=True)
     s.commit(s.program(3560, cru.Config()))
+    # written after the commit has been captured, so the frame at 4570 keeps the committed pattern
+    s.write(4200, cru.REG_PILOT_LO, first.pilot_lo)
     s.read(4950, cru.REG_STATUS)
     s.write(5150, 0x31, 0xFFFFFFFF)
     s.read(5250, 0x31)
@@ -693,6 +758,7 @@ def checks(scenario, result):
         sums = result.stream["sums"]
         if sums.max() > 65504 or sums.max() < 60000:
             raise AssertionError(f"modswitch: largest window sum {sums.max()}, wanted 60,000 to 65,504")
+        check_clamp(scenario, result)
     if scenario.name == "arith":
         ties = count_ties(result)
         if min(ties.values()) < 1 or check_saturation(scenario, result) < 1:

@@ -34,6 +34,16 @@ module cru_tb;
   localparam int STRESS_OFFSETS = 10;
   localparam real CFG_PERIOD_NS = 10.0;
 
+  // slip train after the vectors of the slip run: short QPSK frames whose data
+  // turns a quarter turn against the pilots, so that every frame flags a slip
+  // at the next one and both status counters saturate
+  localparam int TRAIN_GAP = 1500;
+  localparam int TRAIN_FRAMES = 258;
+  localparam int TRAIN_SPACING = 1024;
+  localparam int TRAIN_LENGTH = 160;
+  localparam int TRAIN_RAMP_START = 48;
+  localparam int TRAIN_RAMP_SYMBOLS = 160;
+
   // clock gates, as the plan gives them (Clock gate windows). Edge n is the
   // rising edge of clk_core that begins cycle n; input word s is taken at edge
   // s + 1, and an accepted input cycle s is read from the delay line in cycle
@@ -163,6 +173,7 @@ module cru_tb;
   int  open_delay_core;
   int  open_delay_cfg;
   int  cfg_sees_core_cycles;
+  int  train_slips;
 
   bit  auto_cfg_read_due;
   bit  auto_core_read_due;
@@ -331,6 +342,7 @@ module cru_tb;
     auto_core_read_due = 0;
     auto_status_probe_due = 0;
     auto_index = 0;
+    train_slips = 0;
     frame_open = 0;
     frame_length = 0;
     frame_mod = 2'd0;
@@ -449,7 +461,7 @@ module cru_tb;
   // watchdog
   initial begin
     wait (started);
-    #(real'(stim_length + 3 * LATENCY_SPEC) * period_ns + 150000.0);
+    #(real'(stim_length + train_cycles() + 3 * LATENCY_SPEC) * period_ns + 150000.0);
     report($sformatf("watchdog at cycle %0d (stimulus done %0d, host done %0d)", cycle, stim_done, host_done));
     finish_run("watchdog");
   end
@@ -461,6 +473,7 @@ module cru_tb;
       @(negedge clk_core);
       check_outputs(cycle);
       check_gates(cycle);
+      if (train_run()) check_train(cycle);
       scan_en = cycle >= scan_from && cycle < scan_to;
       apply_inputs(cycle);
       track_resets(cycle);
@@ -569,6 +582,8 @@ module cru_tb;
     logic [71:0] word;
     if (now < stim_length) begin
       word = stim[now];
+    end else if (now < stim_length + train_cycles()) begin
+      word = train_word(now - stim_length - TRAIN_GAP);
     end else begin
       word = 72'h0;
       word[71] = 1'b1;
@@ -1024,6 +1039,101 @@ module cru_tb;
     if (core) long_core_reset();
   endtask
 
+  // slip train
+  function automatic bit train_run();
+    return test_name == "slip";
+  endfunction
+
+  function automatic int train_cycles();
+    return train_run() ? TRAIN_GAP + TRAIN_FRAMES * TRAIN_SPACING : 0;
+  endfunction
+
+  // even frames turn ahead, odd ones behind, and every other pair starts its
+  // turn one symbol later, so that the wrap falls on either symbol of a cycle
+  function automatic bit train_behind(input int frame);
+    return frame % 2 == 1;
+  endfunction
+
+  function automatic int rounded(input real value);
+    return value >= 0.0 ? $rtoi(value + 0.5) : -$rtoi(0.5 - value);
+  endfunction
+
+  function automatic logic [31:0] train_symbol(input int frame, input int symbol);
+    logic [63:0] pattern;
+    logic [31:0] mix;
+    logic [1:0] code;
+    real point_i;
+    real point_q;
+    real turn;
+    real angle;
+    int shift;
+    pattern = {reset_value(2), reset_value(1)};
+    if (symbol < 2 * PILOT_CYCLES) begin
+      code = pattern[2 * symbol +: 2];
+    end else begin
+      mix = (frame * 32'h9E37_79B1) ^ (symbol * 32'h85EB_CA6B);
+      mix = mix ^ (mix >> 15);
+      code = {mix[9], mix[3]};
+    end
+    point_i = code[0] ? -8192.0 : 8192.0;
+    point_q = code[1] ? -8192.0 : 8192.0;
+    shift = (frame / 2) % 2;
+    turn = real'(symbol - 2 * PILOT_CYCLES - TRAIN_RAMP_START - shift) / real'(TRAIN_RAMP_SYMBOLS);
+    if (turn < 0.0) turn = 0.0;
+    if (turn > 1.0) turn = 1.0;
+    if (symbol < 2 * PILOT_CYCLES) turn = 0.0;
+    angle = (train_behind(frame) ? -1.0 : 1.0) * 1.5707963267948966 * turn;
+    return {16'(rounded(point_i * $sin(angle) + point_q * $cos(angle))),
+            16'(rounded(point_i * $cos(angle) - point_q * $sin(angle)))};
+  endfunction
+
+  function automatic logic [71:0] train_word(input int offset);
+    logic [71:0] word;
+    int frame;
+    int position;
+    word = 72'h0;
+    word[71] = 1'b1;
+    word[65] = 1'b1;
+    if (offset < 0) return word;
+    frame = offset / TRAIN_SPACING;
+    position = offset % TRAIN_SPACING;
+    if (frame >= TRAIN_FRAMES || position >= TRAIN_LENGTH) return word;
+    word[70] = 1'b1;
+    word[69] = position == 0;
+    word[63:32] = train_symbol(frame, 2 * position + 1);
+    word[31:0] = train_symbol(frame, 2 * position);
+    return word;
+  endfunction
+
+  // each frame after the first flags the quarter turn of the one before
+  task automatic check_train(input int now);
+    int offset;
+    int frame;
+    bit want_dir;
+    if (outputs_over || now < stim_length + TRAIN_GAP + LATENCY_SPEC) return;
+    offset = now - stim_length - TRAIN_GAP - LATENCY_SPEC;
+    if (offset % TRAIN_SPACING != 0 || offset / TRAIN_SPACING >= TRAIN_FRAMES) return;
+    frame = offset / TRAIN_SPACING;
+    want_dir = frame > 0 && train_behind(frame - 1);
+    if (!dm_sof)
+      report($sformatf("cycle %0d: train frame %0d does not leave here", now, frame));
+    else if (st_slip) train_slips++;
+    if (dm_sof && (st_slip != (frame > 0) || st_slip_dir != want_dir))
+      report($sformatf("cycle %0d: train frame %0d left with st_slip %b st_slip_dir %b, expected %b %b",
+                       now, frame, st_slip, st_slip_dir, frame > 0, want_dir));
+  endtask
+
+  // both counters have passed 255 by the end of the train
+  task automatic check_train_status();
+    logic [31:0] value;
+    cfg_read(REG_STATUS, value);
+    $display("slip train: %0d frames, %0d slips flagged, STATUS %08h", TRAIN_FRAMES, train_slips, value);
+    if (train_slips != TRAIN_FRAMES - 1)
+      report($sformatf("slip train: %0d slips flagged, expected %0d", train_slips, TRAIN_FRAMES - 1));
+    if (value[15:0] !== 16'hFFFF)
+      report($sformatf("cycle %0d: STATUS read %08h after the slip train, slips and framing errors should hold at 255", cycle, value));
+  endtask
+
   // clock gates
   function automatic string gate_title(input int g);
     if (g < LANE_GATES) return $sformatf("output_gate[%0d] (lane group %0d: lanes and windows of test phases %0d and %0d)", g, g, 2 * g, 2 * g + 1);
@@ -1267,6 +1377,7 @@ module cru_tb;
     wait (started);
     run_script();
     wait (drained);
+    if (train_run()) check_train_status();
     if (is_reset_run()) run_stress();
     host_done = 1;
     if (scan_run()) scan_window();

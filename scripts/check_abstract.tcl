@@ -233,6 +233,16 @@ proc table_value {table point} {
         set index [attribute $table index_$i [attribute [dict get $::templates $template] index_$i]]
         lappend axes [split [string map {" " ""} [lindex $index 0]] ,] [dict get $point $variable]
     }
+    if {[attribute [dict get $::templates $template] variable_3] ne ""} { fail "$::lib: template $template has a third axis" }
+    set shape [lmap {index x} $axes { llength $index }]
+    if {[llength $shape] == 1} { set shape [linsert $shape 0 1] }
+    if {[llength $rows] != [lindex $shape 0] || [llength [lsort -unique [lmap row $rows { llength $row }]]] != 1
+            || [llength [lindex $rows 0]] != [lindex $shape 1]} {
+        fail "$::lib: a $template table holds [llength $rows] rows of [lsort -unique [lmap row $rows { llength $row }]] values, its indices [join $shape " by "]"
+    }
+    foreach value [concat {*}$rows {*}[lmap {index x} $axes { set index }]] {
+        if {![string is double -strict $value]} { fail "$::lib: a $template table holds '$value', no number" }
+    }
     if {[llength $axes] == 2} { return [interpolate {*}$axes [lindex $rows 0]] }
     lassign $axes index1 x1 index2 x2
     interpolate $index1 [lmap row $rows { interpolate $index2 $row $x2 }] $x1
@@ -384,15 +394,6 @@ foreach bterm [$block getBTerms] {
     dict set directions [$bterm getName] [string tolower [$bterm getIoType]]
 }
 
-proc port_slew {name rf side} {
-    get_property [sta::get_port_pin [get_ports $name]] slew_${side}_$rf
-}
-
-proc port_load {name} {
-    set port [get_ports $name]
-    expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}
-}
-
 # A timer puts the constraints' cell-delay derates on the model's delay arcs
 # as well, and the writer leaves them out of those arcs, so the tables are read
 # with them. Only global derates can be followed.
@@ -421,11 +422,11 @@ foreach line [split $text \n] {
 }
 puts "derates on the model's delay arcs: $derates"
 
-# model arcs at the flat design's slews and loads, as {port|source|arc|rf values}
+# model arcs, each {key table kind from from_rf name rf side} with the key port|source|arc|rf
 set check_kinds {setup_rising {setup ^} setup_falling {setup v} recovery_rising {setup ^} recovery_falling {setup v}
     hold_rising {hold ^} hold_falling {hold v} removal_rising {hold ^} removal_falling {hold v}
     rising_edge {delay ^} falling_edge {delay v} combinational {delay through}}
-set model {}
+set model_arcs {}
 set seen {}
 foreach pin $lib_pins {
     set name [lindex $pin 1 0]
@@ -453,20 +454,22 @@ foreach pin $lib_pins {
             miss "lib: $name has a $type arc from $from, which is [expr {$edge eq "through" ? "a" : "no"}] clock port"
             continue
         }
+        set sense [attribute $timing timing_sense positive_unate]
+        if {$edge eq "through" && $sense ni {positive_unate negative_unate}} {
+            miss "lib: $name has a $sense arc from $from, whose input edge the check cannot tell"
+            continue
+        }
         set source [expr {$edge eq "through" ? $from : [dict get $clock_ports $from]}]
-        set from_rf [expr {$edge eq "v" ? "fall" : "rise"}]
         set side [expr {$arc eq "hold" ? "min" : "max"}]
         set tables [expr {$arc eq "delay" ? {cell_rise rise cell_fall fall} : {rise_constraint rise fall_constraint fall}}]
         foreach {table_type rf} $tables {
+            if {$edge eq "through"} {
+                set from_rf [expr {($sense eq "positive_unate") == ($rf eq "rise") ? "rise" : "fall"}]
+            } else {
+                set from_rf [expr {$edge eq "v" ? "fall" : "rise"}]
+            }
             foreach table [children $timing $table_type] {
-                if {$arc eq "delay"} {
-                    set point [list input_net_transition [expr {[port_slew $from $from_rf max] / $time_ps}] \
-                        total_output_net_capacitance [expr {[port_load $name] / $cap_ff}]]
-                } else {
-                    set point [list related_pin_transition [expr {[port_slew $from $from_rf $side] / $time_ps}] \
-                        constrained_pin_transition [expr {[port_slew $name $rf $side] / $time_ps}]]
-                }
-                dict lappend model "$name|$source|$arc $edge|$rf" [expr {[table_value $table $point] * $time_ps}]
+                lappend model_arcs [list "$name|$source|$arc $edge|$rf" $table $arc $from $from_rf $name $rf $side]
             }
         }
     }
@@ -475,86 +478,58 @@ foreach name [dict keys $directions] {
     if {![dict exists $seen $name]} { miss "lib: port $name has no pin" }
 }
 
-# A timer takes the largest of several arcs for late paths and the smallest
-# for early ones, so the two clock-to-output groups are read that way.
-set expected {}
+# A figure that the session cannot give comes back empty or infinite, and it
+# must stop the check rather than enter a comparison.
+proc number {value what} {
+    if {![string is double -strict $value] || $value != $value || abs($value) > 1e12} { fail "$what is '$value', no number" }
+    return $value
+}
+
+proc port_slew {name rf side} {
+    number [get_property [sta::get_port_pin [get_ports $name]] slew_${side}_$rf] "slew_${side}_$rf of port $name"
+}
+
+proc port_load {name} {
+    set port [get_ports $name]
+    number [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}] "load of port $name"
+}
+
+# model arcs at the session's port slews and loads
+proc model_values {} {
+    set model {}
+    foreach arc $::model_arcs {
+        lassign $arc key table kind from from_rf name rf side
+        if {$kind eq "delay"} {
+            set point [list input_net_transition [expr {[port_slew $from $from_rf max] / $::time_ps}] \
+                total_output_net_capacitance [expr {[port_load $name] / $::cap_ff}]]
+        } else {
+            set point [list related_pin_transition [expr {[port_slew $from $from_rf $side] / $::time_ps}] \
+                constrained_pin_transition [expr {[port_slew $name $rf $side] / $::time_ps}]]
+        }
+        dict lappend model $key [expr {[table_value $table $point] * $::time_ps}]
+    }
+
+    # A timer takes the largest of several arcs for late paths and the smallest
+    # for early ones, so the two clock-to-output groups are read that way.
+    set expected {}
+    dict for {key values} $model {
+        lassign [split $key |] name source arc rf
+        lassign $arc kind edge
+        if {$kind eq "delay"} {
+            dict set expected "$name|$source|late $edge|$rf" [expr {[dict get $::derates late] * [tcl::mathfunc::max {*}$values]}]
+            dict set expected "$name|$source|early $edge|$rf" [expr {[dict get $::derates early] * [tcl::mathfunc::min {*}$values]}]
+        } else {
+            dict set expected $key [tcl::mathfunc::max {*}$values]
+        }
+    }
+    return $expected
+}
+
 set port_arcs {}
-dict for {key values} $model {
-    lassign [split $key |] name source arc rf
-    lassign $arc kind edge
-    if {$kind eq "delay"} {
-        dict set expected "$name|$source|late $edge|$rf" [expr {[dict get $derates late] * [tcl::mathfunc::max {*}$values]}]
-        dict set expected "$name|$source|early $edge|$rf" [expr {[dict get $derates early] * [tcl::mathfunc::min {*}$values]}]
-        if {$edge ne "through"} { dict lappend port_arcs $name late }
-    } else {
-        dict set expected $key [tcl::mathfunc::max {*}$values]
-        dict lappend port_arcs $name $kind
-    }
+foreach arc $model_arcs {
+    lassign $arc key table kind from from_rf name
+    dict lappend port_arcs $name [expr {$kind eq "delay" ? ([dict exists $clock_ports $from] ? "late" : "through") : $kind}]
 }
-
-# flat timing: worst requirement of each input, clock-to-output of each output
-set flat {}
-proc keep {key value detail worst} {
-    upvar #0 flat flat
-    if {![dict exists $flat $key] || [tcl::mathfunc::$worst $value [lindex [dict get $flat $key] 0]] == $value} {
-        dict set flat $key [list $value $detail]
-    }
-}
-
-foreach port [get_ports -filter "direction == input"] {
-    set name [get_full_name $port]
-    if {[dict exists $clock_ports $name]} continue
-    foreach rf {rise fall} {
-        foreach end [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 16 -endpoint_path_count 1] {
-            set endpoint [get_full_name [$end pin]]
-            if {[$end is_output_delay]} continue
-            set capture [$end target_clk_path]
-            if {$capture eq "NULL"} {
-                miss "flat: $name to $endpoint has no capture clock"
-                continue
-            }
-            set path [$end path]
-            set data [expr {[$path arrival] - [[$path start_path] arrival]}]
-            set latency [$capture arrival]
-            if {[$end min_max] eq "max"} {
-                set arc setup
-                set value [expr {$data - $latency + [$end margin]}]
-            } else {
-                set arc hold
-                set value [expr {$latency - $data + [$end margin]}]
-            }
-            keep "$name|[get_name [$end target_clk]]|$arc [[$end target_clk_edge] transition]|$rf" \
-                [expr {$value * 1e12}] $endpoint max
-        }
-    }
-}
-
-foreach port [get_ports -filter "direction == output"] {
-    set name [get_full_name $port]
-    foreach clock [all_clocks] {
-        foreach edge {rise fall} {
-            foreach rf {rise fall} {
-                foreach end [find_timing_paths -${edge}_from $clock -${rf}_to $port -path_delay min_max \
-                        -group_path_count 16 -endpoint_path_count 16] {
-                    set path [$end path]
-                    set start [[$path start_path] pin]
-                    set arc [expr {[$end min_max] eq "max" ? "late" : "early"}]
-                    set worst [expr {$arc eq "late" ? "max" : "min"}]
-                    if {[$start is_top_level_port]} {
-                        set delay [expr {[$path arrival] - [[$path start_path] arrival]}]
-                        keep "$name|[get_full_name $start]|$arc through|$rf" [expr {$delay * 1e12}] [get_full_name $start] $worst
-                    } else {
-                        set mark [expr {$edge eq "rise" ? "^" : "v"}]
-                        keep "$name|[get_name $clock]|$arc $mark|$rf" [expr {[$end data_arrival_time] * 1e12}] \
-                            [get_full_name $start] $worst
-                    }
-                }
-            }
-        }
-    }
-}
-
-# compare
 dict for {name direction} $directions {
     if {[dict exists $clock_ports $name]} continue
     set arcs [expr {[dict exists $port_arcs $name] ? [dict get $port_arcs $name] : {}}]
@@ -562,46 +537,231 @@ dict for {name direction} $directions {
     if {$direction eq "output" && "late" ni $arcs} { miss "lib: output $name has no clock-to-output arc" }
 }
 
-set summary {}
-foreach key [lsort -unique [concat [dict keys $expected] [dict keys $flat]]] {
-    lassign [split $key |] name clock arc rf
-    lassign $arc kind edge
-    set falling [expr {$edge eq "v" ? " falling" : ""}]
-    if {$kind in {setup hold}} {
-        set label "$name $kind to $clock$falling (data $rf)"
-    } elseif {$edge eq "through"} {
-        set label "$name $kind delay from $clock (output $rf)"
-    } else {
-        set label "$name $kind clock-to-output from $clock$falling (output $rf)"
+# arrival at each load of every input port less that at the port, as {port|rf|side {values}}
+proc port_wires {} {
+    set wires {}
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        set pin [sta::get_port_pin $port]
+        set loads {}
+        foreach iterm [[[$::block findBTerm $name] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+        }
+        if {![llength $loads]} { fail "port $name drives no pin" }
+        foreach side {max min} {
+            foreach rf {rise fall} {
+                set at [number [get_property $pin arrival_${side}_$rf] "arrival_${side}_$rf of port $name"]
+                dict set wires $name|$rf|$side [lmap load $loads {
+                    expr {[number [get_property $load arrival_${side}_$rf] "arrival_${side}_$rf of [get_full_name $load]"] - $at}
+                }]
+            }
+        }
     }
-    if {![dict exists $expected $key]} {
-        lassign [dict get $flat $key] value detail
-        miss [format "lib: no %s arc, flat %.1f ps through %s" $label $value $detail]
-        continue
-    }
-    if {![dict exists $flat $key]} {
-        miss [format "lib: %s arc of %.1f ps, flat timing has no such path" $label [dict get $expected $key]]
-        continue
-    }
-    set value [dict get $expected $key]
-    lassign [dict get $flat $key] reference detail
-    set difference [expr {$value - $reference}]
-    set limit [expr {max($limit_ps, $limit_pct / 100.0 * abs($reference))}]
-    if {abs($difference) > $limit} {
-        miss [format "lib: %s is %.1f ps in the model, %.1f ps flat through %s (%+.1f ps, limit %.1f)" \
-            $label $value $reference $detail $difference $limit]
-    }
-    set group "[regsub {\[\d+\]$} $name ""] $clock $kind"
-    dict lappend summary $group [list $difference $name $rf $value $reference]
+    return $wires
 }
 
-puts [format "%-14s %-9s %-6s %5s  %9s %9s %9s  %s" group from arc ports model flat "model-flat" worst]
-dict for {group rows} $summary {
-    set worst [lindex [lsort -real -decreasing -index 0 [lmap row $rows { linsert $row 0 [expr {abs([lindex $row 0])}] }]] 0]
-    lassign $worst size difference name rf value reference
-    set ports [llength [lsort -unique [lmap row $rows { lindex $row 1 }]]]
-    puts [format "%-14s %-9s %-6s %5d  %9.1f %9.1f %+9.1f  %s (%s)" {*}$group $ports $value $reference $difference $name $rf]
+# The timer puts a driving cell's load-dependent delay on the wire arcs from
+# its port. What those arcs gained over the first point is taken off every
+# path from a driven port, since the top level times that delay on its own nets.
+set drive_delays {}
+proc drive_delay {path} {
+    set pin [$path pin]
+    if {![$pin is_top_level_port] || ![dict size $::drive_delays]} { return 0.0 }
+    set name [get_full_name $pin]
+    if {![regexp {^\d+ \S+ ([\^v])(min|max) } [$path tag] -> mark side]} { fail "cannot read the tag '[$path tag]' of a path from $name" }
+    set key $name|[expr {$mark eq "^" ? "rise" : "fall"}]|$side
+    if {![dict exists $::drive_delays $key]} { fail "no drive delay for $key" }
+    dict get $::drive_delays $key
 }
+
+proc clock_drive_delay {clock rf side} {
+    if {![dict size $::drive_delays]} { return 0.0 }
+    set key [get_full_name [lindex [$clock sources] 0]]|$rf|$side
+    if {![dict exists $::drive_delays $key]} { fail "no drive delay for $key" }
+    dict get $::drive_delays $key
+}
+
+# flat timing: worst requirement of each input, clock-to-output of each output
+proc keep {key value detail worst} {
+    upvar #0 flat flat
+    if {![dict exists $flat $key] || [tcl::mathfunc::$worst $value [lindex [dict get $flat $key] 0]] == $value} {
+        dict set flat $key [list $value $detail]
+    }
+}
+
+proc flat_values {} {
+    set ::flat {}
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        if {[dict exists $::clock_ports $name]} continue
+        foreach rf {rise fall} {
+            foreach end [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 16 -endpoint_path_count 1] {
+                set endpoint [get_full_name [$end pin]]
+                if {[$end is_output_delay]} continue
+                set capture [$end target_clk_path]
+                if {$capture eq "NULL"} {
+                    miss "flat: $name to $endpoint has no capture clock"
+                    continue
+                }
+                set path [$end path]
+                set start [$path start_path]
+                set data [expr {([$path arrival] - [$start arrival]) * 1e12 - [drive_delay $start]}]
+                set latency [expr {[$capture arrival] * 1e12 - [drive_delay [$capture start_path]]}]
+                if {[$end min_max] eq "max"} {
+                    set arc setup
+                    set value [expr {$data - $latency + [$end margin] * 1e12}]
+                } else {
+                    set arc hold
+                    set value [expr {$latency - $data + [$end margin] * 1e12}]
+                }
+                keep "$name|[get_name [$end target_clk]]|$arc [[$end target_clk_edge] transition]|$rf" $value $endpoint max
+            }
+        }
+    }
+
+    foreach port [get_ports -filter "direction == output"] {
+        set name [get_full_name $port]
+        foreach clock [all_clocks] {
+            foreach edge {rise fall} {
+                foreach rf {rise fall} {
+                    foreach end [find_timing_paths -${edge}_from $clock -${rf}_to $port -path_delay min_max \
+                            -group_path_count 16 -endpoint_path_count 16] {
+                        set path [$end path]
+                        set start [$path start_path]
+                        set arc [expr {[$end min_max] eq "max" ? "late" : "early"}]
+                        set worst [expr {$arc eq "late" ? "max" : "min"}]
+                        if {[[$start pin] is_top_level_port]} {
+                            set delay [expr {([$path arrival] - [$start arrival]) * 1e12 - [drive_delay $start]}]
+                            keep "$name|[get_full_name [$start pin]]|$arc through|$rf" $delay [get_full_name [$start pin]] $worst
+                        } else {
+                            set mark [expr {$edge eq "rise" ? "^" : "v"}]
+                            set delay [expr {[$end data_arrival_time] * 1e12 - [clock_drive_delay $clock $edge [$end min_max]]}]
+                            keep "$name|[get_name $clock]|$arc $mark|$rf" $delay [get_full_name [$start pin]] $worst
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $::flat
+}
+
+# model against flat timing, arc by arc, with the worst of each port group printed
+proc compare {point expected flat} {
+    set where [expr {$point eq "first" ? "" : " at the $point point"}]
+    set summary {}
+    set largest {}
+    set relative {}
+    foreach key [lsort -unique [concat [dict keys $expected] [dict keys $flat]]] {
+        lassign [split $key |] name clock arc rf
+        lassign $arc kind edge
+        set falling [expr {$edge eq "v" ? " falling" : ""}]
+        if {$kind in {setup hold}} {
+            set label "$name $kind to $clock$falling (data $rf)"
+        } elseif {$edge eq "through"} {
+            set label "$name $kind delay from $clock (output $rf)"
+        } else {
+            set label "$name $kind clock-to-output from $clock$falling (output $rf)"
+        }
+        if {![dict exists $expected $key]} {
+            lassign [dict get $flat $key] value detail
+            miss [format "lib: no %s arc%s, flat %.1f ps through %s" $label $where $value $detail]
+            continue
+        }
+        if {![dict exists $flat $key]} {
+            miss [format "lib: %s arc of %.1f ps%s, flat timing has no such path" $label [dict get $expected $key] $where]
+            continue
+        }
+        set value [dict get $expected $key]
+        lassign [dict get $flat $key] reference detail
+        set difference [expr {$value - $reference}]
+        set limit [expr {max($::limit_ps, $::limit_pct / 100.0 * abs($reference))}]
+        if {abs($difference) > $limit} {
+            miss [format "lib: %s%s is %.1f ps in the model, %.1f ps flat through %s (%+.1f ps, limit %.1f)" \
+                $label $where $value $reference $detail $difference $limit]
+        }
+        set group "[regsub {\[\d+\]$} $name ""] $clock $kind"
+        dict lappend summary $group [list $difference $name $rf $value $reference]
+        set row [list $difference $reference $label]
+        if {![llength $largest] || abs($difference) > abs([lindex $largest 0])} { set largest $row }
+        if {abs($reference) >= $::relative_floor_ps
+                && (![llength $relative] || abs($difference / $reference) > abs([lindex $relative 0] / [lindex $relative 1]))} {
+            set relative $row
+        }
+    }
+
+    puts [format "%-14s %-9s %-6s %5s  %9s %9s %9s  %s" group from arc ports model flat "model-flat" worst]
+    dict for {group rows} $summary {
+        set worst [lindex [lsort -real -decreasing -index 0 [lmap row $rows { linsert $row 0 [expr {abs([lindex $row 0])}] }]] 0]
+        lassign $worst size difference name rf value reference
+        set ports [llength [lsort -unique [lmap row $rows { lindex $row 1 }]]]
+        puts [format "%-14s %-9s %-6s %5d  %9.1f %9.1f %+9.1f  %s (%s)" {*}$group $ports $value $reference $difference $name $rf]
+    }
+    if {![llength $largest]} { fail "no arc compared at the $point point" }
+    lassign $largest difference reference label
+    puts [format "largest difference at the %s point, %s corner: %+.1f ps on an arc of %.1f ps (%+.1f%%), %s" \
+        $point $::corner $difference $reference [expr {100.0 * $difference / max(abs($reference), 1e-3)}] $label]
+    if {[llength $relative]} {
+        lassign $relative difference reference label
+        puts [format "largest relative difference at the %s point, %s corner: %+.1f%% (%+.1f ps on %.1f ps), %s, of the arcs of %.0f ps or more" \
+            $point $::corner [expr {100.0 * $difference / abs($reference)}] $difference $reference $label $::relative_floor_ps]
+    }
+}
+
+# first point: ideal inputs and the loads of the model constraints
+set relative_floor_ps 20.0
+set first_wires [port_wires]
+set expected [model_values]
+puts "first point: input slews 0 ps, output loads [lsort -real -unique [lmap port [all_outputs] { format %.1f [port_load [get_full_name $port]] }]] fF"
+compare first $expected [flat_values]
+
+# second point: the port limits' drivers and a 10 fF load
+set data_driver BUFx2_ASAP7_75t_R
+set clock_driver BUFx4_ASAP7_75t_R
+set second_load_ff 10.0
+foreach cell [list $data_driver $clock_driver] {
+    if {![llength [get_lib_cells -quiet */$cell]]} { fail "no library cell $cell at the $corner corner" }
+}
+set data_inputs [lmap name [dict keys $directions] {
+    if {[dict get $directions $name] ne "input" || [dict exists $clock_ports $name]} continue; set name }]
+set_driving_cell -lib_cell $data_driver -pin Y [get_ports $data_inputs]
+set_driving_cell -lib_cell $clock_driver -pin Y [get_ports [dict keys $clock_ports]]
+set_load $second_load_ff [all_outputs]
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {abs([port_load $name] - $second_load_ff) > 1e-3} { fail "port $name has a load of [port_load $name] fF, not $second_load_ff" }
+}
+
+# the drive delay is what the wires gained, the same at every load of a port
+dict for {key wires} [port_wires] {
+    set gains [lmap after $wires before [dict get $first_wires $key] { expr {$after - $before} }]
+    if {[tcl::mathfunc::max {*}$gains] - [tcl::mathfunc::min {*}$gains] > 0.05} { fail "drive delay of $key differs between its loads: $gains" }
+    dict set drive_delays $key [lindex $gains 0]
+}
+
+puts "second point: input slews of the drivers at the ports, output loads $second_load_ff fF"
+puts [format "%-14s %-18s %5s  %13s %13s  %s" group driver ports "rise (ps)" "fall (ps)" "drive delay (ps)"]
+set slews {}
+foreach name [concat [dict keys $clock_ports] $data_inputs] {
+    set driver [expr {[dict exists $clock_ports $name] ? $clock_driver : $data_driver}]
+    set rise [port_slew $name rise max]
+    set fall [port_slew $name fall max]
+    if {$rise <= 0 || $fall <= 0} { fail "port $name has a slew of $rise / $fall ps under $driver" }
+    dict lappend slews "[regsub {\[\d+\]$} $name ""] $driver" [list $rise $fall [dict get $drive_delays $name|rise|max] [dict get $drive_delays $name|fall|max]]
+}
+dict for {group rows} $slews {
+    set range {}
+    foreach column {0 1 2} {
+        set values [lmap row $rows { lindex $row $column }]
+        if {$column == 2} { lappend values {*}[lmap row $rows { lindex $row 3 }] }
+        set low [format %.1f [tcl::mathfunc::min {*}$values]]
+        set high [format %.1f [tcl::mathfunc::max {*}$values]]
+        lappend range [expr {$low eq $high ? $low : "$low to $high"}]
+    }
+    puts [format "%-14s %-18s %5d  %13s %13s  %s" {*}$group [llength $rows] {*}$range]
+}
+set expected [model_values]
+compare second $expected [flat_values]
 
 if {$misses} { fail "$misses disagreement[expr {$misses == 1 ? "" : "s"}] between the abstract views and the routed block at the $corner corner" }
 puts "ok   abstract views, $corner corner"

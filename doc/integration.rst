@@ -212,11 +212,11 @@ Timing at the boundary
 
 The tables give the models' figures with the constraints' derates, at an
 input slew of 0 ps and a load of 4 fF, as ``make check-abstract`` printed
-them for the routed database of run 5. Each is the worst of its group. A
-setup or hold figure is the time that the data must be stable before or
-after the clock edge at the block's clock pin (a negative setup means that
-the data may arrive after the edge). Clock to output runs from that edge to
-the output pin, insertion delay included.
+them on release 1.0's routed database (the layout of run 5). Each is the
+worst of its group. A setup or hold figure is the time that the data must be
+stable before or after the clock edge at the block's clock pin (a negative
+setup means that the data may arrive after the edge). Clock to output runs
+from that edge to the output pin, insertion delay included.
 
 .. table:: Inputs: setup and hold at the block's pins
 
@@ -265,6 +265,64 @@ The resets are asynchronous at the top. Their arcs describe the first stage
 of each synchronizer and are given for a top level that bounds the reset
 path, as the block's own constraints do (one ``clk_core`` period, no hold
 check). The path from ``scan_en`` to the scan outputs only matters in shift.
+
+Model accuracy
+~~~~~~~~~~~~~~
+
+``make check-abstract`` compares every arc of both timing models with flat
+timing of the routed block, in one timing session a corner, at two table
+points. At the first the inputs are ideal (0 ps slew) and every output
+carries the 4 fF of the model constraints. At the second every input is
+driven by the cell of the port limits, ``BUFx2_ASAP7_75t_R`` on the data
+ports and ``BUFx4_ASAP7_75t_R`` on the clocks, each switched from an ideal
+input, and every output carries 10 fF. The tables are read at the slews that
+the flat session gives at the ports, interpolated bilinearly on their indices
+and extrapolated beyond them as the timer does. The load-dependent delay of
+each driver is taken out of the flat paths, because the top level computes it
+from its own nets and the model's pin capacitance. An arc fails where the
+model and flat timing differ by more than 2 ps or 2% of the arc, whichever is
+larger, and a missing arc, a missing file or a figure that can't be read fails
+the check as well.
+
+.. table:: Slews at the ports at the second point, rise / fall
+
+   ===========================  =====================  ===========================  =========================
+   ports                        driver                 SS (ps)                      FF (ps)
+   ===========================  =====================  ===========================  =========================
+   data inputs but ``scan_en``  ``BUFx2_ASAP7_75t_R``  10.0 to 11.4 / 10.2 to 11.1  4.9 to 5.5 / 4.7 to 5.2
+   ``scan_en``                  ``BUFx2_ASAP7_75t_R``  19.2 / 16.8                  9.5 / 8.7
+   ``clk_core``                 ``BUFx4_ASAP7_75t_R``  47.8 / 41.6                  23.1 / 21.6
+   ``cfg_clk``                  ``BUFx4_ASAP7_75t_R``  26.5 / 25.0                  13.5 / 12.7
+   ===========================  =====================  ===========================  =========================
+
+The table below gives the largest difference of each point and corner,
+model minus flat, from ``make check-abstract`` on release 1.0's routed
+database. The relative figure is taken over the arcs of 20 ps or more,
+because the 2 ps floor governs the shorter ones.
+
+.. table:: Largest differences between the models and flat timing
+
+   ======  ======  ===============================  ===============================
+   point   corner  largest difference               largest relative difference
+   ======  ======  ===============================  ===============================
+   first   SS      -4.7 ps on 345.7 ps (-1.4%),     -1.7% (-3.9 ps on 235.9 ps),
+                   ``dm_data[15]`` late clock to    ``cfg_rdata[21]`` early clock
+                   output                           to output
+   first   FF      -1.9 ps on 168.4 ps (-1.1%),     -1.5% (-1.7 ps on 113.6 ps),
+                   ``dm_data[15]`` early clock to   ``cfg_rdata[21]`` early clock
+                   output                           to output
+   second  SS      +2.2 ps on 416.7 ps (+0.5%),     -4.7% (-1.0 ps on -20.4 ps),
+                   ``st_slip`` late clock to        ``scan_in[12]`` setup
+                   output
+   second  FF      +1.8 ps on 251.9 ps (+0.7%),     -3.4% (-0.7 ps on -20.3 ps),
+                   ``st_frame_error`` late clock    ``eq_data[45]`` setup
+                   to output
+   ======  ======  ===============================  ===============================
+
+Every arc passed at both points and corners. The models give clock to output
+up to 4.7 ps early at the first point and up to 2.2 ps late at the second,
+and setup and hold within 1.0 ps at both. The run took 7 min 54 s with two
+threads.
 
 Power
 -----

@@ -9,7 +9,16 @@ interface manual (doc/interface.rst).
 Hand-off views
 --------------
 
-The top level takes the block from ``build/handoff``. ``make handoff`` builds
+The current release is 1.1, release 1.0's routed database with the lock
+rule changed by an ECO (doc/plan.rst, Lock indicator). Its views are built by
+``make eco-handoff`` into ``build/eco/handoff``, with the same files and the
+same rules as below, from the ECO's database ``build/eco/layout``. The ECO
+touched no pin, no port path and no part of the clock tree, so the boundary
+timing below holds for both releases. The ECO's LEF is identical to 1.0's,
+and its timing models differ from 1.0's by at most 0.04 ps in a table value
+and by the 3.1 um2 of the added cells in their area.
+
+The top level takes release 1.0 from ``build/handoff``. ``make handoff`` builds
 that folder from the sources. It runs synthesis and the layout where they are
 out of date and then writes the views from the routed database, which takes
 about 16 minutes on an up-to-date layout (7 with ``make -j2``). ``make views``
@@ -133,12 +142,15 @@ holds the 254 signal pins and the VDD and VSS straps on M8 and M9.
 Committed views
 ~~~~~~~~~~~~~~~
 
-``views/`` holds copies of ``cru.lef``, ``cru_ss.lib`` and ``cru_ff.lib``, for
-a top level that starts before the block is built. Each begins with a comment
-that names the make target and the script that wrote it. The files are never
-edited by hand. After a new layout, ``make update-views`` copies the built
-views there, and sign-off compares the committed copies with those in
-``build/handoff``. Two builds of the same layout give identical files.
+``views/`` holds release 1.1's ``cru.lef``, ``cru_ss.lib`` and ``cru_ff.lib``,
+for a top level that starts before the block is built, and
+``views/release_1.0/`` holds those of release 1.0. Each file begins with a
+comment that names the make target and the script that wrote it. The files
+are never edited by hand. ``make eco-update-views`` copies the views of
+``build/eco/handoff`` into ``views/``, and ``make update-views`` those of
+``build/handoff`` into ``views/release_1.0/``. Each release's sign-off
+compares its committed copies with its new build. Two builds of the same
+layout give identical files.
 
 Clocks and budgets
 ------------------

@@ -17,11 +17,13 @@ has them). Sign-off figures are in the run records.
    4    8b6ffba    final           +6.6         0          +10.9       0          0         86704  13077       lane-group gates, scan gates
    5    c5d9c18    final           +5.6         0          +11.2       0          0         90687  13725       register copies, RTL freeze
    6    019a596    final           +5.6         0          +11.2       0          0         90687  13725       clean clone, release 1.0
+   7    72a2c35    ECO, final      +5.6         0          +11.2       0          0         90724  13728       lock-rule ECO on run 6, 1.1
    ===  =========  ==============  ===========  =========  ==========  =========  ========  =====  ==========  ==================================
 
 Records of the runs that decided something: ``run01_trial.rst``,
 ``run03_scan_gate_path.rst``, ``run04_signoff.rst``, ``run05_signoff.rst``,
-and for release 1.0 ``run06_signoff.rst`` and ``run06_release.rst``. Run 6
+for release 1.0 ``run06_signoff.rst`` and ``run06_release.rst``, and for
+the ECO of release 1.1 ``run07_eco.rst``. Run 6
 rebuilt run 5's layout from a clean clone, and its routed DEF is identical.
 ``signoff.csv`` holds the main figures of run 5's sign-off, written by the
 sign-off command's record option, and run 6 matched them.

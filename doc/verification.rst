@@ -79,43 +79,74 @@ the vectors it checks the following.
 The register script runs on ``cfg_clk`` beside the stimulus. After the vectors,
 the three reset runs inject resets at offsets of 0 to 9 ``cfg_clk`` cycles
 into commits and status reads, and the two runs with a core reset end with a
-long one. A watchdog ends a run that
+long one. The slip run ends with a slip train that the testbench drives
+itself (Slip train). A watchdog ends a run that
 stops making progress. A run prints ``FIGURE latency_cycles``, the workload
 run also ``FIGURE symbols_per_cycle``, and a run that passes ends with
-``BENCH PASS``. All twelve runs together take about a second of simulation.
+``BENCH PASS``. All twelve runs together take about 2.3 s in Verilator, of
+which the slip train takes 0.9 s.
 
 .. table:: Runs
 
-   ===============  ==============================================================  ======
+   ===============  ==============================================================  =======
    run              covers                                                          cycles
-   ===============  ==============================================================  ======
-   ``workload``     continuous frames of mixed modulation with noise, phase noise    7,800
+   ===============  ==============================================================  =======
+   ``workload``     continuous frames of mixed modulation with noise, phase noise     7,800
                     and frequency offset
-   ``modulations``  every modulation at several noise levels                         7,800
-   ``modswitch``    modulation changing frame to frame at full scale, distances      7,800
-                    clipped at 2,047, window sums up to 65,504
-   ``pilots``       noise-free 16-QAM and 64-QAM, pilots decided against the         7,800
+   ``modulations``  every modulation at several noise levels                          7,800
+   ``modswitch``    modulation changing frame to frame at full scale, distances       7,800
+                    clipped at 2,047, window sums up to 65,504, a QPSK frame
+                    just under twice its level turning through test phases 1
+                    to 19
+   ``pilots``       noise-free 16-QAM and 64-QAM, pilots decided against the          7,800
                     pattern, carrier wander of 19 to 37 degrees inside frames
                     with every frame boundary checked
-   ``slip``         quarter-turn carrier ramps inside frames, slips ahead and        7,600
-                    behind flagged at the next frame
-   ``arith``        wrap of the track and total phase, rounding ties in the final    7,800
+   ``slip``         quarter-turn carrier ramps inside frames, slips ahead and       273,300
+                    behind flagged at the next frame, frames just past the lag
+                    limit and at another frame's deadline, then the slip train
+   ``arith``        wrap of the track and total phase, rounding ties in the final     7,800
                     rotator, saturation of the output and of the 8-bit copies
-   ``framing``      ``eq_valid`` low inside a frame, early ``eq_sof``, a 10-cycle    7,990
+   ``framing``      ``eq_valid`` low inside a frame, early ``eq_sof``, a 10-cycle     7,990
                     frame, gaps, zero outputs after a burst
-   ``reset_core``   core reset in mid-traffic, ``eq_sof`` just after it, shadow      7,800
+   ``reset_core``   core reset in mid-traffic, ``eq_sof`` just after it, shadow       7,800
                     values fetched by the core, QPSK at full level right after
                     the reset
-   ``reset_cfg``    register reset in mid-traffic and inside a commit and a status   7,990
+   ``reset_cfg``    register reset in mid-traffic and inside a commit and a status    7,990
                     read, direct load after a long gap
-   ``reset_both``   both resets at their minimum lengths, traffic on the reset       7,800
+   ``reset_both``   both resets at their minimum lengths, traffic on the reset        7,800
                     values afterwards
-   ``config``       commits with frames in flight, a write during a pending          7,990
+   ``config``       commits with frames in flight, a write during a pending           7,990
                     commit, queued commits, new backward gains applied 2 cycles
-                    after a deadline, reads of every register
-   ``gaps``         gaps between frames with elapsed-time prediction, a first        7,400
+                    after a deadline, a pattern written after a commit, reads of
+                    every register
+   ``gaps``         gaps between frames with elapsed-time prediction, a first         7,400
                     frame at 0.45 turn, frames of 12, 15 and 16 cycles
-   ===============  ==============================================================  ======
+   ===============  ==============================================================  =======
+
+Slip train
+----------
+
+A slip can be flagged at most once per accepted frame, and frames start at
+least 1,024 cycles apart, so the 255 slips that saturate the ``STATUS``
+counter need at least 261,000 cycles. Vectors of that length would take
+about 10 MB, so the testbench drives the train itself, 1,500 cycles after the
+slip run's vectors. It sends 258 QPSK frames of 160 cycles, 1,024 cycles
+apart, with the pilots of the reset pattern at the nominal level and the
+carrier at zero. The data of each frame turns a quarter turn against the
+pilots over 160 symbols, ahead in even frames and behind in odd ones. The
+turn starts one symbol later in every other pair of frames, so that the
+search wraps at the +-45 degree edge on the earlier symbol of a cycle in some
+frames and on the later one in others. The unwrap count is then nonzero at
+the next frame's first symbol, and every frame after the first must leave
+with ``st_slip`` high and ``st_slip_dir`` giving the direction of the frame
+before. Every frame also ends early with a framing error. After the train a
+``STATUS`` read must give 255 in both the slip and the framing-error field.
+The other output rules of the testbench hold for the train, but its words are
+not compared with vectors.
+
+The train adds about 265,700 cycles to the slip run, 0.9 s in Verilator, so
+the slip run has about 36 times its former cycles, also in the gate-level
+runs.
 
 Clock-gate checks
 -----------------
@@ -193,17 +224,130 @@ the fine sine table that no run's total phase reaches.
 Mutants
 -------
 
-Two mutants survive. No legal input makes either change an output.
-
-The mutant ``cru_clock_gate.v:8``, the test enable of ``output_gate[2]``
-inverted, survived the sign-off of run 5, because a gate that never closes
-changes no output. The gate bench catches it (Clock-gate checks). The whole
-sign-off of run 6 gave 30 of 30 caught over all modules and 18 of 20 in
-control logic with the gate bench, the clock-gate mutant caught by
+The default draw leaves two survivors in control logic, and no legal input
+makes either change an output (table below). The clock-gate mutant
+``cru_clock_gate.v:8``, the test enable of ``output_gate[2]`` inverted,
+survived the sign-off of run 5, because a gate that never closes changes no
+output. The gate bench catches it (Clock-gate checks). The whole sign-off of
+run 6 gave 30 of 30 caught over all modules and 18 of 20 in control logic
+with the gate bench, the clock-gate mutant caught by
 ``cru_tb.test=framing,gate_checks``. The release run of run 6 counts the main
-bench alone and gave 29 of 30 and 18 of 20, with the clock-gate mutant among
-its survivors, so the table below lists the two mutants that survive both
-benches.
+bench alone and gave 29 of 30 and 18 of 20.
+
+Other draws
+~~~~~~~~~~~
+
+The check was also run on release 1.0 with the seeds 7, 13 and 21
+(``signoff run signoff/cru.toml --only mutants --seed N``). Each left 4 to 5
+of 30 alive, seed 13 below the bar of 26, and by the main bench alone all
+three stood at 80.0% to 83.3%. Several survivors belonged to features that no
+run reached: the saturation of the ``STATUS`` counters, the distance clip
+of the search lanes near the best test phase, unwrap steps of one direction
+on the earlier symbol, a later frame just past the lag limit, a forward pass
+at another frame's deadline and a pattern written after a commit. The runs
+were extended to reach them (Runs, Slip train), and the draws were repeated
+on commit 7b2a398. A mutant counts for the main bench when a run of
+``cru_tb`` without ``gate_checks`` catches it (``mutants.csv``). Seed 13 now
+passes the bar, and no draw falls below 25 of 30 by the main bench alone.
+Where the two counts differ, the difference is a clock-gate mutant that only
+the gate bench catches. Seed 21 gained nothing over all modules, because two of its survivors show at no
+port and the other two have no test yet (below).
+
+.. table:: Mutants caught, all benches and main bench alone
+
+   =======  ===========  ======================  ======================  ======================  ======================
+   seed     commit       all modules, all        all modules, main       control, all            control, main
+   =======  ===========  ======================  ======================  ======================  ======================
+   7        199e12a      26 of 30                25 of 30                16 of 20                16 of 20
+   13       199e12a      25 of 30                24 of 30                19 of 20                19 of 20
+   21       199e12a      26 of 30                25 of 30                19 of 20                18 of 20
+   default  199e12a      30 of 30                29 of 30                18 of 20                18 of 20
+   7        7b2a398      29 of 30                28 of 30                16 of 20                16 of 20
+   13       7b2a398      28 of 30                27 of 30                20 of 20                20 of 20
+   21       7b2a398      26 of 30                25 of 30                20 of 20                19 of 20
+   default  7b2a398      30 of 30                29 of 30                18 of 20                18 of 20
+   =======  ===========  ======================  ======================  ======================  ======================
+
+Commit 199e12a has the RTL, testbench and vectors of release 1.0 (019a596).
+
+.. table:: Tests added for the survivors of the other draws
+
+   ============================================  =============  ==============================================
+   mutant                                        run            what shows it
+   ============================================  =============  ==============================================
+   ``cru_cfg.v:328``, ``~&slip_count`` inverted  ``slip``       ``STATUS`` read at cycle 5,600, after the
+                                                                first slip
+   ``cru_cfg.v:329``, bit 7 of the incremented   ``slip``       ``STATUS`` after the slip train (255 slips)
+   ``slip_count`` stuck at 0
+   ``cru_cfg.v:279``, ``load_pending`` stuck at  ``config``     ``PILOT_LO`` written at cycle 4,200, after the
+   1 for ``pending_pattern``                                    last commit, must not reach the frame at 4,570
+   ``cru_slip.v:26``, bit 15 of the difference   ``slip``       a slip ahead missing in the slip train
+   stuck at 0 for the earlier symbol
+   ``cru_smoother.v:255``, ``interval_far[10]``  ``slip``       frame 2,420 starts 2,100 cycles after frame
+   stuck at 0 in ``lag_span``                                   320, past the lag limit
+   ``cru_smoother.v:111``, ``start_backward``    ``slip``       frame 3,528 starts 2,158 cycles after frame
+   without the idle and forward terms                           1,370, so its forward pass runs at that
+                                                                frame's deadline
+   ``cru_bps_lane.v:101``, bit 8 of 2,047        ``modswitch``  QPSK at 1.95 times its level with distances of
+   inverted in lane 18                                          1,792 to 2,047 at the best test phase
+   ``cru_bps_select.v:128``, ``late_held[20]``   ``modswitch``  the same frame, with window sums above 32,767
+   stuck at 0 in ``tree[4]``                                    while test phases 16 to 19 are selected
+   ============================================  =============  ==============================================
+
+Each was first shown on a scratch copy of the RTL with the mutant written
+in, built with Verilator against the testbench. The generator checks for
+``modswitch`` that every lane of test phases 1 to 19, clipped at 1,791
+instead of 2,047, would move the selection of some symbols, and that each of
+those test phases is selected with a window sum above 32,767. At 1.95 times
+the QPSK level test phase 19 beats test phase 0 even at -45 degrees, because
+its coefficients are shorter, so the lanes of test phase 0 are not covered.
+
+Survivors without a test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following survivors of the other draws can change an output, but no run
+reaches them yet.
+
+.. table:: Reachable survivors without a test
+
+   =========================================  ===================================================
+   mutant                                     what would show it
+   =========================================  ===================================================
+   ``cru_cfg.v:257``, the constant in         ``commit_ready`` stays set, so the core captures
+   ``commit_ready <= 1'b0`` inverted          the shadow registers again in every cycle until it
+                                              sees the request fall. The shadow registers are
+                                              held then, except under a register reset. It shows
+                                              with no frame since the core reset, a register
+                                              reset that falls within about three ``cfg_clk``
+                                              cycles after a capture and lasts long enough for a
+                                              frame to be accepted inside it, 200 cycles from
+                                              either commit. That frame takes the reset pattern
+                                              instead of the committed one.
+   ``cru_coarse.v:175``, ``sum_i[25]`` of     Positive ties of the earlier symbol's I copy round
+   lane 0 stuck at 1 in the rounding          down. It shows where a copy one LSB lower moves a
+                                              selection, near the switch between two test phases.
+   ``cru_smoother.v:413``,                    The lowest byte of a joined track's start phase
+   ``carry_valid[0]`` stuck at 0 in           comes from the frame's own smoothed phase. It shows
+   ``start_phase``                            only if some symbol's track phase lies within 255
+                                              LSB of 2^-32 turn of a coarse index boundary.
+   ``cru_slip.v:23``, ``previous_late[6]``    It needs a residual that jumps by exactly 10 test
+   stuck at 0 for the earlier symbol          phases (+8,192) onto an earlier symbol, from test
+                                              phase 2, 4, 7, 9, 12, 14, 17 or 19. The search
+                                              jumps 10 test phases only from test phase 0 at the
+                                              end of a frame.
+   ``cru_input.v:223``, bit 3 of the next     The deadline moves by 8 cycles for frames whose
+   ``deadline_position`` inverted             start position is even. The frame of ``config``
+                                              that applies new backward gains 2 cycles after a
+                                              deadline did not show it with the first frame moved
+                                              1 to 7 cycles earlier, and the reason was not
+                                              found.
+   =========================================  ===================================================
+
+Survivors that no legal input shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These mutants of the default and the other draws change no output under any
+input that the interface manual allows.
 
 .. table:: Surviving mutants
 
@@ -224,6 +368,47 @@ benches.
                                               already clear when the entry is taken, and every
                                               reader of the flag also needs the entry's valid
                                               bit, which is clear while it is free.
+   ``cru_pilot.v:36``, bit 3 of the reset     ``step`` is looked at while ``busy`` is low only by
+   value of ``step`` inverted (8 instead of   the pilot sums of steps 2 to 17, and ``start`` sets
+   0)                                         ``step`` to 1, so the sums are reloaded at step 2
+                                              before the CORDIC takes them at step 18. ``done``
+                                              needs ``busy`` and ``phase`` is written only at
+                                              step 35.
+   ``cru_smoother.v:331``, ``step == 4``      ``innovation`` is then loaded in every step of a
+   stuck at 1 as the load condition of        forward pass. ``measurement`` and ``predicted``
+   ``innovation``                             (written at step 3 only) do not change from step 4
+                                              to the end of the pass, so every later load gives
+                                              the value of step 4, and nothing reads
+                                              ``innovation`` before step 5.
+   ``cru_smoother.v:86``, ``job_valid``       ``phase_next`` is read only in steps 3 and 7 of a
+   stuck at 1 as the load condition of        backward pass, which ends at most about 25 cycles
+   ``phase_next``                             after the job. A forward pass in that time writes
+                                              only the newest record, which is the job's second
+                                              or third record only when neither was ready at the
+                                              job. Then ``next_valid`` is 0 and ``phase_next``
+                                              reaches no output. A record taken by a new frame
+                                              is never ready.
+   ``cru_cfg.v:257``, ``commit_ready``        The mutant differs only while the core sees the
+   stuck at 1 as the condition of the         commit request high with ``commit_ready`` and
+   acknowledge branch                         ``commit_ack`` low and neither reset. After a
+                                              capture the acknowledge is already high. A core
+                                              reset of the minimum 64 cycles outlasts the 45
+                                              cycles in which the register side sees it and drops
+                                              its request, and no new request starts before the
+                                              register side sees the reset end. A register reset
+                                              drops the request in the same ``cfg_clk`` cycle
+                                              that raises the reset state, and the core sees the
+                                              reset state for the whole reset.
+   ``cru_input.v:104``, bit 9 of the          Counted from the restart value 1 with bit 9
+   count of ``since_accept`` inverted         inverted in every cycle, bit 10 is first set after
+                                              exactly 1,023 cycles, as in the design, and stays
+                                              set after that (all 2,048 states of the counter
+                                              were enumerated). ``spacing_met`` is its only
+                                              reader.
+   ``cru_scan_gate.v:13``, test enable of     ``chain_end`` is tied to 0 in the RTL, so every
+   a scan output gate inverted                scan output is 0 with either polarity. The check
+                                              cannot prove it because it cuts the kit's AND cell
+                                              out.
    =========================================  ===================================================
 
 Project checks

@@ -15,3 +15,19 @@ cru,setup_slack_ns,0.010159
 cru,synth_cells,82218
 cru,timed_endpoints,74860
 cru,wire_length_um,347384
+cru_eco,bench_latency_cycles,2333
+cru_eco,bench_symbols_per_cycle,2
+cru_eco,cell_area_um2,13727.9
+cru_eco,core_area_um2,31870.7
+cru_eco,die_area_um2,33463.5
+cru_eco,excepted_endpoints,1180
+cru_eco,exceptions,19
+cru_eco,hold_slack_ns,0.010836
+cru_eco,latency_spread,0
+cru_eco,max_delays_ns,0.741
+cru_eco,period_ns,0.741
+cru_eco,power_mw,116.845
+cru_eco,setup_slack_ns,0.010159
+cru_eco,synth_cells,82106
+cru_eco,timed_endpoints,74860
+cru_eco,wire_length_um,347905

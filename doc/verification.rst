@@ -448,19 +448,22 @@ The faults that need the routed database are planted only at a release.
                                      macro orientation, chains, layers
    ``scripts/check_flow.py``         no negative slack or router marker that       a report with -3 ps of hold, and one with   ``flow_hold``,
                                      signoff/pending does not list                 one router marker                           ``flow_marker``
-   ``scripts/check_abstract.tcl``    LEF size, pins, supply straps and             pin ``eq_sof`` moved 0.192 um along its     ``abstract_pin_moved``
-                                     obstructions over the core on M1 to M7 as     edge in a copy of the LEF
-                                     in the routed database, and every Liberty
-                                     arc of both corners within 2 ps or 2% (the
+   ``scripts/check_abstract.tcl``    LEF size, pins, supply straps and             pin ``eq_sof`` moved 0.192 um along its     ``abstract_pin_moved``,
+                                     obstructions over the core on M1 to M7 as     edge in a copy of the LEF; the setup        ``abstract_table_raised``
+                                     in the routed database, and every Liberty     table of ``eq_sof`` raised at the second
+                                     arc of both corners within 2 ps or 2% (the    point in a copy of the slow model
                                      larger) of flat timing under the model's
-                                     own constraints. Each input's worst setup
-                                     and hold requirement and each output's
-                                     clock-to-output delay are measured on the
-                                     flat paths, clock insertion included. They
-                                     are compared with the model's tables at the
-                                     same port slew and load, with the
-                                     constraints' cell derates put on the delay
-                                     arcs as a timer does.
+                                     own constraints, at two table points: 0 ps
+                                     slew and 4 fF, and the slew that the
+                                     BUFx2 port driver gives with 10 fF. Each
+                                     input's worst setup and hold requirement
+                                     and each output's clock-to-output delay
+                                     are measured on the flat paths, clock
+                                     insertion included. They are compared with
+                                     the model's tables at the same port slew
+                                     and load, with the constraints' cell
+                                     derates put on the delay arcs as a timer
+                                     does.
    ================================  ============================================  ==========================================  ========================
 
 The damage scripts in ``tests/faults`` edit the copy's DEF files with OpenROAD

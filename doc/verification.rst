@@ -502,8 +502,9 @@ The whole sign-off (``make signoff``) runs every check of the sign-off
 command with the main bench and the gate bench, and plants the four faults
 that need no routed database. The release run (``signoff run
 signoff/cru.toml --release``) counts the main bench alone for coverage and
-mutants, and plants all twelve faults. For release 1.0 both ran on a clean
-clone of commit 019a596 and passed with 31 checks, the release run in 1,728 s
+mutants, and plants all thirteen faults (``abstract_table_raised`` came
+after run 6, which planted twelve). For release 1.0 both ran on a clean clone
+of commit 019a596 and passed with 31 checks, the release run in 1,728 s
 (runs/run06_signoff.rst, runs/run06_release.rst).
 
 .. table:: Verification checks of the release run (run 6)
@@ -525,3 +526,58 @@ clone of commit 019a596 and passed with 31 checks, the release run in 1,728 s
    ``rebuilt``    committed LEF and models against the ones just built            3 of 3
    =============  ==============================================================  ==========================
 
+
+Release 1.1
+-----------
+
+Release 1.1's configuration (``signoff/cru_eco.toml``) includes the same
+locked limits and runs every check of release 1.0 on the ECO's sources and
+database. The bench, gate simulation, coverage and mutants run on the patched
+copy in ``build/eco/src``: its RTL, its ``design.json`` and the cases that the
+patched model generated, passed to the bench by ``+cases``. The ``equiv``
+check compares the ECO netlist with the resynthesized patched netlist, and
+``rtl`` with the patched RTL. Three checks are the ECO's own:
+
+* ``frozen`` compares the routed DEF with release 1.0's. Ports, pins, pin
+  order, outline, placement and the clock tree must be unchanged, except for
+  the two gates that the stage sweeps (``_141319_`` and ``_093240_``), which
+  the configuration names with their reason.
+* ``goals``: at most 100 cells added and no start cell moved; the count of
+  rerouted nets is recorded without a bound.
+* ``faults``: ``eco_rule_reverted`` plants release 1.0's rule back into the
+  patched RTL, and the pilots run must fail. At a release, ``eco_all_slvt``
+  and ``eco_scan_si_removed`` plant the SLVT and scan-shift faults on the
+  ECO's database.
+
+The directed lock sequence of the pilots run (one outlier keeps the lock, two
+in a row clear it, outlier then in-range then outlier keeps it, a direct load
+and a core reset clear it) is the test of the new rule. With release 1.0's RTL
+against release 1.1's cases, only the pilots run fails, with 7,168 mismatched
+cycles and one mismatched ``STATUS`` read. The other eleven runs give the
+same ``st_lock`` under both rules, so in none of them does an innovation fall
+outside the range while the lock is set.
+
+.. table:: Release 1.1's sign-off with record, on the working tree of commit 7574521
+
+   ============  ==============================================================  ===========================
+   check         what it ran                                                     result
+   ============  ==============================================================  ===========================
+   ``bench``     the twelve runs on the patched RTL                              16 of 16
+   ``coverage``  lines and branches of the twelve runs                           99.6% and 99.6%
+   ``mutants``   30 mutants over all modules, 20 in control logic                30 of 30 and 18 of 20; by
+                                                                                 the main bench alone 29 of
+                                                                                 30 and 18 of 20
+   ``gatesim``   every run on the resynthesized and the ECO netlist              24 of 24
+   ``equiv``     ECO netlist against the resynthesized patched netlist           6 of 6
+   ``rtl``       ECO netlist against the patched RTL, by proof and 20,000        7 of 7
+                 random cycles where the proof is incomplete (2,068 of 55,746
+                 points)
+   ``frozen``    routed DEF against release 1.0's                                0 changes beyond the two
+                                                                                 excepted gates
+   ``goals``     cells added, cells moved, nets rerouted                         39, 0 and 90
+   ``faults``    ``eco_rule_reverted``                                           1 of 1 (pilots: 7,168
+                                                                                 mismatched cycles)
+   ============  ==============================================================  ===========================
+
+The two control-logic survivors are the load conditions of ``cru_input``
+that no legal input shows (Survivors that no legal input shows).

@@ -268,9 +268,18 @@ port and the other two have no test yet (below).
    13       7b2a398      28 of 30                27 of 30                20 of 20                20 of 20
    21       7b2a398      26 of 30                25 of 30                20 of 20                19 of 20
    default  7b2a398      30 of 30                29 of 30                18 of 20                18 of 20
+   7        3916e75      29 of 30                28 of 30                16 of 20                16 of 20
+   13       3916e75      28 of 30                27 of 30                20 of 20                20 of 20
+   21       3916e75      26 of 30                25 of 30                20 of 20                19 of 20
+   default  3916e75      30 of 30                29 of 30                18 of 20                18 of 20
    =======  ===========  ======================  ======================  ======================  ======================
 
 Commit 199e12a has the RTL, testbench and vectors of release 1.0 (019a596).
+Commit 3916e75 adds the per-cycle ``st_lock`` comparison to the tests of
+7b2a398, and the draws on it gave the same counts. By the main bench alone,
+seed 21 stays at 25 of 30 (83.3%), under the release bar of 85%, and seed 7
+at 28 of 30 (93.3%). A release drawn with seed 21 would therefore fail the
+mutant check. The release uses the default draw, which passes.
 
 .. table:: Tests added for the survivors of the other draws
 

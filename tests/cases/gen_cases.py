@@ -39,6 +39,7 @@ class FrameSpec:
     directed: set = field(default_factory=set)
     corners: list = field(default_factory=list)
     overloads: dict = field(default_factory=dict)
+    step: tuple = None
 
 
 class Scenario:
@@ -366,6 +367,41 @@ def place_overloads(scenario, result, spec, first, span=96):
         spec.overloads[(component, part)] = symbols
 
 
+# a jump of the search by exactly 10 test phases
+
+def place_step(scenario, result, spec):
+    # The data is written against the coarse index of the frame's track, which the data does not
+    # move, so each copy sits on the wanted test phase whatever the track's error.
+    symbol, before, after = spec.step
+    stream = result.stream
+    base = 2 * (spec.start + LATENCY)
+    phases = [row[0] for row in cru.test_phase_table()]
+    data = np.arange(cru.PILOT_COUNT, 2 * spec.length)
+    coarse = stream["coarse"][base + data]
+    offset = np.where(data <= symbol, phases[before], phases[after])
+    phase = np.zeros(2 * spec.length)
+    phase[data] = coarse / 256 + offset / 65536
+    written = channel(scenario.rng, spec.sent, phase, 0.0)
+    pilots = cru.PILOT_COUNT // 2
+    scenario.stim.eq_data[spec.start + pilots:spec.start + spec.length] = written[pilots:]
+
+
+def check_step(scenario, result):
+    # the early symbol after the step rises by exactly 8,192 from the late symbol before it, which
+    # the unwrap must not count as a quarter turn
+    spec = scenario.stepped
+    _, before, after = spec.step
+    stream = result.stream
+    base = 2 * (spec.start + LATENCY)
+    best = stream["best"][base:base + 2 * spec.length]
+    rises = [k for k in range(cru.PILOT_COUNT, 2 * spec.length, 2)
+             if best[k - 1] == before and best[k] == after]
+    if not rises:
+        raise AssertionError(f"{scenario.name}: no early symbol of frame {spec.start} steps from test "
+                             f"phase {before} to {after}")
+    return rises
+
+
 def wrapped_search(stream, component, part):
     # the search as it would run if the positive saturation of one copy component wrapped instead
     cos, sin = cru.coarse_cos_sin(stream["coarse"])
@@ -575,10 +611,17 @@ def run_slip():
     # Frame 2420 starts 2,100 cycles after the first, just past the lag limit, and frame 3528
     # 2,158 cycles after the second, so that its forward pass runs at the second's deadline.
     starts = [FIRST_FRAME, 1370, 2420, 3528, 4816]
-    modulations = [cru.QAM16, cru.QPSK, cru.QAM16, cru.QPSK, cru.QAM16]
+    modulations = [cru.QAM16, cru.QPSK, cru.QAM16, cru.QPSK, cru.QPSK]
     for start, modulation in zip(starts, modulations):
         s.frame(start, modulation, clean=True)
-    s.frames[-1].length = 400
+    # The last frame is QPSK just under twice its level, so that each test phase has a narrow notch
+    # of its own. Its data jumps from test phase 7 to test phase 17 between the two symbols of a
+    # cycle pair, a rise of exactly a quarter of the search range.
+    last = s.frames[-1]
+    last.length = 400
+    last.gain = 1.87
+    last.step = (400, 7, 17)
+    s.stepped = last
     s.ramp(2 * 1370 + 900, 0.25, 160)
     s.ramp(2 * 3528 + 1200, -0.25, 160)
     s.expected_slips = {2420: 0, 4816: 1}
@@ -784,6 +827,11 @@ def generate(make, model):
         second = model.run(scenario.stim, scenario.ops)
         placed = place_ties(scenario, second, scenario.frames, 6)
         scenario.placed_ties = placed
+    stepped = [spec for spec in scenario.frames if spec.step is not None]
+    if stepped:
+        first = model.run(scenario.stim, scenario.ops)
+        for spec in stepped:
+            place_step(scenario, first, spec)
     result = model.run(scenario.stim, scenario.ops)
     scenario.figures = checks(scenario, result)
     return scenario, result
@@ -802,6 +850,8 @@ def checks(scenario, result):
     wanted = getattr(scenario, "expected_slips", {})
     if slips != wanted:
         raise AssertionError(f"{scenario.name}: slips {slips}, expected {wanted}")
+    if scenario.name == "slip":
+        check_step(scenario, result)
     if scenario.name == "modswitch":
         sums = result.stream["sums"]
         if sums.max() > 65504 or sums.max() < 60000:

@@ -742,8 +742,11 @@ def run_config():
                                        "deadline, register and status reads")
     standard_start(s)
     s.carrier(-0.33, frequency=2.0e-6, phase_noise=5.0e-5)
+    # The first frame is accepted at delay-line position 182. An even position with bit 3 clear
+    # meets the deadline counter on time only if the counter is right in every cycle.
+    start = FIRST_FRAME - 9
     # a carrier step late in the first frame gives its backward step a large error, so gamma shows
-    s.ramp(2 * FIRST_FRAME + 1700, 0.02, 200)
+    s.ramp(2 * start + 1700, 0.02, 200)
     first = cru.Config(0x93E41B6C, 0xB471C82D, 0x20006000, 0x04004000)
     late = cru.Config(first.pilot_lo, first.pilot_hi, first.gain_forward, 0x0400F000)
     second = cru.Config(late.pilot_lo, 0x71C82DB4, late.gain_forward, late.gain_backward)
@@ -773,14 +776,14 @@ def run_config():
     s.read(5250, 0x31)
     s.read(5350, cru.REG_PILOT_HI)
     s.read(6200, cru.REG_STATUS)
-    s.frame(FIRST_FRAME, cru.QAM16, noise=250.0)
+    s.frame(start, cru.QAM16, noise=250.0)
     s.frame(1344, cru.QAM64, config=first, noise=250.0)
     # Accepted two cycles after the deadline of the first frame, this frame applies the new
     # backward gains, which the first frame's backward pass must not take.
-    s.frame(FIRST_FRAME + cru.DEADLINE_CYCLES + 2, cru.QPSK, config=late, noise=250.0)
+    s.frame(start + cru.DEADLINE_CYCLES + 2, cru.QPSK, config=late, noise=250.0)
     s.frame(3546, cru.QAM16, config=second, noise=250.0)
     s.frame(4570, cru.QAM64, noise=250.0)
-    s.late_gains = (FIRST_FRAME, first, late)
+    s.late_gains = (start, first, late)
     return s
 
 

@@ -343,6 +343,51 @@ def count_ties(result):
     return ties
 
 
+# ties in the rounding of the coarse copies
+
+def place_copy_ties(scenario, result, spec):
+    # Every early data symbol that can have a positive I copy below the limit is moved by at most
+    # 140 LSB per component onto a rounding tie of that copy.
+    stream = result.stream
+    base = 2 * (spec.start + LATENCY)
+    offsets = np.arange(-140, 141)
+    d_i, d_q = np.meshgrid(offsets, offsets, indexing="ij")
+    for symbol in range(cru.PILOT_COUNT, 2 * spec.length, 2):
+        if symbol in spec.directed:
+            continue
+        cos, sin = (int(v) for v in cru.coarse_cos_sin(int(stream["coarse"][base + symbol])))
+        i = spec.start + symbol // 2
+        z_i = int(scenario.stim.eq_data[i, 0]) + d_i
+        z_q = int(scenario.stim.eq_data[i, 1]) + d_q
+        product = z_i * cos + z_q * sin
+        hit = (product > 0) & (product < 127 << 15) & ((product & 0x7FFF) == 0x4000)
+        hit &= (z_i >= -32768) & (z_i < 32768) & (z_q >= -32768) & (z_q < 32768)
+        if not hit.any():
+            continue
+        a, b = np.unravel_index(np.argmin(np.where(hit, d_i ** 2 + d_q ** 2, 1 << 40)), hit.shape)
+        scenario.stim.eq_data[i, 0] = z_i[a, b]
+        scenario.stim.eq_data[i, 1] = z_q[a, b]
+        spec.directed.add(symbol)
+
+
+def check_copy_ties(scenario, result):
+    # an early I copy that rounded its positive ties down would move the selection of some symbols
+    stream = result.stream
+    cos, sin = cru.coarse_cos_sin(stream["coarse"])
+    product = stream["z_i"] * cos + stream["z_q"] * sin
+    early = (np.arange(len(product)) % 2) == 0
+    tie = early & stream["live"] & (product > 0) & (product < 127 << 15) & ((product & 0x7FFF) == 0x4000)
+    copy_i = np.where(tie, stream["copy_i"] - 1, stream["copy_i"])
+    distances = cru.lane_distances(copy_i, stream["copy_q"], stream["modulation"], stream["pilot"],
+                                   stream["pilot_i"], stream["pilot_q"])
+    distances[~stream["live"]] = 0
+    best = cru.select_phase(cru.window_sums(distances))[1]
+    moved = int(((best != stream["best"]) & stream["output"]).sum())
+    if moved < 16:
+        raise AssertionError(f"arith: {int(tie.sum())} copy ties rounded down move only {moved} selections")
+    return moved
+
+
 # copies at the positive limit
 
 OVERLOAD_KINDS = (("i", 0), ("i", 1), ("q", 0), ("q", 1))
@@ -638,6 +683,8 @@ def run_arith():
     s.saturate = frames[:3]
     # the last frame's track is the furthest from the axes, where full-scale points overload a copy most
     s.overload = frames[4:]
+    # ties in the coarse copies of the noisy QPSK frame, whose selection often sits between two test phases
+    s.copy_ties = frames[2]
     return s
 
 
@@ -830,6 +877,7 @@ def generate(make, model):
         second = model.run(scenario.stim, scenario.ops)
         placed = place_ties(scenario, second, scenario.frames, 6)
         scenario.placed_ties = placed
+        place_copy_ties(scenario, second, scenario.copy_ties)
     stepped = [spec for spec in scenario.frames if spec.step is not None]
     if stepped:
         first = model.run(scenario.stim, scenario.ops)
@@ -865,6 +913,7 @@ def checks(scenario, result):
         if min(ties.values()) < 1 or check_saturation(scenario, result) < 1:
             raise AssertionError(f"arith: ties {ties}")
         check_overloads(scenario, result)
+        check_copy_ties(scenario, result)
     if scenario.name == "config":
         check_late_gains(scenario, result)
         check_pattern_in_flight(scenario, result)

@@ -567,6 +567,10 @@ def run_modulations():
     frames = continuous(s, [cru.QPSK, cru.QAM16, cru.QAM64, cru.QAM64, cru.QAM16])
     for spec, noise in zip(frames, (2000.0, 1000.0, 650.0, 450.0, 600.0)):
         spec.noise = noise
+    # A backward gain with many low bits gives the joined track starts low bytes of their own. With
+    # this value one symbol of the frame at 2,368 lies within them of a coarse index boundary.
+    s.write(600, cru.REG_GAIN_BACKWARD, 0x080073C0)
+    s.commit(700)
     return s
 
 
@@ -908,6 +912,8 @@ def checks(scenario, result):
         if sums.max() > 65504 or sums.max() < 60000:
             raise AssertionError(f"modswitch: largest window sum {sums.max()}, wanted 60,000 to 65,504")
         check_clamp(scenario, result)
+    if scenario.name == "modulations":
+        check_carried_start(scenario, result)
     if scenario.name == "arith":
         ties = count_ties(result)
         if min(ties.values()) < 1 or check_saturation(scenario, result) < 1:
@@ -929,6 +935,28 @@ def checks(scenario, result):
     if scenario.name == "reset_cfg":
         check_direct_load_after_gap(scenario, result)
     return check_decisions(scenario, result)
+
+
+def check_carried_start(scenario, result):
+    # a joined track that took the low byte of its start from its own smoothed phase would move the
+    # coarse index of some symbol
+    stream = result.stream
+    by_start = {f.start: f for f in result.frames if f.measured}
+    moved = 0
+    for frame in by_start.values():
+        before = by_start.get(frame.start - cru.FRAME_CYCLES)
+        if before is None or before.epoch != frame.epoch or before.successor_phase is None:
+            continue
+        anchor = (frame.anchor & ~0xFF) | (frame.smoothed & 0xFF)
+        step = frame.step
+        if frame.successor_phase is not None:
+            step = cru.signed32(frame.successor_phase - anchor) >> 12
+        k = np.flatnonzero((stream["frame"] == frame.index) & stream["output"])
+        coarse = cru.coarse_index(cru.track_phases(anchor, step, len(k)))
+        moved += int((coarse != stream["coarse"][k]).sum())
+    if moved < 1:
+        raise AssertionError(f"{scenario.name}: no joined track start is near a coarse index boundary")
+    return moved
 
 
 def check_late_gains(scenario, result):

@@ -741,10 +741,18 @@ def run_reset_cfg():
     standard_start(s)
     s.carrier(-0.07, frequency=2.5e-5)
     other = cru.Config(0xA5A5C33C, 0x0FF0936C, 0x18006000, 0x0C006000)
-    s.commit(s.program(360, other))
+    commit = s.program(360, other)
+    s.commit(commit)
+    # A register reset 34 cycles into the commit falls just after the core has captured the shadow
+    # registers and before the request drops. It lasts past the next frame, which must still take
+    # the captured configuration and not the reset values.
+    fall = commit + 34
+    s.reset_cfg(fall, 1600 - fall)
+    s.read(1600, cru.REG_PILOT_LO, queued=True)
     s.frame(FIRST_FRAME, cru.QAM16, noise=200.0)
     before = s.frame(1344, cru.QAM64, config=other, clean=True)
-    cycle = 1560
+    s.inside_reset = (fall, before)
+    cycle = 1900
     cases = [("commit", 0), ("commit", 14), ("commit", 41), ("commit", 81), ("status", 0), ("status", 27)]
     for kind, offset in cases:
         if kind == "commit":
@@ -933,6 +941,7 @@ def checks(scenario, result):
         check_direct_load_after_reset(scenario, result)
         check_elapsed_prediction(scenario, result)
     if scenario.name == "reset_cfg":
+        check_frame_in_register_reset(scenario, result)
         check_direct_load_after_gap(scenario, result)
     return check_decisions(scenario, result)
 
@@ -1090,6 +1099,17 @@ def check_elapsed_prediction(scenario, result):
         wrong, _, _ = symbol_errors(result, spec)
         if wrong.any():
             raise AssertionError(f"gaps: frame {spec.start} next to the gap has {int(wrong.sum())} errors")
+
+
+def check_frame_in_register_reset(scenario, result):
+    fall, spec = scenario.inside_reset
+    rise = next(rise for low, rise in cru.low_intervals(scenario.stim.rst_cfg_n) if low == fall)
+    frame = record(result, spec)
+    reset_pattern = cru.Config()
+    changed = sum(frame.config.pilot_code(k) != reset_pattern.pilot_code(k) for k in range(cru.PILOT_COUNT))
+    if not fall < frame.start < rise or frame.config != spec.config or changed < 16:
+        raise AssertionError(f"reset_cfg: frame {spec.start} does not take the committed pattern inside "
+                             f"the register reset")
 
 
 def check_direct_load_after_gap(scenario, result):

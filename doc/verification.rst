@@ -94,7 +94,8 @@ which the slip train takes 0.9 s.
    ===============  ==============================================================  =======
    ``workload``     continuous frames of mixed modulation with noise, phase noise     7,800
                     and frequency offset
-   ``modulations``  every modulation at several noise levels                          7,800
+   ``modulations``  every modulation at several noise levels, a committed backward    7,800
+                    gain with many low bits
    ``modswitch``    modulation changing frame to frame at full scale, distances       7,800
                     clipped at 2,047, window sums up to 65,504, a QPSK frame
                     just under twice its level turning through test phases 1
@@ -105,16 +106,19 @@ which the slip train takes 0.9 s.
                     degrees inside frames with every frame boundary checked
    ``slip``         quarter-turn carrier ramps inside frames, slips ahead and       273,300
                     behind flagged at the next frame, frames just past the lag
-                    limit and at another frame's deadline, then the slip train
+                    limit and at another frame's deadline, a QPSK frame whose
+                    search rises by exactly 10 test phases, then the slip train
    ``arith``        wrap of the track and total phase, rounding ties in the final     7,800
-                    rotator, saturation of the output and of the 8-bit copies
+                    rotator and in the coarse copies, saturation of the output and
+                    of the 8-bit copies
    ``framing``      ``eq_valid`` low inside a frame, early ``eq_sof``, a 10-cycle     7,990
                     frame, gaps, zero outputs after a burst
    ``reset_core``   core reset in mid-traffic, ``eq_sof`` just after it, shadow       7,800
                     values fetched by the core, QPSK at full level right after
                     the reset
    ``reset_cfg``    register reset in mid-traffic and inside a commit and a status    7,990
-                    read, direct load after a long gap
+                    read, a frame accepted inside a long register reset, direct
+                    load after a long gap
    ``reset_both``   both resets at their minimum lengths, traffic on the reset        7,800
                     values afterwards
    ``config``       commits with frames in flight, a write during a pending           7,990
@@ -252,8 +256,11 @@ on commit 7b2a398. A mutant counts for the main bench when a run of
 ``cru_tb`` without ``gate_checks`` catches it (``mutants.csv``). Seed 13 now
 passes the bar, and no draw falls below 25 of 30 by the main bench alone.
 Where the two counts differ, the difference is a clock-gate mutant that only
-the gate bench catches. Seed 21 gained nothing over all modules, because two of its survivors show at no
-port and the other two have no test yet (below).
+the gate bench catches. Seed 21 gained nothing over all modules on that
+commit, because two of its survivors show at no port and the other two had no
+test then. Those two and the three other survivors that can change an output
+have tests now (the last five rows of the table below), but the draws have not
+been repeated since they were added.
 
 .. table:: Mutants caught, all benches and main bench alone
 
@@ -274,27 +281,43 @@ Commit 199e12a has the RTL, testbench and vectors of release 1.0 (019a596).
 
 .. table:: Tests added for the survivors of the other draws
 
-   ============================================  =============  ==============================================
-   mutant                                        run            what shows it
-   ============================================  =============  ==============================================
-   ``cru_cfg.v:328``, ``~&slip_count`` inverted  ``slip``       ``STATUS`` read at cycle 5,600, after the
-                                                                first slip
-   ``cru_cfg.v:329``, bit 7 of the incremented   ``slip``       ``STATUS`` after the slip train (255 slips)
+   ============================================  ===============  ==============================================
+   mutant                                        run              what shows it
+   ============================================  ===============  ==============================================
+   ``cru_cfg.v:328``, ``~&slip_count`` inverted  ``slip``         ``STATUS`` read at cycle 5,600, after the
+                                                                  first slip
+   ``cru_cfg.v:329``, bit 7 of the incremented   ``slip``         ``STATUS`` after the slip train (255 slips)
    ``slip_count`` stuck at 0
-   ``cru_cfg.v:279``, ``load_pending`` stuck at  ``config``     ``PILOT_LO`` written at cycle 4,200, after the
-   1 for ``pending_pattern``                                    last commit, must not reach the frame at 4,570
-   ``cru_slip.v:26``, bit 15 of the difference   ``slip``       a slip ahead missing in the slip train
+   ``cru_cfg.v:279``, ``load_pending`` stuck at  ``config``       ``PILOT_LO`` written at cycle 4,200, after the
+   1 for ``pending_pattern``                                      last commit, must not reach the frame at 4,570
+   ``cru_slip.v:26``, bit 15 of the difference   ``slip``         a slip ahead missing in the slip train
    stuck at 0 for the earlier symbol
-   ``cru_smoother.v:255``, ``interval_far[10]``  ``slip``       frame 2,420 starts 2,100 cycles after frame
-   stuck at 0 in ``lag_span``                                   320, past the lag limit
-   ``cru_smoother.v:111``, ``start_backward``    ``slip``       frame 3,528 starts 2,158 cycles after frame
-   without the idle and forward terms                           1,370, so its forward pass runs at that
-                                                                frame's deadline
-   ``cru_bps_lane.v:101``, bit 8 of 2,047        ``modswitch``  QPSK at 1.95 times its level with distances of
-   inverted in lane 18                                          1,792 to 2,047 at the best test phase
-   ``cru_bps_select.v:128``, ``late_held[20]``   ``modswitch``  the same frame, with window sums above 32,767
-   stuck at 0 in ``tree[4]``                                    while test phases 16 to 19 are selected
-   ============================================  =============  ==============================================
+   ``cru_smoother.v:255``, ``interval_far[10]``  ``slip``         frame 2,420 starts 2,100 cycles after frame
+   stuck at 0 in ``lag_span``                                     320, past the lag limit
+   ``cru_smoother.v:111``, ``start_backward``    ``slip``         frame 3,528 starts 2,158 cycles after frame
+   without the idle and forward terms                             1,370, so its forward pass runs at that
+                                                                  frame's deadline
+   ``cru_bps_lane.v:101``, bit 8 of 2,047        ``modswitch``    QPSK at 1.95 times its level with distances of
+   inverted in lane 18                                            1,792 to 2,047 at the best test phase
+   ``cru_bps_select.v:128``, ``late_held[20]``   ``modswitch``    the same frame, with window sums above 32,767
+   stuck at 0 in ``tree[4]``                                      while test phases 16 to 19 are selected
+   ``cru_slip.v:23``, ``previous_late[6]``       ``slip``         frame 4,816 steps from test phase 7 to 17 on
+   stuck at 0 for the earlier symbol                              an early symbol, a rise of exactly 8,192, and
+                                                                  leaves a quarter turn off from cycle 7,350
+   ``cru_input.v:223``, bit 3 of the next        ``config``       the first frame, accepted at delay-line
+   ``deadline_position`` inverted                                 position 182, meets its deadline 8 cycles late
+                                                                  and takes the gains applied 2 cycles after it
+                                                                  (cycle 2,644 on)
+   ``cru_coarse.v:175``, ``sum_i[25]`` of lane   ``arith``        413 positive ties in the early I copies of
+   0 stuck at 1 in the rounding                                   frame 2,368, which move 87 selections (cycle
+                                                                  4,775 on)
+   ``cru_smoother.v:413``, ``carry_valid[0]``    ``modulations``  backward gain 0x080073C0, under which one
+   stuck at 0 in ``start_phase``                                  symbol of frame 2,368 takes another coarse
+                                                                  index (cycle 5,590)
+   ``cru_cfg.v:257``, the constant in            ``reset_cfg``    frame 1,344 accepted inside a register reset
+   ``commit_ready <= 1'b0`` inverted                              that falls 34 cycles into a commit takes the
+                                                                  reset pattern (cycle 2,653 on)
+   ============================================  ===============  ==============================================
 
 Each was first shown on a scratch copy of the RTL with the mutant written
 in, built with Verilator against the testbench. The generator checks for
@@ -304,46 +327,52 @@ those test phases is selected with a window sum above 32,767. At 1.95 times
 the QPSK level test phase 19 beats test phase 0 even at -45 degrees, because
 its coefficients are shorter, so the lanes of test phase 0 are not covered.
 
-Survivors without a test
-~~~~~~~~~~~~~~~~~~~~~~~~
+The last five tests lengthen no run. Each of their mutant copies was run
+against all twelve runs and fails only the run in its row, and the unmutated
+RTL passes all twelve. The sign-off command was not run for them.
 
-The following survivors of the other draws can change an output, but no run
-reaches them yet.
+The last frame of the slip run is QPSK at 1.87 times its level. Distances are
+then clipped at 2,047 from about 21 degrees off the best test phase, so each
+test phase has a narrow notch of its own, and the search jumps from test phase
+7 straight to test phase 17 once the later data fill half of the window. The
+data are written against the coarse index of the frame's track, which the
+data do not move. The generator checks that a late symbol at test phase 7 is
+followed by an early symbol at test phase 17.
 
-.. table:: Reachable survivors without a test
+The deadline mutant leaves ``deadline_position`` right in every other cycle
+and with bit 3 flipped in the others. Only frames that start at an even
+delay-line position are affected, and their deadline comes 8 cycles late
+where bit 3 of the position is clear and 8 cycles early where it is set. The
+first frame of ``config`` was at position 191, and moved 1 to 7 cycles
+earlier it was at positions 184 to 190, all with bit 3 set, which is why it
+did not show there.
 
-   =========================================  ===================================================
-   mutant                                     what would show it
-   =========================================  ===================================================
-   ``cru_cfg.v:257``, the constant in         ``commit_ready`` stays set, so the core captures
-   ``commit_ready <= 1'b0`` inverted          the shadow registers again in every cycle until it
-                                              sees the request fall. The shadow registers are
-                                              held then, except under a register reset. It shows
-                                              with no frame since the core reset, a register
-                                              reset that falls within about three ``cfg_clk``
-                                              cycles after a capture and lasts long enough for a
-                                              frame to be accepted inside it, 200 cycles from
-                                              either commit. That frame takes the reset pattern
-                                              instead of the committed one.
-   ``cru_coarse.v:175``, ``sum_i[25]`` of     Positive ties of the earlier symbol's I copy round
-   lane 0 stuck at 1 in the rounding          down. It shows where a copy one LSB lower moves a
-                                              selection, near the switch between two test phases.
-   ``cru_smoother.v:413``,                    The lowest byte of a joined track's start phase
-   ``carry_valid[0]`` stuck at 0 in           comes from the frame's own smoothed phase. It shows
-   ``start_phase``                            only if some symbol's track phase lies within 255
-                                              LSB of 2^-32 turn of a coarse index boundary.
-   ``cru_slip.v:23``, ``previous_late[6]``    It needs a residual that jumps by exactly 10 test
-   stuck at 0 for the earlier symbol          phases (+8,192) onto an earlier symbol, from test
-                                              phase 2, 4, 7, 9, 12, 14, 17 or 19. The search
-                                              jumps 10 test phases only from test phase 0 at the
-                                              end of a frame.
-   ``cru_input.v:223``, bit 3 of the next     The deadline moves by 8 cycles for frames whose
-   ``deadline_position`` inverted             start position is even. The frame of ``config``
-                                              that applies new backward gains 2 cycles after a
-                                              deadline did not show it with the first frame moved
-                                              1 to 7 cycles earlier, and the reason was not
-                                              found.
-   =========================================  ===================================================
+The coarse-copy ties of ``arith`` are placed on every early data symbol of
+the QPSK frame whose I copy can be made a positive tie below the limit by
+moving each component by at most 140 LSB. The generator checks that rounding
+these ties down would move at least 16 selections.
+
+The start-phase mutant matters only where a frame's own backward pass uses a
+later frame than its predecessor's did, so that the two smoothed phases of
+the frame differ in their low byte, and only for a symbol whose track phase
+lies within that difference (at most 255 of 2^32 turn) of a coarse index
+boundary. Of 528 backward gains scanned between 0x6800 and 0x7BFF, 10 gave
+such a symbol in ``modulations``, and each gave one symbol only. The test
+therefore rests on a single output word. The generator fails if no symbol
+moves.
+
+The commit mutant keeps capturing the shadow registers until the core sees
+the request fall, so a register reset that reaches the shadow registers in
+that time puts the reset values into the pending configuration. The reset
+must take effect after the capture and before the request drops, a window of
+about three ``cfg_clk`` cycles. Falling 34 cycles after the commit starts, it
+reaches the shadow registers about two ``cfg_clk`` cycles after the capture
+with the bench's clocks (0.741 ns and 10 ns), with about one ``cfg_clk`` cycle
+of margin on either side. The model takes a commit as made when the host
+starts it, so the run relies on this timing, and a bench with other clock
+periods may need another offset. The mutant also shows after earlier frames,
+through the pending configuration, and not only with no frame since the core
+reset as had been assumed.
 
 Survivors that no legal input shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

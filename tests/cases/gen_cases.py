@@ -39,6 +39,7 @@ class FrameSpec:
     directed: set = field(default_factory=set)
     corners: list = field(default_factory=list)
     overloads: dict = field(default_factory=dict)
+    step: tuple = None
 
 
 class Scenario:
@@ -342,6 +343,51 @@ def count_ties(result):
     return ties
 
 
+# ties in the rounding of the coarse copies
+
+def place_copy_ties(scenario, result, spec):
+    # Every early data symbol that can have a positive I copy below the limit is moved by at most
+    # 140 LSB per component onto a rounding tie of that copy.
+    stream = result.stream
+    base = 2 * (spec.start + LATENCY)
+    offsets = np.arange(-140, 141)
+    d_i, d_q = np.meshgrid(offsets, offsets, indexing="ij")
+    for symbol in range(cru.PILOT_COUNT, 2 * spec.length, 2):
+        if symbol in spec.directed:
+            continue
+        cos, sin = (int(v) for v in cru.coarse_cos_sin(int(stream["coarse"][base + symbol])))
+        i = spec.start + symbol // 2
+        z_i = int(scenario.stim.eq_data[i, 0]) + d_i
+        z_q = int(scenario.stim.eq_data[i, 1]) + d_q
+        product = z_i * cos + z_q * sin
+        hit = (product > 0) & (product < 127 << 15) & ((product & 0x7FFF) == 0x4000)
+        hit &= (z_i >= -32768) & (z_i < 32768) & (z_q >= -32768) & (z_q < 32768)
+        if not hit.any():
+            continue
+        a, b = np.unravel_index(np.argmin(np.where(hit, d_i ** 2 + d_q ** 2, 1 << 40)), hit.shape)
+        scenario.stim.eq_data[i, 0] = z_i[a, b]
+        scenario.stim.eq_data[i, 1] = z_q[a, b]
+        spec.directed.add(symbol)
+
+
+def check_copy_ties(scenario, result):
+    # an early I copy that rounded its positive ties down would move the selection of some symbols
+    stream = result.stream
+    cos, sin = cru.coarse_cos_sin(stream["coarse"])
+    product = stream["z_i"] * cos + stream["z_q"] * sin
+    early = (np.arange(len(product)) % 2) == 0
+    tie = early & stream["live"] & (product > 0) & (product < 127 << 15) & ((product & 0x7FFF) == 0x4000)
+    copy_i = np.where(tie, stream["copy_i"] - 1, stream["copy_i"])
+    distances = cru.lane_distances(copy_i, stream["copy_q"], stream["modulation"], stream["pilot"],
+                                   stream["pilot_i"], stream["pilot_q"])
+    distances[~stream["live"]] = 0
+    best = cru.select_phase(cru.window_sums(distances))[1]
+    moved = int(((best != stream["best"]) & stream["output"]).sum())
+    if moved < 16:
+        raise AssertionError(f"arith: {int(tie.sum())} copy ties rounded down move only {moved} selections")
+    return moved
+
+
 # copies at the positive limit
 
 OVERLOAD_KINDS = (("i", 0), ("i", 1), ("q", 0), ("q", 1))
@@ -364,6 +410,41 @@ def place_overloads(scenario, result, spec, first, span=96):
             scenario.stim.eq_data[i, half + 1] = np.clip(np.rint(radius * sin), -32767, 32767)
             spec.directed.add(symbol)
         spec.overloads[(component, part)] = symbols
+
+
+# a jump of the search by exactly 10 test phases
+
+def place_step(scenario, result, spec):
+    # The data is written against the coarse index of the frame's track, which the data does not
+    # move, so each copy sits on the wanted test phase whatever the track's error.
+    symbol, before, after = spec.step
+    stream = result.stream
+    base = 2 * (spec.start + LATENCY)
+    phases = [row[0] for row in cru.test_phase_table()]
+    data = np.arange(cru.PILOT_COUNT, 2 * spec.length)
+    coarse = stream["coarse"][base + data]
+    offset = np.where(data <= symbol, phases[before], phases[after])
+    phase = np.zeros(2 * spec.length)
+    phase[data] = coarse / 256 + offset / 65536
+    written = channel(scenario.rng, spec.sent, phase, 0.0)
+    pilots = cru.PILOT_COUNT // 2
+    scenario.stim.eq_data[spec.start + pilots:spec.start + spec.length] = written[pilots:]
+
+
+def check_step(scenario, result):
+    # the early symbol after the step rises by exactly 8,192 from the late symbol before it, which
+    # the unwrap must not count as a quarter turn
+    spec = scenario.stepped
+    _, before, after = spec.step
+    stream = result.stream
+    base = 2 * (spec.start + LATENCY)
+    best = stream["best"][base:base + 2 * spec.length]
+    rises = [k for k in range(cru.PILOT_COUNT, 2 * spec.length, 2)
+             if best[k - 1] == before and best[k] == after]
+    if not rises:
+        raise AssertionError(f"{scenario.name}: no early symbol of frame {spec.start} steps from test "
+                             f"phase {before} to {after}")
+    return rises
 
 
 def wrapped_search(stream, component, part):
@@ -486,6 +567,10 @@ def run_modulations():
     frames = continuous(s, [cru.QPSK, cru.QAM16, cru.QAM64, cru.QAM64, cru.QAM16])
     for spec, noise in zip(frames, (2000.0, 1000.0, 650.0, 450.0, 600.0)):
         spec.noise = noise
+    # A backward gain with many low bits gives the joined track starts low bytes of their own. With
+    # this value one symbol of the frame at 2,368 lies within them of a coarse index boundary.
+    s.write(600, cru.REG_GAIN_BACKWARD, 0x080073C0)
+    s.commit(700)
     return s
 
 
@@ -575,10 +660,17 @@ def run_slip():
     # Frame 2420 starts 2,100 cycles after the first, just past the lag limit, and frame 3528
     # 2,158 cycles after the second, so that its forward pass runs at the second's deadline.
     starts = [FIRST_FRAME, 1370, 2420, 3528, 4816]
-    modulations = [cru.QAM16, cru.QPSK, cru.QAM16, cru.QPSK, cru.QAM16]
+    modulations = [cru.QAM16, cru.QPSK, cru.QAM16, cru.QPSK, cru.QPSK]
     for start, modulation in zip(starts, modulations):
         s.frame(start, modulation, clean=True)
-    s.frames[-1].length = 400
+    # The last frame is QPSK just under twice its level, so that each test phase has a narrow notch
+    # of its own. Its data jumps from test phase 7 to test phase 17 between the two symbols of a
+    # cycle pair, a rise of exactly a quarter of the search range.
+    last = s.frames[-1]
+    last.length = 400
+    last.gain = 1.87
+    last.step = (400, 7, 17)
+    s.stepped = last
     s.ramp(2 * 1370 + 900, 0.25, 160)
     s.ramp(2 * 3528 + 1200, -0.25, 160)
     s.expected_slips = {2420: 0, 4816: 1}
@@ -595,6 +687,8 @@ def run_arith():
     s.saturate = frames[:3]
     # the last frame's track is the furthest from the axes, where full-scale points overload a copy most
     s.overload = frames[4:]
+    # ties in the coarse copies of the noisy QPSK frame, whose selection often sits between two test phases
+    s.copy_ties = frames[2]
     return s
 
 
@@ -647,10 +741,18 @@ def run_reset_cfg():
     standard_start(s)
     s.carrier(-0.07, frequency=2.5e-5)
     other = cru.Config(0xA5A5C33C, 0x0FF0936C, 0x18006000, 0x0C006000)
-    s.commit(s.program(360, other))
+    commit = s.program(360, other)
+    s.commit(commit)
+    # A register reset 34 cycles into the commit falls just after the core has captured the shadow
+    # registers and before the request drops. It lasts past the next frame, which must still take
+    # the captured configuration and not the reset values.
+    fall = commit + 34
+    s.reset_cfg(fall, 1600 - fall)
+    s.read(1600, cru.REG_PILOT_LO, queued=True)
     s.frame(FIRST_FRAME, cru.QAM16, noise=200.0)
     before = s.frame(1344, cru.QAM64, config=other, clean=True)
-    cycle = 1560
+    s.inside_reset = (fall, before)
+    cycle = 1900
     cases = [("commit", 0), ("commit", 14), ("commit", 41), ("commit", 81), ("status", 0), ("status", 27)]
     for kind, offset in cases:
         if kind == "commit":
@@ -699,8 +801,11 @@ def run_config():
                                        "deadline, register and status reads")
     standard_start(s)
     s.carrier(-0.33, frequency=2.0e-6, phase_noise=5.0e-5)
+    # The first frame is accepted at delay-line position 182. An even position with bit 3 clear
+    # meets the deadline counter on time only if the counter is right in every cycle.
+    start = FIRST_FRAME - 9
     # a carrier step late in the first frame gives its backward step a large error, so gamma shows
-    s.ramp(2 * FIRST_FRAME + 1700, 0.02, 200)
+    s.ramp(2 * start + 1700, 0.02, 200)
     first = cru.Config(0x93E41B6C, 0xB471C82D, 0x20006000, 0x04004000)
     late = cru.Config(first.pilot_lo, first.pilot_hi, first.gain_forward, 0x0400F000)
     second = cru.Config(late.pilot_lo, 0x71C82DB4, late.gain_forward, late.gain_backward)
@@ -730,14 +835,14 @@ def run_config():
     s.read(5250, 0x31)
     s.read(5350, cru.REG_PILOT_HI)
     s.read(6200, cru.REG_STATUS)
-    s.frame(FIRST_FRAME, cru.QAM16, noise=250.0)
+    s.frame(start, cru.QAM16, noise=250.0)
     s.frame(1344, cru.QAM64, config=first, noise=250.0)
     # Accepted two cycles after the deadline of the first frame, this frame applies the new
     # backward gains, which the first frame's backward pass must not take.
-    s.frame(FIRST_FRAME + cru.DEADLINE_CYCLES + 2, cru.QPSK, config=late, noise=250.0)
+    s.frame(start + cru.DEADLINE_CYCLES + 2, cru.QPSK, config=late, noise=250.0)
     s.frame(3546, cru.QAM16, config=second, noise=250.0)
     s.frame(4570, cru.QAM64, noise=250.0)
-    s.late_gains = (FIRST_FRAME, first, late)
+    s.late_gains = (start, first, late)
     return s
 
 
@@ -784,6 +889,12 @@ def generate(make, model):
         second = model.run(scenario.stim, scenario.ops)
         placed = place_ties(scenario, second, scenario.frames, 6)
         scenario.placed_ties = placed
+        place_copy_ties(scenario, second, scenario.copy_ties)
+    stepped = [spec for spec in scenario.frames if spec.step is not None]
+    if stepped:
+        first = model.run(scenario.stim, scenario.ops)
+        for spec in stepped:
+            place_step(scenario, first, spec)
     result = model.run(scenario.stim, scenario.ops)
     scenario.figures = checks(scenario, result)
     return scenario, result
@@ -802,16 +913,21 @@ def checks(scenario, result):
     wanted = getattr(scenario, "expected_slips", {})
     if slips != wanted:
         raise AssertionError(f"{scenario.name}: slips {slips}, expected {wanted}")
+    if scenario.name == "slip":
+        check_step(scenario, result)
     if scenario.name == "modswitch":
         sums = result.stream["sums"]
         if sums.max() > 65504 or sums.max() < 60000:
             raise AssertionError(f"modswitch: largest window sum {sums.max()}, wanted 60,000 to 65,504")
         check_clamp(scenario, result)
+    if scenario.name == "modulations":
+        check_carried_start(scenario, result)
     if scenario.name == "arith":
         ties = count_ties(result)
         if min(ties.values()) < 1 or check_saturation(scenario, result) < 1:
             raise AssertionError(f"arith: ties {ties}")
         check_overloads(scenario, result)
+        check_copy_ties(scenario, result)
     if scenario.name == "config":
         check_late_gains(scenario, result)
         check_pattern_in_flight(scenario, result)
@@ -825,8 +941,31 @@ def checks(scenario, result):
         check_direct_load_after_reset(scenario, result)
         check_elapsed_prediction(scenario, result)
     if scenario.name == "reset_cfg":
+        check_frame_in_register_reset(scenario, result)
         check_direct_load_after_gap(scenario, result)
     return check_decisions(scenario, result)
+
+
+def check_carried_start(scenario, result):
+    # a joined track that took the low byte of its start from its own smoothed phase would move the
+    # coarse index of some symbol
+    stream = result.stream
+    by_start = {f.start: f for f in result.frames if f.measured}
+    moved = 0
+    for frame in by_start.values():
+        before = by_start.get(frame.start - cru.FRAME_CYCLES)
+        if before is None or before.epoch != frame.epoch or before.successor_phase is None:
+            continue
+        anchor = (frame.anchor & ~0xFF) | (frame.smoothed & 0xFF)
+        step = frame.step
+        if frame.successor_phase is not None:
+            step = cru.signed32(frame.successor_phase - anchor) >> 12
+        k = np.flatnonzero((stream["frame"] == frame.index) & stream["output"])
+        coarse = cru.coarse_index(cru.track_phases(anchor, step, len(k)))
+        moved += int((coarse != stream["coarse"][k]).sum())
+    if moved < 1:
+        raise AssertionError(f"{scenario.name}: no joined track start is near a coarse index boundary")
+    return moved
 
 
 def check_late_gains(scenario, result):
@@ -960,6 +1099,17 @@ def check_elapsed_prediction(scenario, result):
         wrong, _, _ = symbol_errors(result, spec)
         if wrong.any():
             raise AssertionError(f"gaps: frame {spec.start} next to the gap has {int(wrong.sum())} errors")
+
+
+def check_frame_in_register_reset(scenario, result):
+    fall, spec = scenario.inside_reset
+    rise = next(rise for low, rise in cru.low_intervals(scenario.stim.rst_cfg_n) if low == fall)
+    frame = record(result, spec)
+    reset_pattern = cru.Config()
+    changed = sum(frame.config.pilot_code(k) != reset_pattern.pilot_code(k) for k in range(cru.PILOT_COUNT))
+    if not fall < frame.start < rise or frame.config != spec.config or changed < 16:
+        raise AssertionError(f"reset_cfg: frame {spec.start} does not take the committed pattern inside "
+                             f"the register reset")
 
 
 def check_direct_load_after_gap(scenario, result):

@@ -259,8 +259,8 @@ Where the two counts differ, the difference is a clock-gate mutant that only
 the gate bench catches. Seed 21 gained nothing over all modules on that
 commit, because two of its survivors show at no port and the other two had no
 test then. Those two and the three other survivors that can change an output
-have tests now (the last five rows of the table below), but the draws have not
-been repeated since they were added.
+have tests now (the last five rows of the table below), and the draws on
+commit abc6e44, which has them, are the last four rows of the next table.
 
 .. table:: Mutants caught, all benches and main bench alone
 
@@ -279,14 +279,28 @@ been repeated since they were added.
    13       3916e75      28 of 30                27 of 30                20 of 20                20 of 20
    21       3916e75      26 of 30                25 of 30                20 of 20                19 of 20
    default  3916e75      30 of 30                29 of 30                18 of 20                18 of 20
+   7        abc6e44      29 of 30                28 of 30                18 of 20                18 of 20
+   13       abc6e44      30 of 30                29 of 30                20 of 20                20 of 20
+   21       abc6e44      28 of 30                27 of 30                20 of 20                19 of 20
+   default  abc6e44      30 of 30                29 of 30                18 of 20                18 of 20
    =======  ===========  ======================  ======================  ======================  ======================
 
 Commit 199e12a has the RTL, testbench and vectors of release 1.0 (019a596).
 Commit 3916e75 adds the per-cycle ``st_lock`` comparison to the tests of
 7b2a398, and the draws on it gave the same counts. By the main bench alone,
 seed 21 stays at 25 of 30 (83.3%), under the release bar of 85%, and seed 7
-at 28 of 30 (93.3%). A release drawn with seed 21 would therefore fail the
-mutant check. The release uses the default draw, which passes.
+at 28 of 30 (93.3%). A release drawn with seed 21 would therefore have
+failed the mutant check on that commit. With the five new tests (commit
+abc6e44) every draw passes both bars by the main bench alone, the lowest
+being seed 21 at 27 of 30 (90.0%). Every survivor left in the four draws is
+in the table of survivors that no legal input shows (below).
+
+Seed 7's ``cru_cfg.v:257``, ``commit_ready`` stuck at 1 in the acknowledge
+branch, was argued there as shown by no legal input. The ``reset_cfg`` run
+now catches it: a register reset that falls 34 cycles into a commit, with a
+frame accepted inside the reset, gives that frame the reset pattern. The
+argument was wrong, because it missed a register reset that falls just after
+a capture, and the row was removed.
 
 .. table:: Tests added for the survivors of the other draws
 
@@ -428,17 +442,6 @@ input that the interface manual allows.
                                               job. Then ``next_valid`` is 0 and ``phase_next``
                                               reaches no output. A record taken by a new frame
                                               is never ready.
-   ``cru_cfg.v:257``, ``commit_ready``        The mutant differs only while the core sees the
-   stuck at 1 as the condition of the         commit request high with ``commit_ready`` and
-   acknowledge branch                         ``commit_ack`` low and neither reset. After a
-                                              capture the acknowledge is already high. A core
-                                              reset of the minimum 64 cycles outlasts the 45
-                                              cycles in which the register side sees it and drops
-                                              its request, and no new request starts before the
-                                              register side sees the reset end. A register reset
-                                              drops the request in the same ``cfg_clk`` cycle
-                                              that raises the reset state, and the core sees the
-                                              reset state for the whole reset.
    ``cru_input.v:104``, bit 9 of the          Counted from the restart value 1 with bit 9
    count of ``since_accept`` inverted         inverted in every cycle, bit 10 is first set after
                                               exactly 1,023 cycles, as in the design, and stays

@@ -33,7 +33,7 @@ eco-src: $(ECO_SRC)/applied
 $(STAMPS)/eco_synth.sha: FORCE $(ECO_SRC)/applied
 	$(call content_stamp,$(call eco_design,d["files"]) $(FLOW_SDC) $(SYNTH_TOOL_FILES),$(SYNTH_VERSION) $(SYNTH_COMMAND))
 
-$(ECO_SYNTH_DIR)/synth.done: RTL_FILES = $(call eco_design,d["files"])
+$(ECO_SYNTH_DIR)/synth.done: private RTL_FILES = $(call eco_design,d["files"])
 $(ECO_SYNTH_DIR)/synth.done: $(STAMPS)/eco_synth.sha
 	$(call run_synthesis,$(ECO_SYNTH_DIR)/run)
 	$(call install_changed,$(ECO_SYNTH_DIR)/run/$(TOP).v,$(ECO_NETLIST))
@@ -80,8 +80,10 @@ eco-layout: $(ECO_LAYOUT)/final.odb
 .PHONY: eco-src eco-synth eco-layout
 
 # equivalence of the ECO's netlist and the patched RTL; most of the netlist
-# is release 1.0's, so 1.0's synthesis stages are the hints
-$(ECO_DIR)/equiv/final.pass: RTL_FILES = $(call eco_design,d["files"])
+# is release 1.0's, so 1.0's synthesis stages are the hints. The RTL list is
+# private: inherited by the prerequisites, it resynthesized and relaid release
+# 1.0 from the patched RTL whenever this target came first.
+$(ECO_DIR)/equiv/final.pass: private RTL_FILES = $(call eco_design,d["files"])
 $(ECO_DIR)/equiv/final.pass: $(ECO_LAYOUT)/final.odb
 	@rm -f $@
 	$(call run_equivalence,$(ECO_DIR)/equiv/final,$(ECO_LAYOUT)/cru_final.v,$(SYNTH_DIR)/run/stages)

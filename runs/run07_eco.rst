@@ -125,3 +125,42 @@ sign-off. Neither found a marker in a judged rule.
 
 A draw of seed 7 on release 1.0 found 69,969 markers in 13 such rules, so the
 ECO's few new wires add seven there and nothing in a judged rule.
+
+Sign-off runs
+-------------
+
+The ECO's whole sign-off first ran with ``--record`` on the working tree of
+commit 7574521, whose build held the ECO database described above. It ended
+in SIGNOFF PASS with 31 checks in 23 minutes (antenna, levels and record not
+applicable, the record being written then), and its figures are the
+``cru_eco`` rows of ``signoff.csv`` (commit a516dd4). Its report holds these
+items and figures of the frozen check and the goals:
+
+::
+
+   PASS frozen ports 0 changes
+   PASS frozen pins 0 changes
+   PASS frozen pin_order 0 changes
+   PASS frozen outline 0 changes
+   PASS frozen placement 0 changes
+   PASS frozen clock_tree 0 changes
+   PASS frozen listed 0 frozen.except names that match no change
+   cells_added 39, cells_removed 2, cells_resized 0, cells_moved 0, nets_rerouted 90
+   PASS goals cells_added 39 (at most 100)
+   PASS goals cells_moved 0 (at most 0)
+
+The gate simulation of that run took 804 s, most of it in the slip run with
+its slip train: 120 s of simulator time for each of its four starts on the
+ECO's routed netlist, against 33 s for pilots and 13 s for gaps.
+
+The first ``make signoff`` from a clean clone (commit 3916e75) passed
+release 1.0's sign-off (31 checks), built the ECO and its hand-off views,
+and then synthesized and laid out release 1.0 again from the patched RTL. The
+ECO's equivalence target set the patched RTL list as a target-specific
+variable, and make passes such a variable on to the target's prerequisites.
+As the first goal of a new make run, that target therefore reached release
+1.0's synthesis stamp with the patched files, found it changed and rebuilt
+1.0's database from them. The ECO was then made again on that new layout.
+CI had not shown it because there ``eco-layout`` comes first in the same make
+run. The run was stopped before the ECO's sign-off. The list is now private
+to its targets (commit e986ebc).

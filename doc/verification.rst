@@ -546,7 +546,10 @@ signoff/cru.toml --release``) counts the main bench alone for coverage and
 mutants, and plants all thirteen faults (``abstract_table_raised`` came
 after run 6, which planted twelve). For release 1.0 both ran on a clean clone
 of commit 019a596 and passed with 31 checks, the release run in 1,728 s
-(runs/run06_signoff.rst, runs/run06_release.rst).
+(runs/run06_signoff.rst, runs/run06_release.rst). With the tests of release 1.1 and the
+new mutant scenarios, ``make signoff`` passed again in a clean clone of commit
+e986ebc, and the release run on the working tree of 567b0ae passed with 13
+of 13 faults (runs/run07_eco.rst, Sign-off runs).
 
 .. table:: Verification checks of the release run (run 6)
 
@@ -597,6 +600,11 @@ against release 1.1's cases, only the pilots run fails, with 7,168 mismatched
 cycles and one mismatched ``STATUS`` read. The other eleven runs give the
 same ``st_lock`` under both rules, so in none of them does an innovation fall
 outside the range while the lock is set.
+
+Release 1.1's whole sign-off passed in the same clean clone of e986ebc with
+32 checks, and its release run on the working tree of 567b0ae with 3 of 3
+faults (runs/run07_eco.rst, Sign-off runs). The table gives the run that
+wrote its record.
 
 .. table:: Release 1.1's sign-off with record, on the working tree of commit 7574521
 

@@ -164,3 +164,29 @@ As the first goal of a new make run, that target therefore reached release
 CI had not shown it because there ``eco-layout`` comes first in the same make
 run. The run was stopped before the ECO's sign-off. The list is now private
 to its targets (commit e986ebc).
+
+Run 8, the clean clone of commit e986ebc with an empty ``build/``, then ran
+``make signoff`` to the end in 7,776 s, sharing the machine with the release
+runs below and with CI. Synthesis took 40 s and release 1.0's six layout
+stages 171 s. The ECO's synthesis also took 40 s, and its three layout
+sessions 98 s (cone 1 s, edit and reroute 14 s, finish 83 s). Release 1.0's
+routed DEF and the ECO's came out byte for byte as in runs 6 and 7.
+
+.. table:: Sign-off of both releases
+
+   ==========================  ====================  ======================  =======================
+   run                         tree                  ``cru`` (release 1.0)   ``cru_eco`` (release 1.1)
+   ==========================  ====================  ======================  =======================
+   ``make signoff``            clean clone e986ebc   PASS, 31 checks, 4      PASS, 32 checks, 1
+                                                     faults                  fault
+   ``signoff run --release``   working tree 567b0ae  PASS, 31 checks, 13     PASS, 32 checks, 3
+                                                     faults, 43 min          faults, 27 min
+   ==========================  ====================  ======================  =======================
+
+Commit 567b0ae differs from e986ebc only in this record, and its build was
+checked up to date by make before the release runs. Every project check
+passed on both databases in the clean clone, the scan shift with the 17
+chains of release 1.0 (no chain changed length). Mutants in the release runs,
+by the main bench alone: 29 of 30 and 18 of 20 for both configurations.
+CI (``.ci/run``) passed in a clean clone of e986ebc with an empty home
+folder in 796 s.

@@ -369,6 +369,10 @@ where bit 3 of the position is clear and 8 cycles early where it is set. The
 first frame of ``config`` was at position 191, and moved 1 to 7 cycles
 earlier it was at positions 184 to 190, all with bit 3 set, which is why it
 did not show there.
+The model has no delay-line position. The run takes it as the frame's start
+cycle less 129 and the generator does not check it, so a change in the depth
+of the reset synchronizers could move the frame off the position that shows
+the mutant.
 
 The coarse-copy ties of ``arith`` are placed on every early data symbol of
 the QPSK frame whose I copy can be made a positive tie below the limit by

@@ -22,7 +22,6 @@ all: synth
 
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
 
 # A stamp holds the sha256 of a stage's inputs and settings. It is rewritten
 # only when that content changes, so make's date check follows content.
@@ -166,15 +165,11 @@ signoff-function:
 ci: signoff-function
 	$(MAKE) synth finish
 	$(MAKE) signoff-early check-floorplan check-flow equiv-final
-	$(MAKE) eco-layout eco-equiv
 
 # the whole sign-off from the sources
 signoff: synth finish handoff
 	$(MAKE) equiv-final check-flow project-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cru
-	$(MAKE) eco-layout eco-handoff
-	$(MAKE) eco-equiv eco-check-flow eco-checks
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/cru_eco
 
 FORCE:
 

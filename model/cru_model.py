@@ -278,7 +278,8 @@ def lock_step(state, innovation):
     if abs(innovation) <= LOCK_LIMIT:
         inside = min(inside + 1, 2)
         return int(lock or inside == 2), inside, 0
-    return 0, 0, min(outside + 1, 2)
+    outside = min(outside + 1, 2)
+    return int(lock and outside < 2), 0, outside
 
 
 def forward_starts(group):

@@ -297,15 +297,28 @@ class LockDetector(unittest.TestCase):
         self.assertEqual(lock_levels([INSIDE, OUTSIDE, INSIDE]), [0, 0, 0])
         self.assertEqual(lock_levels([INSIDE, OUTSIDE, INSIDE, INSIDE]), [0, 0, 0, 1])
 
-    def test_cleared_by_one_outlier(self):
-        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE]), [0, 1, 0])
-        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, INSIDE, INSIDE]), [0, 1, 0, 0, 1])
-        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, INSIDE, OUTSIDE]), [0, 1, 0, 0, 0])
+    # release 1.0 cleared lock at the first outlier, so these gave [0, 1, 0] and [0, 1, 0, 0, 1]
+    def test_held_through_one_outlier(self):
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE]), [0, 1, 1])
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, INSIDE, INSIDE]), [0, 1, 1, 1, 1])
 
+    def test_cleared_by_two_outliers_in_a_row(self):
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, OUTSIDE]), [0, 1, 1, 0])
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, -OUTSIDE, INSIDE, INSIDE]), [0, 1, 1, 0, 0, 1])
+        self.assertEqual(lock_levels([OUTSIDE, OUTSIDE, INSIDE, INSIDE]), [0, 0, 0, 1])
+
+    # release 1.0 cleared lock at each outlier here, [0, 1, 0, 0, 0]
+    def test_in_range_between_outliers_starts_the_count_again(self):
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, INSIDE, OUTSIDE]), [0, 1, 1, 1, 1])
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, INSIDE, OUTSIDE, OUTSIDE]), [0, 1, 1, 1, 1, 0])
+
+    # the direct load also clears the outlier count; release 1.0 gave [0, 1, 0, 0, 0, 1, 0]
     def test_cleared_by_a_direct_load(self):
         self.assertEqual(lock_levels([INSIDE, INSIDE, None, INSIDE, INSIDE]), [0, 1, 0, 0, 1])
         self.assertEqual(lock_levels([INSIDE, None, INSIDE]), [0, 0, 0])
-        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, None, OUTSIDE]), [0, 1, 0, 0, 0])
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, None, INSIDE, INSIDE, OUTSIDE]),
+                         [0, 1, 1, 0, 0, 1, 1])
+        self.assertEqual(lock_levels([OUTSIDE, None, OUTSIDE]), [0, 0, 0])
 
     def test_cleared_by_the_core_reset(self):
         model = cru.CruModel()

@@ -372,7 +372,9 @@ module cru_smoother (
         if (~direct[11]) begin
           frequency_prev[31:24] <= frequency_new[31:24];
         end
-        lock <= ~direct[11] & in_range & (lock | streak);
+        // While locked, streak also marks an in-range previous innovation, so one
+        // outlier keeps the lock and a second in a row clears it.
+        lock <= ~direct[11] & (in_range & (lock | streak) | lock & streak);
         streak <= ~direct[11] & in_range;
         forward_interval <= interval;
       end

@@ -102,6 +102,12 @@ needs = ["build/layout/final.def", "build/layout/cru_slow.spef", "build/layout/c
 release = true
 
 [[fault]]
+name = "lock_rule_1_0"
+patch = "tests/faults/lock_rule_1_0.patch"
+fails = "bench"
+release = true
+
+[[fault]]
 name = "dm_valid_from_sof"
 patch = "tests/faults/dm_valid_from_sof.patch"
 command = "make xcheck"
@@ -168,10 +174,15 @@ says = "FAIL lib: eq_sof setup to clk_core (data rise) at the second point is 26
 needs = ["build/layout/final.def", "build/handoff/cru.lef", "build/handoff/cru_ss.lib", "build/handoff/cru_ff.lib", "build/handoff/cru_model_ss.sdc", "build/handoff/cru_model_ff.sdc", "build/handoff/cru_ss.spef", "build/handoff/cru_ff.spef"]
 release = true
 
+# Release 1.2 is a drop-in for release 1.1: its abstract equals 1.1's.
 [[rebuilt]]
-committed = "views/release_1.0/cru.lef"
+committed = "views/release_1.1/cru.lef"
 built = "build/handoff/cru.lef"
 
 [[rebuilt]]
-committed = "views/release_1.0/cru_*.lib"
+committed = "views/cru.lef"
+built = "build/handoff/cru.lef"
+
+[[rebuilt]]
+committed = "views/cru_*.lib"
 built = "build/handoff/cru_*.lib"

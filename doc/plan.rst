@@ -452,24 +452,38 @@ between one frame's last read and the next one's first.
 
 .. table:: Clock gate windows
 
-   ======================  ===============================================  ====================  ==============
-   gate                    units                                            open at edges         units first
-                                                                                                  need the frame
-   ======================  ===============================================  ====================  ==============
-   ``output_gate[g]``,     lane group ``g``: ``u_lane_early``,              ``R + 2`` to          ``R + 6``
-   ``g`` = 0 to 9          ``u_lane_late`` and ``u_window`` of test         ``L + 49``
-                           phases ``2g`` and ``2g + 1``
-   ``output_gate[10]``     spine: symbol and coarse index pipeline,         ``R + 2`` to          ``R + 3``
-                           ``cru_coarse``, ``cru_bps_select``,              ``L + 49``
-                           ``cru_slip``
-   ``output_gate[11]``     ``cru_rotator``                                  ``R + 2`` to          ``R + 23``
-                                                                            ``L + 49``
-   ``u_pilot_gate``        ``cru_pilot``                                    ``s + 3`` to          ``s + 3``
-                                                                            ``s + 39``
-   all 13                  (core reset)                                     ``r + 4`` to
-                                                                            ``r' + 3``
-   all 13                  (``scan_en`` high in cycle ``n - 1``)            ``n``
-   ======================  ===============================================  ====================  ==============
+   ==========================  ===============================================  ====================  ==============
+   gate                        units                                            open at edges         units first
+                                                                                                      need the frame
+   ==========================  ===============================================  ====================  ==============
+   ``output_gate[g]``,         lane group ``g``: ``u_lane_early``,              ``R + 2`` to          ``R + 6``
+   ``g`` = 0 to 9              ``u_lane_late`` and ``u_window`` of test         ``L + 49``
+                               phases ``2g`` and ``2g + 1``
+   ``output_gate[10]``         spine: symbol and coarse index pipeline,         ``R + 2`` to          ``R + 3``
+                               ``cru_coarse``, ``cru_bps_select``,              ``L + 49``
+                               ``cru_slip``
+   ``output_gate[11]``         ``cru_rotator``                                  ``R + 2`` to          ``R + 23``
+                                                                                ``L + 49``
+   ``u_pilot_gate``            ``cru_pilot``                                    ``s + 3`` to          ``s + 3``
+                                                                                ``s + 39``
+   ``u_record_gate``           frame records of ``cru_input`` (start, mode,     ``s + 2``,            ``s + 2``
+                               pattern, forward state, track) and the           ``s + 3``; measured:
+                               measurement gain                                 ``s + 39`` to
+                                                                                ``s + 49`` and
+                                                                                ``R - 102`` to
+                                                                                ``R - 87``
+   ``u_work_gate``             ``cru_smoother``, except its measurement         as ``u_record_gate``  ``s + 39``
+                               interval counter
+   ``u_delay.bank[b].``        delay-line bank ``b``, ``b`` = 0 to 9            ``n`` with ``P(n-1)`` ``n`` with
+   ``u_bank_gate``                                                              in ``256 b`` to       ``P(n-1)`` =
+                                                                                ``256 b + 255`` or    ``256 b``
+                                                                                ``256 (b - 1)`` to
+                                                                                ``256 (b - 1) +
+                                                                                255``, modulo 2,560
+   all 25                      (core reset)                                     ``r + 4`` to
+                                                                                ``r' + 3``
+   all 25                      (``scan_en`` high in cycle ``n - 1``)            ``n``
+   ==========================  ===============================================  ====================  ==============
 
 * The output gates open one edge before the spine takes the frame's first read
   word (registered at ``R + 2``), and stay open for the 48 edges ``L + 2`` to
@@ -486,6 +500,29 @@ between one frame's last read and the next one's first.
   ``r' + 3``. A port that changes at any other time can move each end one cycle
   later. The reset clears the drain, so after it the output gates stay closed
   until the next read.
+* The record gate and the work gate have one enable, each from its own copy of
+  the reset term: an accepted frame start (cycle ``s + 1``), the pilot hand-off
+  (``s + 2``), a measurement, a deadline job, and the smoother's work in hand
+  or result pulse. A frame is measured when it has at least 16 words by the
+  pilot result, the same frames that are read. Its measurement is in cycle
+  ``s + 38``, so the forward pass takes edges ``s + 39`` to ``s + 48`` and
+  ``s + 49`` clears its result pulse and writes the record. The deadline of a
+  measured frame comes 2,200 cycles after its start, in cycle ``s + 2,201``:
+  the job register is set at ``s + 2,202``, and the backward pass takes edges
+  ``s + 2,203`` to ``s + 2,217``, ``s + 2,218`` clearing its pulse; that is
+  ``R - 102`` to ``R - 87``. A measurement that comes during a backward pass,
+  or a deadline during a forward pass, waits until the pass ends (the forward
+  pass goes first when both wait), so the windows of both then join into one
+  that ends up to 15 edges later. The measurement interval counter counts
+  every cycle and stays on the free clock.
+* Bank ``b``'s gate passes the edges at which the bank is the write bank or the
+  read bank, which is when its chip enable is high. ``P(c)`` is the delay-line
+  position in cycle ``c``: 0 in reset and in cycle ``r' + 2``, then one more
+  every cycle, modulo 2,560, so ``P(n - 1) = (n - r' - 3) mod 2,560``. The
+  write bank is ``P div 256`` and the read bank the next one, modulo 10, so each
+  bank passes two runs of 256 edges in every 2,560. A bank whose gate is closed
+  keeps its read data, which the read select no longer takes. Before the first
+  core reset the position is unknown.
 * Every gate is open in every cycle while ``scan_en`` is high, whatever its
   enable: ``scan_en`` high through the low phase of cycle ``n - 1`` opens edge
   ``n``, and the gate follows its enable again from the first edge after

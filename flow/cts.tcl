@@ -8,11 +8,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # the tree builder gives macros a tree of their own, early against the registers:
-# take their clock pins off now and hang them on the register tree afterwards
+# take their clock pins off now and hang them on the register tree afterwards.
+# A macro behind its own clock gate stays there, as a sink of the gated net.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} continue
     set iterm [$inst findITerm clk]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && ![string match *dbBTerm* $driver]
+        && [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
     lappend macros [list $inst [clock_source [$iterm getNet]]]
     $iterm disconnect
 }

@@ -136,9 +136,41 @@ module cru #(
   wire [3:0] rd_pilot_code;
   wire [31:0] rd_phase_start;
   wire [31:0] rd_phase_step;
+  wire smoother_busy;
+  wire record_clk;
+  wire work_clk;
+
+  // frame work gates: the frame records and the smoother change a few times a
+  // frame, at an acceptance, the pilot hand-off, a measurement, a deadline job
+  // and the passes that these start. Both gates open for the same work, each
+  // on its own copy of the reset term, which like the other gates' enables is
+  // one register behind reset.
+  reg [1:0] work_reset;
+  wire work;
+
+  always @(posedge clk_core) begin
+    work_reset <= {2{reset}};
+  end
+
+  assign work = frame_accepted | pilot_start | measurement_valid | job_valid | smoother_busy;
+
+  cru_clock_gate u_record_gate (
+    .clk(clk_core),
+    .enable(work_reset[0] | work),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  cru_clock_gate u_work_gate (
+    .clk(clk_core),
+    .enable(work_reset[1] | work),
+    .test_enable(scan_en),
+    .gated_clk(work_clk)
+  );
 
   cru_input u_input (
     .clk(clk_core),
+    .record_clk(record_clk),
     .reset(reset),
     .eq_valid(eq_valid),
     .eq_sof(eq_sof),
@@ -213,6 +245,7 @@ module cru #(
 
   cru_smoother u_smoother (
     .clk(clk_core),
+    .work_clk(work_clk),
     .reset(reset),
     .measurement_valid(measurement_valid),
     .measurement_phase(pilot_phase),
@@ -236,7 +269,8 @@ module cru #(
     .track_valid(track_valid),
     .track_start(track_start),
     .track_step(track_step),
-    .lock(lock)
+    .lock(lock),
+    .busy(smoother_busy)
   );
 
   // delay line
@@ -245,6 +279,7 @@ module cru #(
   cru_delay u_delay (
     .clk(clk_core),
     .reset(reset),
+    .scan_en(scan_en),
     .write_data(write_data),
     .position(position),
     .read_data(read_data)

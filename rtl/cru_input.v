@@ -1,5 +1,6 @@
 module cru_input (
   input clk,
+  input record_clk,
   input reset,
 
   input eq_valid,
@@ -161,14 +162,21 @@ module cru_input (
     end
   endgenerate
 
+  // the lengths count every input word; the rest of a record changes a few
+  // times a frame and takes the record gate's edges (plan, Clock gate windows)
   always @(posedge clk) begin
     if (accept) begin
-      record_start[write_pointer] <= position;
-      record_mod[write_pointer] <= mod_port;
       record_length[write_pointer] <= 11'd1;
     end
     if (continue_frame) begin
       record_length[newest] <= {1'b0, frame_index} + 11'd1;
+    end
+  end
+
+  always @(posedge record_clk) begin
+    if (accept) begin
+      record_start[write_pointer] <= position;
+      record_mod[write_pointer] <= mod_port;
     end
     // taken a cycle after acceptance, once a pending commit is applied
     if (pilot_start) begin

@@ -1,5 +1,6 @@
 module cru_smoother (
   input clk,
+  input work_clk,
   input reset,
 
   input measurement_valid,
@@ -27,7 +28,8 @@ module cru_smoother (
   output reg track_valid,
   output reg [31:0] track_start,
   output reg [31:0] track_step,
-  output reg lock
+  output reg lock,
+  output busy
 );
 
   localparam IDLE = 2'd0;
@@ -36,7 +38,7 @@ module cru_smoother (
   localparam FORWARD_LAST = 4'd8;
   localparam BACKWARD_LAST = 4'd13;
 
-  // measurement interval
+  // measurement interval, on the free clock: it counts every cycle
   reg [12:0] since;
   reg measured;
 
@@ -75,7 +77,7 @@ module cru_smoother (
   reg [15:0] gamma;
   reg [15:0] delta;
 
-  always @(posedge clk) begin
+  always @(posedge work_clk) begin
     if (measurement_valid) begin
       measurement <= measurement_phase;
       interval <= since;
@@ -107,12 +109,16 @@ module cru_smoother (
   wire forward_done;
   wire backward_done;
 
+  // work in hand, or a result pulse that the next edge clears; with the inputs'
+  // valid strobes this is the enable of the smoother's gate
+  assign busy = forward_pending | backward_pending | (mode != IDLE) | forward_valid | track_valid;
+
   assign start_forward = (mode == IDLE) & forward_pending;
   assign start_backward = (mode == IDLE) & ~forward_pending & backward_pending;
   assign forward_done = (mode == FORWARD) & (step == FORWARD_LAST);
   assign backward_done = (mode == BACKWARD) & (step == BACKWARD_LAST);
 
-  always @(posedge clk) begin
+  always @(posedge work_clk) begin
     if (reset) begin
       forward_pending <= 1'b0;
       backward_pending <= 1'b0;
@@ -194,7 +200,7 @@ module cru_smoother (
   assign high_extended = {part_high, 22'd0};
   assign product_sum = high_extended + middle_extended + low_extended;
 
-  always @(posedge clk) begin
+  always @(posedge work_clk) begin
     part_low <= part_product(operand_a[0], operand_a[1], b_low[0], b_low[1]);
     part_middle <= part_product(operand_a[2], operand_a[3], b_middle[0], b_middle[1]);
     part_high <= high_product[27:0];
@@ -306,7 +312,7 @@ module cru_smoother (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge work_clk) begin
     if (operand_load) begin
       for (k = 0; k < 6; k = k + 1) begin
         operand_a[k] <= operand_a_next;
@@ -318,14 +324,14 @@ module cru_smoother (
   end
 
   // predictions from the first product
-  always @(posedge clk) begin
+  always @(posedge work_clk) begin
     if (step == 4'd3) begin
       predicted <= ((mode == FORWARD) ? phase_prev : phase_next) + product_wrapped;
     end
   end
 
   // forward pass
-  always @(posedge clk) begin
+  always @(posedge work_clk) begin
     if (mode == FORWARD) begin
       if (step == 4'd4) begin
         innovation <= error_now;
@@ -336,7 +342,7 @@ module cru_smoother (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge work_clk) begin
     if (reset) begin
       phase_prev <= 32'd0;
       frequency_prev <= 32'd0;
@@ -382,7 +388,7 @@ module cru_smoother (
   end
 
   // backward pass
-  always @(posedge clk) begin
+  always @(posedge work_clk) begin
     if (mode == BACKWARD) begin
       if (step == 4'd1) begin
         used_next <= {8{next_valid & (interval_next <= 13'd2072)}};
@@ -420,7 +426,7 @@ module cru_smoother (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge work_clk) begin
     if (reset) begin
       carry_valid <= 4'd0;
       track_valid <= 1'b0;

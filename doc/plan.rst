@@ -474,12 +474,12 @@ between one frame's last read and the next one's first.
                                                                                 ``R - 87``
    ``u_work_gate``             ``cru_smoother``, except its measurement         as ``u_record_gate``  ``s + 39``
                                interval counter
-   ``u_delay.bank[b].``        delay-line bank ``b``, ``b`` = 0 to 9            ``n`` with ``P(n-1)`` ``n`` with
-   ``u_bank_gate``                                                              in ``256 b`` to       ``P(n-1)`` =
-                                                                                ``256 b + 255`` or    ``256 b``
-                                                                                ``256 (b - 1)`` to
-                                                                                ``256 (b - 1) +
-                                                                                255``, modulo 2,560
+   ``u_delay.bank[b].``        delay-line bank ``b``, ``b`` = 0 to 9            write: ``s + 2`` to   ``s + 2``
+   ``u_bank_gate``                                                              ``s + k + 1``;
+                                                                                read: ``R + 1`` to
+                                                                                ``R + k``; only while
+                                                                                ``b`` is the write or
+                                                                                read bank
    all 25                      (core reset)                                     ``r + 4`` to
                                                                                 ``r' + 3``
    all 25                      (``scan_en`` high in cycle ``n - 1``)            ``n``
@@ -515,14 +515,20 @@ between one frame's last read and the next one's first.
   pass goes first when both wait), so the windows of both then join into one
   that ends up to 15 edges later. The measurement interval counter counts
   every cycle and stays on the free clock.
-* Bank ``b``'s gate passes the edges at which the bank is the write bank or the
-  read bank, which is when its chip enable is high. ``P(c)`` is the delay-line
-  position in cycle ``c``: 0 in reset and in cycle ``r' + 2``, then one more
-  every cycle, modulo 2,560, so ``P(n - 1) = (n - r' - 3) mod 2,560``. The
-  write bank is ``P div 256`` and the read bank the next one, modulo 10, so each
-  bank passes two runs of 256 edges in every 2,560. A bank whose gate is closed
-  keeps its read data, which the read select no longer takes. Before the first
-  core reset the position is unknown.
+* A bank's gate passes the edges at which the bank writes a frame word or
+  reads one, and no edge for a word outside a frame, which is never read. A
+  frame of ``k`` words accepted in input cycle ``s`` is written at edges
+  ``s + 2`` to ``s + k + 1``, and a frame that is read (16 words or more) is
+  read at edges ``R + 1`` to ``R + k``. The write goes to the write bank and the
+  read to the read bank of the position in the cycle before the edge.
+  ``P(c)`` is the delay-line position in cycle ``c``: 0 in reset and in cycle
+  ``r' + 2``, then one more every cycle, modulo 2,560, so
+  ``P(n - 1) = (n - r' - 3) mod 2,560``. The write bank is ``P div 256`` and the
+  read bank the next one, modulo 10. A bank whose gate is closed keeps its read
+  data, so outside frames the read word repeats an older word instead of
+  zero. No output changes, because the distances are forced to zero there.
+  Before the first core reset the position is
+  unknown.
 * Every gate is open in every cycle while ``scan_en`` is high, whatever its
   enable: ``scan_en`` high through the low phase of cycle ``n - 1`` opens edge
   ``n``, and the gate follows its enable again from the first edge after

@@ -102,6 +102,7 @@ module cru #(
   // input side and records
   wire frame_error;
   wire [63:0] write_data;
+  wire write_valid;
   wire [11:0] position;
   wire pilot_start;
   wire [63:0] pilot_data;
@@ -183,6 +184,7 @@ module cru #(
     .frame_accepted(frame_accepted),
     .frame_error(frame_error),
     .write_data(write_data),
+    .write_valid(write_valid),
     .pilot_start(pilot_start),
     .pilot_data(pilot_data),
     .pilot_done(pilot_done),
@@ -280,6 +282,8 @@ module cru #(
     .clk(clk_core),
     .reset(reset),
     .scan_en(scan_en),
+    .write_valid(write_valid),
+    .read_valid(rd_valid),
     .write_data(write_data),
     .position(position),
     .read_data(read_data)

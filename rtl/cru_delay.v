@@ -2,6 +2,8 @@ module cru_delay (
   input clk,
   input reset,
   input scan_en,
+  input write_valid,
+  input read_valid,
   input [63:0] write_data,
   output [11:0] position,
   output [63:0] read_data
@@ -13,9 +15,8 @@ module cru_delay (
   reg [9:0] write_bank;
   reg [9:0] read_bank;
   reg [9:0] read_bank_late [0:3];
-  reg [9:0] clock_enable;
-  wire [9:0] write_bank_next;
-  wire [9:0] read_bank_next;
+  reg [9:0] clock_reset;
+  wire [9:0] clock_enable;
   wire [9:0] bank_clk;
   reg [63:0] read_word;
   wire [9:0] bank_enable;
@@ -28,30 +29,36 @@ module cru_delay (
   assign last_word = &count[7:0];
 
   // cycle counter and bank selects
-  assign write_bank_next = reset ? 10'b0000000001 : last_word ? {write_bank[8:0], write_bank[9]} : write_bank;
-  assign read_bank_next = reset ? 10'b0000000010 : last_word ? {read_bank[8:0], read_bank[9]} : read_bank;
-
   always @(posedge clk) begin
     if (reset) begin
       count <= 12'd0;
-    end else if (count == 12'd2559) begin
-      count <= 12'd0;
+      write_bank <= 10'b0000000001;
+      read_bank <= 10'b0000000010;
     end else begin
-      count <= count + 12'd1;
+      if (count == 12'd2559) begin
+        count <= 12'd0;
+      end else begin
+        count <= count + 12'd1;
+      end
+      if (last_word) begin
+        write_bank <= {write_bank[8:0], write_bank[9]};
+        read_bank <= {read_bank[8:0], read_bank[9]};
+      end
     end
-    write_bank <= write_bank_next;
-    read_bank <= read_bank_next;
   end
 
   assign bank_enable = write_bank | read_bank;
 
-  // bank clock gates: only the write bank and the read bank take edges
-  // The macro model charges its clock pin at every edge, enabled or not, so the
-  // eight idle banks are kept off the clock. clock_enable equals bank_enable,
-  // and is also high in reset like the other gates' enables; scan_en opens them.
+  // bank clock gates
+  // The macro model charges its clock pin at every edge, enabled or not, so a
+  // bank takes an edge only for a frame word that it writes or reads. A word
+  // outside a frame is never read, so it need not be written. In reset every
+  // gate is open, one register behind reset as for the other gates.
   always @(posedge clk) begin
-    clock_enable <= {10{reset}} | write_bank_next | read_bank_next;
+    clock_reset <= {10{reset}};
   end
+
+  assign clock_enable = clock_reset | write_bank & {10{write_valid}} | read_bank & {10{read_valid}};
 
   // banks
   genvar b;

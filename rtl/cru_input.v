@@ -16,6 +16,7 @@ module cru_input (
   output frame_accepted,
   output frame_error,
   output [63:0] write_data,
+  output write_valid,
   output reg pilot_start,
   output reg [63:0] pilot_data,
 
@@ -85,6 +86,7 @@ module cru_input (
   assign frame_accepted = accept;
   assign frame_error = (sof_seen & ~spacing_met) | (frame_open & ~valid_port);
   assign write_data = {64{in_frame}} & data_port;
+  assign write_valid = in_frame;
 
   always @(posedge clk) begin
     if (reset) begin

@@ -174,6 +174,11 @@ says = "FAIL lib: eq_sof setup to clk_core (data rise) at the second point is 26
 needs = ["build/layout/final.def", "build/handoff/cru.lef", "build/handoff/cru_ss.lib", "build/handoff/cru_ff.lib", "build/handoff/cru_model_ss.sdc", "build/handoff/cru_model_ff.sdc", "build/handoff/cru_ss.spef", "build/handoff/cru_ff.spef"]
 release = true
 
+# release 1.2's power recovery, on the unchanged workload run at TT
+[[goal]]
+figure = "power_mw"
+max = 85
+
 # Release 1.2 is a drop-in for release 1.1: its abstract equals 1.1's.
 [[rebuilt]]
 committed = "views/release_1.1/cru.lef"

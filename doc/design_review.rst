@@ -7,8 +7,9 @@ they showed, its severity, the fix now in the specification (doc/plan.rst and
 doc/interface.rst), and the test or run that covers it. Runs are the
 testbench runs (``test=NAME``), the reference model's unit tests
 (``model/test_model.py``) and the sign-off and project checks. A second
-reading of the plan added rows S1 to S5, and a reading of the signed-off
-layout and its hand-off added rows C1 to C4.
+reading of the plan added rows S1 to S5, a reading of the signed-off
+layout and its hand-off added rows C1 to C4, and a reading of release 1.1's
+power report added row P1.
 
 .. table:: Findings
 
@@ -89,7 +90,17 @@ layout and its hand-off added rows C1 to C4.
    C4    the constraints source a script outside      medium    standalone SDC for each mode and corner,    slack of every port group equal with
          the repository, which a top level cannot               port delays written out as numbers from     either SDC (``make handoff``)
          read                                                   the routed database
+   P1    every SRAM is charged at every ``clk_core``  medium    a clock gate for each bank, open only for   power check on the workload run with the
+         edge: its Liberty gives the clock pin an               a frame word that the bank writes or        goal of at most 85 mW (release 1.2, run
+         energy with no ``when`` condition, so the              reads; the frame records and the smoother   9); gate bench windows of the 25 gates;
+         eight idle banks take about 29 of release              behind two gates opened by their frame      every run of the locked bench bit-exact
+         1.1's 116.8 mW                                         work (plan, Clock gate windows)
    ====  ===========================================  ========  ==========================================  ==========================================
+
+Release 1.2 puts the smoother behind a gate, which R7's fix had left ungated.
+The work gate is open in reset and for the edge that clears each of the
+smoother's result pulses, so no stale pulse or state can remain when it
+closes.
 
 The reviewers also raised the tie rule of the select and the window span
 (fixed in the plan), the insertion-delay margin (about 360 ps estimated against

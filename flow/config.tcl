@@ -64,6 +64,8 @@ set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # floorplan
 set utilization 0.63
 set aspect_ratio 1.5
+# the outline is frozen at release 1.0's, whatever the netlist now adds
+set core_size {218.592 145.800}
 set core_margin 2.16
 set channel_width 4.0
 # back to back, a macro's wide M4 supply pins need 72 nm to the next one's obstruction

@@ -46,6 +46,10 @@ puts [format "  core at %.0f%%             %9.1f um2" [expr {100 * $utilization}
 puts [format "  core %.3f x %.3f um (%.3f:1), %.1f um2 after snapping to sites and rows" \
     $core_width $core_height [expr {$core_width / $core_height}] [expr {$core_width * $core_height}]]
 
+lassign $core_size core_width core_height
+puts [format "  frozen core %.3f x %.3f um, %.1f%% of it used" \
+    $core_width $core_height [expr {100 * $total_area / ($core_width * $core_height)}]]
+
 set core_x $core_margin
 set core_y $core_margin
 set core_right [expr {$core_x + $core_width}]

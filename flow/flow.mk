@@ -174,7 +174,7 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/manifest.py
 views: $(addprefix $(HANDOFF_DIR)/,cru.lef cru_ss.lib cru_ff.lib)
 
 # the committed copies, which sign-off compares with a new build
-VIEWS_DIR ?= views/release_1.0
+VIEWS_DIR ?= views
 update-views: views
 	cp $(addprefix $(HANDOFF_DIR)/,cru.lef cru_ss.lib cru_ff.lib) $(VIEWS_DIR)/
 

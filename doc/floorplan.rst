@@ -88,41 +88,51 @@ it with SLVT buffers on M5 wiring down to the sinks, with the skew bounded at
 30 ps. The clock gates stand at lane-group level: one gate for each of the ten
 lane groups (two test phases each, lanes and windows), one for the spine
 (symbol pipeline, coarse derotation, select and slip), one for the rotator and
-one for the pilot estimator. The SRAM clock pins are taken off the net before
-the tree is built and hung on the register tree afterwards, so that the
-macros are not balanced on a tree of their own. The insertion delay cap of
+one for the pilot estimator. Release 1.2 adds a gate for the frame records,
+one for the smoother and one in front of each SRAM's clock pin. Each bank
+gate is a sink of the register tree and drives its macro through one buffer,
+so the macros are not balanced on a tree of their own. The insertion delay cap of
 380 ps is the tree's main constraint. ``cfg_clk`` gets its own small tree.
 
-The counts below come from the routed netlist of run 5
-(``build/layout/cru_final.v``), tracing each gate's ``GCLK`` through the tree
-buffers to register clock pins. The shares are of all 18,297 flip-flops.
+The counts below come from the routed netlist of run 9 (release 1.2,
+``build/layout/cru_final.v``), tracing each gate's ``GCLK`` through the tree
+buffers to register and macro clock pins. The shares are of all 18,309
+flip-flops.
 
-.. table:: Clock gates and the registers behind them (routed netlist, run 5)
+.. table:: Clock gates and the registers behind them (routed netlist, run 9)
 
-   =============================  ================================================  ==========  =======  ===========
-   gate instance                  registers behind it                               flip-flops  share    tree
-                                                                                                         buffers
-   =============================  ================================================  ==========  =======  ===========
-   ``output_gate[g].u_gate``,     lane group ``g``: ``u_window`` (832),             1,016 each  5.55%    27 to 48
-   ``g`` = 0 to 9                 ``u_lane_early`` (92) and ``u_lane_late`` (92)                each
-                                  of test phases ``2g`` and ``2g + 1``
-   ``output_gate[10].u_gate``     spine: ``symbol_line`` (1,280), ``u_coarse``      2,905       15.88%   106
-                                  (876), ``u_select`` (326), ``coarse_line``
-                                  (320), ``u_slip`` (103)
-   ``output_gate[11].u_gate``     ``u_rotator``                                     1,346       7.36%    64
-   ``u_pilot_gate``               ``u_pilot``                                       362         1.98%    10
-   all 13 gates                                                                     14,773      80.74%
-   ungated ``clk_core``           ``u_input`` with the port registers (1,329),      3,306       18.07%
-                                  ``u_smoother`` (1,166), core side of ``u_cfg``
-                                  (332), ``u_delay`` (136), ``u_interp`` (114),
-                                  control pipeline, output registers, gate
-                                  enables and ``u_core_sync`` (229)
-   ``cfg_clk``                    register side of ``u_cfg`` (216),                 218         1.19%
-                                  ``u_cfg_sync`` (2)
-   =============================  ================================================  ==========  =======  ===========
+   ================================  ================================================  ==========  =======  ===========
+   gate instance                     registers behind it                               flip-flops  share    tree
+                                                                                                            buffers
+   ================================  ================================================  ==========  =======  ===========
+   ``output_gate[g].u_gate``,        lane group ``g``: ``u_window`` (832),             1,016 each  5.55%    27 to 58
+   ``g`` = 0 to 9                    ``u_lane_early`` (92) and ``u_lane_late`` (92)                each
+                                     of test phases ``2g`` and ``2g + 1``
+   ``output_gate[10].u_gate``        spine: ``symbol_line`` (1,280), ``u_coarse``      2,905       15.87%   120
+                                     (876), ``u_select`` (326), ``coarse_line``
+                                     (320), ``u_slip`` (103)
+   ``output_gate[11].u_gate``        ``u_rotator``                                     1,346       7.35%    73
+   ``u_pilot_gate``                  ``u_pilot``                                       362         1.98%    10
+   ``u_record_gate``                 frame records and measurement gain of             908         4.96%    26
+                                     ``u_input``
+   ``u_work_gate``                   ``u_smoother`` but its interval counter           1,152       6.29%    73
+   ``u_delay.bank[b].u_bank_gate``,  the clock pin of SRAM ``b``                       0           0        1 each
+   ``b`` = 0 to 9
+   all 25 gates                                                                        16,833      91.94%
+   ungated ``clk_core``              port registers, record lengths and valid bits,    1,258       6.87%
+                                     read-side framing of ``u_input``, core side of
+                                     ``u_cfg``, ``u_delay``, ``u_interp``, the
+                                     smoother's interval counter, control pipeline,
+                                     output registers, gate enables, ``u_core_sync``
+   ``cfg_clk``                       register side of ``u_cfg`` (216),                 218         1.19%
+                                     ``u_cfg_sync`` (2)
+   ================================  ================================================  ==========  =======  ===========
 
 The ten lane groups hold 55.5% of the flip-flops, so the output-side gates
-together stop 78.8% of them between frames.
+together stop 78.8% of them between frames. Releases 1.0 and 1.1 took the
+SRAM clock pins off the net before the tree was built and hung them on
+ungated leaves afterwards. The clock stage still does that for a macro that
+has no gate of its own.
 
 Scan
 ----

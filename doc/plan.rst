@@ -410,14 +410,26 @@ asynchronous) drives only the register side of ``cru_cfg``.
 
 Clock gates (``cru_clock_gate``, test enable on ``scan_en``) stop the coarse
 derotator, the search array and the rotator when no frame is in flight, and
-the pilot estimator between pilot blocks. Each enable is registered. The
-output-side enable is on during reset and for 48 cycles after the last
-in-frame symbol is read, which drains the pipeline and fills every window
-history with zeros. The pilot enable opens on the registered accepted
-``eq_sof`` and closes when its measurement is handed over. The port
-registers, the frame records, the smoother and the output valid and frame
-start registers run on the ungated clock. The cycles in which each gate is
-open are fixed below (Clock gate windows).
+the pilot estimator between pilot blocks. Each of these enables is
+registered. The output-side enable is on during reset and for 48 cycles after
+the last in-frame symbol is read, which drains the pipeline and fills every
+window history with zeros. The pilot enable opens on the registered accepted
+``eq_sof`` and closes when its measurement is handed over.
+
+Release 1.2 adds twelve gates for power. In release 1.1's power check
+(116.8 mW on the workload run at TT) the SRAMs took 62.7 mW, because the
+macro's Liberty charges its clock pin at every edge whether ``ce_in`` is high
+or not (3.63 mW an instance at 741 ps), and 3,306 registers on the free clock
+took 5.7 mW although most of them change a few times a frame. Each bank now
+has its own gate, open only for a frame word that the bank writes or reads.
+The frame records of ``cru_input`` and the smoother have two gates with one
+enable, set by the frame work (an acceptance, the pilot hand-off, a
+measurement, a deadline job and the smoother's passes). These enables are
+combinational from registers, with a registered reset term. The port
+registers, the record lengths and valid bits, the read-side framing, the
+configuration, the smoother's measurement interval counter and the output
+valid and frame start registers stay on the free clock. The cycles in which
+each gate is open are fixed below (Clock gate windows).
 
 There are no asynchronous resets, because the kit's scan flip-flops have none.
 Each reset port is sampled by a two-stage ``cru_sync`` in its own domain. Data

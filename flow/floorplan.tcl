@@ -134,32 +134,60 @@ $partial setMaxDensity [expr {100.0 * $hold_band_density}]
 puts [format "floorplan: hold band %.2f um above the row at %.0f%% (%d inputs x %d buffers x %.4f um2 = %.1f um2)" \
     $band [expr {100 * $hold_band_density}] [expr {[llength $macros] * $inputs}] $hold_buffers_per_input $buffer_area $hold_area]
 
-# pins: eq_ west, dm_ east, the rest north, clk_core in the middle of the north edge
-set names [lmap bterm [$block getBTerms] {$bterm getName}]
-proc ports {pattern} { lsearch -all -inline -glob $::names $pattern }
-set side_low [format %.2f [expr {$row_top + $band + 2}]]
-set side_high [format %.2f [expr {$core_top - 2}]]
-set die_width [expr {$core_right + $core_margin}]
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [ports eq_*] -region left:$side_low-$side_high
-set_io_pin_constraint -pin_names [ports dm_*] -region right:$side_low-$side_high
-set_io_pin_constraint -pin_names {clk_core} -region top:[expr {$middle - 1}]-[expr {$middle + 1}]
-set_io_pin_constraint -pin_names [concat [ports cfg_*] cfg_clk rst_cfg_n] \
-    -region top:[expr {$core_x + 2}]-[expr {$middle * 0.8}]
-set_io_pin_constraint -pin_names [concat [ports st_*] rst_core_n scan_en] \
-    -region top:[expr {$middle + 4}]-[expr {$core_right - 2}]
+# pins: a drop-in takes every pin from the abstract that it replaces
+if {$pin_abstract ne ""} {
+    set lef [open $pin_abstract]
+    set pin ""
+    set placed 0
+    foreach line [split [read $lef] \n] {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            # supply pins are the grid's, drawn later
+            set bterm [$block findBTerm $pin]
+            if {$bterm eq "NULL" || [$bterm getSigType] in {POWER GROUND}} { set pin "" }
+            continue
+        }
+        if {$pin ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} continue
+        if {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+                -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+            incr placed
+            set pin ""
+        }
+    }
+    close $lef
+    set ports [llength [lsearch -all -not -inline -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+    if {$placed != $ports} {
+        error "floorplan: $placed pins in $pin_abstract for $ports ports"
+    }
+    puts "floorplan: $placed pins placed as in $pin_abstract"
+} else {
+    # eq_ west, dm_ east, the rest north, clk_core in the middle of the north edge
+    set names [lmap bterm [$block getBTerms] {$bterm getName}]
+    proc ports {pattern} { lsearch -all -inline -glob $::names $pattern }
+    set side_low [format %.2f [expr {$row_top + $band + 2}]]
+    set side_high [format %.2f [expr {$core_top - 2}]]
+    set die_width [expr {$core_right + $core_margin}]
+    set middle [expr {$die_width / 2}]
+    set_io_pin_constraint -pin_names [ports eq_*] -region left:$side_low-$side_high
+    set_io_pin_constraint -pin_names [ports dm_*] -region right:$side_low-$side_high
+    set_io_pin_constraint -pin_names {clk_core} -region top:[expr {$middle - 1}]-[expr {$middle + 1}]
+    set_io_pin_constraint -pin_names [concat [ports cfg_*] cfg_clk rst_cfg_n] \
+        -region top:[expr {$core_x + 2}]-[expr {$middle * 0.8}]
+    set_io_pin_constraint -pin_names [concat [ports st_*] rst_core_n scan_en] \
+        -region top:[expr {$middle + 4}]-[expr {$core_right - 2}]
 
-# scan pins above their chains: core chains in columns west to east, the cfg chain with cfg_
-set step [expr {$core_width / $scan_chains_core}]
-for {set index 0} {$index < $scan_chains_core} {incr index} {
-    set x [expr {$core_x + ($index + 0.5) * $step}]
-    if {abs($x - $middle) < 3} { set x [expr {$middle + 3}] }
-    set_io_pin_constraint -pin_names [list scan_in\[$index\] scan_out\[$index\]] \
-        -region top:[format %.2f [expr {$x - 2}]]-[format %.2f [expr {$x + 2}]]
+    # scan pins above their chains: core chains in columns west to east, the cfg chain with cfg_
+    set step [expr {$core_width / $scan_chains_core}]
+    for {set index 0} {$index < $scan_chains_core} {incr index} {
+        set x [expr {$core_x + ($index + 0.5) * $step}]
+        if {abs($x - $middle) < 3} { set x [expr {$middle + 3}] }
+        set_io_pin_constraint -pin_names [list scan_in\[$index\] scan_out\[$index\]] \
+            -region top:[format %.2f [expr {$x - 2}]]-[format %.2f [expr {$x + 2}]]
+    }
+    set_io_pin_constraint -pin_names [list scan_in\[$scan_chain_cfg\] scan_out\[$scan_chain_cfg\]] \
+        -region top:[expr {$core_x + 2}]-[expr {$middle * 0.8}]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
-set_io_pin_constraint -pin_names [list scan_in\[$scan_chain_cfg\] scan_out\[$scan_chain_cfg\]] \
-    -region top:[expr {$core_x + 2}]-[expr {$middle * 0.8}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # taps; rows in the channels are cut by the halo
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

@@ -4,7 +4,8 @@ LAYOUT_DIR ?= build/layout
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 ECO_EDITS ?=
-export SYNTH_NETLIST FLOW_SDC LAYOUT_DIR OPENROAD PYTHON_EXE ECO_EDITS PNR_HOOKS
+PIN_ABSTRACT ?= views/release_1.1/cru.lef
+export SYNTH_NETLIST FLOW_SDC LAYOUT_DIR OPENROAD PYTHON_EXE ECO_EDITS PNR_HOOKS PIN_ABSTRACT
 
 LAYOUT_STAGES = floorplan place cts route eco finish
 LAYOUT_LOGS = $(LAYOUT_DIR)/logs
@@ -30,7 +31,7 @@ $(LAYOUT_DIR)/$(3).odb: $(STAMPS)/layout_$(1).sha
 	$$(call layout_stage,$(1))
 endef
 
-$(eval $(call layout_inputs,floorplan,$(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl,floorplan))
+$(eval $(call layout_inputs,floorplan,$(SYNTH_NETLIST) $(FLOW_SDC) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(PIN_ABSTRACT),floorplan))
 $(eval $(call layout_inputs,place,$(LAYOUT_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl,place))
 $(eval $(call layout_inputs,cts,$(LAYOUT_DIR)/place.odb flow/cts.tcl,cts))
 $(eval $(call layout_inputs,route,$(LAYOUT_DIR)/cts.odb flow/route.tcl,route))

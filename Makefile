@@ -76,6 +76,25 @@ $(BUILD)/bench/pass: $(STAMPS)/bench.sha
 
 bench: $(BUILD)/bench/pass
 
+# gate bench: a copy of the locked testbench whose gate table knows every clock gate
+GATE_BENCH = $(BUILD)/gate_bench/cru_tb.sv
+GATE_TABLE = tb/gate_table.patch
+GATE_PATCH = patch -s -F 0 -p1 -r -
+
+$(STAMPS)/gate_bench.sha: FORCE
+	$(call content_stamp,tb/cru_tb.sv $(GATE_TABLE),$(GATE_PATCH))
+
+# patch writes to its standard output, because it will not create a file
+# under a build folder that is a link. A hunk that no longer applies fails
+# the target and leaves no copy.
+$(GATE_BENCH): $(STAMPS)/gate_bench.sha
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(GATE_PATCH) -o - tb/cru_tb.sv < $(GATE_TABLE) > $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+gate-bench: $(GATE_BENCH)
+
 # lint
 $(STAMPS)/lint.sha: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SIM_MODELS),$(SYNTH_VERSION) $(LINT_COMMAND))
@@ -158,7 +177,7 @@ check-flow: $(LAYOUT_DIR)/final.odb
 signoff-early: $(LAYOUT_DIR)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
 
-signoff-function:
+signoff-function: $(GATE_BENCH)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
 # every landing: function, the flow through detailed routing and its checks
@@ -167,12 +186,12 @@ ci: signoff-function
 	$(MAKE) signoff-early check-floorplan check-flow equiv-final
 
 # the whole sign-off from the sources
-signoff: synth finish handoff
+signoff: synth finish handoff $(GATE_BENCH)
 	$(MAKE) equiv-final check-flow project-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cru
 
 FORCE:
 
-.PHONY: all synth equiv equiv-final bench lint check-flow signoff-early signoff-function ci signoff FORCE \
+.PHONY: all synth equiv equiv-final bench gate-bench lint check-flow signoff-early signoff-function ci signoff FORCE \
     check-slvt check-fanout stage-fill check-insertion xcheck scan-shift project-checks \
     check-abstract check-abstract-slow check-abstract-fast

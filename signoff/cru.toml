@@ -21,11 +21,16 @@ model = ["sim/fakeram_256x64.v"]
 
 # The gate bench is the main bench with a probe bound into every clock gate
 # cell. The main bench may not reach inside the design, and the gating shows
-# at no port, so the gate windows of the plan are checked here.
+# at no port, so the gate windows of the plan are checked here. Its copy of
+# the main bench has the gate table of all 25 gates (make gate-bench). The
+# pilots run holds a forward pass behind a backward pass and resets the core
+# while a frame is in the delay line, and the slip run holds a backward pass
+# behind a forward pass.
 [[extra_bench]]
 top = "cru_tb"
-files = ["tb/cru_tb.sv", "tb/cru_gate_probes.sv"]
-plusargs = ["+test=gaps +gate_checks", "+test=framing +gate_checks", "+test=reset_core +gate_checks"]
+files = ["build/gate_bench/cru_tb.sv", "tb/cru_gate_probes.sv"]
+plusargs = ["+test=gaps +gate_checks", "+test=framing +gate_checks", "+test=reset_core +gate_checks",
+            "+test=pilots +gate_checks", "+test=slip +gate_checks"]
 
 [[inserted]]
 hold = { scan_en = 0 }

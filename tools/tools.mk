@@ -46,20 +46,25 @@ SIM = poppy sim --threads $(THREADS) --seed 1
 SIM_VERSION = $(shell poppy --version)
 SIM_TIMEOUT_S = 900
 
-# $(1): folder; runs each plusargs entry of the bench from the project's root
+BENCH_RUNS = $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")'
+
+# $(1): folder, $(2): command that prints the plusargs of one run a line (default: the
+# bench's runs), $(3): sources (default: the bench's); runs from the project's root, and
+# shows the first error of a failing run
 define run_bench
 	@rm -rf $(1) && mkdir -p $(1)
-	@$(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' > $(1)/runs.txt
+	@$(or $(2),$(BENCH_RUNS)) > $(1)/runs.txt
 	@failed=0; while read -r args; do \
 	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g; s/[^A-Za-z0-9=,._-]/_/g'); \
-	    timeout $(SIM_TIMEOUT_S) $(SIM) --cache $(1)/cache --top $(BENCH_TOP) $(BENCH_SOURCES) \
+	    timeout $(SIM_TIMEOUT_S) $(SIM) --cache $(1)/cache --top $(BENCH_TOP) $(or $(3),$(BENCH_SOURCES)) \
 	        $$args +period_ns=$(PERIOD_NS) < /dev/null > $(1)/$$name.log 2>&1; \
 	    code=$$?; \
 	    if [ $$code -eq 0 ] && [ "$$(tail -n 1 $(1)/$$name.log)" = "BENCH PASS" ] \
 	        && ! grep -q "BENCH FAIL" $(1)/$$name.log; then \
 	        echo "bench $$name: pass"; \
 	    else \
-	        echo "bench $$name: FAIL (exit $$code, log $(1)/$$name.log)"; tail -5 $(1)/$$name.log; failed=1; \
+	        echo "bench $$name: FAIL (exit $$code, log $(1)/$$name.log)"; \
+	        grep -m 1 -E '^(ERROR|MISMATCH) ' $(1)/$$name.log; tail -5 $(1)/$$name.log; failed=1; \
 	    fi; \
 	done < $(1)/runs.txt; \
 	[ -s $(1)/runs.txt ] && [ $$failed -eq 0 ]

@@ -95,6 +95,20 @@ $(GATE_BENCH): $(STAMPS)/gate_bench.sha
 
 gate-bench: $(GATE_BENCH)
 
+# gate bench, every run of the sign-off configuration's extra bench
+GATE_BENCH_SOURCES = $(SIM_MODELS) $(RTL_FILES) $(GATE_BENCH) tb/cru_gate_probes.sv
+GATE_RUNS = $(PYTHON) -c 'import tomllib; print(*tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"][0]["plusargs"], sep="\n")'
+
+$(STAMPS)/gate_checks.sha: FORCE $(GATE_BENCH)
+	$(call content_stamp,$(SIGNOFF_CONFIG) $(GATE_BENCH_SOURCES) $(shell find $(BENCH_DATA) -type f | sort),$(SIM_VERSION) $(SIM))
+
+$(BUILD)/gate_bench/pass: $(STAMPS)/gate_checks.sha
+	@rm -f $@
+	$(call run_bench,$(BUILD)/gate_bench/runs,$(GATE_RUNS),$(GATE_BENCH_SOURCES))
+	@touch $@
+
+gate-checks: $(BUILD)/gate_bench/pass
+
 # lint
 $(STAMPS)/lint.sha: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SIM_MODELS),$(SYNTH_VERSION) $(LINT_COMMAND))
@@ -192,6 +206,6 @@ signoff: synth finish handoff $(GATE_BENCH)
 
 FORCE:
 
-.PHONY: all synth equiv equiv-final bench gate-bench lint check-flow signoff-early signoff-function ci signoff FORCE \
+.PHONY: all synth equiv equiv-final bench gate-bench gate-checks lint check-flow signoff-early signoff-function ci signoff FORCE \
     check-slvt check-fanout stage-fill check-insertion xcheck scan-shift project-checks \
     check-abstract check-abstract-slow check-abstract-fast

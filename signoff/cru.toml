@@ -118,6 +118,33 @@ patch = "tests/faults/dm_valid_from_sof.patch"
 command = "make xcheck"
 says = "ERROR: tests/xcheck_tb.sv:282: unknown control outputs after reset"
 
+# The sign-off command runs the gate bench only for coverage and mutants,
+# where a failing run is an error and not a failed item. The gate faults are
+# therefore caught by the gate bench's own target.
+[[fault]]
+name = "bank_gate_open"
+patch = "tests/faults/bank_gate_open.patch"
+command = "make gate-checks"
+says = "ERROR cycle 132: clock gate u_delay.bank[3].u_bank_gate (delay-line bank 3) passed an edge at delay-line position 1, where the bank is neither written nor read (no core reset, scan_en low)"
+
+[[fault]]
+name = "bank_gate_late"
+patch = "tests/faults/bank_gate_late.patch"
+command = "make gate-checks"
+says = "ERROR cycle 132: clock gate u_delay.bank[9].u_bank_gate (delay-line bank 9) passed an edge at delay-line position 1, where the bank is neither written nor read (no core reset, scan_en low)"
+
+[[fault]]
+name = "bank_gate_early"
+patch = "tests/faults/bank_gate_early.patch"
+command = "make gate-checks"
+says = "ERROR cycle 132: clock gate u_delay.bank[0].u_bank_gate (delay-line bank 0) passed no edge, but delay-line position 1 makes bank 0 the write bank"
+
+[[fault]]
+name = "work_without_job"
+patch = "tests/faults/work_without_job.patch"
+command = "make gate-checks"
+says = "ERROR cycle 2523: clock gate u_record_gate (frame records and measurement gain) passed no edge, but the deadline of the frame from cycle 320 starts its backward pass, which keeps it open from cycle 2523 to 2538"
+
 [[fault]]
 name = "scan_si_removed"
 build = "openroad -threads 1 -exit -no_splash tests/faults/scan_si_removed.tcl"

@@ -163,12 +163,21 @@ gated clocks themselves. It is the testbench compiled with
 the kit's clock gate ``ICGx2_ASAP7_75t_L``. Each probe enrolls under its
 instance name and counts the rising edges of ``GCLK``. The main bench may not
 reach inside the design and also runs on the netlists, so it compiles without
-the probes, and there the gate checks print that they did not run. The gate
-bench is an extra bench of the sign-off configuration with the runs ``gaps``,
-``framing`` and ``reset_core`` and the plusarg ``+gate_checks``, under which a
-run fails unless all 13 gates (ten lane groups, spine, rotator, pilot
-estimator) enroll. The names are found also when the RTL is flattened, as in
-the mutant check. In every cycle from four cycles after the first core reset,
+the probes, and there the gate checks print that they did not run.
+
+The testbench is locked, and its gate table holds the 13 gates of release
+1.1. The gate bench therefore compiles ``build/gate_bench/cru_tb.sv``, which
+``make gate-bench`` writes from ``tb/cru_tb.sv`` and ``tb/gate_table.patch``
+whenever the content of either changes. The patch adds the record gate, the
+work gate and the ten bank gates to the table and changes nothing else.
+``make signoff-function``, ``ci`` and ``signoff`` make the copy before the
+sign-off command runs. The gate bench is an extra bench of the sign-off
+configuration with the runs ``gaps``, ``framing``, ``reset_core``, ``pilots``
+and ``slip`` and the plusarg ``+gate_checks``, under which a run fails unless
+all 25 gates (ten lane groups, spine, rotator, pilot estimator, record, work
+and ten banks) enroll. The names are found also when the RTL is flattened, as
+in the mutant check. ``make gate-checks`` runs the same five runs in the
+simulator. In every cycle from four cycles after the first core reset,
 each gate is compared with the windows of the plan (Clock gate windows),
 predicted from the inputs and resets that the bench drives and the latency of
 2,305 cycles from an accepted input to its read:
@@ -178,9 +187,23 @@ predicted from the inputs and resets that the bench drives and the latency of
 * it passes every edge of its window, from the first, which the plan puts no
   later than the first edge at which its units take the frame
   (``R + 2`` against ``R + 3`` for the spine, ``R + 6`` for the lane groups,
-  ``R + 23`` for the rotator, ``s + 3`` for the pilot estimator), and every
-  edge of a core reset;
+  ``R + 23`` for the rotator, ``s + 3`` for the pilot estimator, ``s + 2``
+  and ``s + 39`` for the record and work gates, both opened at ``s + 2``, and
+  the first edge of a bank's write run), and every edge of a core reset;
 * it passes every edge while ``scan_en`` is high, and never two in a cycle.
+
+The record and work gates share one window. It holds ``s + 2`` and ``s + 3``
+for every accepted ``eq_sof`` and both smoother passes for a frame of at
+least 16 words. A core reset ends the passes of the frames before it. Where a
+forward pass meets the backward pass of an earlier frame, one of the two
+waits, so the 15 edges after the joined window are not judged. The ``pilots``
+run holds the forward pass of the frame from cycle 21,026 behind the backward
+pass of the frame from cycle 18,856, and the gates stay open until 8 edges
+after the later of the two windows. The ``slip`` run holds the backward pass
+of the frame from cycle 1,370 behind the forward pass of the frame from cycle
+3,528, and the gates stay open 3 edges longer. A bank gate is judged from the delay-line position counted from
+the last core reset, open for its read run and its write run and closed for
+the other eight runs of 256 cycles.
 
 The edges between a core reset's fall and its taking effect, and frames whose
 acceptance after a reset the bench cannot predict, are not judged. Every run
@@ -188,7 +211,10 @@ except ``workload``, whose activity the power check uses, ends with 8 cycles
 of ``scan_en`` high once all gates are closed and every output has been
 compared. Output and register-port checks stop there, because on a netlist
 ``scan_en`` shifts the scan chains. A run of the gate bench prints how many
-frame openings and gate-cycles it judged, and fails if it judged none.
+frame openings and gate-cycles it judged, and fails if it judged none. A
+second line counts the frame starts, forward and backward passes and bank
+runs at whose first edge the new gates were judged, and their gate-cycles,
+and a run fails unless it judged each of the four kinds of window.
 
 On a copy of the RTL with the test enable of ``output_gate[2]`` inverted,
 each gate-bench run fails with ``clock gate output_gate[2] (lane group 2: ...)
@@ -197,6 +223,32 @@ first reset, and with missing edges under ``scan_en``, with no output word
 different. Copies with the spine gate's enable one cycle late, a drain of 47
 cycles, a pilot enable that is not registered, or the rotator gate's test
 enable tied low fail too.
+
+Four faults of the sign-off configuration plant errors in the enables of the
+record, work and bank gates. Each fails ``make gate-checks`` in the first run, ``gaps``. The
+sign-off command counts a failing extra-bench run as an error of coverage,
+not as a failed item, so the faults name that target and its first error.
+
+.. table:: Gate faults
+
+   ====================  ===================================================  ==========================================  ===========
+   fault                 change                                               first error                                 main bench
+   ====================  ===================================================  ==========================================  ===========
+   ``bank_gate_open``    bank 3's clock enable held high                      cycle 132, bank 3 passed an edge at         passes
+                                                                              position 1
+   ``bank_gate_late``    each bank gate also open in the run after its        cycle 132, bank 9 passed an edge at         passes
+                         write run                                            position 1
+   ``bank_gate_early``   each bank gate open in its read run only             cycle 132, bank 0 passed no edge at         fails
+                                                                              position 1, its write run
+   ``work_without_job``  deadline job dropped from the record and work        cycle 2,523, the record gate passed no      fails
+                         gates' enable                                        edge at the first backward pass
+   ====================  ===================================================  ==========================================  ===========
+
+Each of the other four terms of that enable, dropped alone, also fails both
+benches, because the records or the smoother then miss an edge. Dropping the
+reset term from the work gate's enable fails the gate bench at cycle 4 and
+the main bench only in the runs that reset the core after frames have passed
+(``pilots``, ``reset_core`` and ``reset_both``).
 
 The sign-off command counts an extra bench for coverage and mutants, but not
 at a release. At a release the clock-gate mutant therefore survives again,
@@ -544,7 +596,7 @@ Sign-off runs
 -------------
 
 The whole sign-off (``make signoff``) runs every check of the sign-off
-command with the main bench and the gate bench, and plants the four faults
+command with the main bench and the gate bench, and plants the eight faults
 that need no routed database. The release run (``signoff run
 signoff/cru.toml --release``) counts the main bench alone for coverage and
 mutants, and plants all thirteen faults (``abstract_table_raised`` came

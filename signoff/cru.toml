@@ -21,11 +21,16 @@ model = ["sim/fakeram_256x64.v"]
 
 # The gate bench is the main bench with a probe bound into every clock gate
 # cell. The main bench may not reach inside the design, and the gating shows
-# at no port, so the gate windows of the plan are checked here.
+# at no port, so the gate windows of the plan are checked here. Its copy of
+# the main bench has the gate table of all 25 gates (make gate-bench). The
+# pilots run holds a forward pass behind a backward pass and resets the core
+# while a frame is in the delay line, and the slip run holds a backward pass
+# behind a forward pass.
 [[extra_bench]]
 top = "cru_tb"
-files = ["tb/cru_tb.sv", "tb/cru_gate_probes.sv"]
-plusargs = ["+test=gaps +gate_checks", "+test=framing +gate_checks", "+test=reset_core +gate_checks"]
+files = ["build/gate_bench/cru_tb.sv", "tb/cru_gate_probes.sv"]
+plusargs = ["+test=gaps +gate_checks", "+test=framing +gate_checks", "+test=reset_core +gate_checks",
+            "+test=pilots +gate_checks", "+test=slip +gate_checks"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -112,6 +117,33 @@ name = "dm_valid_from_sof"
 patch = "tests/faults/dm_valid_from_sof.patch"
 command = "make xcheck"
 says = "ERROR: tests/xcheck_tb.sv:282: unknown control outputs after reset"
+
+# The sign-off command runs the gate bench only for coverage and mutants,
+# where a failing run is an error and not a failed item. The gate faults are
+# therefore caught by the gate bench's own target.
+[[fault]]
+name = "bank_gate_open"
+patch = "tests/faults/bank_gate_open.patch"
+command = "make gate-checks"
+says = "ERROR cycle 132: clock gate u_delay.bank[3].u_bank_gate (delay-line bank 3) passed an edge at delay-line position 1, where the bank is neither written nor read (no core reset, scan_en low)"
+
+[[fault]]
+name = "bank_gate_late"
+patch = "tests/faults/bank_gate_late.patch"
+command = "make gate-checks"
+says = "ERROR cycle 132: clock gate u_delay.bank[9].u_bank_gate (delay-line bank 9) passed an edge at delay-line position 1, where the bank is neither written nor read (no core reset, scan_en low)"
+
+[[fault]]
+name = "bank_gate_early"
+patch = "tests/faults/bank_gate_early.patch"
+command = "make gate-checks"
+says = "ERROR cycle 132: clock gate u_delay.bank[0].u_bank_gate (delay-line bank 0) passed no edge, but delay-line position 1 makes bank 0 the write bank"
+
+[[fault]]
+name = "work_without_job"
+patch = "tests/faults/work_without_job.patch"
+command = "make gate-checks"
+says = "ERROR cycle 2523: clock gate u_record_gate (frame records and measurement gain) passed no edge, but the deadline of the frame from cycle 320 starts its backward pass, which keeps it open from cycle 2523 to 2538"
 
 [[fault]]
 name = "scan_si_removed"

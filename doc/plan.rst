@@ -525,8 +525,11 @@ between one frame's last read and the next one's first.
   ``R - 102`` to ``R - 87``. A measurement that comes during a backward pass,
   or a deadline during a forward pass, waits until the pass ends (the forward
   pass goes first when both wait), so the windows of both then join into one
-  that ends up to 15 edges later. The measurement interval counter counts
-  every cycle and stays on the free clock.
+  that ends up to 15 edges after the later window's end. Windows that touch
+  (one starting on the edge after the other's last) count as meeting. A core
+  reset drops the frames' pending measurements, jobs and passes. The
+  measurement interval counter counts every cycle and stays on the free
+  clock.
 * A bank's gate passes the edges at which the bank writes a frame word or
   reads one, and no edge for a word outside a frame, which is never read. A
   frame of ``k`` words accepted in input cycle ``s`` is written at edges

@@ -59,3 +59,15 @@ worst "out of SRAM, setup" -path_delay max -through $outputs
 worst "out of SRAM, hold" -path_delay min -through $outputs
 worst "into SRAM, setup" -path_delay max -to $inputs
 worst "into SRAM, hold" -path_delay min -to $inputs
+
+# clock arrival at the SRAM clock pins, each behind its bank gate
+set arrivals [lsort -real [lmap pin [get_pins -of_objects $macros -filter "name == clk"] {
+    get_property $pin arrival_max_rise
+}]]
+puts [format "%-8s SRAM clock pins  %4d  clock arrival min %6.1f  max %6.1f" clk_core [llength $arrivals] \
+    [lindex $arrivals 0] [lindex $arrivals end]]
+set enables [get_pins -quiet -of_objects [get_cells -quiet u_delay.bank*u_bank_gate*] -filter "name == ENA"]
+if {[llength $enables]} {
+    worst "bank gate enable, setup" -path_delay max -to $enables
+    worst "bank gate enable, hold" -path_delay min -to $enables
+}

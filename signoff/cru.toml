@@ -125,19 +125,25 @@ says = "ERROR: tests/xcheck_tb.sv:282: unknown control outputs after reset"
 name = "bank_gate_open"
 patch = "tests/faults/bank_gate_open.patch"
 command = "make gate-checks"
-says = "ERROR cycle 132: clock gate u_delay.bank[3].u_bank_gate (delay-line bank 3) passed an edge at delay-line position 1, where the bank is neither written nor read (no core reset, scan_en low)"
+says = "ERROR cycle 132: clock gate u_delay.bank[3].u_bank_gate (delay-line bank 3) passed an edge at delay-line position 1, where it writes and reads no frame word (no core reset, scan_en low)"
 
 [[fault]]
-name = "bank_gate_late"
-patch = "tests/faults/bank_gate_late.patch"
+name = "bank_write_unqualified"
+patch = "tests/faults/bank_write_unqualified.patch"
 command = "make gate-checks"
-says = "ERROR cycle 132: clock gate u_delay.bank[9].u_bank_gate (delay-line bank 9) passed an edge at delay-line position 1, where the bank is neither written nor read (no core reset, scan_en low)"
+says = "ERROR cycle 132: clock gate u_delay.bank[0].u_bank_gate (delay-line bank 0) passed an edge at delay-line position 1, where it writes and reads no frame word (no core reset, scan_en low)"
 
 [[fault]]
-name = "bank_gate_early"
-patch = "tests/faults/bank_gate_early.patch"
+name = "bank_read_unqualified"
+patch = "tests/faults/bank_read_unqualified.patch"
 command = "make gate-checks"
-says = "ERROR cycle 132: clock gate u_delay.bank[0].u_bank_gate (delay-line bank 0) passed no edge, but delay-line position 1 makes bank 0 the write bank"
+says = "ERROR cycle 132: clock gate u_delay.bank[1].u_bank_gate (delay-line bank 1) passed an edge at delay-line position 1, where it writes and reads no frame word (no core reset, scan_en low)"
+
+[[fault]]
+name = "bank_write_late"
+patch = "tests/faults/bank_write_late.patch"
+command = "make gate-checks"
+says = "ERROR cycle 3394: clock gate u_delay.bank[2].u_bank_gate (delay-line bank 2) passed an edge at delay-line position 703, where it writes and reads no frame word (no core reset, scan_en low)"
 
 [[fault]]
 name = "work_without_job"

@@ -169,7 +169,8 @@ The testbench is locked, and its gate table holds the 13 gates of release
 1.1. The gate bench therefore compiles ``build/gate_bench/cru_tb.sv``, which
 ``make gate-bench`` writes from ``tb/cru_tb.sv`` and ``tb/gate_table.patch``
 whenever the content of either changes. The patch adds the record gate, the
-work gate and the ten bank gates to the table and changes nothing else.
+work gate and the ten bank gates to the table, with their windows, and
+changes nothing else.
 ``make signoff-function``, ``ci`` and ``signoff`` make the copy before the
 sign-off command runs. The gate bench is an extra bench of the sign-off
 configuration with the runs ``gaps``, ``framing``, ``reset_core``, ``pilots``
@@ -189,7 +190,8 @@ predicted from the inputs and resets that the bench drives and the latency of
   (``R + 2`` against ``R + 3`` for the spine, ``R + 6`` for the lane groups,
   ``R + 23`` for the rotator, ``s + 3`` for the pilot estimator, ``s + 2``
   and ``s + 39`` for the record and work gates, both opened at ``s + 2``, and
-  the first edge of a bank's write run), and every edge of a core reset;
+  for a bank the edge that writes or reads the word), and every edge of a
+  core reset;
 * it passes every edge while ``scan_en`` is high, and never two in a cycle.
 
 The record and work gates share one window. It holds ``s + 2`` and ``s + 3``
@@ -201,9 +203,19 @@ run holds the forward pass of the frame from cycle 21,026 behind the backward
 pass of the frame from cycle 18,856, and the gates stay open until 8 edges
 after the later of the two windows. The ``slip`` run holds the backward pass
 of the frame from cycle 1,370 behind the forward pass of the frame from cycle
-3,528, and the gates stay open 3 edges longer. A bank gate is judged from the delay-line position counted from
-the last core reset, open for its read run and its write run and closed for
-the other eight runs of 256 cycles.
+3,528, and the gates stay open 3 edges longer.
+
+A bank gate is open only at the edges at which its bank writes or reads a
+frame word. The bench notes the input cycle of every accepted word and of
+every word that is read, and places each at its edge and bank as the plan
+gives them, with the delay-line position counted from the last core reset. A
+word that a framing error or a core reset cuts off is never noted. A frame
+under 16 words is written but not read, and a core reset drops the reads of
+every frame accepted before it. Between them the five runs write and read a
+frame of exactly 16 words, write frames of 10, 12 and 15 words, end frames
+early with framing errors, cut a frame's write with a core reset
+(``reset_core``, after 520 words), and reset the core during one frame's
+read and before the reads of later frames (``reset_core`` and ``pilots``).
 
 The edges between a core reset's fall and its taking effect, and frames whose
 acceptance after a reset the bench cannot predict, are not judged. Every run
@@ -212,9 +224,30 @@ of ``scan_en`` high once all gates are closed and every output has been
 compared. Output and register-port checks stop there, because on a netlist
 ``scan_en`` shifts the scan chains. A run of the gate bench prints how many
 frame openings and gate-cycles it judged, and fails if it judged none. A
-second line counts the frame starts, forward and backward passes and bank
-runs at whose first edge the new gates were judged, and their gate-cycles,
-and a run fails unless it judged each of the four kinds of window.
+second line counts the frame starts and the forward and backward passes at
+whose first edge the record and work gates were judged, and a third the bank
+gate openings for a write and for a read. The second and third lines give
+their gate-cycles, and a run fails unless it judged each of these five kinds of opening.
+
+.. table:: Bank gates judged by the gate bench
+
+   ==============  ========  ========  ===========  =========  =========  ===========
+   run             openings  openings  gate-cycles  closed     with       not judged
+                   (write)   (read)    open                    scan_en
+   ==============  ========  ========  ===========  =========  =========  ===========
+   ``gaps``              14        19        9,531     65,619         80            0
+   ``framing``           15        18        8,834     72,256         80            0
+   ``reset_core``        19        11       24,476    196,304         80            0
+   ``pilots``            32        87       46,941    253,679         80            0
+   ``slip``             272       280       92,832  2,656,268         80            0
+   ==============  ========  ========  ===========  =========  =========  ===========
+
+None of the five runs offers a frame while acceptance may reopen after a
+reset, so every bank edge is judged. The read bank at the last position of
+its run is the write bank at the next edge. While frames are written and read
+at once, its gate therefore stays open across the change and counts no
+opening for the write, which is why ``pilots`` counts more openings for a
+read.
 
 On a copy of the RTL with the test enable of ``output_gate[2]`` inverted,
 each gate-bench run fails with ``clock gate output_gate[2] (lane group 2: ...)
@@ -224,25 +257,34 @@ different. Copies with the spine gate's enable one cycle late, a drain of 47
 cycles, a pilot enable that is not registered, or the rotator gate's test
 enable tied low fail too.
 
-Four faults of the sign-off configuration plant errors in the enables of the
-record, work and bank gates. Each fails ``make gate-checks`` in the first run, ``gaps``. The
-sign-off command counts a failing extra-bench run as an error of coverage,
-not as a failed item, so the faults name that target and its first error.
+Five faults of the sign-off configuration plant errors in the enables of the
+record, work and bank gates. Each fails ``make gate-checks`` in the first
+run, ``gaps``. The sign-off command counts a failing extra-bench run as an
+error of coverage, not as a failed item, so the faults name that target and
+its first error.
 
 .. table:: Gate faults
 
-   ====================  ===================================================  ==========================================  ===========
-   fault                 change                                               first error                                 main bench
-   ====================  ===================================================  ==========================================  ===========
-   ``bank_gate_open``    bank 3's clock enable held high                      cycle 132, bank 3 passed an edge at         passes
-                                                                              position 1
-   ``bank_gate_late``    each bank gate also open in the run after its        cycle 132, bank 9 passed an edge at         passes
-                         write run                                            position 1
-   ``bank_gate_early``   each bank gate open in its read run only             cycle 132, bank 0 passed no edge at         fails
-                                                                              position 1, its write run
-   ``work_without_job``  deadline job dropped from the record and work        cycle 2,523, the record gate passed no      fails
-                         gates' enable                                        edge at the first backward pass
-   ====================  ===================================================  ==========================================  ===========
+   ==========================  ==============================================  =========================================  ===========
+   fault                       change                                          first error                                main bench
+   ==========================  ==============================================  =========================================  ===========
+   ``bank_gate_open``          bank 3's clock enable held high                 cycle 132, bank 3 passed an edge at        passes
+                                                                               position 1
+   ``bank_write_unqualified``  write term of the bank enables without its      cycle 132, bank 0 passed an edge at        passes
+                               frame qualifier                                 position 1
+   ``bank_read_unqualified``   read term of the bank enables without its       cycle 132, bank 1 passed an edge at        passes
+                               qualifier                                       position 1
+   ``bank_write_late``         write term held one cycle past the last word    cycle 3,394, bank 2 passed an edge at      passes
+                               of a frame                                      position 703, after the frame from
+                                                                               cycle 2,368
+   ``work_without_job``        deadline job dropped from the record and work   cycle 2,523, the record gate passed no     fails
+                               gates' enable                                   edge at the first backward pass
+   ==========================  ==============================================  =========================================  ===========
+
+No bank fault changes an output. An extra edge at the write bank writes a
+zero word at a position outside every frame, one at the read bank reads a
+word whose distances the search forces to zero, and one at any other bank
+finds its macro disabled. Only the gate bench catches them.
 
 Each of the other four terms of that enable, dropped alone, also fails both
 benches, because the records or the smoother then miss an edge. Dropping the

@@ -121,6 +121,8 @@ the fanout check counts them (``scripts/check_fanout.tcl`` on
    ``valid_line[2]`` (top)                        8       ``coarse_valid[0:7]``: one 16-bit quarter of     17
                                                           the symbol gates of each lane of the coarse
                                                           derotation
+   ``valid_line[8]`` (top, release 1.2)           2       ``window_valid[0:1]``: the windows of test       29
+                                                          phases 0 to 9 and 10 to 19
    ``u_slip.corrected_early_2``, ``_late_2``      2 each  plain name: total phase of the cosine slices;    28
                                                           ``_copy``: total phase of the sine slices
    =============================================  ======  ===============================================  =====

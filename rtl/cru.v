@@ -347,6 +347,13 @@ module cru #(
     coarse_valid <= {8{valid_line[COARSE_AT-1]}};
   end
 
+  // one copy of the window stage's valid for each half of the windows
+  reg [1:0] window_valid;
+
+  always @(posedge clk_core) begin
+    window_valid <= {2{valid_line[WINDOW_AT-1]}};
+  end
+
   always @(posedge clk_core) begin
     valid_line <= {valid_line[OUTPUT_AT-1:1], rd_valid};
     sof_line <= {sof_line[OUTPUT_AT-1:1], rd_sof};
@@ -456,7 +463,7 @@ module cru #(
       cru_bps_window u_window (
         .clk(output_clk[GROUP]),
         .reset(reset),
-        .valid(valid_line[WINDOW_AT]),
+        .valid(window_valid[2 * b / TEST_PHASES]),
         .distance_early(distance_early[11*b+10:11*b]),
         .distance_late(distance_late[11*b+10:11*b]),
         .sum_early(sum_early[16*b+15:16*b]),

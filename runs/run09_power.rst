@@ -1,0 +1,210 @@
+Run 9: release 1.2, power recovery
+==================================
+
+Release 1.2 is a new layout from RTL with the same function as release 1.1,
+bit for bit at every port, and the same outline, pins and power grid. Its
+goal is the sign-off's power check on the unchanged ``workload`` run at TT:
+at most 85 mW, against release 1.1's 116.84 mW. It reaches 81.78 mW.
+
+Finding
+-------
+
+The per-instance power of release 1.1's sign-off (``power/instances.tsv``)
+gives the ten SRAMs 62.73 mW. 25.0 mW of that is the 2.5 mW a macro that the
+sign-off adds to each instance. Nearly all the rest is the macro's clock pin:
+its Liberty gives ``clk`` an internal energy of 1.345 on each edge, rising
+and falling, with no ``when`` condition, so every instance was charged
+3.63 mW whether ``ce_in`` was high or not. ``cru_delay`` enables only the
+write bank and the read bank, so about 29 mW went into eight banks doing
+nothing. The same table gives 3,306 flip-flops on the free ``clk_core``
+5.71 mW, and most of them change a few times a frame (frame records 1.45 mW,
+smoother 1.90 mW, configuration 0.57 mW).
+
+Candidates
+----------
+
+Each candidate was estimated from release 1.1's table before it was built.
+The results are the sign-off power check on a full layout of each step.
+
+.. table:: Candidates, estimates and results
+
+   ===================================  ==============  ==============================  ==========
+   candidate                            estimate        result                          kept
+   ===================================  ==============  ==============================  ==========
+   a gate for each bank, open for its   -28.7 mW        macros 62.73 to 34.17 mW        yes
+   write and read runs (21.0% of the    (10 x 3.63 x    (-28.56), commit cf74b5d
+   workload's edges)                    0.79)
+   gates for the frame records and the  -3.2 mW and     registers 30.56 to 27.52 mW,    yes
+   smoother, one enable (3.5% of the    part of the     clock tree 9.12 to 8.03 mW;
+   edges)                               tree            84.34 mW with the above
+   bank gates open only for frame       -2.3 mW (bank   84.34 to 81.48 mW (macros       yes
+   words (14.6% of the edges)           duty 21.0% to   -2.48, registers -0.33),
+                                        14.6%)          commit b517758
+   downsizing on paths with slack       a few percent   no cell changed in three        no
+   (``repair_timing -recover_power``    of 14.4 mW of   tries (setup margins of 20, 4
+   as a stage after the tree)           logic           and 0 ps); the repair was
+                                                        taken back as saving no area
+   a gate for the configuration's core  -0.55 mW        not built                       no
+   side (pending and active sets,
+   status holding)
+   write data and address gated per     at most         not built: the long nets stay,  no
+   bank                                 -0.6 mW (the    and 640 gates more would take
+                                        final drivers   power of their own
+                                        of the 640
+                                        ``wd_in`` pins)
+   flip-flops from LVT to RVT where     at most         not built: the clock pin's      no
+   slack allows                         -0.6 mW         energy differs by 3.6%
+   ===================================  ==============  ==============================  ==========
+
+The first two candidates were built in one layout, and the power check splits
+them by component (macros against registers and tree). The intermediate
+layouts of commits cf74b5d and b517758 still derived the outline from the
+netlist, which had grown the die to 223.074 x 150.390 um. Commit 95ed9b5
+holds the core at release 1.0's frozen 218.592 x 145.800 um, and commit
+9d9c7b5 places every pin from release 1.1's LEF, because the pin placer had
+moved pins along their edges with the new netlist. The layout of run 9 comes
+from that commit and reads 81.78 mW, 0.3 mW more than the 81.48 mW of
+b517758's grown die.
+
+Power
+-----
+
+.. table:: Power on the workload run at TT (sign-off figures)
+
+   ==========================  ============  ============
+   figure                      release 1.1   release 1.2
+   ==========================  ============  ============
+   ``power_mw``                116.84        81.78
+   ``clock_power_mw``          9.12          8.17
+   ``sequential_power_mw``     30.56         27.54
+   ``combinational_power_mw``  14.44         14.38
+   ``macro_power_mw``          62.73         31.69
+   ``internal_power_mw``       73.15         38.97
+   ``switching_power_mw``      17.22         16.33
+   ``leakage_power_mw``        1.48          1.48
+   ==========================  ============  ============
+
+``internal``, ``switching`` and ``leakage`` leave out the 25.0 mW that the
+sign-off adds for the macros. ``scripts/power_units.py`` splits each run's
+table by unit: a numbered cell goes to the unit of the first register that it
+drives, and the macros include the cells that drive their pins.
+
+.. table:: Power by unit (mW)
+
+   ==========================  ============  ============
+   unit                        release 1.1   release 1.2
+   ==========================  ============  ============
+   delay-line macros           63.45         32.39
+   search array                25.32         25.40
+   clock tree                  9.12          8.17
+   rotator                     5.34          5.47
+   coarse derotation           3.56          3.59
+   symbol and coarse pipeline  3.08          3.02
+   input and records           2.43          1.03
+   smoother                    1.93          0.12
+   select                      0.90          0.88
+   configuration               0.60          0.58
+   delay line, other           0.46          0.49
+   interpolation               0.24          0.24
+   pilot estimator             0.22          0.23
+   slip                        0.14          0.14
+   ports and other             0.04          0.04
+   total                       116.84        81.78
+   ==========================  ============  ============
+
+The bank saving is the Liberty model's. A real macro's idle clock energy is
+not zero and is not known here, so 81.78 mW is an estimate.
+
+Timing and layout
+-----------------
+
+.. table:: Release 1.1 (run 8) and release 1.2 (run 9), sign-off figures
+
+   ==============================  ============  ============
+   figure                          release 1.1   release 1.2
+   ==============================  ============  ============
+   setup, func, SS                 +10.2 ps      +11.3 ps
+   setup, shift, SS                +460.0 ps     +451.3 ps
+   hold, func and shift, FF        +10.8 ps      +10.0 ps
+   clock latency, SS               187.8 ps      188.7 ps
+   clock skew                      12.2 ps       12.3 ps
+   static IR drop, VDD             0.88%         0.61%
+   synthesized cells               82,106        82,634
+   placed cells                    90,724        91,553
+   flip-flops                      18,297        18,309
+   cell area                       13,727.9 um2  13,831.2 um2
+   wire length                     347,905 um    350,786 um
+   DRC, router                     0             0
+   ==============================  ============  ============
+
+The flow reached +5.6 ps of setup at SS and +10.3 ps of hold at FF, and the
+sign-off found no violation, so the scripted ECO stage had nothing to repair.
+The twelve new flip-flops are the gate enables' reset terms.
+
+SRAM clocks
+-----------
+
+Each SRAM's clock pin is now driven through one buffer from its bank gate,
+which is a sink of the register tree. ``scripts/report_boundary.tcl`` on run
+9's routed database, with sign-off's parasitics, one corner a session:
+
+::
+
+   slow: clk_core SRAM clock pins    10  clock arrival min  200.2  max  206.1
+   slow: out of SRAM, setup         79.5  u_delay.bank[3].u_sram.bank/rd_out[16] -> u_delay.read_word[16]
+   slow: out of SRAM, hold         226.5  u_delay.bank[4].u_sram.bank/rd_out[32] -> u_delay.read_word[32]
+   slow: into SRAM, setup           88.1  u_core_sync.second_stage -> u_delay.bank[8].u_sram.bank/wd_in[10]
+   slow: into SRAM, hold            72.3  u_delay.count[0] -> u_delay.bank[2].u_sram.bank/addr_in[0]
+   slow: bank gate enable, setup   100.3  u_core_sync.second_stage -> u_delay.bank[8].u_bank_gate.gate/ENA
+   fast: clk_core SRAM clock pins    10  clock arrival min  115.6  max  126.7
+   fast: into SRAM, hold            13.8  u_input.data_port[59] -> u_delay.bank[0].u_sram.bank/wd_in[59]
+   fast: bank gate enable, hold     73.3  u_delay.clock_reset[3] -> u_delay.bank[3].u_bank_gate.gate/ENA
+
+The port registers' clock arrives at 199.9 to 203.8 ps at SS, so the macros
+are clocked within 2.3 ps of them. The smallest margin is again the hold into
+a write-data pin at FF (13.8 ps, 13.6 ps in release 1.0), and the SRAM view
+is typical only, so these are estimates.
+
+Abstract
+--------
+
+The LEF built from run 9 is byte for byte release 1.1's, and the sign-off's
+``[[rebuilt]]`` check compares it with ``views/release_1.1/cru.lef``. The
+timing models change with the new layout. ``scripts/compare_models.py``
+gives the largest change of each kind of arc against release 1.1's models,
+interpolated at 1.1's slew and load points:
+
+.. table:: Largest changes of the Liberty models against release 1.1 (ps)
+
+   ==========================  ==========  =========================================
+   arc kind                    SS / FF     where
+   ==========================  ==========  =========================================
+   setup                       -34.6 /     ``eq_data[8]`` (38.7 to 4.8 ps at SS)
+                               -19.7
+   hold                        -32.5 /     ``eq_sof`` at SS, ``eq_data[8]`` at FF
+                               +19.3       (46.1 to 63.4 ps)
+   clock to output             -59.2 /     a scan output's transition at SS;
+                               +18.9       ``dm_data[49]`` -21.9 ps at least load
+   scan_en to scan_out         -59.2 /     combinational, scan only
+                               +39.5
+   clock tree path, late       -9.1 /      ``clk_core``, 187.7 to 178.6 ps at SS
+                               -5.3
+   clock tree path, early      +1.4 /      ``clk_core``
+                               -2.8
+   ==========================  ==========  =========================================
+
+Every port keeps its arcs. The port budgets of the sign-off constraints are
+unchanged, and the port timing inside the block moves only with the tree
+(doc/integration.rst).
+
+Not kept, not run
+-----------------
+
+* The downsizing stage was tried three times and changed no cell, so it is
+  not in the flow.
+* The configuration gate and the per-bank data gating were estimated and not
+  built, because the goal was met with 3.2 mW to spare.
+* No proof of equivalence between release 1.1's RTL and 1.2's was run. The
+  gates keep state that no output reads (the smoother's multiplier pipeline,
+  the read word outside frames) different, so bit-exactness rests on the
+  locked testbench, whose twelve runs pass unchanged.

@@ -1,20 +1,20 @@
 name,figure,value
 cru,bench_latency_cycles,2333
 cru,bench_symbols_per_cycle,2
-cru,cell_area_um2,13724.8
+cru,cell_area_um2,13651.6
 cru,core_area_um2,31870.7
 cru,die_area_um2,33463.5
 cru,excepted_endpoints,1180
 cru,exceptions,19
-cru,hold_slack_ns,0.010836
+cru,hold_slack_ns,0.008396
 cru,latency_spread,0
 cru,max_delays_ns,0.741
 cru,period_ns,0.741
-cru,power_mw,116.844
-cru,setup_slack_ns,0.010159
-cru,synth_cells,82218
-cru,timed_endpoints,74860
-cru,wire_length_um,347384
+cru,power_mw,80.9919
+cru,setup_slack_ns,0.012212
+cru,synth_cells,81598
+cru,timed_endpoints,74940
+cru,wire_length_um,347016
 cru_eco,bench_latency_cycles,2333
 cru_eco,bench_symbols_per_cycle,2
 cru_eco,cell_area_um2,13727.9

@@ -489,9 +489,9 @@ between one frame's last read and the next one's first.
    ``u_delay.bank[b].``        delay-line bank ``b``, ``b`` = 0 to 9            write: ``s + 2`` to   ``s + 2``
    ``u_bank_gate``                                                              ``s + k + 1``;
                                                                                 read: ``R + 1`` to
-                                                                                ``R + k``; only while
-                                                                                ``b`` is the write or
-                                                                                read bank
+                                                                                ``R + k``; only
+                                                                                while ``b`` is the
+                                                                                write or read bank
    all 25                      (core reset)                                     ``r + 4`` to
                                                                                 ``r' + 3``
    all 25                      (``scan_en`` high in cycle ``n - 1``)            ``n``

@@ -9,16 +9,13 @@ interface manual (doc/interface.rst).
 Hand-off views
 --------------
 
-The current release is 1.1, release 1.0's routed database with the lock
-rule changed by an ECO (doc/plan.rst, Lock indicator). Its views are built by
-``make eco-handoff`` into ``build/eco/handoff``, with the same files and the
-same rules as below, from the ECO's database ``build/eco/layout``. The ECO
-touched no pin, no port path and no part of the clock tree, so the boundary
-timing below holds for both releases. The ECO's LEF is identical to 1.0's,
-and its timing models differ from 1.0's by at most 0.04 ps in a table value
-and by the 3.1 um2 of the added cells in their area.
+The current release is 1.2, a new layout with release 1.1's function, outline,
+pins and LEF, and about 36 mW less power (runs/run09_power.rst). Its LEF is
+byte for byte release 1.1's, so the top level's floorplan and routing stand.
+Its timing models change with the new layout, by the amounts given below
+(Changes from release 1.1).
 
-The top level takes release 1.0 from ``build/handoff``. ``make handoff`` builds
+The top level takes the views from ``build/handoff``. ``make handoff`` builds
 that folder from the sources. It runs synthesis and the layout where they are
 out of date and then writes the views from the routed database, which takes
 about 16 minutes on an up-to-date layout (7 with ``make -j2``). ``make views``
@@ -142,15 +139,14 @@ holds the 254 signal pins and the VDD and VSS straps on M8 and M9.
 Committed views
 ~~~~~~~~~~~~~~~
 
-``views/`` holds release 1.1's ``cru.lef``, ``cru_ss.lib`` and ``cru_ff.lib``,
+``views/`` holds release 1.2's ``cru.lef``, ``cru_ss.lib`` and ``cru_ff.lib``,
 for a top level that starts before the block is built, and
-``views/release_1.0/`` holds those of release 1.0. Each file begins with a
-comment that names the make target and the script that wrote it. The files
-are never edited by hand. ``make eco-update-views`` copies the views of
-``build/eco/handoff`` into ``views/``, and ``make update-views`` those of
-``build/handoff`` into ``views/release_1.0/``. Each release's sign-off
-compares its committed copies with its new build. Two builds of the same
-layout give identical files.
+``views/release_1.1/`` and ``views/release_1.0/`` hold those of the earlier
+releases. Each file begins with a comment that names the make target and the
+script that wrote it. The files are never edited by hand. ``make
+update-views`` copies the views of ``build/handoff`` into ``views/``. The
+sign-off compares the committed copies with a new build, and release 1.1's
+LEF with the new one. Two builds of the same layout give identical files.
 
 Clocks and budgets
 ------------------
@@ -160,7 +156,7 @@ the block's insertion delay is part of their flop-to-flop paths. The port
 budgets inside the block count from the mean clock arrival at the block's
 registers, and the top level balances its own flops to the arrival at the
 port registers below. The figures come from ``scripts/report_boundary.tcl``
-on the routed database of run 5 with sign-off's parasitics, in functional
+on the routed database of run 9 with its extracted parasitics, in functional
 mode, as late arrivals with the 5% late derate.
 
 .. table:: Port budgets
@@ -176,26 +172,29 @@ mode, as late arrivals with the 5% late derate.
    ``rst_core_n``, ``rst_cfg_n``      asynchronous            synchronized inside
    =================================  ======================  ==========================
 
-.. table:: Clock arrival at the port registers (run 5)
+.. table:: Clock arrival at the port registers (run 9)
 
    ============  =========  ===========================  ===========================
    clock         registers  SS: min / mean / max (ps)    FF: min / mean / max (ps)
    ============  =========  ===========================  ===========================
-   ``clk_core``  140        199.8 / 204.2 / 207.7        120.3 / 124.8 / 130.7
-   ``cfg_clk``   75         63.1 / 63.6 / 64.3           37.8 / 38.3 / 38.9
+   ``clk_core``  140        197.4 / 200.1 / 204.1        120.6 / 124.3 / 128.2
+   ``cfg_clk``   75         63.7 / 64.4 / 65.0           39.0 / 39.5 / 40.1
    ============  =========  ===========================  ===========================
 
 The latest ``clk_core`` sink of the whole tree, gated branches included, is
-reached after 215.9 ps at SS and 134.2 ps at FF, against the cap of 380 ps.
+reached after 208.3 ps at SS and 131.4 ps at FF, against the cap of 380 ps.
+The SRAM clock pins, each behind its bank gate, are reached after 196.8 to
+202.7 ps at SS and 119.7 to 127.5 ps at FF.
 
 Pins
 ----
 
 Every signal pin is a rectangle 0.024 um wide and 0.084 um deep on the die
-edge, placed by the pin placer next to the registers behind it, so the bits
-of a bus are not in index order. The LEF (``views/cru.lef``) gives each pin's
-exact position. The table gives pin centres in um from the die's lower-left
-corner (run 5).
+edge. Release 1.0's pin placer put each next to the registers behind it, so
+the bits of a bus are not in index order, and releases 1.1 and 1.2 keep
+those positions (release 1.2's floorplan places every pin from release 1.1's
+LEF). The LEF (``views/cru.lef``) gives each pin's exact position. The table
+gives pin centres in um from the die's lower-left corner.
 
 .. table:: Pin groups
 
@@ -339,38 +338,47 @@ threads.
 Power
 -----
 
-The sign-off power run of run 5 gives 116.8 mW at TT in functional mode at
+The sign-off power run of run 9 gives 80.99 mW at TT in functional mode at
 741 ps, with the activity of the testbench run ``workload`` (5,868 ns: five
 continuous frames of mixed modulation with noise, phase noise and frequency
 offset, 2.0 symbols a cycle). The activity comes from a simulation without
-cell delays, so glitch power is left out.
+cell delays, so glitch power is left out. Release 1.1 took 116.84 mW on the
+same run.
 
-.. table:: Power of run 5, TT, workload run
+.. table:: Power of release 1.2 (run 9), TT, workload run
 
-   =====================  ==========
-   part                   power (mW)
-   =====================  ==========
-   clock tree             9.12
-   SRAMs (ten)            62.73
-   registers              30.56
-   logic                  14.44
-   total                  116.84
-   leakage, in the above  1.48
-   =====================  ==========
+   =====================  ==========  ===========
+   part                   power (mW)  release 1.1
+   =====================  ==========  ===========
+   clock tree             7.69        9.12
+   SRAMs (ten)            31.69       62.73
+   registers              27.39       30.56
+   logic                  14.22       14.44
+   total                  80.99       116.84
+   leakage, in the above  1.48        1.48
+   =====================  ==========  ===========
 
 The SRAM figure comes from the macro's Liberty and the specification's
-2.5 mW a macro, not from a characterized view, so it is an estimate. Leakage
-at SS is several times that at TT.
+2.5 mW a macro (25.0 mW of the 31.69), not from a characterized view, so it
+is an estimate. Most of release 1.2's saving is also the Liberty model's:
+the model charges the clock pin at every edge and nothing while the pin is
+still, so a bank behind a closed gate costs only its leakage. A real macro's
+idle clock energy is not zero and is not known here, so the saving of about
+31 mW in the SRAMs is an estimate too. Leakage at SS is several times that
+at TT.
 
 A top-level power run should expect these gated clocks (doc/plan.rst, Clock
 gate windows). The ten lane-group gates, the spine and the rotator gate open
 one edge before the first delay-line read of a frame and close 48 cycles
 after the last, so they run continuously under back-to-back frames and stop
-between bursts. They hold 78.8% of the 18,297 flip-flops. The pilot gate runs
-for 37 cycles after each accepted frame start, and every gate is open while
-``scan_en`` is high. Between bursts only the ungated 19.3% of the flip-flops
-(port registers, frame records, smoother and ``cfg_clk`` registers) and the
-SRAM clocks keep toggling.
+between bursts. They hold 78.7% of the 18,311 flip-flops. The pilot gate runs
+for 37 cycles after each accepted frame start, the record and work gates for
+a few tens of cycles after a frame start and around each deadline, and each
+SRAM's gate only for the words that its bank writes or reads: in the
+workload run each bank is clocked in 14.6% of the cycles. Every gate is open
+while ``scan_en`` is high and during a core reset. Between bursts only the
+ungated 6.9% of the flip-flops (port registers, record lengths, read-side
+framing, configuration and ``cfg_clk`` registers) keep toggling.
 
 Power grid
 ----------
@@ -391,9 +399,9 @@ internal power domain.
    VDD     M9     x = 9.56 + 10.8 k, k = 0 to 19             y 2.15 to 147.97
    ======  =====  =========================================  =====================
 
-The sign-off drop of the block is 0.88% on VDD (6.17 mV) and 0.80% on VSS
-(5.61 mV), static, with the workload's power and each M9 strap held at the
-ideal supply. The top level and the block share 3% of the supply, so the top
+The sign-off drop of the block (run 9) is 0.62% on VDD (4.36 mV) and 0.56%
+on VSS (3.91 mV), static, with the workload's power and each M9 strap held
+at the ideal supply. The top level and the block share 3% of the supply, so the top
 level's grid and bumps may drop at most 2.12% up to the block's M9 straps,
 and must feed every one of them.
 

@@ -728,3 +728,53 @@ wrote its record.
 
 The two control-logic survivors are the load conditions of ``cru_input``
 that no legal input shows (Survivors that no legal input shows).
+
+Release 1.1's configuration and ECO build are kept at its commit (e986ebc);
+main no longer has them.
+
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function, and its testbench, the gate probes
+and the workload's case files are locked as release 1.1 left them, so the
+function that judges release 1.2 is the released one. The other case files
+come out of the generator equal to release 1.1's. The twelve runs of the
+locked bench pass unchanged on release 1.2's RTL, on the synthesized and the
+routed netlist. Release 1.0's lock rule is now the fault ``lock_rule_1_0``
+of the main configuration, and the pilots run catches it.
+
+The twelve new clock gates are judged by the gate bench, whose five runs are
+described under Clock-gate checks. Only the gate bench can see them: a gate
+that passes an extra edge changes no output, and the main bench reaches no
+signal inside the design.
+
+.. table:: Release 1.2's sign-off with record (run 9, commit a003fe1)
+
+   ============  ==============================================================  ===========================
+   check         what it ran                                                     result
+   ============  ==============================================================  ===========================
+   ``bench``     the twelve runs on the RTL                                      16 of 16
+   ``coverage``  lines and branches of the twelve runs and the five gate-bench   99.6% and 99.6%
+                 runs
+   ``mutants``   30 mutants over all modules, 20 in control logic                30 of 30 and 19 of 20; by
+                                                                                 the main bench alone 28 of
+                                                                                 30 and 18 of 20
+   ``gatesim``   every run on the synthesized and the routed netlist             24 of 24
+   ``faults``    every fault of the configuration but the release ones           passed
+   ============  ==============================================================  ===========================
+
+Three mutants of the new logic are caught only by the gate bench: the test
+enable of a bank gate inverted (``cru_clock_gate.v:8`` on
+``u_delay.bank[0].u_bank_gate``), the record gate's reset term stuck at 1
+(``cru.v:152``) and the frame-work enable stuck at 1 (``cru.v:156``). Each
+leaves a gate open where the plan closes it, which no port shows. A release
+counts the main bench alone, so there they survive, and the main bench
+cannot be changed for them. The test that would catch them is the gate
+bench's window check run as part of the main bench, which the next lock of
+the testbench can take from ``tb/gate_table.patch``.
+
+The control-logic survivor of the default draw is ``cru_input.v:208``,
+``accept`` inverted as the condition that clears ``record_forward``: the
+mutant of ``cru_input.v:198`` in the table of survivors, moved by ten lines
+when the record registers were split between the free clock and the record
+gate. The line numbers of that table are release 1.1's.

@@ -19,15 +19,17 @@ has them). Sign-off figures are in the run records.
    6    019a596    final           +5.6         0          +11.2       0          0         90687  13725       clean clone, release 1.0
    7    72a2c35    ECO, final      +5.6         0          +11.2       0          0         90724  13728       lock-rule ECO on run 6, 1.1
    8    e986ebc    ECO, final      +5.6         0          +11.2       0          0         90724  13728       clean clone, release 1.1
+   9    fb92424    final           +4.1         0          +8.9        0          0         90087  13652       clock gates for power, 1.2
    ===  =========  ==============  ===========  =========  ==========  =========  ========  =====  ==========  ==================================
 
 Records of the runs that decided something: ``run01_trial.rst``,
 ``run03_scan_gate_path.rst``, ``run04_signoff.rst``, ``run05_signoff.rst``,
-for release 1.0 ``run06_signoff.rst`` and ``run06_release.rst``, and for
-the ECO of release 1.1 ``run07_eco.rst``. Run 6
+for release 1.0 ``run06_signoff.rst`` and ``run06_release.rst``, for
+the ECO of release 1.1 ``run07_eco.rst``, and for release 1.2
+``run09_power.rst``. Run 6
 rebuilt run 5's layout from a clean clone, and its routed DEF is identical.
 Run 8 rebuilt release 1.0 and the ECO from a clean clone; its
 record is the last section of ``run07_eco.rst``. ``signoff.csv`` holds the
-main figures of run 5's sign-off (``cru``) and of the ECO's (``cru_eco``),
-written by the sign-off command's record option, and runs 6 and 8 matched
-them.
+main figures of run 9's sign-off (``cru``) and of release 1.1's ECO
+(``cru_eco``, whose configuration is kept at its commit), written by the
+sign-off command's record option.

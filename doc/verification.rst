@@ -377,6 +377,10 @@ commit abc6e44, which has them, are the last four rows of the next table.
    13       abc6e44      30 of 30                29 of 30                20 of 20                20 of 20
    21       abc6e44      28 of 30                27 of 30                20 of 20                19 of 20
    default  abc6e44      30 of 30                29 of 30                18 of 20                18 of 20
+   7        fb92424      29 of 30                28 of 30                18 of 20                18 of 20
+   13       fb92424      30 of 30                28 of 30                20 of 20                20 of 20
+   21       fb92424      28 of 30                26 of 30                20 of 20                19 of 20
+   default  fb92424      30 of 30                28 of 30                19 of 20                18 of 20
    =======  ===========  ======================  ======================  ======================  ======================
 
 Commit 199e12a has the RTL, testbench and vectors of release 1.0 (019a596).
@@ -778,3 +782,13 @@ The control-logic survivor of the default draw is ``cru_input.v:208``,
 mutant of ``cru_input.v:198`` in the table of survivors, moved by ten lines
 when the record registers were split between the free clock and the record
 gate. The line numbers of that table are release 1.1's.
+
+The draws with the seeds 7, 13 and 21 on release 1.2 (commit fb92424) are
+the last four rows of the table of draws. Every survivor in them is one of
+the table of survivors, at its new line (``cru_pilot.v:36``,
+``cru_smoother.v:337`` and ``:88``, ``cru_input.v:107`` and
+``cru_scan_gate.v:13``). By the main bench alone seed 21 stands at 26 of 30,
+on the bar, because two of its mutants are in the new gates' enables
+(a bank gate's test enable and a read term of ``clock_enable``) and only the
+gate bench catches them. Over the four draws, five mutants in the new gates
+were caught by the gate bench alone and none survived every bench.

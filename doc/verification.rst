@@ -790,5 +790,7 @@ the table of survivors, at its new line (``cru_pilot.v:36``,
 ``cru_scan_gate.v:13``). By the main bench alone seed 21 stands at 26 of 30,
 on the bar, because two of its mutants are in the new gates' enables
 (a bank gate's test enable and a read term of ``clock_enable``) and only the
-gate bench catches them. Over the four draws, five mutants in the new gates
-were caught by the gate bench alone and none survived every bench.
+gate bench catches them. Over the four draws the gate bench alone caught
+``cru.v:152``, ``cru.v:156`` and ``cru_delay.v:61`` in the new enables, and
+``cru_clock_gate.v:8`` and ``cru.v:227`` in logic that every gate or the
+pilot gate has. No mutant of the new logic survived every bench.

@@ -223,8 +223,10 @@ Timing at the boundary
 
 The tables give the models' figures with the constraints' derates, at an
 input slew of 0 ps and a load of 4 fF, as ``make check-abstract`` printed
-them on release 1.0's routed database (the layout of run 5). Each is the
-worst of its group. A setup or hold figure is the time that the data must be
+them on release 1.2's routed database (the layout of run 9). Each row is
+the bit of its group whose model differs most from flat timing, as the check
+prints it, not necessarily the group's worst; the Liberty models give every
+bit. A setup or hold figure is the time that the data must be
 stable before or after the clock edge at the block's clock pin (a negative
 setup means that the data may arrive after the edge). Clock to output runs
 from that edge to the output pin, insertion delay included.
@@ -235,20 +237,20 @@ from that edge to the output pin, insertion delay included.
    ports                    clock         SS (ps)         FF (ps)
                                           setup / hold    setup / hold
    =======================  ============  ==============  ==============
-   ``eq_data``              ``clk_core``  -7.4 / 61.6     -27.7 / 67.0
-   ``eq_mod``               ``clk_core``  27.5 / 34.5     -20.2 / 60.0
-   ``eq_valid``             ``clk_core``  -14.7 / 75.5    -31.4 / 68.2
-   ``eq_sof``               ``clk_core``  20.4 / 39.4     -17.7 / 48.9
-   ``cfg_addr``             ``cfg_clk``   85.8 / -30.5    28.1 / -8.0
-   ``cfg_wdata``            ``cfg_clk``   70.2 / -15.8    34.0 / -11.1
-   ``cfg_req``              ``cfg_clk``   74.6 / -34.7    29.9 / -7.3
-   ``cfg_write``            ``cfg_clk``   73.8 / -33.8    25.3 / -6.9
-   ``scan_in[0:15]``        ``clk_core``  29.1 / 85.5     -16.2 / 68.3
-   ``scan_in[16]``          ``cfg_clk``   66.6 / -27.4    24.3 / -4.8
-   ``scan_en``              ``clk_core``  165.1 / 93.6    99.3 / 69.4
-   ``scan_en``              ``cfg_clk``   270.6 / -81.8   149.9 / -63.5
-   ``rst_core_n``           ``clk_core``  -103.8 / 147.4  -73.4 / 107.2
-   ``rst_cfg_n``            ``cfg_clk``   4.5 / 30.2      -5.0 / 16.9
+   ``eq_data``              ``clk_core``  32.7 / 31.2     -15.0 / 46.9
+   ``eq_mod``               ``clk_core``  26.4 / 32.9     -23.4 / 52.6
+   ``eq_valid``             ``clk_core``  51.2 / 8.2      -12.2 / 51.6
+   ``eq_sof``               ``clk_core``  68.5 / -4.6     -2.7 / 44.4
+   ``cfg_addr``             ``cfg_clk``   73.3 / -25.3    26.1 / -7.7
+   ``cfg_wdata``            ``cfg_clk``   69.0 / -28.0    34.1 / -9.4
+   ``cfg_req``              ``cfg_clk``   65.8 / -18.1    20.9 / 3.7
+   ``cfg_write``            ``cfg_clk``   73.1 / -21.9    22.8 / -4.5
+   ``scan_in[0:15]``        ``clk_core``  -22.4 / 71.9    -27.3 / 69.7
+   ``scan_in[16]``          ``cfg_clk``   70.0 / -21.0    24.3 / 3.9
+   ``scan_en``              ``clk_core``  160.1 / 93.3    99.2 / 47.8
+   ``scan_en``              ``cfg_clk``   231.3 / -102.3  144.9 / -63.9
+   ``rst_core_n``           ``clk_core``  -113.6 / 163.1  -79.8 / 110.3
+   ``rst_cfg_n``            ``cfg_clk``   20.3 / 23.6     1.1 / 14.4
    =======================  ============  ==============  ==============
 
 .. table:: Outputs: clock to output
@@ -257,19 +259,19 @@ from that edge to the output pin, insertion delay included.
    ports                    from          SS (ps)         FF (ps)
                                           max / min       max / min
    =======================  ============  ==============  ==============
-   ``dm_data``              ``clk_core``  341.0 / 293.8   191.6 / 166.5
-   ``dm_mod``               ``clk_core``  343.8 / 299.2   193.1 / 168.7
-   ``dm_valid``             ``clk_core``  345.5 / 299.9   196.1 / 170.9
-   ``dm_sof``               ``clk_core``  341.4 / 295.9   194.1 / 169.0
-   ``st_frame_error``       ``clk_core``  408.3 / 351.3   232.1 / 201.4
-   ``st_lock``              ``clk_core``  373.4 / 322.1   212.1 / 184.2
-   ``st_slip``              ``clk_core``  363.9 / 318.5   203.2 / 178.2
-   ``st_slip_dir``          ``clk_core``  328.4 / 287.1   183.0 / 160.4
-   ``cfg_ack``              ``cfg_clk``   266.9 / 227.4   129.5 / 110.9
-   ``cfg_rdata``            ``cfg_clk``   267.5 / 232.0   128.8 / 111.9
-   ``scan_out[0:15]``       ``clk_core``  349.9 / 300.0   197.0 / 175.1
-   ``scan_out[16]``         ``cfg_clk``   265.3 / 232.0   133.6 / 117.1
-   ``scan_out``             ``scan_en``   307.6 / 249.6   166.7 / 136.8
+   ``dm_data``              ``clk_core``  337.2 / 290.9   188.9 / 164.2
+   ``dm_mod``               ``clk_core``  357.0 / 310.4   195.7 / 171.0
+   ``dm_valid``             ``clk_core``  330.4 / 285.9   184.1 / 160.5
+   ``dm_sof``               ``clk_core``  330.4 / 286.0   183.9 / 160.2
+   ``st_frame_error``       ``clk_core``  421.3 / 364.1   237.0 / 206.5
+   ``st_lock``              ``clk_core``  362.6 / 312.3   208.4 / 181.2
+   ``st_slip``              ``clk_core``  410.5 / 356.0   229.3 / 200.3
+   ``st_slip_dir``          ``clk_core``  338.6 / 295.9   189.7 / 166.4
+   ``cfg_ack``              ``cfg_clk``   264.8 / 225.7   129.9 / 111.2
+   ``cfg_rdata``            ``cfg_clk``   253.4 / 214.8   124.9 / 106.4
+   ``scan_out[0:15]``       ``clk_core``  350.8 / 299.6   196.3 / 170.9
+   ``scan_out[16]``         ``cfg_clk``   286.0 / 250.1   141.9 / 124.3
+   ``scan_out``             ``scan_en``   326.9 / 267.6   189.5 / 153.1
    =======================  ============  ==============  ==============
 
 The resets are asynchronous at the top. Their arcs describe the first stage
@@ -300,40 +302,72 @@ the check as well.
    ===========================  =====================  ===========================  =========================
    ports                        driver                 SS (ps)                      FF (ps)
    ===========================  =====================  ===========================  =========================
-   data inputs but ``scan_en``  ``BUFx2_ASAP7_75t_R``  10.0 to 11.4 / 10.2 to 11.1  4.9 to 5.5 / 4.7 to 5.2
-   ``scan_en``                  ``BUFx2_ASAP7_75t_R``  19.2 / 16.8                  9.5 / 8.7
-   ``clk_core``                 ``BUFx4_ASAP7_75t_R``  47.8 / 41.6                  23.1 / 21.6
-   ``cfg_clk``                  ``BUFx4_ASAP7_75t_R``  26.5 / 25.0                  13.5 / 12.7
+   data inputs but ``scan_en``  ``BUFx2_ASAP7_75t_R``  10.0 to 12.2 / 10.2 to 11.7  4.9 to 5.9 / 4.7 to 5.5
+   ``scan_en``                  ``BUFx2_ASAP7_75t_R``  16.1 / 14.5                  8.1 / 7.5
+   ``clk_core``                 ``BUFx4_ASAP7_75t_R``  37.0 / 32.8                  18.2 / 16.9
+   ``cfg_clk``                  ``BUFx4_ASAP7_75t_R``  26.2 / 24.7                  13.3 / 12.6
    ===========================  =====================  ===========================  =========================
 
 The table below gives the largest difference of each point and corner,
-model minus flat, from ``make check-abstract`` on release 1.0's routed
-database. The relative figure is taken over the arcs of 20 ps or more,
-because the 2 ps floor governs the shorter ones.
+model minus flat, from ``make check-abstract`` on release 1.2's routed
+database (run 9, in the clean clone of a003fe1). The relative figure is taken
+over the arcs of 20 ps or more, because the 2 ps floor governs the shorter
+ones.
 
 .. table:: Largest differences between the models and flat timing
 
    ======  ======  ===============================  ===============================
    point   corner  largest difference               largest relative difference
    ======  ======  ===============================  ===============================
-   first   SS      -4.7 ps on 345.7 ps (-1.4%),     -1.7% (-3.9 ps on 235.9 ps),
-                   ``dm_data[15]`` late clock to    ``cfg_rdata[21]`` early clock
+   first   SS      -4.5 ps on 295.4 ps (-1.5%),     -1.5% (-4.5 ps on 295.4 ps),
+                   ``dm_data[13]`` early clock to   ``dm_data[13]`` early clock
                    output                           to output
-   first   FF      -1.9 ps on 168.4 ps (-1.1%),     -1.5% (-1.7 ps on 113.6 ps),
-                   ``dm_data[15]`` early clock to   ``cfg_rdata[21]`` early clock
+   first   FF      -1.9 ps on 166.1 ps (-1.1%),     -1.1% (-1.9 ps on 166.1 ps),
+                   ``dm_data[13]`` early clock to   ``dm_data[13]`` early clock
                    output                           to output
-   second  SS      +2.2 ps on 416.7 ps (+0.5%),     -4.7% (-1.0 ps on -20.4 ps),
-                   ``st_slip`` late clock to        ``scan_in[12]`` setup
+   second  SS      +1.8 ps on 440.9 ps (+0.4%),     -3.4% (-0.7 ps on 20.1 ps),
+                   ``st_slip`` late clock to        ``eq_data[37]`` setup
                    output
-   second  FF      +1.8 ps on 251.9 ps (+0.7%),     -3.4% (-0.7 ps on -20.3 ps),
-                   ``st_frame_error`` late clock    ``eq_data[45]`` setup
+   second  FF      +1.5 ps on 257.9 ps (+0.6%),     -2.0% (-0.4 ps on -20.0 ps),
+                   ``st_frame_error`` late clock    ``eq_data[24]`` setup
                    to output
    ======  ======  ===============================  ===============================
 
 Every arc passed at both points and corners. The models give clock to output
-up to 4.7 ps early at the first point and up to 2.2 ps late at the second,
-and setup and hold within 1.0 ps at both. The run took 7 min 54 s with two
-threads.
+up to 4.5 ps early at the first point and up to 1.8 ps late at the second,
+and setup and hold within 1.0 ps at both.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LEF is release 1.1's, byte for byte. The timing models change with the
+new layout. ``scripts/compare_models.py`` reads release 1.1's and 1.2's
+models and gives the largest change of each kind of arc, with release 1.2's
+tables interpolated at release 1.1's slew and load points.
+
+.. table:: Largest changes against release 1.1's models
+
+   ========================  =============  ==============  ==================================================
+   arc kind                  SS (ps)        FF (ps)         where
+   ========================  =============  ==============  ==================================================
+   setup                     +62.3          +21.4           ``eq_valid``: -10.8 to 51.2 ps at SS, -31.4 to
+                                                            -10.3 ps at FF (least slew)
+   hold                      -56.7          -18.6           ``eq_valid``: 64.7 to 8.2 ps at SS
+   clock to output           -99.7          +27.5           the largest is a scan output's transition;
+                                                            ``st_slip`` delay 311.7 to 362.8 ps at SS, least
+                                                            load
+   ``scan_en`` to outputs    -99.7          +34.9           scan outputs only
+   clock tree path, late     -6.9           -3.3            ``clk_core``, 187.7 to 180.8 ps at SS
+   clock tree path, early    +1.4           +1.2            ``clk_core`` and ``cfg_clk``
+   ========================  =============  ==============  ==================================================
+
+``eq_valid`` moves most among the inputs, because its port register now also
+drives the bank gates' write enables along the SRAM row. Every change stays
+inside the port budgets above, which the sign-off checks on the routed
+block, so a top level that meets the budgets needs no change. A top level
+that used release 1.1's models for its own margins must time again with the
+new ones: the setup that ``eq_valid`` needs inside the block grew by 62 ps
+at SS, and ``st_slip``'s clock to output by 51 ps.
 
 Power
 -----

@@ -752,7 +752,7 @@ described under Clock-gate checks. Only the gate bench can see them: a gate
 that passes an extra edge changes no output, and the main bench reaches no
 signal inside the design.
 
-.. table:: Release 1.2's sign-off with record (run 9, commit a003fe1)
+.. table:: Release 1.2's sign-off (``make signoff`` in a clean clone of a003fe1)
 
    ============  ==============================================================  ===========================
    check         what it ran                                                     result
@@ -764,7 +764,7 @@ signal inside the design.
                                                                                  the main bench alone 28 of
                                                                                  30 and 18 of 20
    ``gatesim``   every run on the synthesized and the routed netlist             24 of 24
-   ``faults``    every fault of the configuration but the release ones           passed
+   ``faults``    every fault of the configuration but the release ones           9 of 9
    ============  ==============================================================  ===========================
 
 Three mutants of the new logic are caught only by the gate bench: the test

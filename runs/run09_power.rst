@@ -209,6 +209,31 @@ Every port keeps its arcs. The port budgets of the sign-off constraints are
 unchanged, and the port timing inside the block moves only with the tree
 (doc/integration.rst).
 
+Sign-off runs
+-------------
+
+``signoff run signoff/cru.toml --record`` on the working tree of commit
+fb92424 gave SIGNOFF PASS with 30 checks and wrote ``runs/signoff.csv``.
+Its ``rebuilt`` check read hand-off views that a concurrent ``make handoff``
+was still rewriting, so it is not counted. The views were then committed
+(a003fe1), and from that commit:
+
+.. table:: Sign-off runs of release 1.2
+
+   ====================================  =========================================  ============
+   run                                   result                                     time
+   ====================================  =========================================  ============
+   ``make signoff``, clean clone,        SIGNOFF PASS, 31 checks; routed DEF equal  3,727 s
+   empty ``build/``                      to run 9's; record check matched
+   ``.ci/run``, clean clone, empty       pass                                       591 s
+   home folder
+   ====================================  =========================================  ============
+
+The first release run, in a second clean clone beside ``make signoff``, was
+ended by the kernel's out-of-memory killer 45 minutes in, after 11 passing
+checks, because two whole sign-offs at once exceed the machine's 47 GB. It
+was run again in the same clone once ``make signoff`` had finished.
+
 Not kept, not run
 -----------------
 

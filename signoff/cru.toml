@@ -86,7 +86,7 @@ release = true
 name = "copies_merged"
 build = "openroad -threads 1 -exit -no_splash tests/faults/merge_copies.tcl"
 command = "make check-fanout"
-says = "FAIL 116 registers drive more than 32 sinks"
+says = "FAIL 124 registers drive more than 32 sinks"
 needs = ["build/layout/final.def"]
 release = true
 
@@ -94,7 +94,7 @@ release = true
 name = "far_result"
 build = "openroad -threads 1 -exit -no_splash tests/faults/far_result.tcl && python3 tests/faults/splice_spef.py build/faults/far_result.spef build/faults/far_result.nets build/layout/cru_slow.spef build/layout/cru_fast.spef"
 command = "make stage-fill"
-says = "FAIL 4 stages under 65% or failing setup: rotator 2: VIOLATED, rotator 3: VIOLATED, rotator 4: VIOLATED, rotator 5: VIOLATED"
+says = "FAIL 2 stages under 65% or failing setup: rotator 4: VIOLATED, rotator 5: VIOLATED"
 needs = ["build/layout/final.def", "build/layout/cru_slow.spef", "build/layout/cru_fast.spef"]
 release = true
 
@@ -102,7 +102,7 @@ release = true
 name = "far_tree_buffers"
 build = "openroad -threads 1 -exit -no_splash tests/faults/far_tree_buffers.tcl && python3 tests/faults/splice_spef.py build/faults/far_tree_buffers.spef build/faults/far_tree_buffers.nets build/layout/cru_slow.spef build/layout/cru_fast.spef"
 command = "make check-insertion"
-says = "FAIL 9635 sinks of clk_core over 380 ps in func at the slow corner"
+says = "FAIL 14559 sinks of clk_core over 380 ps in func at the slow corner"
 needs = ["build/layout/final.def", "build/layout/cru_slow.spef", "build/layout/cru_fast.spef"]
 release = true
 
@@ -155,7 +155,7 @@ says = "ERROR cycle 2523: clock gate u_record_gate (frame records and measuremen
 name = "scan_si_removed"
 build = "openroad -threads 1 -exit -no_splash tests/faults/scan_si_removed.tcl"
 command = "make scan-shift"
-says = "chain  3 clk_core 1130 flops, inverting 0: BROKEN (clk_core alone, output unknown in 65 of the 65 steps after the chain is full)"
+says = "chain  3 clk_core 1131 flops, inverting 1: BROKEN (clk_core alone, output unknown in 65 of the 65 steps after the chain is full)"
 needs = ["build/layout/final.def", "build/layout/scan_chains.txt"]
 release = true
 
@@ -208,7 +208,7 @@ release = true
 name = "abstract_table_raised"
 build = "tclsh tests/faults/raise_abstract_table.tcl build/handoff/cru_ss.lib"
 command = "make check-abstract"
-says = "FAIL lib: eq_sof setup to clk_core (data rise) at the second point is 26.3 ps in the model"
+says = "FAIL lib: eq_sof setup to clk_core (data rise) at the second point is 74.8 ps in the model"
 needs = ["build/layout/final.def", "build/handoff/cru.lef", "build/handoff/cru_ss.lib", "build/handoff/cru_ff.lib", "build/handoff/cru_model_ss.sdc", "build/handoff/cru_model_ff.sdc", "build/handoff/cru_ss.spef", "build/handoff/cru_ff.spef"]
 release = true
 

@@ -232,7 +232,13 @@ was still rewriting, so it is not counted. The views were then committed
 The first release run, in a second clean clone beside ``make signoff``, was
 ended by the kernel's out-of-memory killer 45 minutes in, after 11 passing
 checks, because two whole sign-offs at once exceed the machine's 47 GB. It
-was run again in the same clone once ``make signoff`` had finished.
+was run again in the same clone once ``make signoff`` had finished. That run
+passed 30 checks and failed ``faults`` with 14 of 19: every planted fault
+was caught, but five commands printed other counts than on release 1.0's
+layout, which their ``says`` lines still held (124 registers over 32 sinks,
+chain 3 of 1,131 flops, 14,559 sinks over 380 ps, two rotator stages, 74.8 ps
+in the raised table). Commit 4cc2a95 holds the new messages, and the clone
+was brought to it with its build kept, since only the configuration changed.
 
 Not kept, not run
 -----------------

@@ -239,6 +239,9 @@ layout, which their ``says`` lines still held (124 registers over 32 sinks,
 chain 3 of 1,131 flops, 14,559 sinks over 380 ps, two rotator stages, 74.8 ps
 in the raised table). Commit 4cc2a95 holds the new messages, and the clone
 was brought to it with its build kept, since only the configuration changed.
+The release run of 4cc2a95 then gave SIGNOFF PASS with 31 checks, 19 of 19
+faults, and mutants by the main bench alone of 28 of 30 and 18 of 20, in
+2,066 s.
 
 Not kept, not run
 -----------------

@@ -84,6 +84,41 @@ set scan_chains_core 16
 set scan_chain_cfg 16
 set sync_first_stage *.first_stage*
 
+# spares
+# An 8 x 4 grid over the logic, its outer rows pulled in to reach the band
+# above the macro row and the core's top edge, and two clusters in the strip
+# east of the row, so that no cell site is more than 20 um from a centre.
+set spare_columns 8
+set spare_rows {57.0 83.0 109.0 135.0}
+set spare_strip_rows {0.25 0.75}
+set spare_reach 20.0
+set spare_cluster_rows 2
+# A threshold is fixed in the base layers and an ECO lands on a stage that is
+# 90 to 95% full, so every spare is SLVT. Release 1.1's lock ECO needed 14
+# inverters and 8 four- and five-input ANDs among its 39 cells, hence the
+# extra inverters and the AND4.
+set spare_vt SL
+set spare_cells {
+    flop SDFHx1 2
+    mux AOI22x1 2
+    mux_inv INVx1 2
+    inv INVx1 2
+    inv_wide INVx4 2
+    buf BUFx2 1
+    buf_wide BUFx4 1
+    nand2 NAND2x1 2
+    nor2 NOR2x1 2
+    and2 AND2x2 1
+    or2 OR2x2 1
+    xor2 XOR2x1 1
+    xnor2 XNOR2x1 1
+    aoi21 AOI21x1 1
+    oai21 OAI21x1 1
+    and4 AND4x1 1
+}
+set spare_tie TIELOx1
+set spare_tie_loads 24
+
 # clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}

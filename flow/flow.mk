@@ -32,7 +32,7 @@ $(LAYOUT_DIR)/$(3).odb: $(STAMPS)/layout_$(1).sha
 endef
 
 $(eval $(call layout_inputs,floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(PIN_ABSTRACT),floorplan))
-$(eval $(call layout_inputs,place,$(LAYOUT_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl,place))
+$(eval $(call layout_inputs,place,$(LAYOUT_DIR)/floorplan.odb flow/place.tcl flow/scan.tcl flow/spares.tcl,place))
 $(eval $(call layout_inputs,cts,$(LAYOUT_DIR)/place.odb flow/cts.tcl,cts))
 $(eval $(call layout_inputs,route,$(LAYOUT_DIR)/cts.odb flow/route.tcl,route))
 $(eval $(call layout_inputs,eco,$(LAYOUT_DIR)/route.odb flow/eco.tcl $(ECO_EDITS),eco))

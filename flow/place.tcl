@@ -1,10 +1,12 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 load_design floorplan
 hook place
 
 # first placement, then chains by location
 global_placement -timing_driven -routability_driven -density $place_density
+spare_insert
 scan_stitch $layout_dir/scan_chains.txt
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
@@ -62,7 +64,7 @@ repair_design
 set ties {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match TIE* $master]} { dict set ties $master 1 }
+    if {[string match TIE* $master] && ![string match spare_* [$inst getName]]} { dict set ties $master 1 }
 }
 foreach master [dict keys $ties] {
     repair_tie_fanout -separation 2 $master/[expr {[string match TIEHI* $master] ? "H" : "L"}]

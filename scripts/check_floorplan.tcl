@@ -49,13 +49,11 @@ foreach inst [$start getInsts] {
     if {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP}} continue
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
-set start_utilization [expr {$used / $core_area}]
 # The outline is frozen at the 63% of release 1.0's netlist, so every
 # register that a later release adds raises the starting utilization. The
 # ceiling of 67% is about 1,270 um2 over release 1.2's 62.95%, which the
 # 1.5 GHz grade may spend on its pipeline and sizing, and no more.
 set start_ceiling 0.67
-check start.utilization [expr {$start_utilization <= $start_ceiling}] [format "%.3f (ceiling %.2f)" $start_utilization $start_ceiling]
 set ratio [expr {double([$core dx]) / [$core dy]}]
 check outline.aspect [expr {abs($ratio - $aspect_ratio) <= 0.03}] [format "%.3f (%s x %s um)" $ratio [um [$core dx]] [um [$core dy]]]
 
@@ -68,6 +66,17 @@ check start.hold_band [expr {$band ne "0"}] [expr {$band ne "0" ? "[um [[$band g
 
 # placed design
 set block [load_block $place_def]
+
+# spare cells come in at placement and count toward the start
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set start_utilization [expr {($used + $spare_area) / $core_area}]
+check start.utilization [expr {$start_utilization <= $start_ceiling}] \
+    [format "%.3f with %.1f um2 of spares (ceiling %.2f)" $start_utilization [expr {$spare_area / double($dbu * $dbu)}] $start_ceiling]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set unplaced 0

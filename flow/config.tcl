@@ -66,8 +66,8 @@ set utilization 0.63
 set aspect_ratio 1.5
 # the outline is frozen at release 1.0's, whatever the netlist now adds
 set core_size {218.592 145.800}
-# release 1.3 is a drop-in for 1.2, so its pins are 1.2's
-set pin_abstract [env_or PIN_ABSTRACT views/release_1.2/cru.lef]
+# release 1.4 is a drop-in for 1.3, so its pins are 1.3's
+set pin_abstract [env_or PIN_ABSTRACT views/release_1.3/cru.lef]
 set core_margin 2.16
 set channel_width 4.0
 # back to back, a macro's wide M4 supply pins need 72 nm to the next one's obstruction

@@ -4,7 +4,7 @@ LAYOUT_DIR ?= build/layout
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 ECO_EDITS ?=
-PIN_ABSTRACT ?= views/release_1.2/cru.lef
+PIN_ABSTRACT ?= views/release_1.3/cru.lef
 export SYNTH_NETLIST FLOW_SDC LAYOUT_DIR OPENROAD PYTHON_EXE ECO_EDITS PNR_HOOKS PIN_ABSTRACT
 
 LAYOUT_STAGES = floorplan place cts route eco finish

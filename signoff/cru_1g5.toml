@@ -235,9 +235,9 @@ release = true
 figure = "power_mw"
 max = 91.5
 
-# Release 1.3 is a drop-in for release 1.2: its abstract equals 1.2's.
+# Release 1.4 is a drop-in for release 1.3: its abstract equals 1.3's.
 [[rebuilt]]
-committed = "views/release_1.2/cru.lef"
+committed = "views/release_1.3/cru.lef"
 built = "build/handoff/cru.lef"
 
 [[rebuilt]]

@@ -158,3 +158,90 @@ chain. The 218 ``cfg_clk`` registers form chain 16. No chain ends on a
 synchronizer's first stage. Each chain ends on the scan output gate of its
 port, which holds the output at 0 while ``scan_en`` is low. The chain list is
 written to ``build/layout/scan_chains.txt``.
+
+Spare cells
+-----------
+
+From release 1.4 the layout holds 34 clusters of spare cells, so that a later
+change of function can be made in the metal layers alone. The clusters are
+placed after the first global placement, before the scan chains are
+stitched, and are fixed from then on (``flow/spares.tcl``, settings in
+``flow/config.tcl``). A cluster centre must lie within 20 um, in a straight
+line, of every standard-cell site, the band above the SRAM row, the core's
+edges and the strip east of the row included. No cluster sits on a macro, a
+channel or the hold band.
+
+.. table:: Cluster grid (die coordinates)
+
+   ===========================  ==============================================
+   clusters                     centres
+   ===========================  ==============================================
+   ``r0c0`` to ``r3c7``         x = 15.822 + 27.324 k um (k = 0 to 7),
+                                y = 57.0, 83.0, 109.0 and 135.0 um
+   ``s0``, ``s1``               x = 205.244 um (middle of the strip),
+                                y = 12.66 and 33.66 um (a quarter and three
+                                quarters of the macro height)
+   ===========================  ==============================================
+
+The eight columns split the core width of 218.592 um evenly, 27.324 um apart,
+so a point midway between two columns is 13.662 um from each. That leaves at
+most 14.6 um upward or downward within the 20 um reach. The lowest row is
+12.84 um above the top of the SRAM row (y 44.16 um) and the top row 12.96 um
+below the core's top edge (y 147.96 um), and the rows stand 26.0 um apart, so
+the farthest point of the logic area is about 18.9 um from a centre. An
+evenly spread 8 x 4 grid over the 100.8 um of logic above the hold band
+would put its lowest row at y 59.7 um and leave the band above the SRAM row
+20.7 um away. The strip (31.016 x 42.0 um) is out of reach of the grid, which
+is why it has two clusters of its own, whose farthest corners are 18.7 um
+away. ``make check-spares`` measures the largest distance on the routed
+database.
+
+Every cluster holds the same 25 cells, all SLVT. A threshold voltage is
+fixed in the base layers, and an ECO lands on stages that are 90 to 95% full,
+so the fastest flavour is chosen. The mix starts from two flip-flops and a
+hold multiplexer for each, plus one or two of each common gate. Release 1.1's
+functional ECO rebuilt the next state of one register from 39 cells, among
+them 14 inverters and 8 AND gates of four or five inputs, so the cluster has
+two more inverters than the first mix and one AND4. The gates are sized x1 or
+x2, and the inverters and buffers come in two sizes, since nothing smaller
+than x1 may be used (``*xp*`` and ``*x1p*`` are on the flow's don't-use list).
+
+.. table:: Contents of one cluster
+
+   ================  =====  ==================  ============================================
+   role              count  cell                use
+   ================  =====  ==================  ============================================
+   ``flop``          2      ``SDFHx1``          ECO register, the chains' scan flip-flop
+   ``mux``           2      ``AOI22x1``         hold multiplexer of a register that stands
+                                                in for a gated one
+   ``mux_inv``       2      ``INVx1``           the enable's complement for that multiplexer
+   ``inv``           2      ``INVx1``           logic
+   ``inv_wide``      2      ``INVx4``           logic, a long wire or a larger load
+   ``buf``           1      ``BUFx2``           repeater
+   ``buf_wide``      1      ``BUFx4``           repeater for a long wire
+   ``nand2``         2      ``NAND2x1``         logic
+   ``nor2``          2      ``NOR2x1``          logic
+   ``and2``          1      ``AND2x2``          logic
+   ``or2``           1      ``OR2x2``           logic
+   ``xor2``          1      ``XOR2x1``          logic, counters and parity
+   ``xnor2``         1      ``XNOR2x1``         logic, compares
+   ``aoi21``         1      ``AOI21x1``         logic
+   ``oai21``         1      ``OAI21x1``         logic
+   ``and4``          1      ``AND4x1``          wide AND of a range compare
+   ``tie``           2      ``TIELOx1``         inputs of the cluster, at most 24 each
+   ================  =====  ==================  ============================================
+
+A cluster is 10.53 um of cells in two rows (2.84 um2), and the 34 clusters
+add 850 cells and 96.7 um2. Every input is tied low through the cluster's own
+tie cells, and every gate output is open. Gates and ties are don't-touch, so
+repair, the tree builder and routing leave them alone.
+
+The spare flip-flops are ordinary sinks of the ungated ``clk_core`` tree,
+with ``SE`` on ``scan_en`` and ``D`` tied. They are fixed in their clusters
+but not don't-touch, because the tree builder stops on a don't-touch sink.
+Since they exist before the chains are stitched, they join the chains by
+location like every other register and are shift-tested, so an ECO register
+built on one keeps full scan. About 92% of the flip-flops sit behind the 25
+clock gates. A spare flip-flop that stands in for a gated register therefore
+holds its value through a multiplexer, with the gate's enable routed to the
+cluster.

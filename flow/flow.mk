@@ -65,10 +65,16 @@ congestion-picture: flow/congestion.tcl
 	@sed -n '/Final congestion report/,/^Total/p' $(LAYOUT_LOGS)/congestion.log
 	@echo "congestion: $(LAYOUT_DIR)/congestion.png (log in $(LAYOUT_LOGS)/congestion.log)"
 
+# spare-cell clusters of the routed layout with their reach, as a picture
+SPARE_MAP_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+spare-map: $(LAYOUT_DIR)/final.def flow/spare_map.py
+	$(PYTHON_EXE) flow/spare_map.py --def $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(SPARE_MAP_LEFS)) \
+	    --reach 20 --out $(LAYOUT_DIR)/spares.png
+
 check-floorplan: $(LAYOUT_DIR)/place.def
 	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
-.PHONY: $(LAYOUT_STAGES) picture congestion-picture check-floorplan $(addprefix redo-,$(LAYOUT_STAGES))
+.PHONY: $(LAYOUT_STAGES) picture congestion-picture spare-map check-floorplan $(addprefix redo-,$(LAYOUT_STAGES))
 
 # hand-off views, from the routed database
 HANDOFF_DIR ?= build/handoff

@@ -182,8 +182,9 @@ check-abstract-slow check-abstract-fast: check-abstract-%:
 	$(call layout_check,abstract_$*,scripts/check_abstract.tcl,ABSTRACT_CORNER=$* ABSTRACT_LEF=$(abstract_lef_$*) \
 	    ABSTRACT_LIB=$(ABSTRACT_LIB_$*) ABSTRACT_SDC=$(ABSTRACT_SDC_$*) ABSTRACT_SPEF=$(ABSTRACT_SPEF_$*))
 
-# SRAM margins, one timing session a corner. The routed DEF and its parasitics
-# come from the finish stage; the check builds neither and fails without them.
+# SRAM margins, one timing session a corner. The routed DEF comes from the
+# finish stage and its parasitics from the hand-off extraction. The check
+# builds neither and fails without them.
 check-boundary:
 	$(MAKE) -k check-boundary-slow check-boundary-fast
 

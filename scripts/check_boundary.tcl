@@ -4,13 +4,15 @@ set corner [env_or BOUNDARY_CORNER slow]
 if {$corner ni $corners} { fail "BOUNDARY_CORNER $corner is none of $corners" }
 set sdc constraints/cru_func.sdc
 set def $layout_dir/final.def
-set spef $layout_dir/cru_$corner.spef
 
-# the finish stage writes the parasitics of both corners right after the routed DEF
-foreach file [list $def $spef] {
-    if {![file readable $file]} { fail "$file is missing; make finish writes it with the routed DEF" }
-}
-if {[file mtime $spef] < [file mtime $def]} { fail "$spef is older than $def; make finish writes them together" }
+# The hand-off extraction serves both corners, as sign-off's own does. The
+# finish stage's files come from the layout tool's extractor, which finds a
+# fifth of the coupling capacitance and puts SRAM slacks up to 8 ps off sign-off.
+set spef [env_or HANDOFF_SPEF build/handoff_work/cru.spef]
+
+if {![file readable $def]} { fail "$def is missing; make finish writes it" }
+if {![file readable $spef]} { fail "$spef is missing; make handoff extracts it from $def" }
+if {[file mtime $spef] < [file mtime $def]} { fail "$spef is older than $def; make handoff extracts it again" }
 require $sdc
 
 read_corner_libraries [list $corner]

@@ -109,10 +109,10 @@ release = true
 # the boundary check's floors on the SRAM paths
 [[fault]]
 name = "sram_read_far"
-build = "openroad -threads 1 -exit -no_splash tests/faults/sram_read_far.tcl && python3 tests/faults/splice_spef.py build/faults/sram_read_far.spef build/faults/sram_read_far.nets build/layout/cru_slow.spef build/layout/cru_fast.spef"
+build = "openroad -threads 1 -exit -no_splash tests/faults/sram_read_far.tcl && python3 tests/faults/splice_spef.py build/faults/sram_read_far.spef build/faults/sram_read_far.nets build/handoff_work/cru.spef"
 command = "make check-boundary"
-says = "FAIL out of SRAM, setup, slow: u_delay.bank[5].u_sram.bank/rd_out[40] -> u_delay.read_east[40]$_DFF_P_/D at -151.7 ps, under the 80.0 ps floor"
-needs = ["build/layout/final.def", "build/layout/cru_slow.spef", "build/layout/cru_fast.spef"]
+says = "FAIL out of SRAM, setup, slow: u_delay.bank[5].u_sram.bank/rd_out[40] -> u_delay.read_east[40]$_DFF_P_/D at -153.4 ps, under the 80.0 ps floor"
+needs = ["build/layout/final.def", "build/handoff_work/cru.spef"]
 release = true
 
 [[fault]]

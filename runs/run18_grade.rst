@@ -204,8 +204,9 @@ project-checks`` on each routed database.
 
 The FF hold of release 1.2 was the macro's write-data pin, 8.4 ps in the
 sign-off's timer. The boundary report gave the same path 11.7 ps, which is
-the floor. In release 1.3 no macro pin is among the sign-off's ten worst hold
-paths at FF, and the boundary check gives +19.0 ps.
+the floor, because it read the layout tool's extraction (see SRAM paths). In
+release 1.3 no macro pin is among the sign-off's ten worst hold paths at FF,
+and the boundary check now gives +17.7 ps, as sign-off does.
 
 .. table:: Power by component (mW, workload run at TT)
 
@@ -250,24 +251,55 @@ the shorter period took.
 SRAM paths
 ----------
 
-``make check-boundary`` on run 18, one timing session a corner (run 17 gave the same figures):
+``make check-boundary`` on run 18, one timing session a corner, with the
+hand-off parasitics:
 
 ::
 
-   10 SRAMs, clock pins reached at 200.0 to 202.3 ps
-   into SRAM, setup       141.6  floor 80.0  u_delay.write_bank[5]$_DFFE_PP_/QN -> u_delay.bank[5].u_sram.bank/addr_in[0]
-   into SRAM, hold         87.7  no floor    u_delay.write_east[56]$_DFF_P_/QN -> u_delay.bank[7].u_sram.bank/wd_in[56]
-   out of SRAM, setup     141.3  floor 80.0  u_delay.bank[5].u_sram.bank/rd_out[30] -> u_delay.read_east[30]$_DFF_P_/D
-   out of SRAM, hold      176.8  no floor    u_delay.bank[5].u_sram.bank/rd_out[0] -> u_delay.read_east[0]$_DFF_P_/D
+   boundary: func, slow corner, build/layout/final.def, parasitics build/handoff_work/cru.spef, slacks in ps
+   10 SRAMs, clock pins reached at 199.7 to 201.9 ps
+   into SRAM, setup       149.2  floor 80.0  u_delay.write_bank[5]$_DFFE_PP_/QN -> u_delay.bank[5].u_sram.bank/addr_in[0]
+   into SRAM, hold         85.4  no floor    u_delay.write_east[56]$_DFF_P_/QN -> u_delay.bank[7].u_sram.bank/wd_in[56]
+   out of SRAM, setup     134.2  floor 80.0  u_delay.bank[5].u_sram.bank/rd_out[30] -> u_delay.read_east[30]$_DFF_P_/D
+   out of SRAM, hold      175.4  no floor    u_delay.bank[5].u_sram.bank/rd_out[54] -> u_delay.read_east[54]$_DFF_P_/D
    ok   SRAM margins, slow
-   10 SRAMs, clock pins reached at 125.8 to 128.4 ps
-   into SRAM, setup       363.0  no floor    u_delay.read_address[6]$_DFF_P_/QN -> u_delay.bank[9].u_sram.bank/addr_in[6]
-   into SRAM, hold         19.0  floor 11.7  u_delay.write_east[56]$_DFF_P_/QN -> u_delay.bank[7].u_sram.bank/wd_in[56]
-   out of SRAM, setup     261.0  no floor    u_delay.bank[5].u_sram.bank/rd_out[30] -> u_delay.read_east[30]$_DFF_P_/D
-   out of SRAM, hold      179.2  no floor    u_delay.bank[5].u_sram.bank/rd_out[0] -> u_delay.read_east[0]$_DFF_P_/D
+   boundary: func, fast corner, build/layout/final.def, parasitics build/handoff_work/cru.spef, slacks in ps
+   10 SRAMs, clock pins reached at 125.7 to 128.7 ps
+   into SRAM, setup       370.4  no floor    u_delay.read_address[6]$_DFF_P_/QN -> u_delay.bank[9].u_sram.bank/addr_in[6]
+   into SRAM, hold         17.7  floor 11.7  u_delay.write_east[56]$_DFF_P_/QN -> u_delay.bank[7].u_sram.bank/wd_in[56]
+   out of SRAM, setup     256.2  no floor    u_delay.bank[5].u_sram.bank/rd_out[30] -> u_delay.read_east[30]$_DFF_P_/D
+   out of SRAM, hold      178.7  no floor    u_delay.bank[5].u_sram.bank/rd_out[0] -> u_delay.read_east[0]$_DFF_P_/D
    ok   SRAM margins, fast
 
-Release 1.2 at 667 ps had +6.0 ps out of the macros and +27.6 ps into them.
+Release 1.2 at 667 ps, on the layout tool's extraction, had +6.0 ps out of
+the macros and +27.6 ps into them.
+
+The check used to read the parasitics that the finish stage writes, which
+come from the layout tool's own extractor, while sign-off extracts the routed
+DEF again in OpenROAD's extractor. On the same paths the two readings
+differed by up to 7.6 ps, and the check read the worst setup out of the
+macros and the worst hold into them more kindly than sign-off. Clock arrival
+at the macros, the derates, the uncertainty, the reconvergence pessimism
+removal and the macro's setup and hold times were the same in both. Only the
+net loads differed, by up to 1.3 fF on these paths. With the sign-off's
+extraction read into the check's own session, every slack below equals
+sign-off's to 0.1 ps. The check therefore reads the hand-off SPEF at both
+corners, which ``make handoff`` extracts in the sign-off's extractor and
+which equals the sign-off's own extraction but for its date line. It fails
+when that file is missing or older than the routed DEF.
+
+.. table:: SRAM paths of run 18 (slack in ps)
+
+   ===============================================================  ======  ============  ========  ===========
+   path                                                             corner  check before  sign-off  check after
+   ===============================================================  ======  ============  ========  ===========
+   ``bank[5]`` ``rd_out[30]`` to ``read_east[30]``, setup           SS      +141.3        +134.2    +134.2
+   ``write_bank[5]`` to ``bank[5]`` ``addr_in[0]``, setup           SS      +141.6        +149.2    +149.2
+   ``write_east[56]`` to ``bank[7]`` ``wd_in[56]``, hold            FF      +19.0         +17.7     +17.7
+   ``write_east[56]`` to ``bank[7]`` ``wd_in[56]``, hold            SS      +87.7         +85.4     +85.4
+   ``bank[5]`` ``rd_out[30]`` to ``read_east[30]``, setup           FF      +261.0        +256.2    +256.2
+   ``read_address[6]`` to ``bank[9]`` ``addr_in[6]``, setup         FF      +363.0        +370.4    +370.4
+   ===============================================================  ======  ============  ========  ===========
 
 Congestion at global route
 --------------------------

@@ -63,6 +63,7 @@ congestion-picture: flow/congestion.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads 4 -exit -no_splash flow/congestion.tcl \
 	    > $(LAYOUT_LOGS)/congestion.log 2>&1 || (tail -20 $(LAYOUT_LOGS)/congestion.log; exit 1)
 	@sed -n '/Final congestion report/,/^Total/p' $(LAYOUT_LOGS)/congestion.log
+	@grep '^congestion map:' $(LAYOUT_LOGS)/congestion.log
 	@echo "congestion: $(LAYOUT_DIR)/congestion.png (log in $(LAYOUT_LOGS)/congestion.log)"
 
 check-floorplan: $(LAYOUT_DIR)/place.def

@@ -306,11 +306,23 @@ Congestion at global route
 
 ``make congestion-picture`` routes run 18's global-route DEF again with
 OpenROAD's global router, with the flow's layer range and adjustment, and
-draws the routing-congestion heat map (doc/congestion.png). No layer
-overflows, and 15.8% of the tracks are used (M2 36.5%, M3 25.9%). The macro
-row reads near full because the macros block the lower layers. The layout
-tool's own global route left 6 tracks over the adjusted capacity on 6 gcell
-edges, each with free tracks, and detailed routing ended with no marker.
+draws the routing-congestion heat map (doc/congestion.png). The router's
+congestion report counts the wires against the tracks that are left after
+blockages and the 25% layer adjustment. On that basis no layer overflows, and
+15.8% of the tracks are used (M2 36.5%, M3 25.9%).
+
+The map's colour is the share of all tracks on M2 to M7 that wires use or
+that blockages and the layer adjustment withhold, as the router's gcell grid
+holds them. Each gcell shows the fuller of its two directions (M2, M4 and M6
+horizontal, M3, M5 and M7 vertical), each summed over its layers, so a gcell
+at the die's edge with no wire reads 29%, the adjustment in whole tracks. On
+that basis the core outside the macros reads 54.5% on average and 69.4% at
+the 90th percentile, and 54.3% of all tracks are used or withheld (M2
+74.3%). The macro row reads 89.1% because the macros block the lower layers.
+``make congestion-picture`` prints these figures after the router's report.
+The layout tool's own global route left 6 tracks over the adjusted capacity
+on 6 gcell edges, each with free tracks, and detailed routing ended with no
+marker.
 
 .. image:: ../doc/congestion.png
    :width: 480

@@ -11,7 +11,9 @@ reading of the plan added rows S1 to S5, a reading of the signed-off
 layout and its hand-off added rows C1 to C4, and a reading of release 1.1's
 power report added row P1. The plan of the 1.5 GHz grade (release 1.3) was
 read against its budgets, which added rows G1 to G6, and a reading of release
-1.2's models and records added rows F1 and F2.
+1.2's models and records added rows F1 and F2. The plan of the spare cells
+(release 1.4) was read against its budgets and mode changes, which added rows
+T1 to T5 and M1, and a reading of release 1.3's records added rows K1 and K2.
 
 .. table:: Findings
 
@@ -124,6 +126,34 @@ read against its budgets, which added rows G1 to G6, and a reading of release
    F2    a release commit named where its release     medium    each release names the one commit at which  ``make signoff`` and ``signoff run
          run passed only in a clone brought forward             both runs passed; 1.3's release run from a  --release`` in clean clones of the same
          with its build kept                                    clean clone with an empty build             commit
+   T1    tied-off spare SDFH flip-flops break the     high      spare flip-flops are made before the        chain coverage of ``make check-floorplan``
+         chain coverage; stitched with scan enable              chains are stitched, with ``SE`` on         (18,921 of 18,921 flip-flops) and the
+         tied, they break their chain in shift, so              ``scan_en`` and ``D`` tied, and join the    shift simulation of every chain (``make
+         an ECO register on one leaves full scan                chains by location                          scan-shift``)
+   T2    an 8 x 4 grid spread evenly leaves the band  medium    the grid's outer rows at y 57.0 and 135.0   largest distance of ``make check-spares``
+         above the SRAM row 20.7 um and the strip's             um, two clusters of their own in the strip
+         corners 58 um from a cluster                           (doc/floorplan.rst, Spare cells)
+   T3    a spare on the ungated tree cannot stand in  high      two AOI22 and two inverters in every        cluster mix in ``make check-spares``; the
+         for one of the 92% of gated registers                  cluster, a hold multiplexer for each spare  rehearsal clones a gated register onto a
+         without a hold multiplexer                             flip-flop, with the gate's enable routed    spare flip-flop with that multiplexer
+                                                                to the cluster
+   T4    incremental routing moves neighbouring       medium    the metal-only stage holds only the base    the rehearsal's frozen table and its
+         wires and clock trunks, so only base layers            layers and M8 and M9; insertion delay and   insertion-delay and skew figures
+         and M8 and M9 can be held, and the clock               skew are checked again after it             (runs/run19_spares.rst)
+         must be checked again
+   T5    a spare buffer on one net is a change that   medium    the rehearsal rebuilds a register and its   the rehearsal's equivalence check
+         the frozen logic already allows, so it                 next-state cone from spare cells
+         proves nothing about building from spares
+   M1    the block has no spare cells, so a change    medium    34 clusters of 25 cells on a grid with a    ``make check-spares``, its ``[[fault]]``
+         after its base layers are fixed needs a                20 um reach, fixed from placement on        ``spare_moved``; the rehearsal
+         new layout
+   K1    the run record gives 15.8% of tracks used    low       the picture and the record state one basis  ``make congestion-picture`` and the run
+         at global route while the congestion                   for the congestion figure                   record's congestion section
+         picture reads 60 to 80%
+   K2    the boundary check read the write-data hold  high      the check reads the paths as the sign-off   ``make check-boundary`` against the
+         into bank 3 of release 1.2 at +11.7 ps and             does                                        sign-off's timing of the same paths
+         the sign-off's timer at +8.4 ps, so it                                                             (runs/run19_spares.rst)
+         read the floor more kindly than sign-off
    ====  ===========================================  ========  ==========================================  ==========================================
 
 Release 1.2 puts the smoother behind a gate, which R7's fix had left ungated.

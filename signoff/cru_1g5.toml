@@ -102,7 +102,7 @@ release = true
 name = "far_tree_buffers"
 build = "openroad -threads 1 -exit -no_splash tests/faults/far_tree_buffers.tcl && python3 tests/faults/splice_spef.py build/faults/far_tree_buffers.spef build/faults/far_tree_buffers.nets build/layout/cru_slow.spef build/layout/cru_fast.spef"
 command = "make check-insertion"
-says = "FAIL 11724 sinks of clk_core over 380 ps in func at the slow corner"
+says = "FAIL 8719 sinks of clk_core over 380 ps in func at the slow corner"
 needs = ["build/layout/final.def", "build/layout/cru_slow.spef", "build/layout/cru_fast.spef"]
 release = true
 
@@ -171,7 +171,7 @@ says = "ERROR cycle 2523: clock gate u_record_gate (frame records and measuremen
 name = "scan_si_removed"
 build = "openroad -threads 1 -exit -no_splash tests/faults/scan_si_removed.tcl"
 command = "make scan-shift"
-says = "chain  3 clk_core 1164 flops, inverting 0: BROKEN (clk_core alone, output unknown in 66 of the 66 steps after the chain is full)"
+says = "chain  3 clk_core 1169 flops, inverting 1: BROKEN (clk_core alone, output unknown in 65 of the 65 steps after the chain is full)"
 needs = ["build/layout/final.def", "build/layout/scan_chains.txt"]
 release = true
 
@@ -187,7 +187,7 @@ release = true
 name = "scan_list_edited"
 build = "python3 tests/faults/scan_list_edited.py"
 command = "make scan-shift"
-says = "chain  5 clk_core 1164 flops, inverting 0: MISMATCH (clk_core alone, shifts as 1165 flops, inverting 1)"
+says = "chain  5 clk_core 1168 flops, inverting 0: MISMATCH (clk_core alone, shifts as 1169 flops, inverting 1)"
 needs = ["build/layout/final.def", "build/layout/scan_chains.txt"]
 release = true
 

@@ -150,6 +150,9 @@ check-slvt:
 check-fanout:
 	$(call layout_check,fanout,scripts/check_fanout.tcl)
 
+check-spares:
+	$(call layout_check,spares,scripts/check_spares.tcl,SPARE_LIST=$(CHECKS_DIR)/spares.txt)
+
 stage-fill:
 	$(call layout_check,stage_fill,scripts/stage_fill.tcl)
 
@@ -191,7 +194,7 @@ check-boundary-slow check-boundary-fast: check-boundary-%:
 	$(call layout_check,boundary_$*,scripts/check_boundary.tcl,BOUNDARY_CORNER=$*)
 
 project-checks:
-	$(MAKE) -k check-slvt check-fanout stage-fill check-insertion xcheck scan-shift check-floorplan check-abstract check-boundary
+	$(MAKE) -k check-slvt check-fanout check-spares stage-fill check-insertion xcheck scan-shift check-floorplan check-abstract check-boundary
 
 # sign-off command and its configuration
 SIGNOFF = signoff
@@ -219,5 +222,5 @@ signoff: synth finish handoff $(GATE_BENCH)
 FORCE:
 
 .PHONY: all synth equiv equiv-final bench gate-bench gate-checks smoother-margin lint check-flow signoff-early signoff-function ci signoff FORCE \
-    check-slvt check-fanout stage-fill check-insertion xcheck scan-shift project-checks \
+    check-slvt check-fanout check-spares stage-fill check-insertion xcheck scan-shift project-checks \
     check-abstract check-abstract-slow check-abstract-fast check-boundary check-boundary-slow check-boundary-fast

@@ -91,6 +91,14 @@ needs = ["build/layout/final.def"]
 release = true
 
 [[fault]]
+name = "spare_moved"
+build = "openroad -threads 1 -exit -no_splash tests/faults/spare_moved.tcl"
+command = "make check-spares CHECK_DEF=build/faults/spare_moved.def"
+says = "FAIL spare_r1c3_nand2_0 is 9.67 um from the centre of r1c3 (tolerance 3.39 um)"
+needs = ["build/layout/final.def", "build/layout/scan_chains.txt", "build/layout/cru_slow.spef"]
+release = true
+
+[[fault]]
 name = "far_result"
 build = "openroad -threads 1 -exit -no_splash tests/faults/far_result.tcl && python3 tests/faults/splice_spef.py build/faults/far_result.spef build/faults/far_result.nets build/layout/cru_slow.spef build/layout/cru_fast.spef"
 command = "make stage-fill"

@@ -86,7 +86,7 @@ HANDOFF_CORNERS = ss ff
 handoff_corner_ss = slow
 handoff_corner_ff = fast
 HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
-HANDOFF_FILES = cru.gds cru.lef cru.v scan_chains.txt $(foreach corner,$(HANDOFF_CORNERS), \
+HANDOFF_FILES = cru.gds cru.lef cru.v scan_chains.txt spares.txt $(foreach corner,$(HANDOFF_CORNERS), \
     cru_$(corner).lib cru_$(corner).spef cru_model_$(corner).sdc $(foreach mode,$(HANDOFF_MODES),cru_$(mode)_$(corner).sdc))
 
 # one session: its log, and the tail of the log on failure
@@ -160,6 +160,11 @@ $(HANDOFF_DIR)/cru.v: $(LAYOUT_DIR)/final.odb
 
 $(HANDOFF_DIR)/scan_chains.txt: $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(@D) && cp $(LAYOUT_DIR)/scan_chains.txt $@
+
+# the spare list is written by the spare check, so a layout off the plan has none
+$(HANDOFF_DIR)/spares.txt: $(LAYOUT_DIR)/final.odb scripts/check_spares.tcl flow/spares.tcl $(LAYOUT_COMMON)
+	@$(MAKE) --no-print-directory check-spares
+	@mkdir -p $(@D) && cp $(CHECKS_DIR)/spares.txt $@
 
 $(HANDOFF_DIR)/cru_%.spef: $(HANDOFF_SPEF)
 	@mkdir -p $(@D) && cp $< $@

@@ -11,6 +11,7 @@ NOTES = [
     'the extraction takes the via resistance of V1 to V8 from the kit\'s setRC.tcl',
     'each timing model was written with its corner alone loaded, from cru_model_CORNER.sdc, which sets no driving cell',
     'cru_MODE_CORNER.sdc are the sign-off constraints with the port delays written out for that corner',
+    'spares.txt lists every spare cell with its master, location and placement status, as the spare check found it in the routed DEF',
 ]
 
 

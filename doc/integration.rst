@@ -40,6 +40,7 @@ builds only the abstract and the two timing models.
    ``cru_model_ss.sdc``      constraints that ``cru_ss.lib`` was written from
    ``cru_model_ff.sdc``      constraints that ``cru_ff.lib`` was written from
    ``scan_chains.txt``       the 17 chains in order
+   ``spares.txt``            every spare cell: cluster, instance, master, location, status
    ``manifest.txt``          commit, sign-off run, notes and the sha256 of every other file
    ========================  ===================================================================
 
@@ -547,6 +548,125 @@ AND gate, so the outputs need no functional timing at the top.
 The ASAP7 scan flip-flop has only an inverted output, so a chain inverts
 where it holds an odd number of inversions. The file gives the flops of each
 chain in order from ``scan_in`` to ``scan_out``.
+
+Spare cells
+-----------
+
+The layout holds 34 clusters of spare cells for metal-only changes, 850
+cells in all (68 flip-flops, 714 gates and 68 tie cells, 96.67 um2). They
+are placed after the first global placement and fixed. Thirty-two clusters
+form a grid of 8 columns and 4 rows over the logic, and two stand in the
+strip east of the SRAM row. No cell site of the core is more than 20 um from
+a cluster centre. The farthest point is on the top edge of the core at
+(111.46, 147.96) um, 18.83 um from the centre of ``r3c3``.
+
+Every cluster holds the same cells, all SLVT, because an ECO lands on logic
+that is already close to its limit and the threshold cannot be changed in
+metal. An instance is named ``spare_<cluster>_<role>_<index>``, for example
+``spare_r2c5_nand2_1``.
+
+.. table:: Cells of one cluster (every master ends in ``_ASAP7_75t_SL``)
+
+   ============  ===========  =====  ============================================
+   role          cell         count  use
+   ============  ===========  =====  ============================================
+   ``flop``      ``SDFHx1``   2      scan flip-flop on the ungated ``clk_core``
+   ``mux``       ``AOI22x1``  2      hold mux of a gated register
+   ``mux_inv``   ``INVx1``    2      output inverter of the hold mux
+   ``inv``       ``INVx1``    2
+   ``inv_wide``  ``INVx4``    2
+   ``buf``       ``BUFx2``    1
+   ``buf_wide``  ``BUFx4``    1
+   ``nand2``     ``NAND2x1``  2
+   ``nor2``      ``NOR2x1``   2
+   ``and2``      ``AND2x2``   1
+   ``or2``       ``OR2x2``    1
+   ``xor2``      ``XOR2x1``   1
+   ``xnor2``     ``XNOR2x1``  1
+   ``aoi21``     ``AOI21x1``  1
+   ``oai21``     ``OAI21x1``  1
+   ``and4``      ``AND4x1``   1
+   ``tie``       ``TIELOx1``  2      holds the spare inputs low, at most 24 each
+   ============  ===========  =====  ============================================
+
+.. table:: Cluster centres (um from the die's lower-left corner)
+
+   ========================  ============  ==========================================================
+   clusters                  y             x, column 0 to column 7
+   ========================  ============  ==========================================================
+   ``r0c0`` to ``r0c7``      57.00         15.82, 43.15, 70.47, 97.79, 125.12, 152.44, 179.77, 207.09
+   ``r1c0`` to ``r1c7``      83.00         as row 0
+   ``r2c0`` to ``r2c7``      109.00        as row 0
+   ``r3c0`` to ``r3c7``      135.00        as row 0
+   ``s0``, ``s1``            12.66, 33.66  205.24
+   ========================  ============  ==========================================================
+
+The cells of a cluster fill the two rows nearest its centre over a span of
+5.70 um. Every input of a spare gate is on one of its cluster's two tie nets
+(``spare_<cluster>_tie_<index>_net``) and every gate output is open. The
+flip-flops have D tied low, CLK on the ``clk_core`` tree ahead of every clock
+gate, SE on the ``scan_en`` tree, and SI and QN in a scan chain of the list
+above. ``spares.txt`` gives every instance with its master, the centre of
+the cell in um and its placement status.
+
+``make check-spares`` compares the routed layout with the spare plan. It
+fails on a spare that is missing, has another master, is not fixed or lies
+more than 3.39 um from its cluster's centre (half the span and two rows), on
+any pin that is not connected as described above, on a tie net with a load
+that is not a spare of its own cluster, and on a site point over 20 um from
+every centre. The check samples every row at 0.5 um or finer, row edges and
+corners included.
+
+ECO gate at the farthest point
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change at the farthest point takes a spare ``NAND2x1`` of ``r3c3`` and
+routes the signal from the point to the cell and back. The estimate is made
+at SS from the SLVT Liberty tables and the kit's signal wire RC, and is
+printed by ``make check-spares``. The figures below are from the layout of
+commit ebfa1d7. Each leg is taken at its Manhattan length, because the
+routed two-pin nets of 23 to 34 um in that layout are a median 1.01 times
+their Manhattan length. The signal at the point is taken as driven by a
+``NAND2x1`` as well, the input slew is the one that this cell gives into the
+same wire, and the far end carries one ``NAND2x1`` input.
+
+.. table:: ECO gate estimate at SS
+
+   ========================================  ==============================================
+   item                                      value
+   ========================================  ==============================================
+   spare cell                                ``spare_r3c3_nand2_1`` at (95.80, 135.13) um
+   distance to the farthest point            20.24 um straight, 28.49 um Manhattan a leg
+   wire a leg                                4.94 fF, 920.5 ohm (0.1733 fF/um, 32.3 ohm/um)
+   extracted, routed nets of that length     0.1533 fF/um, 22.0 ohm/um
+   input slew, load                          84.1 ps, 5.92 fF
+   gate delay                                54.8 ps
+   wire delay, both legs (Elmore)            6.4 ps
+   driver at the point, load of the leg      26.1 ps
+   total                                     87.2 ps
+   ========================================  ==============================================
+
+The total is 13% of the 667 ps period. The kit's wire RC is above the
+extracted values, so the wire part of the estimate is pessimistic.
+
+A spare flip-flop runs on the ungated clock, so a register that belongs
+behind a clock gate is built with a hold mux (``mux`` and ``mux_inv``) in
+front of D, and the mux select takes the clock gate's enable. At the
+farthest point the nearest gated register is behind
+``output_gate[7].u_gate.gate``, 13.74 um Manhattan from ``spare_r3c3_mux_0``.
+That wire is 2.38 fF and 444.1 ohm and, with the 1.69 fF of the AOI22 and
+inverter inputs, adds 1.3 ps to the enable path.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change uses only the spare cells and their tie cells. No cell
+is added, removed, moved or resized, so every base layer stays as taped out
+and only the metal layers and vias change. The inputs of a spare that is
+used are taken off its tie net and connected to the new logic, and its
+output is connected to the loads. The spare check as it stands fails on a
+spare whose pins have been reconnected, so it judges the layout before a
+change.
 
 Resets
 ------

@@ -581,6 +581,10 @@ The faults that need the routed database are planted only at a release.
    ``scripts/check_fanout.tcl``      no datapath register over 32 sinks            the copies of the duplication table         ``copies_merged``
                                                                                    joined back into one register each (116
                                                                                    registers over)
+   ``scripts/check_spares.tcl``      every spare of the plan present, of its       one spare NAND2 of ``r1c3`` moved 12 um     ``spare_moved``
+                                     master, fixed, within its cluster, tied or    east (9.67 um from the centre, 3.39 um
+                                     chained as planned, and no site over 20 um    allowed)
+                                     from a cluster centre
    ``scripts/stage_fill.tcl``        every search and rotator stage at least 65%   rotator result registers moved to the far   ``far_result``
                                      of the period, meeting setup                  corner (stage 5 at -599.4 ps)
    ``scripts/check_insertion.tcl``   insertion delay at most 380 ps, every sink,   the two buffers under the clock root with   ``far_tree_buffers``

@@ -93,7 +93,7 @@ release = true
 [[fault]]
 name = "spare_moved"
 build = "openroad -threads 1 -exit -no_splash tests/faults/spare_moved.tcl"
-command = "make check-spares CHECK_DEF=build/faults/spare_moved.def"
+command = "make check-spares"
 says = "FAIL spare_r1c3_nand2_0 is 9.67 um from the centre of r1c3 (tolerance 3.39 um)"
 needs = ["build/layout/final.def", "build/layout/scan_chains.txt", "build/layout/cru_slow.spef"]
 release = true

@@ -15,5 +15,4 @@ $inst setPlacementStatus PLACED
 $inst setLocation $moved $y
 $inst setPlacementStatus FIRM
 puts [format "spare_moved: %s moved from x %.3f to %.3f um" $name [expr {$x / double($dbu)}] [expr {$moved / double($dbu)}]]
-file mkdir build/faults
-write_def build/faults/spare_moved.def
+write_def $def

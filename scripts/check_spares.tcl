@@ -13,6 +13,7 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
 proc plain {name} { string map {\\ ""} $name }
+proc find_inst {name} { $::block findInst [string map {[ \\[ ] \\]} $name] }
 proc um {value} { expr {$value / double($::dbu)} }
 
 proc centre {inst} {
@@ -100,7 +101,7 @@ proc loads_of {net} {
 
 # the loads behind the cell of one load pin
 proc through_gate {load} {
-    set inst [$::block findInst [string map {[ \\[ ] \\]} [lindex [split $load /] 0]]]
+    set inst [find_inst [lindex [split $load /] 0]]
     if {$inst eq "NULL"} { return {} }
     set found {}
     foreach iterm [$inst getITerms] {
@@ -218,6 +219,11 @@ foreach cluster $clusters {
                     set loads [expr {$net eq "NULL" ? {} : [loads_of $net]}]
                     if {[dict exists $chain_members $chain $next]} {
                         set expected "[dict get $chain_members $chain $next]/SI"
+                        set sink [find_inst [dict get $chain_members $chain $next]]
+                        set sink_net [expr {$sink eq "NULL" ? "NULL" : [[$sink findITerm SI] getNet]}]
+                        if {$loads eq [list $expected] && $sink_net ne "NULL" && [lindex [source_of $sink_net] 2] % 2} {
+                            problem "$where reaches $expected inverted"
+                        }
                     } else {
                         # the last flop reaches scan_out through the output gate that scan_en opens
                         set expected [lindex [dict get $chain_ports $chain] 1]
@@ -255,6 +261,8 @@ foreach cluster $clusters {
                     set origin [source_of $net]
                     if {[lrange $origin 0 1] ne $expected} {
                         problem "$where comes from [lindex $origin 1], not [lindex $expected 1] (chain $chain, position $position)"
+                    } elseif {[lindex $origin 2] % 2} {
+                        problem "$where is [lindex $expected 1] inverted"
                     }
                 }
                 default {
@@ -599,7 +607,7 @@ set gate_inst ""
 foreach entry [lsort -real -index 0 $gated] {
     lassign [source_of [[[lindex $entry 1] findITerm CLK] getNet]] kind origin inverted master
     if {$kind eq "pin" && [string match ICG* $master]} {
-        set gate_inst [$block findInst [string map {[ \\[ ] \\]} [lindex [split $origin /] 0]]]
+        set gate_inst [find_inst [lindex [split $origin /] 0]]
         set gated_register [plain [[lindex $entry 1] getName]]
         break
     }

@@ -625,7 +625,7 @@ set enable_delay [expr {$enable_r * ($enable_c / 2 + $select_c)}]
 
 puts [format "eco estimate at SS, not a pass or fail item: %s at (%.2f, %.2f) um, %.2f um from the farthest point in a straight line" \
     [$eco_inst getName] $eco_x $eco_y $straight]
-puts [format "  wire: out to the cell and back, two legs of %.2f um routed Manhattan (%.2f x the straight line)," \
+puts [format "  wire: from the point to the cell and back, two legs of %.2f um Manhattan (%.2f x the straight line)," \
     $leg [expr {$leg / $straight}]]
 puts [format "        each %.2f fF and %.1f ohm at %.4f fF/um and %.1f ohm/um (signal wire RC of the kit)" \
     $leg_c [expr {$leg_r * 1e3}] $wire_c [expr {$wire_r * 1e3}]]
@@ -634,7 +634,7 @@ puts [format "  routed nets: %d two-pin nets of %.1f to %.1f um Manhattan, media
 puts [format "  gate: %s A to Y, %.1f ps input slew, %.2f fF load (wire and a %.2f fF input at the far end): %.1f ps" \
     $eco_cell $slew [expr {$leg_c + $pin_c}] $pin_c $gate_delay]
 puts [format "  wire delay: %.1f ps a leg, %.1f ps both (Elmore)" $wire_delay [expr {2 * $wire_delay}]]
-puts [format "  driver at the far end: %.1f ps more for the leg to the cell (the same cell as driver)" $driver_added]
+puts [format "  driver at the point, taken as the same cell: %.1f ps more for the leg to the cell" $driver_added]
 puts [format "  total: %.1f ps" $eco_total]
 puts [format "  gated register on %s: enable from %s (clock gate of %s), %.2f um Manhattan to %s," \
     spare_${far_cluster}_flop_0 [plain [$gate_inst getName]] $gated_register $enable_length [$mux getName]]

@@ -119,7 +119,7 @@ release = true
 name = "sram_read_far"
 build = "openroad -threads 1 -exit -no_splash tests/faults/sram_read_far.tcl && python3 tests/faults/splice_spef.py build/faults/sram_read_far.spef build/faults/sram_read_far.nets build/handoff_work/cru.spef"
 command = "make check-boundary"
-says = "FAIL out of SRAM, setup, slow: u_delay.bank[5].u_sram.bank/rd_out[40] -> u_delay.read_east[40]$_DFF_P_/D at -153.4 ps, under the 80.0 ps floor"
+says = "FAIL out of SRAM, setup, slow: u_delay.bank[5].u_sram.bank/rd_out[40] -> u_delay.read_east[40]$_DFF_P_/D at -183.7 ps, under the 80.0 ps floor"
 needs = ["build/layout/final.def", "build/handoff_work/cru.spef"]
 release = true
 
@@ -232,7 +232,7 @@ release = true
 name = "abstract_table_raised"
 build = "tclsh tests/faults/raise_abstract_table.tcl build/handoff/cru_ss.lib"
 command = "make check-abstract"
-says = "FAIL lib: eq_sof setup to clk_core (data rise) at the second point is -25.2 ps in the model"
+says = "FAIL lib: eq_sof setup to clk_core (data rise) at the second point is -6.3 ps in the model"
 needs = ["build/layout/final.def", "build/handoff/cru.lef", "build/handoff/cru_ss.lib", "build/handoff/cru_ff.lib", "build/handoff/cru_model_ss.sdc", "build/handoff/cru_model_ff.sdc", "build/handoff/cru_ss.spef", "build/handoff/cru_ff.spef"]
 release = true
 

@@ -189,3 +189,4 @@ update-views: views
 	cp $(addprefix $(HANDOFF_DIR)/,cru.lef cru_ss.lib cru_ff.lib) $(VIEWS_DIR)/
 
 .PHONY: handoff views update-views
+include flow/metal_eco.mk

@@ -1,0 +1,22 @@
+# metal-only ECO: pin moves onto spare cells in a copy of the routed layout
+METAL_ECO_START ?= $(LAYOUT_DIR)
+METAL_ECO_DIR ?= $(BUILD)/metal_eco
+METAL_ECO_MOVES ?=
+METAL_ECO_THREADS = 4
+
+metal-eco: THREADS = $(METAL_ECO_THREADS)
+metal-eco:
+	$(if $(METAL_ECO_MOVES),,$(error METAL_ECO_MOVES, the file of pin moves, is not set))
+	$(if $(filter $(abspath $(METAL_ECO_DIR)),$(abspath $(METAL_ECO_START) $(LAYOUT_DIR))),$(error METAL_ECO_DIR is a layout folder))
+	$(if $(PNR),,$(error PNR, the command that runs a layout script, is not set))
+	@rm -rf $(METAL_ECO_DIR) && mkdir -p $(METAL_ECO_DIR)/logs
+	@echo "layout: metal_eco from $(METAL_ECO_START) with $(METAL_ECO_MOVES) (log in $(METAL_ECO_DIR)/logs/metal_eco.log)"
+	@LAYOUT_DIR=$(METAL_ECO_DIR) METAL_ECO_START=$(METAL_ECO_START) METAL_ECO_MOVES=$(METAL_ECO_MOVES) \
+	    METAL_ECO_THREADS=$(METAL_ECO_THREADS) $(PNR) flow/metal_eco.tcl > $(METAL_ECO_DIR)/logs/metal_eco.log 2>&1 \
+	    || (tail -40 $(METAL_ECO_DIR)/logs/metal_eco.log; exit 1)
+	@grep -h "^metal_eco:" $(METAL_ECO_DIR)/logs/metal_eco.log
+
+metal-eco-wiring: flow/wiring_layers.py
+	$(PYTHON_EXE) flow/wiring_layers.py $(METAL_ECO_START)/final.def $(METAL_ECO_DIR)/final.def
+
+.PHONY: metal-eco metal-eco-wiring

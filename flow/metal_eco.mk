@@ -17,6 +17,7 @@ metal-eco:
 	@grep -h "^metal_eco:" $(METAL_ECO_DIR)/logs/metal_eco.log
 
 metal-eco-wiring: flow/wiring_layers.py
-	$(PYTHON_EXE) flow/wiring_layers.py $(METAL_ECO_START)/final.def $(METAL_ECO_DIR)/final.def
+	$(PYTHON_EXE) flow/wiring_layers.py $(METAL_ECO_START)/final.def $(METAL_ECO_DIR)/final.def \
+	    --touched $(METAL_ECO_DIR)/reports/metal_eco_changes.txt
 
 .PHONY: metal-eco metal-eco-wiring

@@ -20,4 +20,13 @@ metal-eco-wiring: flow/wiring_layers.py
 	$(PYTHON_EXE) flow/wiring_layers.py $(METAL_ECO_START)/final.def $(METAL_ECO_DIR)/final.def \
 	    --touched $(METAL_ECO_DIR)/reports/metal_eco_changes.txt
 
-.PHONY: metal-eco metal-eco-wiring
+# the rehearsal: one gated register cloned onto a spare flip-flop
+REHEARSAL_MOVES = eco/rehearsal.moves
+
+rehearsal-moves:
+	$(PYTHON_EXE) eco/clone_moves.py --netlist $(SYNTH_NETLIST) --def $(LAYOUT_DIR)/final.def --out $(REHEARSAL_MOVES)
+
+rehearsal:
+	$(MAKE) metal-eco METAL_ECO_MOVES=$(REHEARSAL_MOVES) METAL_ECO_DIR=$(BUILD)/rehearsal
+
+.PHONY: metal-eco metal-eco-wiring rehearsal-moves rehearsal

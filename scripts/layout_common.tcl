@@ -64,3 +64,12 @@ proc tree_built {block} {
     }
     expr {$registers < 16 && $others > 0}
 }
+
+# an instance by its synthesized name, brackets escaped as the database keeps them
+proc find_named {block name} {
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} { return $inst }
+    }
+    return NULL
+}

@@ -99,6 +99,11 @@ set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 puts [format "insertion: clk_core, mode %s, %s corner, %s, parasitics %s" $mode $corner $def $parasitics]
 puts [format "%d sinks (%d registers, %d gates, %d macros): latest %.1f ps, earliest %.1f ps, mean %.1f ps, limit %s ps" \
     [llength $ranked] $kinds(register) $kinds(gate) $kinds(macro) [lindex $values 0] [lindex $values end] $mean $limit_ps]
+set register_values [lmap item $ranked { if {[lindex $item 1] ne "register"} continue; lindex $item 2 }]
+if {[llength $register_values]} {
+    puts [format "registers: latest %.1f ps, earliest %.1f ps, skew %.1f ps" [lindex $register_values 0] \
+        [lindex $register_values end] [expr {[lindex $register_values 0] - [lindex $register_values end]}]]
+}
 foreach item [lrange $ranked 0 [expr {$shown - 1}]] {
     lassign $item name kind arrival
     puts [format "  %7.1f  %-8s %s" $arrival $kind $name]

@@ -7,6 +7,7 @@ METAL_ECO_THREADS = 4
 metal-eco: THREADS = $(METAL_ECO_THREADS)
 metal-eco:
 	$(if $(METAL_ECO_MOVES),,$(error METAL_ECO_MOVES, the file of pin moves, is not set))
+	$(if $(METAL_ECO_DIR),,$(error METAL_ECO_DIR, the output folder, is not set))
 	$(if $(filter $(abspath $(METAL_ECO_DIR)),$(abspath $(METAL_ECO_START) $(LAYOUT_DIR))),$(error METAL_ECO_DIR is a layout folder))
 	$(if $(PNR),,$(error PNR, the command that runs a layout script, is not set))
 	@rm -rf $(METAL_ECO_DIR) && mkdir -p $(METAL_ECO_DIR)/logs

@@ -112,7 +112,9 @@ Results
 The stage ran in 56 s of wall time (``make rehearsal``). Loading, edits and
 incremental global routing took 6 s, detailed routing and the antenna check
 1 s with 0 violations, writing the database, netlists and parasitics 4 s,
-and the GDS 43 s. No DRT-1231 occurred, so the retry path did not run.
+and the GDS 43 s. No DRT-1231 occurred, so the retry path did not run. A
+second run of the stage from the same files wrote a byte-identical DEF and
+netlist.
 
 ::
 
@@ -191,7 +193,9 @@ its own QN through the AOI22, 25.4 ps at FF. The original register lost
 ``u_delay.read_east[39]$_DFF_P_``, whose output net ``_003578_`` now also
 drives the spare AND2. At 3.7 um the clone's D slack is within 4 ps of the
 register's own in the same layout, and one clone gives no trend against
-distance. Before a clone is taken from a cluster farther away, its D setup
+distance. The stage's own report (``reports/metal_eco_timing.txt``, with the
+layout tool's extraction) gives the clone 359.0 ps and 25.6 ps at D, close to
+the figures above. Before a clone is taken from a cluster farther away, its D setup
 margin (361 ps here) and the leaf nets' extra load must be timed again.
 
 Insertion delay

@@ -5,8 +5,8 @@ set started [clock seconds]
 
 # A metal-only change holds the base layers (every cell, fill too, where it
 # was) and the supply layers M8 and M9. The router reroutes the touched nets
-# and may move neighbouring wires and clock trunks on M2 to M7 with their
-# vias, so signal layers are not held.
+# and may move neighbouring wires and clock trunks, so wires on M2 to M7 and
+# vias V1 to V6 can change and the signal layers are not held.
 set start_dir [env_or METAL_ECO_START build/layout]
 set moves_file [env_or METAL_ECO_MOVES ""]
 if {$moves_file eq ""} { error "metal_eco: METAL_ECO_MOVES is empty" }

@@ -213,7 +213,7 @@ signoff-function: $(GATE_BENCH)
 # every landing: function, the flow through detailed routing and its checks
 ci: signoff-function
 	$(MAKE) synth finish
-	$(MAKE) signoff-early check-floorplan check-flow equiv-final
+	$(MAKE) signoff-early check-floorplan check-spares check-flow equiv-final
 
 # the whole sign-off from the sources
 signoff: synth finish handoff $(GATE_BENCH)

@@ -34,7 +34,8 @@ The die adds a margin of 2.16 um on every side (222.912 x 150.120 um,
 registers and sizing raise the starting utilization. The floorplan check
 allows up to 67%, about 1,270 um2 over release 1.2's 62.95%. The 1.5 GHz grade
 (release 1.3) starts at 64.0% (the floorplan stage's own figure of the
-synthesized netlist with its scan growth and the macros).
+synthesized netlist with its scan growth and the macros). The floorplan
+check counts the spare cells of release 1.4 as well, which start at 64.4%.
 
 SRAM row
 --------

@@ -9,11 +9,11 @@ interface manual (doc/interface.rst).
 Hand-off views
 --------------
 
-The current release is 1.2, a new layout with release 1.1's function, outline,
-pins and LEF, and about 36 mW less power (runs/run09_power.rst). Its LEF is
-byte for byte release 1.1's, so the top level's floorplan and routing stand.
-Its timing models change with the new layout, by the amounts given below
-(Changes from release 1.1).
+The current release is 1.4, release 1.3 with 34 clusters of spare cells in
+the layout for metal-only changes (runs/run19_spares.rst). Its function,
+outline, pins and LEF are release 1.3's, the LEF byte for byte, so the top
+level's floorplan and routing stand. Its timing models change with the new
+layout, by the amounts given below (Changes from release 1.3).
 
 The top level takes the views from ``build/handoff``. ``make handoff`` builds
 that folder from the sources. It runs synthesis and the layout where they are
@@ -140,14 +140,14 @@ holds the 254 signal pins and the VDD and VSS straps on M8 and M9.
 Committed views
 ~~~~~~~~~~~~~~~
 
-``views/`` holds release 1.3's ``cru.lef``, ``cru_ss.lib`` and ``cru_ff.lib``,
+``views/`` holds release 1.4's ``cru.lef``, ``cru_ss.lib`` and ``cru_ff.lib``,
 for a top level that starts before the block is built, and
-``views/release_1.2/``, ``views/release_1.1/`` and ``views/release_1.0/``
-hold those of the earlier releases. Each file begins with a comment that
+``views/release_1.3/`` to ``views/release_1.0/`` hold those of the earlier
+releases. Each file begins with a comment that
 names the make target and the script that wrote it. The files are never
 edited by hand. ``make update-views`` copies the views of ``build/handoff``
 into ``views/``. The sign-off compares the committed copies with a new build,
-and release 1.2's LEF with the new one. Two builds of the same layout give
+and release 1.3's LEF with the new one. Two builds of the same layout give
 identical files.
 
 Clocks and budgets
@@ -232,7 +232,9 @@ Timing at the boundary
 
 The tables give the models' figures with the constraints' derates, at an
 input slew of 0 ps and a load of 4 fF, as ``make check-abstract`` printed
-them on release 1.3's routed database (the layout of run 18). Each row is
+them on release 1.3's routed database (the layout of run 18). Release
+1.4's models differ from these by the amounts in Changes from release 1.3.
+Each row is
 the bit of its group whose model differs most from flat timing, as the check
 prints it, not necessarily the group's worst; the Liberty models give every
 bit. A setup or hold figure is the time that the data must be
@@ -318,26 +320,26 @@ the check as well.
    ===========================  =====================  ===========================  =========================
 
 The table below gives the largest difference of each point and corner,
-model minus flat, from ``make check-abstract`` on release 1.3's routed
-database (run 18). The relative figure is taken over the arcs of 20 ps or
+model minus flat, from ``make check-abstract`` on release 1.4's routed
+database (run 19). The relative figure is taken over the arcs of 20 ps or
 more, because the 2 ps floor governs the shorter ones.
 
-.. table:: Largest differences between the models and flat timing
+.. table:: Largest differences between the models and flat timing (run 19)
 
    ======  ======  ===============================  ===============================
    point   corner  largest difference               largest relative difference
    ======  ======  ===============================  ===============================
-   first   SS      -1.3 ps on 275.1 ps (-0.5%),     -0.7% (-1.3 ps on 176.9 ps),
-                   ``dm_data[56]`` early clock to   ``cfg_rdata[9]`` early clock
-                   output                           to output
-   first   FF      -0.7 ps on 165.0 ps (-0.4%),     -0.7% (-0.7 ps on 91.7 ps),
-                   ``dm_data[56]`` early clock to   ``cfg_rdata[9]`` early clock
-                   output                           to output
-   second  SS      +1.8 ps on 329.1 ps (+0.5%),     -3.7% (-0.8 ps on -20.1 ps),
-                   ``dm_data[63]`` late clock to    ``eq_data[41]`` setup
+   first   SS      -1.9 ps on 258.8 ps (-0.8%),     -0.8%, the same arc
+                   ``dm_data[61]`` early clock to
                    output
-   second  FF      +1.5 ps on 204.6 ps (+0.7%),     -1.7% (-0.4 ps on -22.0 ps),
-                   ``scan_out[1]`` late clock to    ``eq_data[46]`` setup
+   first   FF      -0.9 ps on 154.6 ps (-0.6%),     -0.7% (-0.7 ps on 102.0 ps),
+                   ``dm_data[61]`` early clock to   ``cfg_rdata[13]`` early clock
+                   output                           to output
+   second  SS      +2.2 ps on 309.1 ps (+0.7%),     -5.2% (-1.1 ps on 20.1 ps),
+                   ``dm_data[63]`` late clock to    ``eq_data[29]`` setup
+                   output
+   second  FF      +1.9 ps on 180.3 ps (+1.1%),     -3.6% (-0.7 ps on -20.1 ps),
+                   ``dm_data[63]`` late clock to    ``scan_in[3]`` setup
                    output
    ======  ======  ===============================  ===============================
 
@@ -349,6 +351,47 @@ model's load points of 2.88 and 11.52 fF bracket the 4 fF of the check. The
 ECO stage now drives every output port with the port buffer (``BUFx2``).
 Release 1.2's models, whose ports had the same hold cells, were 4.5 ps early
 on ``dm_data[13]``.
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The LEF is release 1.3's, byte for byte. ``scripts/compare_models.py
+--ports`` on release 1.3's models (``views/release_1.3/``) and release 1.4's
+gives every port group's largest setup, hold and clock to output at release
+1.3's least slew and load.
+
+.. table:: Port arcs of release 1.3 and release 1.4 at SS (ps, at release 1.3's least slew and load)
+
+   ===================  ===============  ==============  ==============
+   ports                arc              1.3             1.4
+   ===================  ===============  ==============  ==============
+   ``eq_data``          setup            16.4            29.9
+   ``eq_data``          hold             86.0            81.0
+   ``eq_mod``           setup            -9.0            4.2
+   ``eq_valid``         setup            -11.4           2.0
+   ``eq_sof``           setup            -9.6            2.0
+   ``cfg_addr``         setup            75.7            86.0
+   ``dm_data``          clock to output  303.4           292.7
+   ``dm_valid``         clock to output  294.0           267.7
+   ``dm_sof``           clock to output  298.3           283.2
+   ``st_frame_error``   clock to output  264.4           309.3
+   ``st_lock``          clock to output  288.1           286.3
+   ``st_slip``          clock to output  277.3           270.5
+   ``scan_in``          setup, clk_core  46.8            20.8
+   ``scan_en``          setup, cfg_clk   390.0           447.9
+   ===================  ===============  ==============  ==============
+
+The other port groups move by less than 11 ps. The largest changes are on
+test paths: ``scan_en`` to ``scan_out[0]`` (+96.4 ps at SS), which the
+output's scan gate passes only in shift, and ``scan_en``'s setup to
+``cfg_clk`` (+57.9 ps), both of which the shift mode's budget of 5 ns
+covers. Of the functional ports, ``st_frame_error``'s clock to output grows
+by 44.8 ps at SS. Its register stands by its pin as before. Its output net
+now drives the next flip-flop of its scan chain directly, where release 1.3
+had a hold buffer between them, and the cause of the 44.8 ps was not traced
+further. The sign-off's port budgets hold at every port
+(runs/run19_spares.rst). The clock tree paths are 8.9 ps shorter
+at SS (191.0 to 182.1 ps, late).
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -454,30 +497,30 @@ at SS, and ``st_slip``'s clock to output by 51 ps.
 Power
 -----
 
-The sign-off power run of run 18 gives 90.37 mW at TT in functional mode at
+The sign-off power run of run 19 gives 91.23 mW at TT in functional mode at
 667 ps, with the activity of the testbench run ``workload`` (five continuous
 frames of mixed modulation with noise, phase noise and frequency offset, 2.0
 symbols a cycle). The activity comes from a simulation without cell delays,
-so glitch power is left out. Release 1.2 took 80.99 mW on the same run at
-741 ps, which scales to 87.0 mW at 667 ps. The rest comes from the added
-registers (runs/run18_grade.rst, Added registers) and from the larger and
-faster cells that the shorter period took.
+so glitch power is left out. Release 1.3 took 90.37 mW on the same run. The
+spare cells take 0.15 mW, most of it the clock pins of the 68 spare
+flip-flops, and about 0.03 mW of the tree. The rest of the difference is the
+new placement and tree (runs/run19_spares.rst).
 
-.. table:: Power of release 1.3 (run 18), TT, workload run
+.. table:: Power of release 1.4 (run 19), TT, workload run
 
    =====================  ==========  ===========
-   part                   power (mW)  release 1.2
+   part                   power (mW)  release 1.3
    =====================  ==========  ===========
-   clock tree             9.11        7.69
-   SRAMs (ten)            32.27       31.69
-   registers              32.10       27.39
-   logic                  16.89       14.22
-   total                  90.37       80.99
-   leakage, in the above  1.56        1.48
+   clock tree             9.55        9.11
+   SRAMs (ten)            32.26       32.27
+   registers              32.52       32.10
+   logic                  16.90       16.89
+   total                  91.23       90.37
+   leakage, in the above  1.60        1.56
    =====================  ==========  ===========
 
 The SRAM figure comes from the macro's Liberty and the specification's
-2.5 mW a macro (25.0 mW of the 32.27), not from a characterized view, so it
+2.5 mW a macro (25.0 mW of the 32.26), not from a characterized view, so it
 is an estimate. Most of release 1.2's saving is also the Liberty model's:
 the model charges the clock pin at every edge and nothing while the pin is
 still, so a bank behind a closed gate costs only its leakage. A real macro's
@@ -489,7 +532,7 @@ A top-level power run should expect these gated clocks (doc/plan.rst, Clock
 gate windows). The ten lane-group gates, the spine and the rotator gate open
 one edge before the first delay-line read of a frame and close 48 cycles
 after the last, so they run continuously under back-to-back frames and stop
-between bursts. They hold most of the 18,853 flip-flops. The pilot gate runs
+between bursts. They hold most of the 18,921 flip-flops. The pilot gate runs
 for 37 cycles after each accepted frame start, the record and work gates for
 a few tens of cycles after a frame start and around each deadline, and each
 SRAM's gate only for the words that its bank writes or reads: in the
@@ -517,10 +560,10 @@ internal power domain.
    VDD     M9     x = 9.56 + 10.8 k, k = 0 to 19             y 2.15 to 147.97
    ======  =====  =========================================  =====================
 
-The sign-off drop of the block (run 18) is 0.68% on VDD (4.78 mV) and 0.64%
-on VSS (4.45 mV), static, with the workload's power and each M9 strap held
+The sign-off drop of the block (run 19) is 0.55% on VDD (3.83 mV) and 0.48%
+on VSS (3.38 mV), static, with the workload's power and each M9 strap held
 at the ideal supply. The top level and the block share 3% of the supply, so the top
-level's grid and bumps may drop at most 2.32% up to the block's M9 straps,
+level's grid and bumps may drop at most 2.45% up to the block's M9 straps,
 and must feed every one of them.
 
 Test
@@ -572,7 +615,7 @@ metal. An instance is named ``spare_<cluster>_<role>_<index>``, for example
    ============  ===========  =====  ============================================
    ``flop``      ``SDFHx1``   2      scan flip-flop on the ungated ``clk_core``
    ``mux``       ``AOI22x1``  2      hold mux of a gated register
-   ``mux_inv``   ``INVx1``    2      output inverter of the hold mux
+   ``mux_inv``   ``INVx1``    2      the enable's complement for the hold mux
    ``inv``       ``INVx1``    2
    ``inv_wide``  ``INVx4``    2
    ``buf``       ``BUFx2``    1

@@ -618,7 +618,7 @@ The faults that need the routed database are planted only at a release.
    ``scripts/check_boundary.tcl``    every setup path into or out of a macro at    the cell that reads bank 5's ``rd_out``     ``sram_read_far``
                                      least +80.0 ps at SS, every hold path into    moved to the far corner of the core
                                      one at least +11.7 ps at FF, every macro
-                                     net annotated
+                                     net annotated in the hand-off extraction
    ================================  ============================================  ==========================================  ========================
 
 The damage scripts in ``tests/faults`` edit the copy's DEF files with OpenROAD
@@ -872,3 +872,34 @@ signoff`` passed with 31 checks, planting the ten faults that need no routed
 database. The release run counted the main bench alone, planted all 21
 faults and passed with 28 of 30 and 18 of 20 mutants (runs/run18_grade.rst,
 Sign-off runs).
+
+
+Release 1.4
+-----------
+
+Release 1.4 changes no RTL, testbench, probe or case file, so the twelve
+runs, the gate bench and the mutant draws are release 1.3's. Its spare cells
+come in at layout. The 68 spare flip-flops join the scan chains, which now
+hold 1,168 or 1,169 ``clk_core`` flip-flops each, and ``make scan-shift``
+shifts every chain with them. The floorplan check covers 18,921 of 18,921
+scan flip-flops. Every spare gate has its inputs tied, so the rest of the
+design sees none of them, and the sign-off's equivalence and RTL checks
+passed with the spares in the netlist.
+
+``make check-spares`` holds the routed layout to the spare plan
+(doc/integration.rst, Spare cells). The fault ``spare_moved`` moves one
+spare NAND2 12 um out of its cluster, and the check fails on it. The faults
+whose messages named run 18's figures were read again on run 19:
+``far_tree_buffers`` (8,719 sinks over the limit), ``scan_si_removed`` and
+``scan_list_edited`` (the new chain lengths), ``sram_read_far`` (which now
+plants into the hand-off extraction that the boundary check reads) and
+``abstract_table_raised``.
+
+The metal-only ECO stage is checked by its rehearsal, whose frozen and
+equivalence checks passed in the sign-off command (runs/rehearsal_14.rst).
+A copy of the rehearsal's moves with the hold multiplexer's enable inputs
+swapped failed the equivalence check, with 17 registers differing and the
+clone left without a partner. The rehearsal's equivalence covers functional
+mode only; its bench, gate-level and scan runs were not run on the rehearsal
+layout, except ``make scan-shift``, which passed.
+

@@ -139,7 +139,7 @@ T1 to T5 and M1, and a reading of release 1.3's records added rows K1 and K2.
                                                                 to the cluster
    T4    incremental routing moves neighbouring       medium    the metal-only stage holds only the base    the rehearsal's frozen table and its
          wires and clock trunks, so only base layers            layers and M8 and M9; insertion delay and   insertion-delay and skew figures
-         and M8 and M9 can be held, and the clock               skew are checked again after it             (runs/run19_spares.rst)
+         and M8 and M9 can be held, and the clock               skew are checked again after it             (runs/rehearsal_14.rst)
          must be checked again
    T5    a spare buffer on one net is a change that   medium    the rehearsal rebuilds a register and its   the rehearsal's equivalence check
          the frozen logic already allows, so it                 next-state cone from spare cells

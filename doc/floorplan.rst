@@ -207,6 +207,16 @@ two more inverters than the first mix and one AND4. The gates are sized x1 or
 x2, and the inverters and buffers come in two sizes, since nothing smaller
 than x1 may be used (``*xp*`` and ``*x1p*`` are on the flow's don't-use list).
 
+The stage depth bounds what one cluster can do. The worst stage of release
+1.4 at SS holds 19 cells between its registers, 13 to 71 ps each, and a stage
+that is 90 to 95% full leaves 30 to 65 ps. A spare gate beside its logic
+costs about 20 to 35 ps, but one at the grid's
+farthest point costs about 87 ps with its wire (doc/integration.rst, Spare
+cells), more than a full stage has left. A change on a full stage is
+therefore built on a spare flip-flop near the logic that it feeds, with its
+cone rebuilt in the same cluster, as release 1.1's ECO rebuilt a whole
+next state, rather than by inserting gates into a path in place.
+
 .. table:: Contents of one cluster
 
    ================  =====  ==================  ============================================

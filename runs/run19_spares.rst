@@ -231,7 +231,17 @@ Sign-off runs
    run                                  sources         result
    ===================================  ==============  ===========================================
    ``signoff run --record``             69eb9ca         SIGNOFF PASS, 30 checks, 1,182 s
+   ``make signoff``, clean clone,       4bf8bf5         SIGNOFF PASS, 31 checks (record matched), 10
+   empty ``build/``                                     faults that need no release, 3,917 s
+   ``signoff run --release``, second    4bf8bf5         SIGNOFF PASS, 31 checks, 22 of 22 faults,
+   clean clone, built by make synth,                    mutants 28 of 30 and 18 of 20 by the main
+   finish, handoff and gate-bench                       bench alone, 2,155 s (build 1,238 s)
+   CI (``.ci/run``, empty home), third  4bf8bf5         passed, 638 s
+   clean clone
    ===================================  ==============  ===========================================
+
+The three clones' routed DEFs are byte for byte run 19's. Commits after
+4bf8bf5 change only documents and record these runs.
 
 Not run on release 1.4: crosstalk, EM, ATPG and dynamic IR drop, as before.
 DRC judged 74 of 368 windows. The ECO-gate estimate of the spare check rests

@@ -903,3 +903,8 @@ clone left without a partner. The rehearsal's equivalence covers functional
 mode only; its bench, gate-level and scan runs were not run on the rehearsal
 layout, except ``make scan-shift``, which passed.
 
+Release 1.4's sign-off ran in clean clones of commit 4bf8bf5. ``make
+signoff`` passed with 31 checks, planting the ten faults that need no
+release. The release run counted the main bench alone, planted all 22
+faults and passed with 28 of 30 and 18 of 20 mutants (runs/run19_spares.rst,
+Sign-off runs).

@@ -68,9 +68,10 @@ congestion-picture: flow/congestion.tcl
 
 # spare-cell clusters of the routed layout with their reach, as a picture
 SPARE_MAP_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SPARE_MOVES ?=
 spare-map: $(LAYOUT_DIR)/final.def flow/spare_map.py
 	$(PYTHON_EXE) flow/spare_map.py --def $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(SPARE_MAP_LEFS)) \
-	    --reach 20 --out $(LAYOUT_DIR)/spares.png
+	    --reach 20 --out $(LAYOUT_DIR)/spares.png --list $(LAYOUT_DIR)/spares_left.txt $(addprefix --moves ,$(SPARE_MOVES))
 
 check-floorplan: $(LAYOUT_DIR)/place.def
 	$(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl

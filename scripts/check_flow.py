@@ -6,6 +6,7 @@ from pathlib import Path
 layout = Path(sys.argv[1] if len(sys.argv) > 1 else "build/layout")
 pending_file = Path(sys.argv[2] if len(sys.argv) > 2 else "signoff/pending")
 required = sys.argv[3] if len(sys.argv) > 3 else "route_drc.rpt"
+stage_report = sys.argv[4] if len(sys.argv) > 4 else "final.txt"
 
 # open rows of the project's own flow keys
 pending = set()
@@ -26,7 +27,7 @@ def figures(path):
 
 
 failures = []
-report = layout / "reports" / "final.txt"
+report = layout / "reports" / stage_report
 if not report.exists():
     sys.exit(f"check_flow: {report} is missing")
 final = figures(report)
@@ -40,7 +41,7 @@ for key, name in (("setup_wns_slow_ps", "setup"), ("hold_wns_fast_ps", "hold"),
 # Router markers of both detailed routes. An ECO that reroutes nothing leaves
 # an older eco_drc.rpt behind, so the larger count is taken.
 markers = 0
-for name in ("route_drc.rpt", "eco_drc.rpt"):
+for name in sorted({"route_drc.rpt", "eco_drc.rpt", required}):
     path = layout / "reports" / name
     if path.exists():
         count = len(re.findall(r"^\s*violation type", path.read_text(), re.MULTILINE | re.IGNORECASE))

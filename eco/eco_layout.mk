@@ -1,0 +1,58 @@
+# release 1.5: the move list on a copy of release 1.4's routed database
+ECO_MOVES = eco/release_1_5.moves
+ECO_LAYOUT = $(BUILD)/eco/layout
+ECO_HANDOFF = $(BUILD)/eco/handoff
+ECO_HANDOFF_WORK = $(BUILD)/eco/handoff_work
+ECO_LAYOUT_CHECKS = $(BUILD)/eco/layout_checks
+ECO_CONFIG = signoff/cru_1g5_eco.toml
+ECO_RUN ?= $(basename $(notdir $(lastword $(sort $(wildcard runs/run[0-9]*_eco*.rst)))))
+
+# release 1.4's routed DEF (run 19), which the moves were written against
+BASE_DEF_SHA256 = 8d9c8248aaaa1575c592b1df5104c75c9f4a0fc7e92a49f7c880e61f3f67da0d
+
+base-check: $(LAYOUT_DIR)/final.odb
+	@echo "$(BASE_DEF_SHA256)  $(LAYOUT_DIR)/final.def" | sha256sum --check --quiet \
+	    || { echo "base-check: FAIL $(LAYOUT_DIR)/final.def is not release 1.4's routed DEF"; exit 1; }
+	@echo "base-check: $(LAYOUT_DIR)/final.def is release 1.4's routed DEF (sha256 $(BASE_DEF_SHA256))"
+
+# The hand-off and checks of release 1.5 run in a sub-make whose LAYOUT_DIR is
+# the ECO's folder, where the finish stage's rule names the same database.
+ifneq ($(abspath $(LAYOUT_DIR)),$(abspath $(ECO_LAYOUT)))
+$(STAMPS)/eco_layout.sha: FORCE $(LAYOUT_DIR)/final.odb
+	$(call content_stamp,$(LAYOUT_DIR)/final.def $(ECO_MOVES) flow/metal_eco.tcl $(LAYOUT_COMMON) $(PNR_HOOKS),$(PNR))
+
+$(ECO_LAYOUT)/final.odb: $(STAMPS)/eco_layout.sha
+	@$(MAKE) --no-print-directory base-check
+	@$(MAKE) --no-print-directory metal-eco METAL_ECO_START=$(LAYOUT_DIR) METAL_ECO_MOVES=$(ECO_MOVES) \
+	    METAL_ECO_DIR=$(ECO_LAYOUT)
+
+endif
+
+eco-layout: $(ECO_LAYOUT)/final.odb
+
+# hand-off views of release 1.5, by the same rules from folders of their own
+ECO_PATHS = LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO_HANDOFF_WORK) \
+    CHECKS_DIR=$(ECO_LAYOUT_CHECKS) SPARE_MOVES=$(ECO_MOVES)
+
+$(BUILD)/eco/handoff.done: $(ECO_LAYOUT)/final.odb
+	@rm -f $@
+	$(MAKE) -o $(ECO_LAYOUT)/final.odb handoff $(ECO_PATHS) HANDOFF_RUN='$(ECO_RUN)'
+	@touch $@
+
+eco-handoff: $(BUILD)/eco/handoff.done
+
+# the router's own report on the changed database
+eco-check-flow: $(ECO_LAYOUT)/final.odb
+	$(PYTHON) scripts/check_flow.py $(ECO_LAYOUT) signoff/pending metal_eco_drc.rpt metal_eco.txt
+
+# project checks on release 1.5's database; its floorplan is release 1.4's
+eco-layout-checks: eco-handoff
+	$(MAKE) -k -o $(ECO_LAYOUT)/final.odb check-slvt check-fanout check-spares stage-fill check-insertion scan-shift \
+	    check-abstract check-boundary $(ECO_PATHS) SCAN_DIR=$(ECO_LAYOUT_CHECKS)/scan_shift
+	CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def CHECK_PLACE_DEF=$(ECO_LAYOUT)/final.def \
+	    CHECK_SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+eco-signoff-run:
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/cru_eco
+
+.PHONY: base-check eco-layout eco-handoff eco-check-flow eco-layout-checks eco-signoff-run

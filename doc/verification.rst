@@ -100,9 +100,10 @@ which the slip train takes 0.9 s.
                     clipped at 2,047, window sums up to 65,504, a QPSK frame
                     just under twice its level turning through test phases 1
                     to 19
-   ``pilots``       lock set and cleared through outliers, a direct load and a      29,950
-                    core reset, then noise-free 16-QAM and 64-QAM, pilots
-                    decided against the pattern, carrier wander of 19 to 37
+   ``pilots``       lock set and cleared through one, two and three outliers in     30,974
+                    a row, a direct load and a core reset, then noise-free
+                    16-QAM and 64-QAM, pilots decided against the pattern,
+                    carrier wander of 19 to 37
                     degrees inside frames with every frame boundary checked
    ``slip``         quarter-turn carrier ramps inside frames, slips ahead and       273,300
                     behind flagged at the next frame, frames just past the lag
@@ -238,7 +239,7 @@ their gate-cycles, and a run fails unless it judged each of these five kinds of 
    ``gaps``              14        19        9,531     65,619         80            0
    ``framing``           15        18        8,834     72,256         80            0
    ``reset_core``        19        11       24,476    196,304         80            0
-   ``pilots``            32        87       46,941    253,679         80            0
+   ``pilots``           100        91       48,913    261,997         80            0
    ``slip``             272       280       92,832  2,656,268         80            0
    ==============  ========  ========  ===========  =========  =========  ===========
 

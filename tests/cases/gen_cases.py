@@ -594,19 +594,22 @@ def run_modswitch():
 
 
 # Each frame has its start after the frame before, its pilot offset from the carrier in phase LSB
-# and the innovation it must give (d direct load, i within the lock range, o outside it). The last
-# frame starts 2,170 cycles after the direct load, so its forward pass waits for that frame's
-# backward pass.
+# and the innovation it must give (d direct load, i within the lock range, o outside it). The
+# sequence holds one, two and three outliers in a row, in-range innovations between outliers and
+# a direct load between two outliers. The frame 2,170 cycles after the direct load waits with its
+# forward pass for that frame's backward pass.
 LOCK_STEPS = (
     ("lock", ((0, 0, "d"), (1024, 0, "i"), (1024, 0, "i"))),
     ("outlier", ((1024, 3072, "o"),)),
-    ("recovery", ((1024, 768, "i"), (1024, 384, "i"))),
+    ("in range between outliers", ((1024, 768, "i"),)),
     ("two outliers", ((1024, -2176, "o"), (1024, 2304, "o"))),
+    ("third outlier", ((1024, -2816, "o"),)),
     ("lock again", ((1024, 0, "i"), (1024, 0, "i"))),
-    ("outlier, in range, outlier", ((1024, -2816, "o"), (1024, -512, "i"), (1024, 1920, "o"))),
-    ("lock before the gap", ((1024, 0, "i"), (1024, 0, "i"))),
+    ("two outliers, then in range", ((1024, 2816, "o"), (1024, -2560, "o"), (1024, 512, "i"),
+                                     (1024, 0, "i"), (1024, -3072, "o"))),
     ("direct load after the gap", ((4200, 0, "d"),)),
-    ("lock after the direct load", ((1100, 0, "i"), (1070, 0, "i"))),
+    ("outlier after the direct load", ((1100, 3072, "o"),)),
+    ("lock after the direct load", ((1070, 0, "i"), (1024, 0, "i"))),
 )
 LOCK_MARGIN = 512 << 16
 
@@ -625,7 +628,7 @@ def lock_sequence(scenario, first):
 
 
 def run_pilots():
-    s = Scenario("pilots", 29950, 404, "lock detector through outliers, a direct load and a core reset, "
+    s = Scenario("pilots", 30974, 404, "lock detector through outliers, a direct load and a core reset, "
                                        "then noise-free 16-QAM and 64-QAM, pilots decided against the "
                                        "pattern, carrier frequency sweeping so that the track must stay "
                                        "continuous")
@@ -640,11 +643,11 @@ def run_pilots():
             spec.killed_at = fall
             spec.live = spec.start + LATENCY < fall
     s.lock_reset = fall
-    # STATUS once locked and once after the first of the three outliers
-    locked = [spec for spec, _, name in s.lock_steps if name == "lock again"][-1]
-    outlier = [spec for spec, _, name in s.lock_steps if name.startswith("outlier,")][0]
-    s.read(locked.start + 512, cru.REG_STATUS)
-    s.read(outlier.start + 512, cru.REG_STATUS)
+    # STATUS once locked, after two outliers in a row and after the third
+    locked = [spec for spec, _, name in s.lock_steps if name == "lock"][-1]
+    second, third = [spec for spec, _, name in s.lock_steps if name in ("two outliers", "third outlier")][1:]
+    for spec in (locked, second, third):
+        s.read(spec.start + 512, cru.REG_STATUS)
     sweep = fall + CORE_RESET_CYCLES + 256
     s.sweep(1.5, 3.5, 5 * 2048, start=sweep)
     frames = continuous(s, [cru.QAM16, cru.QAM64, cru.QAM64, cru.QAM64, cru.QAM64], first=sweep, clean=True)
@@ -1029,7 +1032,7 @@ def check_lock_steps(scenario, result):
         if not cru.lock_at(result.lock, cycle):
             raise AssertionError(f"pilots: st_lock low in cycle {cycle}")
     group = [record(result, spec) for spec, _, _ in scenario.lock_steps if spec.start >= direct.start]
-    meeting = group[-1]
+    meeting = next(frame for frame in group if frame.start - direct.start == 2170)
     late = cru.forward_starts(group)[meeting.index] - meeting.start - cru.FORWARD_READY_CYCLES
     if late < 1:
         raise AssertionError(f"pilots: forward pass of frame {meeting.start} does not meet a backward pass")

@@ -66,13 +66,14 @@ cycles is dropped and leaves as 0.
 ``st_slip`` and ``st_slip_dir`` are aligned with the ``dm_sof`` of the frame at
 whose first pilot the slip is corrected. ``st_lock`` is set once two
 consecutive forward innovations of the smoother are within +-2,048 phase LSB
-(11.25 degrees). It is cleared by two consecutive innovations outside that
-range, by a directly loaded measurement and by the core reset. A single
-innovation outside the range leaves it set, and an in-range innovation between
-two outside it starts that count again. A directly loaded measurement also
-clears both counts, so the next innovation is the first of a new count. This
-is the rule of release 1.1. Release 1.0 cleared ``st_lock`` on a single
-innovation outside the range. For a frame whose
+(11.25 degrees). It is cleared by three consecutive innovations outside that
+range, by a directly loaded measurement and by the core reset. One or two
+innovations in a row outside the range leave it set, and an in-range
+innovation between innovations outside it starts that count again. A directly
+loaded measurement also clears both counts, so the next innovation is the
+first of a new count. This is the rule of release 1.5. Releases 1.1 to 1.4
+cleared ``st_lock`` at the second consecutive innovation outside the range,
+and release 1.0 at a single one. For a frame whose
 ``eq_sof`` is accepted in input cycle ``s``, the change that its measurement
 causes is seen on ``st_lock`` from ``clk_core`` cycle ``s + 49``. If the frame
 starts 2,165 to 2,177 cycles after an earlier measured frame that started in
@@ -96,7 +97,8 @@ acknowledged later, within the bounds below.
    =====  =================  ======  =============  ==========================================
    index  name               access  reset value    contents
    =====  =================  ======  =============  ==========================================
-   0x00   ``ID``             R       0x43525501     block identifier
+   0x00   ``ID``             R       0x43525502     block identifier, function revision in 7:0
+                                                    (0x43525501 before release 1.5)
    0x01   ``PILOT_LO``       RW      0x6C93E41B     pilot codes 0 to 15, code k in bits 2k+1:2k
    0x02   ``PILOT_HI``       RW      0x2DB471C8     pilot codes 16 to 31
    0x03   ``GAIN_FORWARD``   RW      0x10008000     alpha in 15:0, beta in 31:16

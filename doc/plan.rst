@@ -265,30 +265,37 @@ Lock indicator
 
 The lock indicator (``st_lock`` and ``STATUS`` bit 30) follows the forward
 innovations ``E``. An innovation is in range when ``-2^27 <= E <= 2^27``
-(+-2,048 phase LSB, 11.25 degrees). In release 1.1:
+(+-2,048 phase LSB, 11.25 degrees). From release 1.5:
 
 * The lock is set by the second of two consecutive in-range innovations.
-* It is cleared by the second of two consecutive out-of-range innovations. A
-  single out-of-range innovation leaves it set, and an in-range innovation
-  between two out-of-range ones starts that count again.
+* It is cleared by the third of three consecutive out-of-range innovations.
+  One or two out-of-range innovations in a row leave it set, and an in-range
+  innovation between out-of-range ones starts that count again.
 * A directly loaded measurement has no innovation. It clears the lock and both
   counts, so the next innovation is the first of a new count.
 * The core reset clears the lock and both counts.
 
-Release 1.0 cleared the lock on a single out-of-range innovation. That made
-the modem controller start a needless re-acquisition on isolated outliers at
-the lowest signal-to-noise ratio of 64-QAM, while the phase track was still
-good. The rule was changed as an ECO on release 1.0's routed database (run
-record "Release 1.1: the lock rule as an ECO"). The timing of the indicator is unchanged: it moves in the same cycle
-relative to its frame as in release 1.0.
+Releases 1.1 to 1.4 cleared the lock at the second of two consecutive
+out-of-range innovations, and release 1.0 at a single one. Release 1.0's rule
+made the modem controller start a needless re-acquisition on isolated outliers
+at the lowest signal-to-noise ratio of 64-QAM, while the phase track was still
+good. Release 1.1 changed the rule as an ECO on release 1.0's routed database
+(run record "Release 1.1: the lock rule as an ECO"), and release 1.5 changes
+it in metal only on release 1.4's. The timing of the indicator is unchanged:
+it moves in the same cycle relative to its frame as in release 1.0.
 
-The smoother keeps one bit of history, ``streak``, which is set by an in-range
-innovation and cleared by an out-of-range one or a direct load. While the lock
-is set, the last forward event was an innovation, so ``streak`` also tells
-whether that innovation was in range. The new rule therefore needs no new
-register. The lock's next state is ``~direct & (in_range & (lock | streak) |
-lock & streak)``, the majority of ``lock``, ``streak`` and ``in_range``, held
-at 0 by a direct load.
+The smoother keeps two bits of history. ``streak`` is set by an in-range
+innovation and cleared by an out-of-range one or a direct load, and
+``streak_before`` holds the ``streak`` of the forward pass before. While the
+lock is set, the last two forward events were innovations, because a direct
+load clears the lock and two in-range innovations must follow it. The two bits
+then tell whether either of the last two innovations was in range. The lock's
+next state is ``~direct & (in_range & (lock | streak) | lock & (streak |
+streak_before))``, held at 0 by a direct load. ``streak_before`` is not
+cleared by a direct load, because it is read only while the lock is set.
+Releases 1.1 to 1.4 had no ``streak_before`` and used ``~direct & (in_range &
+(lock | streak) | lock & streak)``, the majority of ``lock``, ``streak`` and
+``in_range``.
 
 Phase track and coarse derotation
 ---------------------------------

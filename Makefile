@@ -22,6 +22,7 @@ all: synth
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 
 # A stamp holds the sha256 of a stage's inputs and settings. It is rewritten
 # only when that content changes, so make's date check follows content.

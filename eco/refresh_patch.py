@@ -99,11 +99,16 @@ def main():
     copy_sources(before)
     copy_sources(after)
 
-    # hand-written changes from the patch; the cases and the copy's design.json are made again
+    # Hand-written changes come from the patch, with patch's usual fuzz, because the
+    # root may have moved their context. Each place is shown, and the new patch has
+    # exact context again. The cases and the copy's design.json are made again.
     parts = sections((ROOT / PATCH).read_text())
     kept = "".join(text for name, text in parts.items() if not GENERATED.match(name) and name != "design.json")
-    applied = subprocess.run(["patch", "-p1", "-s", "-F", "0", "--no-backup-if-mismatch", "-d", str(after)],
+    applied = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-r", "-", "-d", str(after)],
                              input=kept, capture_output=True, text=True)
+    for line in applied.stdout.splitlines():
+        if line.startswith("Hunk"):
+            print(f"eco patch: {line}")
     if applied.returncode:
         fail(f"the hand-written hunks no longer apply to the root:\n{applied.stdout}{applied.stderr}")
     design = after / "design.json"

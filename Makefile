@@ -209,21 +209,32 @@ check-flow: $(LAYOUT_DIR)/final.odb
 signoff-early: $(LAYOUT_DIR)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
 
-signoff-function: $(GATE_BENCH)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+# release 1.4, the layout that release 1.5 changes in metal only
+signoff-function-1.4: $(GATE_BENCH)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function_1.4
 
-# every landing: function, the flow through detailed routing and its checks
-ci: signoff-function
-	$(MAKE) synth finish
-	$(MAKE) signoff-early check-floorplan check-spares check-flow equiv-final
-
-# the whole sign-off from the sources
-signoff: synth finish handoff $(GATE_BENCH)
+signoff-1.4: synth finish handoff $(GATE_BENCH)
 	$(MAKE) equiv-final check-flow project-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cru
+
+# release 1.5: the patched copy's function, then release 1.4's flow and the metal-only stage
+signoff-function: $(ECO_GATE_BENCH)
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+
+# every landing: function, the flow through detailed routing and its checks, and the ECO on it
+ci: signoff-function
+	$(MAKE) bench synth finish
+	$(MAKE) signoff-early check-floorplan check-spares check-flow equiv-final
+	$(MAKE) eco-layout eco-check-flow eco-check-spares eco-equiv-final
+
+# the whole sign-off of release 1.5 from the sources
+signoff: synth finish eco-synth eco-layout eco-handoff $(ECO_GATE_BENCH)
+	$(MAKE) eco-equiv-final eco-check-flow eco-project-checks
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/cru_eco
 
 FORCE:
 
 .PHONY: all synth equiv equiv-final bench gate-bench gate-checks smoother-margin lint check-flow signoff-early signoff-function ci signoff FORCE \
+    signoff-function-1.4 signoff-1.4 \
     check-slvt check-fanout check-spares stage-fill check-insertion xcheck scan-shift project-checks \
     check-abstract check-abstract-slow check-abstract-fast check-boundary check-boundary-slow check-boundary-fast

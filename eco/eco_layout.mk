@@ -45,6 +45,19 @@ eco-handoff: $(BUILD)/eco/handoff.done
 eco-check-flow: $(ECO_LAYOUT)/final.odb
 	$(PYTHON) scripts/check_flow.py $(ECO_LAYOUT) signoff/pending metal_eco_drc.rpt metal_eco.txt
 
+eco-check-spares: $(ECO_LAYOUT)/final.odb
+	$(MAKE) -o $(ECO_LAYOUT)/final.odb check-spares $(ECO_PATHS)
+
+# equivalence of the changed layout's netlist and the patched RTL, with the
+# patched synthesis's stages as hints
+$(ECO_DIR)/equiv/final.pass: private RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_DIR)/equiv/final.pass: $(ECO_LAYOUT)/final.odb $(ECO_SYNTH_DIR)/synth.done
+	@rm -f $@
+	$(call run_equivalence,$(ECO_DIR)/equiv/final,$(ECO_LAYOUT)/cru_final.v,$(ECO_SYNTH_DIR)/run/stages)
+	@touch $@
+
+eco-equiv-final: $(ECO_DIR)/equiv/final.pass
+
 # project checks on release 1.5's database; its floorplan is release 1.4's
 eco-layout-checks: eco-handoff
 	$(MAKE) -k -o $(ECO_LAYOUT)/final.odb check-slvt check-fanout check-spares stage-fill check-insertion scan-shift \
@@ -52,7 +65,11 @@ eco-layout-checks: eco-handoff
 	CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def CHECK_PLACE_DEF=$(ECO_LAYOUT)/final.def \
 	    CHECK_SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
+eco-project-checks: eco-handoff
+	$(MAKE) -k eco-layout-checks eco-xcheck
+
 eco-signoff-run:
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/cru_eco
 
-.PHONY: base-check eco-layout eco-handoff eco-check-flow eco-layout-checks eco-signoff-run
+.PHONY: base-check eco-layout eco-handoff eco-check-flow eco-check-spares eco-equiv-final eco-layout-checks eco-project-checks \
+    eco-signoff-run

@@ -1,6 +1,6 @@
 source scripts/layout_common.tcl
 
-set def build/layout/place.def
+set def [env_or CHECK_PLACE_DEF $layout_dir/place.def]
 set block [read_layout $def]
 
 # the west-most macro of the south row faces west (MY); turn it to R0

@@ -1,6 +1,6 @@
 source scripts/layout_common.tcl
 
-set def build/layout/final.def
+set def $layout_dir/final.def
 set block [read_layout $def]
 
 # net before any buffers, so that repair and tree buffers do not hide a shared source

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
+import os
 from pathlib import Path
 
 # the last flop of chain 5 is listed at the end of chain 6 instead
-path = Path("build/layout/scan_chains.txt")
+path = Path(os.environ.get("LAYOUT_DIR", "build/layout")) / "scan_chains.txt"
 lines = path.read_text().splitlines()
 chains = {}
 for number, line in enumerate(lines):

@@ -1,11 +1,11 @@
 source scripts/layout_common.tcl
 
-set def build/layout/final.def
+set def $layout_dir/final.def
 set block [read_layout $def]
 
 # flop halfway along a chain, from the recorded list
 proc halfway {chain} {
-    set in [open build/layout/scan_chains.txt]
+    set in [open $::layout_dir/scan_chains.txt]
     set length ""
     set name ""
     while {[gets $in line] >= 0} {

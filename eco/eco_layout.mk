@@ -62,8 +62,22 @@ eco-equiv-final: $(ECO_DIR)/equiv/final.pass
 eco-layout-checks: eco-handoff
 	$(MAKE) -k -o $(ECO_LAYOUT)/final.odb check-slvt check-fanout check-spares stage-fill check-insertion scan-shift \
 	    check-abstract check-boundary $(ECO_PATHS) SCAN_DIR=$(ECO_LAYOUT_CHECKS)/scan_shift
+	$(MAKE) eco-check-floorplan
+
+eco-check-floorplan: $(ECO_LAYOUT)/final.odb
 	CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/floorplan.def CHECK_PLACE_DEF=$(ECO_LAYOUT)/final.def \
 	    CHECK_SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+# slack, routed length and path of each spare the moves use, on the hand-off parasitics
+eco-paths: $(ECO_LAYOUT)/final.odb
+	$(MAKE) -o $(ECO_LAYOUT)/final.odb $(ECO_HANDOFF_WORK)/cru.spef $(ECO_PATHS)
+	@mkdir -p $(ECO_LAYOUT_CHECKS)
+	@for corner in slow fast; do \
+	    LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_WORK=$(ECO_HANDOFF_WORK) ECO_PATHS_MOVES=$(ECO_MOVES) ECO_PATHS_CORNER=$$corner \
+	        $(OPENROAD) -threads 1 -exit -no_splash scripts/eco_paths.tcl > $(ECO_LAYOUT_CHECKS)/eco_paths_$$corner.log 2>&1 \
+	        || { tail -5 $(ECO_LAYOUT_CHECKS)/eco_paths_$$corner.log; exit 1; }; \
+	    sed -n '/^eco paths:/,/^==/p' $(ECO_LAYOUT_CHECKS)/eco_paths_$$corner.log | grep -v '^=='; \
+	done
 
 eco-project-checks: eco-handoff
 	$(MAKE) -k eco-layout-checks eco-xcheck
@@ -71,5 +85,5 @@ eco-project-checks: eco-handoff
 eco-signoff-run:
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/cru_eco
 
-.PHONY: base-check eco-layout eco-handoff eco-check-flow eco-check-spares eco-equiv-final eco-layout-checks eco-project-checks \
+.PHONY: base-check eco-layout eco-handoff eco-check-flow eco-check-spares eco-equiv-final eco-layout-checks eco-check-floorplan eco-paths eco-project-checks \
     eco-signoff-run

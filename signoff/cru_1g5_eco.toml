@@ -84,7 +84,174 @@ from = ["u_cfg.status_holding"]
 to = ["u_cfg.read_data"]
 reason = "status snapshot held through the status handshake, read only while the synchronized status acknowledge is high"
 
-# FAULTS
+# Faults of release 1.5's build. The layout faults are planted in the
+# ECO's database and its hand-off, and the function faults in the patched
+# copy of the sources.
+[[fault]]
+name = "base_changed"
+build = "sed -i '0,/^DESIGN cru ;/s//DESIGN cru_edited ;/' build/layout/final.def"
+command = "make -o build/layout/final.odb base-check"
+says = "base-check: FAIL build/layout/final.def is not release 1.4's routed DEF"
+needs = ["build/layout/final.def"]
+release = true
+
+[[fault]]
+name = "lock_rule_1_4"
+build = "sed -i 's/lock & (streak | streak_before))/lock \\& streak)/' build/eco/src/rtl/cru_smoother.v && grep -q 'lock & streak);' build/eco/src/rtl/cru_smoother.v"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "id_1_4_bench"
+build = "sed -i \"s/32'h43525502/32'h43525501/\" build/eco/src/rtl/cru_cfg.v && grep -q \"32'h43525501\" build/eco/src/rtl/cru_cfg.v"
+fails = "bench"
+release = true
+
+# The four-state check takes the patched copy's bench, which holds the new ID.
+[[fault]]
+name = "id_1_4_xcheck"
+build = "sed -i \"s/32'h43525502/32'h43525501/\" build/eco/src/rtl/cru_cfg.v && grep -q \"32'h43525501\" build/eco/src/rtl/cru_cfg.v"
+command = "make -o build/eco/src/applied eco-xcheck"
+says = "SAYS"
+
+[[fault]]
+name = "dm_valid_from_sof"
+patch = "tests/faults/dm_valid_from_sof.patch"
+build = "make eco-src"
+command = "make eco-xcheck"
+says = "SAYS"
+
+[[fault]]
+name = "all_slvt"
+build = "LAYOUT_DIR=build/eco/layout openroad -threads 1 -exit -no_splash tests/faults/all_slvt.tcl"
+command = "make check-slvt LAYOUT_DIR=build/eco/layout CHECKS_DIR=build/eco/layout_checks"
+says = "FAIL SLVT share 100.00% is over 28%"
+needs = ["build/eco/layout/final.def"]
+release = true
+
+[[fault]]
+name = "copies_merged"
+build = "LAYOUT_DIR=build/eco/layout openroad -threads 1 -exit -no_splash tests/faults/merge_copies.tcl"
+command = "make check-fanout LAYOUT_DIR=build/eco/layout CHECKS_DIR=build/eco/layout_checks"
+says = "FAIL 112 registers drive more than 32 sinks"
+needs = ["build/eco/layout/final.def"]
+release = true
+
+# the boundary check's floors on the SRAM paths
+[[fault]]
+name = "sram_read_far"
+build = "LAYOUT_DIR=build/eco/layout openroad -threads 1 -exit -no_splash tests/faults/sram_read_far.tcl && python3 tests/faults/splice_spef.py build/faults/sram_read_far.spef build/faults/sram_read_far.nets build/eco/handoff_work/cru.spef"
+command = "make check-boundary LAYOUT_DIR=build/eco/layout HANDOFF_WORK=build/eco/handoff_work CHECKS_DIR=build/eco/layout_checks"
+says = "SAYS"
+needs = ["build/eco/layout/final.def", "build/eco/handoff_work/cru.spef"]
+release = true
+
+# The sign-off command runs the gate bench only for coverage and mutants,
+# where a failing run is an error and not a failed item. The gate faults are
+# therefore caught by the gate bench's own target, on the patched copy.
+[[fault]]
+name = "bank_gate_open"
+patch = "tests/faults/bank_gate_open.patch"
+build = "make eco-src"
+command = "make eco-gate-checks"
+says = "SAYS"
+
+[[fault]]
+name = "bank_write_unqualified"
+patch = "tests/faults/bank_write_unqualified.patch"
+build = "make eco-src"
+command = "make eco-gate-checks"
+says = "SAYS"
+
+[[fault]]
+name = "bank_read_unqualified"
+patch = "tests/faults/bank_read_unqualified.patch"
+build = "make eco-src"
+command = "make eco-gate-checks"
+says = "SAYS"
+
+[[fault]]
+name = "bank_write_late"
+patch = "tests/faults/bank_write_late.patch"
+build = "make eco-src"
+command = "make eco-gate-checks"
+says = "SAYS"
+
+[[fault]]
+name = "bank_read_boundary"
+patch = "tests/faults/bank_read_boundary.patch"
+build = "make eco-src"
+command = "make eco-gate-checks"
+says = "SAYS"
+
+[[fault]]
+name = "work_without_job"
+patch = "tests/faults/work_without_job.patch"
+build = "make eco-src"
+command = "make eco-gate-checks"
+says = "SAYS"
+
+[[fault]]
+name = "scan_si_removed"
+build = "LAYOUT_DIR=build/eco/layout openroad -threads 1 -exit -no_splash tests/faults/scan_si_removed.tcl"
+command = "make scan-shift LAYOUT_DIR=build/eco/layout SCAN_DIR=build/eco/layout_checks/scan_shift"
+says = "chain  3 clk_core 1169 flops, inverting 1: BROKEN (clk_core alone, output unknown in 65 of the 65 steps after the chain is full)"
+needs = ["build/eco/layout/final.def", "build/eco/layout/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "scan_other_clock"
+build = "LAYOUT_DIR=build/eco/layout openroad -threads 1 -exit -no_splash tests/faults/scan_other_clock.tcl"
+command = "make scan-shift LAYOUT_DIR=build/eco/layout SCAN_DIR=build/eco/layout_checks/scan_shift"
+says = "chain 16 cfg_clk   218 flops, inverting 0: MIXED CLOCKS (cfg_clk alone, output unknown in 65 of the 65 steps after the chain is full)"
+needs = ["build/eco/layout/final.def", "build/eco/layout/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "scan_list_edited"
+build = "LAYOUT_DIR=build/eco/layout python3 tests/faults/scan_list_edited.py"
+command = "make scan-shift LAYOUT_DIR=build/eco/layout SCAN_DIR=build/eco/layout_checks/scan_shift"
+says = "chain  5 clk_core 1168 flops, inverting 0: MISMATCH (clk_core alone, shifts as 1169 flops, inverting 1)"
+needs = ["build/eco/layout/final.def", "build/eco/layout/scan_chains.txt"]
+release = true
+
+# release 1.5's placement is release 1.4's: the floorplan check reads 1.4's floorplan and 1.5's routed DEF
+[[fault]]
+name = "macro_turned"
+build = "CHECK_PLACE_DEF=build/eco/layout/final.def openroad -threads 1 -exit -no_splash tests/faults/macro_turned.tcl"
+command = "make -o build/eco/layout/final.odb eco-check-floorplan"
+says = "FAIL row0.orientations          R0 R0 MY R0 MY R0 MY R0 MY R0"
+needs = ["build/layout/floorplan.def", "build/eco/layout/final.def", "build/eco/layout/scan_chains.txt"]
+
+# The target names the routed database as a prerequisite, whose stamps hash
+# databases that the copy leaves out, so -o keeps make from remaking it.
+[[fault]]
+name = "flow_hold"
+build = "LAYOUT_DIR=build/eco/layout STAGE_REPORT=metal_eco.txt DRC_REPORT=metal_eco_drc.rpt sh tests/faults/flow_report.sh hold"
+command = "make -o build/eco/layout/final.odb eco-check-flow"
+says = "check_flow: FAIL hold_wns_fast_ps = -3.0 ps"
+
+[[fault]]
+name = "flow_marker"
+build = "LAYOUT_DIR=build/eco/layout STAGE_REPORT=metal_eco.txt DRC_REPORT=metal_eco_drc.rpt sh tests/faults/flow_report.sh marker"
+command = "make -o build/eco/layout/final.odb eco-check-flow"
+says = "check_flow: FAIL 1 router DRC markers"
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "tclsh tests/faults/move_abstract_pin.tcl build/eco/handoff/cru.lef"
+command = "make check-abstract LAYOUT_DIR=build/eco/layout HANDOFF_DIR=build/eco/handoff CHECKS_DIR=build/eco/layout_checks"
+says = "FAIL lef: pin eq_sof is M4"
+needs = ["build/eco/layout/final.def", "build/eco/handoff/cru.lef", "build/eco/handoff/cru_ss.lib", "build/eco/handoff/cru_ff.lib", "build/eco/handoff/cru_model_ss.sdc", "build/eco/handoff/cru_model_ff.sdc", "build/eco/handoff/cru_ss.spef", "build/eco/handoff/cru_ff.spef"]
+release = true
+
+[[fault]]
+name = "abstract_table_raised"
+build = "tclsh tests/faults/raise_abstract_table.tcl build/eco/handoff/cru_ss.lib"
+command = "make check-abstract LAYOUT_DIR=build/eco/layout HANDOFF_DIR=build/eco/handoff CHECKS_DIR=build/eco/layout_checks"
+says = "SAYS"
+needs = ["build/eco/layout/final.def", "build/eco/handoff/cru.lef", "build/eco/handoff/cru_ss.lib", "build/eco/handoff/cru_ff.lib", "build/eco/handoff/cru_model_ss.sdc", "build/eco/handoff/cru_model_ff.sdc", "build/eco/handoff/cru_ss.spef", "build/eco/handoff/cru_ff.spef"]
+release = true
 
 # Power on the unchanged workload run at TT. Release 1.2's goal of 85 mW with
 # its clocked part scaled to 667 ps: the 25.0 mW of the ten macros and the

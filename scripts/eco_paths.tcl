@@ -25,27 +25,7 @@ set block [read_layout $def]
 read_spef $spef
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-
-proc um {dbu} { expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])} }
-
-set decoder [odb::dbWireDecoder]
-proc routed_length {wire} {
-    $::decoder begin $wire
-    set length 0
-    set last ""
-    while {[set op [$::decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            set point [lrange [$::decoder getPoint] 0 1]
-            if {$last ne ""} {
-                incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-            }
-            set last $point
-        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-            set last ""
-        }
-    }
-    um $length
-}
+proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 
 # each spare's output net: routed length and the loads' distance
 set side [expr {$corner eq "slow" ? "max" : "min"}]

@@ -10,6 +10,8 @@ PILOT_CYCLES = 16
 PILOT_COUNT = 32
 PORT_CYCLES = 1
 DELAY_CYCLES = 2304
+DELAY_POSITIONS = 2560
+RESET_SYNC_CYCLES = 2
 DEADLINE_CYCLES = 2200
 LAG_LIMIT_CYCLES = 2072
 GAP_LIMIT_CYCLES = 4096
@@ -501,6 +503,21 @@ def low_intervals(level):
     return intervals
 
 
+# delay line
+
+def delay_position(cycle, rise):
+    # the position at which input cycle cycle is written, counted from the core reset that ended in
+    # cycle rise; the counter leaves reset behind the synchronizer and the word behind its port register
+    return (cycle + PORT_CYCLES - rise - RESET_SYNC_CYCLES) % DELAY_POSITIONS
+
+
+def deadline_cycle(start, position, rise):
+    # the input cycle in which the deadline counter, DEADLINE_CYCLES positions behind the write
+    # position, meets the position recorded for the frame that started in cycle start
+    wanted = (position + DEADLINE_CYCLES) % DELAY_POSITIONS
+    return start + (wanted - delay_position(start, rise)) % DELAY_POSITIONS
+
+
 # frame records
 
 @dataclass
@@ -522,6 +539,8 @@ class Frame:
     step: int = 0
     successor_phase: int = None
     backward_config: Config = None
+    position: int = 0
+    deadline: int = None
     killed_at: int = None
     slip: int = None
 
@@ -645,12 +664,14 @@ class CruModel:
         closed_until = -1
         open_frame = None
         last_start = None
+        rise = 0
         resets_by_fall = {reset.fall: reset for reset in core_resets}
 
         for i in range(stim.cycles):
             if i in resets_by_fall:
                 reset = resets_by_fall[i]
                 epoch += 1
+                rise = reset.rise
                 closed_until = reset.accept
                 if open_frame is not None:
                     open_frame.length = i - open_frame.start
@@ -692,6 +713,8 @@ class CruModel:
                 active = commits[commit_index][1]
                 commit_index += 1
             frame = Frame(len(frames), epoch, i, int(stim.eq_mod[i]), active)
+            frame.position = delay_position(i, rise)
+            frame.deadline = deadline_cycle(i, frame.position, rise)
             frames.append(frame)
             accepted_configs.append((epoch, i, active))
             open_frame = frame
@@ -732,7 +755,7 @@ class CruModel:
                 previous = frame
             by_start = {frame.start: frame for frame in group}
             for n, frame in enumerate(group):
-                deadline = frame.start + DEADLINE_CYCLES
+                deadline = frame.deadline
                 used = [frame] + [later for later in group[n + 1:]
                                   if later.start - frame.start <= LAG_LIMIT_CYCLES]
                 config = self.config_at(accepted_configs, frame.epoch, deadline)

@@ -224,6 +224,15 @@ class Smoother(unittest.TestCase):
         self.assertEqual(model.config_at([(0, 320, old), (0, deadline, old)], 0, deadline), old)
         self.assertEqual(model.config_at([(0, 320, old), (0, deadline, new)], 0, deadline), new)
 
+    def test_deadline_at_the_delay_line_position(self):
+        stim, _ = build_stimulus([cru.QPSK, cru.QPSK], spacing=2900, length=64, seed=7)
+        stim.rst_core_n[1500:1564] = 0
+        first, second = cru.CruModel().run(stim).frames
+        self.assertEqual((first.position, second.position), (191, 1655))
+        self.assertEqual((first.deadline, second.deadline), (320 + 2200, 3220 + 2200))
+        self.assertEqual(cru.delay_position(2700, 128), 11)
+        self.assertEqual(cru.deadline_cycle(2700, 11, 128), 2700 + 2200)
+
     def test_constant_frequency_track_has_no_drift(self):
         rng = np.random.default_rng(11)
         position = 2 * np.arange(2048) - 31

@@ -139,6 +139,7 @@ module cru_tb;
   // run selection and vectors
   string test_name;
   real   period_ns;
+  real   cfg_phase_ns;
   int    core_high_ps;
   int    core_low_ps;
   bit    started = 1'b0;
@@ -274,6 +275,12 @@ module cru_tb;
     endcase
   endfunction
 
+  // reset_both starts cfg_clk half a period later than the other runs, so that the commit cut by a
+  // register reset, which reset_cfg and reset_both both have, meets the core at two phases
+  function automatic real run_cfg_phase_ns();
+    return test_name == "reset_both" ? 8.417 : 3.417;
+  endfunction
+
   function automatic bit is_reset_run();
     return test_name == "reset_core" || test_name == "reset_cfg" || test_name == "reset_both";
   endfunction
@@ -308,7 +315,7 @@ module cru_tb;
   initial begin
     cfg_clk = 1'b0;
     wait (started);
-    #3.417;
+    #(cfg_phase_ns);
     forever begin
       cfg_clk = 1'b1;
       #(CFG_PERIOD_NS / 2.0);
@@ -409,6 +416,7 @@ module cru_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.741;
+    if (!$value$plusargs("cfg_phase_ns=%f", cfg_phase_ns)) cfg_phase_ns = run_cfg_phase_ns();
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     core_high_ps = period_ps / 2;
     core_low_ps = period_ps - core_high_ps;
@@ -441,8 +449,8 @@ module cru_tb;
       if (lock_words[index] == LOCK_END) lock_length = index;
     lock_index = 0;
 
-    $display("run %s, clk_core period %0d ps, %0d cycles, %0d register operations",
-             test_name, period_ps, stim_length, cfg_length);
+    $display("run %s, clk_core period %0d ps, cfg_clk phase %0.3f ns, %0d cycles, %0d register operations",
+             test_name, period_ps, cfg_phase_ns, stim_length, cfg_length);
     if (stim_length <= 0 || cfg_length < 0 || cfg_ops[0] == CFG_FILL) begin
       if (stim_length <= 0) $display("ERROR %s.stim missing or without end marker", base);
       else $display("ERROR %s.cfg missing or without end word", base);

@@ -790,7 +790,12 @@ def run_reset_both():
     s.read(fall + CFG_RESET_CYCLES, cru.REG_PILOT_LO)
     s.read(fall + CFG_RESET_CYCLES + OP_CYCLES, cru.REG_PILOT_HI)
     s.frame(3392, cru.QAM16, noise=200.0)
-    s.frame(4416, cru.QAM64, noise=200.0)
+    # the register reset of reset_cfg at the other clock phase of the testbench
+    commit = s.program(3200, other)
+    s.commit(commit)
+    s.reset_cfg(commit + 34, 4700 - commit - 34)
+    inside = s.frame(4416, cru.QAM64, config=other, noise=200.0)
+    s.inside_reset = (commit + 34, inside)
     s.read(4416 + 400, cru.REG_STATUS)
     return s
 
@@ -940,6 +945,8 @@ def checks(scenario, result):
     if scenario.name == "gaps":
         check_direct_load_after_reset(scenario, result)
         check_elapsed_prediction(scenario, result)
+    if scenario.name == "reset_both":
+        check_frame_in_register_reset(scenario, result)
     if scenario.name == "reset_cfg":
         check_frame_in_register_reset(scenario, result)
         check_direct_load_after_gap(scenario, result)
@@ -1108,7 +1115,7 @@ def check_frame_in_register_reset(scenario, result):
     reset_pattern = cru.Config()
     changed = sum(frame.config.pilot_code(k) != reset_pattern.pilot_code(k) for k in range(cru.PILOT_COUNT))
     if not fall < frame.start < rise or frame.config != spec.config or changed < 16:
-        raise AssertionError(f"reset_cfg: frame {spec.start} does not take the committed pattern inside "
+        raise AssertionError(f"{scenario.name}: frame {spec.start} does not take the committed pattern inside "
                              f"the register reset")
 
 

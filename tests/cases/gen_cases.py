@@ -541,6 +541,60 @@ def check_saturation(scenario, result):
     return count
 
 
+# outputs under a changed search or track
+
+def corrected_outputs(result, best):
+    stream = dict(result.stream)
+    phases = np.array([row[0] for row in cru.test_phase_table()], dtype=np.int64)
+    stream["residual"] = phases[best]
+    cru.CruModel().correct(stream, result.core_resets)
+    return stream
+
+
+def changed_words(result, stream):
+    # output cycles whose symbols differ from the model's answer
+    before = np.stack([result.stream["o_i"], result.stream["o_q"]], axis=1)
+    after = np.stack([stream["o_i"], stream["o_q"]], axis=1)
+    return np.unique(np.flatnonzero((before != after).any(axis=1)) // 2)
+
+
+def frame_cycles(result, spec):
+    frame = record(result, spec)
+    k = np.flatnonzero((result.stream["frame"] == frame.index) & result.stream["output"])
+    return np.unique(k // 2)
+
+
+# a search lane that decides 64-QAM as QPSK
+
+DECISION_LANE = 3
+
+
+def check_lane_decisions(scenario, result):
+    # The late lane of test phase 3 with bit 1 of its modulation stuck at 0 decides 64-QAM as QPSK,
+    # which raises only its own window sums. The turned 64-QAM frame must then leave other words.
+    spec = scenario.turned
+    stream = result.stream
+    copies = (stream["copy_i"], stream["copy_q"])
+    pilots = (stream["pilot"], stream["pilot_i"], stream["pilot_q"])
+    distances = cru.lane_distances(*copies, stream["modulation"], *pilots)
+    distances[~stream["live"]] = 0
+    if (cru.select_phase(cru.window_sums(distances))[1] != stream["best"]).any():
+        raise AssertionError(f"{scenario.name}: the search does not repeat the model's selection")
+    wrong = cru.lane_distances(*copies, stream["modulation"] & 1, *pilots)
+    late = (np.arange(len(wrong)) % 2 == 1) & stream["live"]
+    distances[late, DECISION_LANE] = wrong[late, DECISION_LANE]
+    best = cru.select_phase(cru.window_sums(distances))[1]
+    words = changed_words(result, corrected_outputs(result, best))
+    inside = np.intersect1d(words, frame_cycles(result, spec))
+    k = np.flatnonzero((stream["frame"] == record(result, spec).index) & stream["output"])
+    selected = int((stream["best"][k] == DECISION_LANE).sum())
+    if len(inside) < 256:
+        raise AssertionError(f"{scenario.name}: test phase {DECISION_LANE} is selected for {selected} symbols "
+                             f"of frame {spec.start}, and its late lane deciding 64-QAM as QPSK changes "
+                             f"only {len(inside)} output words there")
+    return len(inside), selected
+
+
 # runs
 
 def standard_start(scenario):
@@ -590,6 +644,12 @@ def run_modswitch():
     frames[2].gain = 1.95
     frames[2].turns = ((32, -0.122), (2047, 0.117))
     s.clamped = frames[2]
+    # The last 64-QAM frame turns against its pilots to test phase 3 (-31.5 degrees) and stays there,
+    # so that the search takes that test phase for most of the frame. The turn is slow enough for the
+    # window to follow it without a decision error.
+    phase = cru.test_phase_table()[DECISION_LANE][0] / 65536
+    frames[4].turns = ((32, 0.0), (288, phase), (2047, phase))
+    s.turned = frames[4]
     return s
 
 
@@ -925,6 +985,7 @@ def checks(scenario, result):
         if sums.max() > 65504 or sums.max() < 60000:
             raise AssertionError(f"modswitch: largest window sum {sums.max()}, wanted 60,000 to 65,504")
         check_clamp(scenario, result)
+        check_lane_decisions(scenario, result)
     if scenario.name == "modulations":
         check_carried_start(scenario, result)
     if scenario.name == "arith":

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import pathlib
 import sys
 from dataclasses import dataclass, field
@@ -622,8 +623,8 @@ def run_modulations():
     for spec, noise in zip(frames, (2000.0, 1000.0, 650.0, 450.0, 600.0)):
         spec.noise = noise
     # A backward gain with many low bits gives the joined track starts low bytes of their own. With
-    # this value one symbol of the frame at 2,368 lies within them of a coarse index boundary.
-    s.write(600, cru.REG_GAIN_BACKWARD, 0x080073C0)
+    # this value four symbols of the frame at 2,368 lie within them of a coarse index boundary.
+    s.write(600, cru.REG_GAIN_BACKWARD, 0x08004858)
     s.commit(700)
     return s
 
@@ -866,8 +867,8 @@ def run_config():
                                        "deadline, register and status reads")
     standard_start(s)
     s.carrier(-0.33, frequency=2.0e-6, phase_noise=5.0e-5)
-    # The first frame is accepted at delay-line position 182. An even position with bit 3 clear
-    # meets the deadline counter on time only if the counter is right in every cycle.
+    # The first frame must start at an even delay-line position with bit 3 clear, which meets the
+    # deadline counter on time only if the counter is right in every cycle (check_deadline_position).
     start = FIRST_FRAME - 9
     # a carrier step late in the first frame gives its backward step a large error, so gamma shows
     s.ramp(2 * start + 1700, 0.02, 200)
@@ -996,6 +997,7 @@ def checks(scenario, result):
         check_copy_ties(scenario, result)
     if scenario.name == "config":
         check_late_gains(scenario, result)
+        check_deadline_position(scenario, result)
         check_pattern_in_flight(scenario, result)
     if scenario.name == "pilots":
         check_boundaries(scenario, result)
@@ -1015,25 +1017,58 @@ def checks(scenario, result):
 
 
 def check_carried_start(scenario, result):
-    # a joined track that took the low byte of its start from its own smoothed phase would move the
-    # coarse index of some symbol
-    stream = result.stream
-    by_start = {f.start: f for f in result.frames if f.measured}
-    moved = 0
+    # a joined track that took the low byte of its start from the frame's own smoothed phase would
+    # change more than one output word
+    frames = copy.deepcopy(result.frames)
+    by_start = {f.start: f for f in frames if f.measured}
     for frame in by_start.values():
         before = by_start.get(frame.start - cru.FRAME_CYCLES)
         if before is None or before.epoch != frame.epoch or before.successor_phase is None:
             continue
-        anchor = (frame.anchor & ~0xFF) | (frame.smoothed & 0xFF)
-        step = frame.step
+        frame.anchor = (frame.anchor & ~0xFF) | (frame.smoothed & 0xFF)
         if frame.successor_phase is not None:
-            step = cru.signed32(frame.successor_phase - anchor) >> 12
-        k = np.flatnonzero((stream["frame"] == frame.index) & stream["output"])
-        coarse = cru.coarse_index(cru.track_phases(anchor, step, len(k)))
-        moved += int((coarse != stream["coarse"][k]).sum())
-    if moved < 1:
-        raise AssertionError(f"{scenario.name}: no joined track start is near a coarse index boundary")
-    return moved
+            frame.step = cru.signed32(frame.successor_phase - frame.anchor) >> 12
+    model = cru.CruModel()
+    stream = model.output_stream(scenario.stim, frames, result.core_resets)
+    model.search(stream)
+    model.correct(stream, result.core_resets)
+    words = changed_words(result, stream)
+    if len(words) < 2:
+        raise AssertionError(f"{scenario.name}: a joined track start with its own low byte changes "
+                             f"{len(words)} output words")
+    return words
+
+
+def deadline_counter(steps, flip, wrapped):
+    # The deadline counter from its reset value with the bits of flip inverted in the sum, and also
+    # in the wrap to 0 where wrapped is set.
+    last = cru.DELAY_POSITIONS - 1
+    value = cru.DELAY_POSITIONS - cru.DEADLINE_CYCLES
+    values = [value]
+    for _ in range(steps):
+        value = (0 if value == last else (value + 1) ^ flip) ^ (flip if wrapped and value == last else 0)
+        values.append(value)
+    return values
+
+
+def check_deadline_position(scenario, result):
+    # A deadline counter with bit 3 of its next value inverted must meet the first frame after the
+    # gains applied 2 cycles past its deadline, which check_late_gains shows to matter.
+    start, _, _ = scenario.late_gains
+    frame = next(f for f in result.frames if f.start == start)
+    applied = min(f.start for f in result.frames if f.start > frame.deadline)
+    ready = frame.position + cru.FORWARD_READY_CYCLES + cru.FORWARD_BUSY_CYCLES
+    found = {}
+    for wrapped in (False, True):
+        values = deadline_counter(ready + cru.DELAY_POSITIONS, 8, wrapped)
+        meets = [n for n, value in enumerate(values) if n > ready and value == frame.position]
+        late = frame.start + meets[0] - frame.position if meets else None
+        if late is not None and late < applied:
+            raise AssertionError(f"config: frame {start} at delay-line position {frame.position} meets a "
+                                 f"deadline counter with bit 3 inverted in cycle {late}, before the gains "
+                                 f"applied in cycle {applied} (deadline {frame.deadline})")
+        found[wrapped] = late
+    return frame.position, found
 
 
 def check_late_gains(scenario, result):

@@ -77,7 +77,10 @@ the vectors it checks the following.
   returns the shadow, reset, ``COMMIT`` or ``STATUS`` value that the bench
   expects.
 
-The register script runs on ``cfg_clk`` beside the stimulus. After the vectors,
+The register script runs on ``cfg_clk`` beside the stimulus. ``cfg_clk`` starts
+3.417 ns after ``clk_core`` in every run but ``reset_both``, where it starts
+8.417 ns after it, half a ``cfg_clk`` period later. The plusarg
+``+cfg_phase_ns`` sets another phase. After the vectors,
 the three reset runs inject resets at offsets of 0 to 9 ``cfg_clk`` cycles
 into commits and status reads, and the two runs with a core reset end with a
 long one. The slip run ends with a slip train that the testbench drives
@@ -99,7 +102,7 @@ which the slip train takes 0.9 s.
    ``modswitch``    modulation changing frame to frame at full scale, distances       7,800
                     clipped at 2,047, window sums up to 65,504, a QPSK frame
                     just under twice its level turning through test phases 1
-                    to 19
+                    to 19, a 64-QAM frame held at test phase 3
    ``pilots``       lock set and cleared through outliers, a direct load and a      29,950
                     core reset, then noise-free 16-QAM and 64-QAM, pilots
                     decided against the pattern, carrier wander of 19 to 37
@@ -120,7 +123,8 @@ which the slip train takes 0.9 s.
                     read, a frame accepted inside a long register reset, direct
                     load after a long gap
    ``reset_both``   both resets at their minimum lengths, traffic on the reset        7,800
-                    values afterwards
+                    values afterwards, a register reset inside a commit at the
+                    second ``cfg_clk`` phase
    ``config``       commits with frames in flight, a write during a pending           7,990
                     commit, queued commits, new backward gains applied 2 cycles
                     after a deadline, a pattern written after a commit, reads of
@@ -471,10 +475,9 @@ where bit 3 of the position is clear and 8 cycles early where it is set. The
 first frame of ``config`` was at position 191, and moved 1 to 7 cycles
 earlier it was at positions 184 to 190, all with bit 3 set, which is why it
 did not show there.
-The model has no delay-line position. The run takes it as the frame's start
-cycle less 129 and the generator does not check it, so a change in the depth
-of the reset synchronizers could move the frame off the position that shows
-the mutant.
+The model counts the delay-line position of every frame from the end of the
+core reset, and the generator checks the first frame of ``config`` against
+the mutant (Release 1.5).
 
 The coarse-copy ties of ``arith`` are placed on every early data symbol of
 the QPSK frame whose I copy can be made a positive tie below the limit by
@@ -486,9 +489,8 @@ later frame than its predecessor's did, so that the two smoothed phases of
 the frame differ in their low byte, and only for a symbol whose track phase
 lies within that difference (at most 255 of 2^32 turn) of a coarse index
 boundary. Of 528 backward gains scanned between 0x6800 and 0x7BFF, 10 gave
-such a symbol in ``modulations``, and each gave one symbol only. The test
-therefore rests on a single output word. The generator fails if no symbol
-moves.
+such a symbol in ``modulations``, and each gave one symbol only. Release 1.5
+commits another gain, under which four words change (Release 1.5).
 
 The commit mutant keeps capturing the shadow registers until the core sees
 the request fall, so a register reset that reaches the shadow registers in
@@ -498,8 +500,8 @@ about three ``cfg_clk`` cycles. Falling 34 cycles after the commit starts, it
 reaches the shadow registers about two ``cfg_clk`` cycles after the capture
 with the bench's clocks (0.741 ns and 10 ns), with about one ``cfg_clk`` cycle
 of margin on either side. The model takes a commit as made when the host
-starts it, so the run relies on this timing, and a bench with other clock
-periods may need another offset. The mutant also shows after earlier frames,
+starts it, so the run relies on this timing. Release 1.5 repeats the case in
+``reset_both`` at the other ``cfg_clk`` phase. The mutant also shows after earlier frames,
 through the pending configuration, and not only with no frame since the core
 reset as had been assumed.
 
@@ -908,3 +910,100 @@ signoff`` passed with 31 checks, planting the ten faults that need no
 release. The release run counted the main bench alone, planted all 22
 faults and passed with 28 of 30 and 18 of 20 mutants (runs/run19_spares.rst,
 Sign-off runs).
+
+
+Release 1.5
+-----------
+
+Release 1.5 widens three tests that rested on a single output word or a
+single clock phase, and adds a test for the decision logic of a search lane
+that no run reached. The testbench is no longer locked for this work, but it
+keeps its twelve runs. Every new case goes into an existing run and its
+generated case files, and the workload's case files are unchanged. The
+generator now checks each case against a copy of the model's arithmetic with
+the fault written in, so a change of scenario or model that loses a case
+fails the generator and not only a later mutant draw.
+
+.. table:: Cases added in release 1.5
+
+   ===============  =======  ==============================================  =============================================
+   run              cycles   case                                            what it checks
+   ===============  =======  ==============================================  =============================================
+   ``modswitch``    7,800    the 64-QAM frame from cycle 4,416 turns          the late lane of test phase 3 deciding 64-QAM
+                             against its pilots to test phase 3 (-31.5        as QPSK changes 885 words of the frame
+                             degrees) over symbols 32 to 288 and stays        (``check_lane_decisions``, at least 256)
+                             there, so the search takes that test phase for
+                             1,769 symbols
+   ``modulations``  7,800    backward gain 0x08004858 instead of              a joined track start with the frame's own low
+                             0x080073C0                                       byte changes the words of cycles 5,175,
+                                                                              5,179, 5,180 and 5,182
+                                                                              (``check_carried_start``, at least 2)
+   ``reset_both``   7,800    a commit from cycle 3,600, cut by a register     the frame from cycle 4,416 takes the committed
+                             reset from cycle 3,634 to 4,700, with            pattern, with ``cfg_clk`` started 8.417 ns
+                             ``cfg_clk`` half a period later than in the      after ``clk_core``
+                             other runs                                       (``check_frame_in_register_reset``)
+   ``config``       7,990    unchanged stimulus; the first frame's            a deadline counter with bit 3 of its next value
+                             delay-line position 182 now comes from the       inverted meets the frame 8 cycles late (16 with
+                             model                                            the bit also inverted in the wrap to 0), after
+                                                                              the gains applied in cycle 2,513
+                                                                              (``check_deadline_position``)
+   ===============  =======  ==============================================  =============================================
+
+The carried start moves an output word only for a symbol whose track phase
+lies within the low byte of the start, and a little more along the frame, of
+a coarse index boundary. A scan of the gamma values from 0x4000 to 0x6580 in
+steps of 8 found nine that change two to four words in ``modulations``, none
+more. The test therefore still hangs on one frame and on the committed gain,
+and a change of the run's noise or carrier needs a new scan.
+
+The register reset that cuts a commit must reach the shadow registers after
+the core has captured them and before the request falls. With ``cfg_clk``
+started at ten further phases (0.25 to 9.25 ns in steps of 1 ns, with
+``+cfg_phase_ns``), ``reset_cfg`` and ``reset_both`` passed on the RTL at
+every phase and failed at every phase on a copy with the constant of
+``commit_ready <= 1'b0`` inverted, with 2,049 and 2,007 mismatched words.
+
+The model now counts the delay-line position of every frame from the end of
+the core reset, behind the reset synchronizer and the port register, and
+finds each deadline where the deadline counter meets the frame's position.
+The generator places the first frame of ``config`` from these figures and no
+longer from an offset to the reset length. The mutant meets an even position
+with bit 3 clear 8 cycles late when the bit is inverted in the sum alone, and
+16 cycles late when it is also inverted in the wrap from 2,559 to 0.
+
+Each new test was seen to fail once on a bad input. The testbench ran the
+twelve runs in the simulator on scratch copies of the RTL with the mutant
+written in, and only the runs in the table failed. The generator ran on a
+scenario with the case taken out.
+
+.. table:: New tests on bad inputs
+
+   ===========================  ========================================  ==================================================
+   test                         bad input                                 result
+   ===========================  ========================================  ==================================================
+   ``modswitch``                late lane of test phase 3 with bit 1 of   ``BENCH FAIL (0 errors, 885 mismatches)``, first at
+                                its modulation at 0                       cycle 6,888; the other eleven runs pass
+   ``reset_cfg``,               constant of ``commit_ready <= 1'b0``      ``BENCH FAIL (0 errors, 2049 mismatches)`` and
+   ``reset_both``               inverted                                  ``(0 errors, 2007 mismatches)``, first at cycles
+                                                                          2,653 and 5,725
+   ``config``                   bit 3 of the next ``deadline_position``   ``BENCH FAIL (0 errors, 1024 mismatches)``, first
+                                inverted, in the sum and in the wrap      at cycle 2,644, for both forms; ``pilots`` fails
+                                                                          too, with 8 mismatches
+   ``modulations``              ``carry_valid[0]`` at 0 in                ``BENCH FAIL (0 errors, 4 mismatches)``, first at
+                                ``start_phase``                           cycle 5,175
+   ``check_lane_decisions``     the 64-QAM frame without its turn         ``modswitch: test phase 3 is selected for 0
+                                                                          symbols of frame 4416, and its late lane deciding
+                                                                          64-QAM as QPSK changes only 0 output words there``
+   ``check_deadline_position``  the first frame of ``config`` at cycle    ``config: frame 320 at delay-line position 191
+                                320                                       meets a deadline counter with bit 3 inverted in
+                                                                          cycle 2520, before the gains applied in cycle 2522
+                                                                          (deadline 2520)``
+   ``check_carried_start``      backward gain 0x080073C0 of release 1.4   ``modulations: a joined track start with its own
+                                                                          low byte changes 1 output words``
+   ===========================  ========================================  ==================================================
+
+A register reset in ``reset_both`` that ends before the frame at 4,416 is
+refused earlier by the generator, either because its closing commit comes
+within 200 cycles of that frame or because the frame then leaves with a
+slip, so ``check_frame_in_register_reset`` was not seen to fail there on its
+own.

@@ -87,7 +87,7 @@ long one. The slip run ends with a slip train that the testbench drives
 itself (Slip train). A watchdog ends a run that
 stops making progress. A run prints ``FIGURE latency_cycles``, the workload
 run also ``FIGURE symbols_per_cycle``, and a run that passes ends with
-``BENCH PASS``. All twelve runs together take about 2.3 s in Verilator, of
+``BENCH PASS``. All twelve runs together take about 2.5 s in Verilator, of
 which the slip train takes 0.9 s.
 
 .. table:: Runs
@@ -1007,3 +1007,110 @@ refused earlier by the generator, either because its closing commit comes
 within 200 cycles of that frame or because the frame then leaves with a
 slip, so ``check_frame_in_register_reset`` was not seen to fail there on its
 own.
+
+Mutants of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four draws ran one after the other on the working tree of commit
+a22bc88, which has every test above, with ``make gate-bench`` made first:
+
+.. code-block:: text
+
+   signoff run signoff/cru_1g5.toml --only mutants -j 7 --out build/signoff_mutants_default
+   signoff run signoff/cru_1g5.toml --only mutants -j 7 --seed N --out build/signoff_mutants_N
+
+A mutant counts for the main bench when a run of ``cru_tb`` without
+``gate_checks`` catches it (``mutants.csv``).
+
+.. table:: Mutants caught on commit a22bc88, all benches and main bench alone
+
+   =======  ======================  ======================  ======================  ======================
+   seed     all modules, all        all modules, main       control, all            control, main
+   =======  ======================  ======================  ======================  ======================
+   default  30 of 30                28 of 30                19 of 20                18 of 20
+   7        29 of 30                28 of 30                18 of 20                18 of 20
+   13       30 of 30                28 of 30                20 of 20                20 of 20
+   21       28 of 30                27 of 30                20 of 20                19 of 20
+   =======  ======================  ======================  ======================  ======================
+
+Against release 1.3's draws (commit 242821d) seed 7 gains one mutant over
+all modules, by the main bench alone as well: ``cru_bps_lane.v:46``, bit 1
+of ``mod_1`` stuck at 0 in the late lane of test phase 3, is now caught by
+``modswitch``. The other figures are unchanged. The narrower tests widened
+above were not among these draws, so the draws do not measure them.
+
+``signoff run signoff/cru_1g5.toml --only lock,design,bench,coverage`` passed
+on commit 69047e9 with the twelve runs at 2.53 s of simulation together (the
+bar is 40 s), 99.4% of lines (1,440 of 1,448) and 99.4% of branches (956 of
+962). The lines left out are those of release 1.0 (Coverage and mutants): the
+branches for a register reset that the core sees while a commit or status
+request is still high, and four entries of the fine sine table.
+
+.. table:: Mutants that the main bench does not catch on commit a22bc88
+
+   ====================================================  ========  ==============================================
+   mutant                                                draw      reason
+   ====================================================  ========  ==============================================
+   ``cru_input.v:208``, ``accept`` inverted as the       default   no legal input shows it (``cru_input.v:198``
+   condition that clears ``record_forward``                        in the table of survivors)
+   ``cru_pilot.v:36``, bit 3 of the reset value of       7         no legal input shows it (table of survivors)
+   ``step``
+   ``cru_smoother.v:337``, ``step == 4`` stuck at 1 as   7         no legal input shows it (``cru_smoother.v:331``
+   the load condition of ``innovation``                            in the table of survivors)
+   ``cru_smoother.v:88``, ``job_valid`` stuck at 1 as    7         no legal input shows it (``cru_smoother.v:86``
+   the load condition of ``phase_next``                            in the table of survivors)
+   ``cru_input.v:107``, bit 9 of the count of            21        no legal input shows it (``cru_input.v:104``
+   ``since_accept`` inverted                                       in the table of survivors)
+   ``cru_scan_gate.v:13``, test enable of a scan output  21        ``chain_end`` is tied to 0 in the RTL (table
+   gate inverted                                                   of survivors)
+   ``cru.v:155``, ``work_reset[0]`` stuck at 1           default   gate bench only (next table)
+   ``cru.v:159``, the frame-work terms of ``work``       default,  gate bench only
+   stuck at 1                                            13
+   ``cru_clock_gate.v:8``, test enable inverted at the   default,  gate bench only
+   gate of ``output_gate[2]``, ``[11]`` and ``[7]``      13, 21
+   ``cru_clock_gate.v:8``, ``clk_core`` inverted at the  7         gate bench only
+   record gate's clock pin
+   ``cru.v:230``, the reset term of ``pilot_enable``     21        gate bench only
+   stuck at 0
+   ====================================================  ========  ==============================================
+
+Clock-gate mutants
+~~~~~~~~~~~~~~~~~~
+
+The gate bench stays an extra bench of the sign-off configuration. The main
+bench may not reach inside the block, and it also runs on the netlists,
+where the probes have nothing to bind to. The clock-gate mutants of the four
+draws change when a gated clock has edges, which costs power or breaks the
+scan shift, but no register behind the gate takes another value in
+functional mode, so no port shows them. A release counts the main bench
+alone, and there they stay uncaught. Each was caught by the gate bench.
+
+.. table:: Clock-gate mutants and why no port shows them
+
+   =================================  ======================================================================
+   mutant                             argument
+   =================================  ======================================================================
+   ``cru.v:155``, ``work_reset[0]``   The record gate passes every edge. Every record register loads only
+   stuck at 1                         under its own strobe (acceptance, pilot hand-off, forward result,
+                                      track result), so the extra edges load nothing. Power only.
+   ``cru.v:159``, frame-work terms    The record and work gates pass every edge. The records load as above,
+   of ``work`` stuck at 1             and the smoother's registers load only under its strobes and the
+                                      steps of a pass. The multiplier runs at every edge, but it is read
+                                      only at fixed steps after a pass has loaded its operands. Power
+                                      only.
+   ``cru_clock_gate.v:8``, test       With ``scan_en`` low the gate's test enable is high, so the gate never
+   enable inverted                    closes. A lane group or the rotator is a pipeline whose inputs are
+                                      zero outside frames, with distances forced to zero, so the extra
+                                      edges move zeros. With ``scan_en`` high the gate follows its enable
+                                      and the chain through it loses edges. Power and scan only.
+   ``cru_clock_gate.v:8``,            The records take each strobe's value at the falling edge of the
+   ``clk_core`` inverted at the       cycle instead of the next rising edge. The strobe and the data are
+   record gate                        those that the rising edge would take, and no record field is read in
+                                      the cycle after its write, so every read sees the same value. The gate
+                                      bench sees its edges half a cycle off.
+   ``cru.v:230``, reset term of       The pilot gate stays closed during a core reset, so the estimator
+   ``pilot_enable`` stuck at 0        misses its reset. A start sets ``step`` to 1 and reloads the sums
+                                      before they are used, and a pass left running by the reset ends
+                                      with its measurement discarded, because the reset clears the frame
+                                      records. Power only, and less of it.
+   =================================  ======================================================================

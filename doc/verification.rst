@@ -77,14 +77,17 @@ the vectors it checks the following.
   returns the shadow, reset, ``COMMIT`` or ``STATUS`` value that the bench
   expects.
 
-The register script runs on ``cfg_clk`` beside the stimulus. After the vectors,
+The register script runs on ``cfg_clk`` beside the stimulus. ``cfg_clk`` starts
+3.417 ns after ``clk_core`` in every run but ``reset_both``, where it starts
+8.417 ns after it, half a ``cfg_clk`` period later. The plusarg
+``+cfg_phase_ns`` sets another phase. After the vectors,
 the three reset runs inject resets at offsets of 0 to 9 ``cfg_clk`` cycles
 into commits and status reads, and the two runs with a core reset end with a
 long one. The slip run ends with a slip train that the testbench drives
 itself (Slip train). A watchdog ends a run that
 stops making progress. A run prints ``FIGURE latency_cycles``, the workload
 run also ``FIGURE symbols_per_cycle``, and a run that passes ends with
-``BENCH PASS``. All twelve runs together take about 2.3 s in Verilator, of
+``BENCH PASS``. All twelve runs together take about 2.5 s in Verilator, of
 which the slip train takes 0.9 s.
 
 .. table:: Runs
@@ -99,7 +102,7 @@ which the slip train takes 0.9 s.
    ``modswitch``    modulation changing frame to frame at full scale, distances       7,800
                     clipped at 2,047, window sums up to 65,504, a QPSK frame
                     just under twice its level turning through test phases 1
-                    to 19
+                    to 19, a 64-QAM frame held at test phase 3
    ``pilots``       lock set and cleared through one, two and three outliers in     30,974
                     a row, a direct load and a core reset, then noise-free
                     16-QAM and 64-QAM, pilots decided against the pattern,
@@ -121,7 +124,8 @@ which the slip train takes 0.9 s.
                     read, a frame accepted inside a long register reset, direct
                     load after a long gap
    ``reset_both``   both resets at their minimum lengths, traffic on the reset        7,800
-                    values afterwards
+                    values afterwards, a register reset inside a commit at the
+                    second ``cfg_clk`` phase
    ``config``       commits with frames in flight, a write during a pending           7,990
                     commit, queued commits, new backward gains applied 2 cycles
                     after a deadline, a pattern written after a commit, reads of
@@ -472,10 +476,9 @@ where bit 3 of the position is clear and 8 cycles early where it is set. The
 first frame of ``config`` was at position 191, and moved 1 to 7 cycles
 earlier it was at positions 184 to 190, all with bit 3 set, which is why it
 did not show there.
-The model has no delay-line position. The run takes it as the frame's start
-cycle less 129 and the generator does not check it, so a change in the depth
-of the reset synchronizers could move the frame off the position that shows
-the mutant.
+The model counts the delay-line position of every frame from the end of the
+core reset, and the generator checks the first frame of ``config`` against
+the mutant (Release 1.5).
 
 The coarse-copy ties of ``arith`` are placed on every early data symbol of
 the QPSK frame whose I copy can be made a positive tie below the limit by
@@ -487,9 +490,8 @@ later frame than its predecessor's did, so that the two smoothed phases of
 the frame differ in their low byte, and only for a symbol whose track phase
 lies within that difference (at most 255 of 2^32 turn) of a coarse index
 boundary. Of 528 backward gains scanned between 0x6800 and 0x7BFF, 10 gave
-such a symbol in ``modulations``, and each gave one symbol only. The test
-therefore rests on a single output word. The generator fails if no symbol
-moves.
+such a symbol in ``modulations``, and each gave one symbol only. Release 1.5
+commits another gain, under which four words change (Release 1.5).
 
 The commit mutant keeps capturing the shadow registers until the core sees
 the request fall, so a register reset that reaches the shadow registers in
@@ -499,8 +501,8 @@ about three ``cfg_clk`` cycles. Falling 34 cycles after the commit starts, it
 reaches the shadow registers about two ``cfg_clk`` cycles after the capture
 with the bench's clocks (0.741 ns and 10 ns), with about one ``cfg_clk`` cycle
 of margin on either side. The model takes a commit as made when the host
-starts it, so the run relies on this timing, and a bench with other clock
-periods may need another offset. The mutant also shows after earlier frames,
+starts it, so the run relies on this timing. Release 1.5 repeats the case in
+``reset_both`` at the other ``cfg_clk`` phase. The mutant also shows after earlier frames,
 through the pending configuration, and not only with no frame since the core
 reset as had been assumed.
 
@@ -909,3 +911,207 @@ signoff`` passed with 31 checks, planting the ten faults that need no
 release. The release run counted the main bench alone, planted all 22
 faults and passed with 28 of 30 and 18 of 20 mutants (runs/run19_spares.rst,
 Sign-off runs).
+
+
+Release 1.5
+-----------
+
+Release 1.5 widens three tests that rested on a single output word or a
+single clock phase, and adds a test for the decision logic of a search lane
+that no run reached. The testbench is no longer locked for this work, but it
+keeps its twelve runs. Every new case goes into an existing run and its
+generated case files, and the workload's case files are unchanged. The
+generator now checks each case against a copy of the model's arithmetic with
+the fault written in, so a change of scenario or model that loses a case
+fails the generator and not only a later mutant draw.
+
+.. table:: Cases added in release 1.5
+
+   ===============  =======  ==============================================  =============================================
+   run              cycles   case                                            what it checks
+   ===============  =======  ==============================================  =============================================
+   ``modswitch``    7,800    the 64-QAM frame from cycle 4,416 turns          the late lane of test phase 3 deciding 64-QAM
+                             against its pilots to test phase 3 (-31.5        as QPSK changes 885 words of the frame
+                             degrees) over symbols 32 to 288 and stays        (``check_lane_decisions``, at least 256)
+                             there, so the search takes that test phase for
+                             1,769 symbols
+   ``modulations``  7,800    backward gain 0x08004858 instead of              a joined track start with the frame's own low
+                             0x080073C0                                       byte changes the words of cycles 5,175,
+                                                                              5,179, 5,180 and 5,182
+                                                                              (``check_carried_start``, at least 2)
+   ``reset_both``   7,800    a commit from cycle 3,600, cut by a register     the frame from cycle 4,416 takes the committed
+                             reset from cycle 3,634 to 4,700, with            pattern, with ``cfg_clk`` started 8.417 ns
+                             ``cfg_clk`` half a period later than in the      after ``clk_core``
+                             other runs                                       (``check_frame_in_register_reset``)
+   ``config``       7,990    unchanged stimulus; the first frame's            a deadline counter with bit 3 of its next value
+                             delay-line position 182 now comes from the       inverted meets the frame 8 cycles late (16 with
+                             model                                            the bit also inverted in the wrap to 0), after
+                                                                              the gains applied in cycle 2,513
+                                                                              (``check_deadline_position``)
+   ===============  =======  ==============================================  =============================================
+
+The carried start moves an output word only for a symbol whose track phase
+lies within the low byte of the start, and a little more along the frame, of
+a coarse index boundary. A scan of the gamma values from 0x4000 to 0x6580 in
+steps of 8 found nine that change two to four words in ``modulations``, none
+more. The test therefore still hangs on one frame and on the committed gain,
+and a change of the run's noise or carrier needs a new scan.
+
+The register reset that cuts a commit must reach the shadow registers after
+the core has captured them and before the request falls. With ``cfg_clk``
+started at ten further phases (0.25 to 9.25 ns in steps of 1 ns, with
+``+cfg_phase_ns``), ``reset_cfg`` and ``reset_both`` passed on the RTL at
+every phase and failed at every phase on a copy with the constant of
+``commit_ready <= 1'b0`` inverted, with 2,049 and 2,007 mismatched words.
+
+The model now counts the delay-line position of every frame from the end of
+the core reset, behind the reset synchronizer and the port register, and
+finds each deadline where the deadline counter meets the frame's position.
+The generator places the first frame of ``config`` from these figures and no
+longer from an offset to the reset length. The mutant meets an even position
+with bit 3 clear 8 cycles late when the bit is inverted in the sum alone, and
+16 cycles late when it is also inverted in the wrap from 2,559 to 0.
+
+Each new test was seen to fail once on a bad input. The testbench ran the
+twelve runs in the simulator on scratch copies of the RTL with the mutant
+written in, and only the runs in the table failed. The generator ran on a
+scenario with the case taken out.
+
+.. table:: New tests on bad inputs
+
+   ===========================  ========================================  ==================================================
+   test                         bad input                                 result
+   ===========================  ========================================  ==================================================
+   ``modswitch``                late lane of test phase 3 with bit 1 of   ``BENCH FAIL (0 errors, 885 mismatches)``, first at
+                                its modulation at 0                       cycle 6,888; the other eleven runs pass
+   ``reset_cfg``,               constant of ``commit_ready <= 1'b0``      ``BENCH FAIL (0 errors, 2049 mismatches)`` and
+   ``reset_both``               inverted                                  ``(0 errors, 2007 mismatches)``, first at cycles
+                                                                          2,653 and 5,725
+   ``config``                   bit 3 of the next ``deadline_position``   ``BENCH FAIL (0 errors, 1024 mismatches)``, first
+                                inverted, in the sum and in the wrap      at cycle 2,644, for both forms; ``pilots`` fails
+                                                                          too, with 8 mismatches
+   ``modulations``              ``carry_valid[0]`` at 0 in                ``BENCH FAIL (0 errors, 4 mismatches)``, first at
+                                ``start_phase``                           cycle 5,175
+   ``check_lane_decisions``     the 64-QAM frame without its turn         ``modswitch: test phase 3 is selected for 0
+                                                                          symbols of frame 4416, and its late lane deciding
+                                                                          64-QAM as QPSK changes only 0 output words there``
+   ``check_deadline_position``  the first frame of ``config`` at cycle    ``config: frame 320 at delay-line position 191
+                                320                                       meets a deadline counter with bit 3 inverted in
+                                                                          cycle 2520, before the gains applied in cycle 2522
+                                                                          (deadline 2520)``
+   ``check_carried_start``      backward gain 0x080073C0 of release 1.4   ``modulations: a joined track start with its own
+                                                                          low byte changes 1 output words``
+   ===========================  ========================================  ==================================================
+
+A register reset in ``reset_both`` that ends before the frame at 4,416 is
+refused earlier by the generator, either because its closing commit comes
+within 200 cycles of that frame or because the frame then leaves with a
+slip, so ``check_frame_in_register_reset`` was not seen to fail there on its
+own.
+
+Mutants of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four draws ran one after the other on the working tree of commit
+a22bc88, which has every test above, with ``make gate-bench`` made first:
+
+.. code-block:: text
+
+   signoff run signoff/cru_1g5.toml --only mutants -j 7 --out build/signoff_mutants_default
+   signoff run signoff/cru_1g5.toml --only mutants -j 7 --seed N --out build/signoff_mutants_N
+
+A mutant counts for the main bench when a run of ``cru_tb`` without
+``gate_checks`` catches it (``mutants.csv``).
+
+.. table:: Mutants caught on commit a22bc88, all benches and main bench alone
+
+   =======  ======================  ======================  ======================  ======================
+   seed     all modules, all        all modules, main       control, all            control, main
+   =======  ======================  ======================  ======================  ======================
+   default  30 of 30                28 of 30                19 of 20                18 of 20
+   7        29 of 30                28 of 30                18 of 20                18 of 20
+   13       30 of 30                28 of 30                20 of 20                20 of 20
+   21       28 of 30                27 of 30                20 of 20                19 of 20
+   =======  ======================  ======================  ======================  ======================
+
+Against release 1.3's draws (commit 242821d) seed 7 gains one mutant over
+all modules, by the main bench alone as well: ``cru_bps_lane.v:46``, bit 1
+of ``mod_1`` stuck at 0 in the late lane of test phase 3, is now caught by
+``modswitch``. The other figures are unchanged. The narrower tests widened
+above were not among these draws, so the draws do not measure them.
+
+``signoff run signoff/cru_1g5.toml --only lock,design,bench,coverage`` passed
+on commit 69047e9 with the twelve runs at 2.53 s of simulation together (the
+bar is 40 s), 99.4% of lines (1,440 of 1,448) and 99.4% of branches (956 of
+962). The lines left out are those of release 1.0 (Coverage and mutants): the
+branches for a register reset that the core sees while a commit or status
+request is still high, and four entries of the fine sine table.
+
+.. table:: Mutants that the main bench does not catch on commit a22bc88
+
+   ====================================================  ========  ==============================================
+   mutant                                                draw      reason
+   ====================================================  ========  ==============================================
+   ``cru_input.v:208``, ``accept`` inverted as the       default   no legal input shows it (``cru_input.v:198``
+   condition that clears ``record_forward``                        in the table of survivors)
+   ``cru_pilot.v:36``, bit 3 of the reset value of       7         no legal input shows it (table of survivors)
+   ``step``
+   ``cru_smoother.v:337``, ``step == 4`` stuck at 1 as   7         no legal input shows it (``cru_smoother.v:331``
+   the load condition of ``innovation``                            in the table of survivors)
+   ``cru_smoother.v:88``, ``job_valid`` stuck at 1 as    7         no legal input shows it (``cru_smoother.v:86``
+   the load condition of ``phase_next``                            in the table of survivors)
+   ``cru_input.v:107``, bit 9 of the count of            21        no legal input shows it (``cru_input.v:104``
+   ``since_accept`` inverted                                       in the table of survivors)
+   ``cru_scan_gate.v:13``, test enable of a scan output  21        ``chain_end`` is tied to 0 in the RTL (table
+   gate inverted                                                   of survivors)
+   ``cru.v:155``, ``work_reset[0]`` stuck at 1           default   gate bench only (next table)
+   ``cru.v:159``, the frame-work terms of ``work``       default,  gate bench only
+   stuck at 1                                            13
+   ``cru_clock_gate.v:8``, test enable inverted at the   default,  gate bench only
+   gate of ``output_gate[2]``, ``[11]`` and ``[7]``      13, 21
+   ``cru_clock_gate.v:8``, ``clk_core`` inverted at the  7         gate bench only
+   record gate's clock pin
+   ``cru.v:230``, the reset term of ``pilot_enable``     21        gate bench only
+   stuck at 0
+   ====================================================  ========  ==============================================
+
+Clock-gate mutants
+~~~~~~~~~~~~~~~~~~
+
+The gate bench stays an extra bench of the sign-off configuration. The main
+bench may not reach inside the block, and it also runs on the netlists,
+where the probes have nothing to bind to. The clock-gate mutants of the four
+draws change when a gated clock has edges, which costs power or breaks the
+scan shift, but no register behind the gate takes another value in
+functional mode, so no port shows them. A release counts the main bench
+alone, and there they stay uncaught. Each was caught by the gate bench.
+
+.. table:: Clock-gate mutants and why no port shows them
+
+   =================================  ======================================================================
+   mutant                             argument
+   =================================  ======================================================================
+   ``cru.v:155``, ``work_reset[0]``   The record gate passes every edge. Every record register loads only
+   stuck at 1                         under its own strobe (acceptance, pilot hand-off, forward result,
+                                      track result), so the extra edges load nothing. Power only.
+   ``cru.v:159``, frame-work terms    The record and work gates pass every edge. The records load as above,
+   of ``work`` stuck at 1             and the smoother's registers load only under its strobes and the
+                                      steps of a pass. The multiplier runs at every edge, but it is read
+                                      only at fixed steps after a pass has loaded its operands. Power
+                                      only.
+   ``cru_clock_gate.v:8``, test       With ``scan_en`` low the gate's test enable is high, so the gate never
+   enable inverted                    closes. A lane group or the rotator is a pipeline whose inputs are
+                                      zero outside frames, with distances forced to zero, so the extra
+                                      edges move zeros. With ``scan_en`` high the gate follows its enable
+                                      and the chain through it loses edges. Power and scan only.
+   ``cru_clock_gate.v:8``,            The records take each strobe's value at the falling edge of the
+   ``clk_core`` inverted at the       cycle instead of the next rising edge. The strobe and the data are
+   record gate                        those that the rising edge would take, and no record field is read in
+                                      the cycle after its write, so every read sees the same value. The gate
+                                      bench sees its edges half a cycle off.
+   ``cru.v:230``, reset term of       The pilot gate stays closed during a core reset, so the estimator
+   ``pilot_enable`` stuck at 0        misses its reset. A start sets ``step`` to 1 and reloads the sums
+                                      before they are used, and a pass left running by the reset ends
+                                      with its measurement discarded, because the reset clears the frame
+                                      records. Power only, and less of it.
+   =================================  ======================================================================

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import pathlib
 import sys
 from dataclasses import dataclass, field
@@ -541,6 +542,60 @@ def check_saturation(scenario, result):
     return count
 
 
+# outputs under a changed search or track
+
+def corrected_outputs(result, best):
+    stream = dict(result.stream)
+    phases = np.array([row[0] for row in cru.test_phase_table()], dtype=np.int64)
+    stream["residual"] = phases[best]
+    cru.CruModel().correct(stream, result.core_resets)
+    return stream
+
+
+def changed_words(result, stream):
+    # output cycles whose symbols differ from the model's answer
+    before = np.stack([result.stream["o_i"], result.stream["o_q"]], axis=1)
+    after = np.stack([stream["o_i"], stream["o_q"]], axis=1)
+    return np.unique(np.flatnonzero((before != after).any(axis=1)) // 2)
+
+
+def frame_cycles(result, spec):
+    frame = record(result, spec)
+    k = np.flatnonzero((result.stream["frame"] == frame.index) & result.stream["output"])
+    return np.unique(k // 2)
+
+
+# a search lane that decides 64-QAM as QPSK
+
+DECISION_LANE = 3
+
+
+def check_lane_decisions(scenario, result):
+    # The late lane of test phase 3 with bit 1 of its modulation stuck at 0 decides 64-QAM as QPSK,
+    # which raises only its own window sums. The turned 64-QAM frame must then leave other words.
+    spec = scenario.turned
+    stream = result.stream
+    copies = (stream["copy_i"], stream["copy_q"])
+    pilots = (stream["pilot"], stream["pilot_i"], stream["pilot_q"])
+    distances = cru.lane_distances(*copies, stream["modulation"], *pilots)
+    distances[~stream["live"]] = 0
+    if (cru.select_phase(cru.window_sums(distances))[1] != stream["best"]).any():
+        raise AssertionError(f"{scenario.name}: the search does not repeat the model's selection")
+    wrong = cru.lane_distances(*copies, stream["modulation"] & 1, *pilots)
+    late = (np.arange(len(wrong)) % 2 == 1) & stream["live"]
+    distances[late, DECISION_LANE] = wrong[late, DECISION_LANE]
+    best = cru.select_phase(cru.window_sums(distances))[1]
+    words = changed_words(result, corrected_outputs(result, best))
+    inside = np.intersect1d(words, frame_cycles(result, spec))
+    k = np.flatnonzero((stream["frame"] == record(result, spec).index) & stream["output"])
+    selected = int((stream["best"][k] == DECISION_LANE).sum())
+    if len(inside) < 256:
+        raise AssertionError(f"{scenario.name}: test phase {DECISION_LANE} is selected for {selected} symbols "
+                             f"of frame {spec.start}, and its late lane deciding 64-QAM as QPSK changes "
+                             f"only {len(inside)} output words there")
+    return len(inside), selected
+
+
 # runs
 
 def standard_start(scenario):
@@ -568,8 +623,8 @@ def run_modulations():
     for spec, noise in zip(frames, (2000.0, 1000.0, 650.0, 450.0, 600.0)):
         spec.noise = noise
     # A backward gain with many low bits gives the joined track starts low bytes of their own. With
-    # this value one symbol of the frame at 2,368 lies within them of a coarse index boundary.
-    s.write(600, cru.REG_GAIN_BACKWARD, 0x080073C0)
+    # this value four symbols of the frame at 2,368 lie within them of a coarse index boundary.
+    s.write(600, cru.REG_GAIN_BACKWARD, 0x08004858)
     s.commit(700)
     return s
 
@@ -590,6 +645,12 @@ def run_modswitch():
     frames[2].gain = 1.95
     frames[2].turns = ((32, -0.122), (2047, 0.117))
     s.clamped = frames[2]
+    # The last 64-QAM frame turns against its pilots to test phase 3 (-31.5 degrees) and stays there,
+    # so that the search takes that test phase for most of the frame. The turn is slow enough for the
+    # window to follow it without a decision error.
+    phase = cru.test_phase_table()[DECISION_LANE][0] / 65536
+    frames[4].turns = ((32, 0.0), (288, phase), (2047, phase))
+    s.turned = frames[4]
     return s
 
 
@@ -793,7 +854,12 @@ def run_reset_both():
     s.read(fall + CFG_RESET_CYCLES, cru.REG_PILOT_LO)
     s.read(fall + CFG_RESET_CYCLES + OP_CYCLES, cru.REG_PILOT_HI)
     s.frame(3392, cru.QAM16, noise=200.0)
-    s.frame(4416, cru.QAM64, noise=200.0)
+    # the register reset of reset_cfg at the other clock phase of the testbench
+    commit = s.program(3200, other)
+    s.commit(commit)
+    s.reset_cfg(commit + 34, 4700 - commit - 34)
+    inside = s.frame(4416, cru.QAM64, config=other, noise=200.0)
+    s.inside_reset = (commit + 34, inside)
     s.read(4416 + 400, cru.REG_STATUS)
     return s
 
@@ -804,8 +870,8 @@ def run_config():
                                        "deadline, register and status reads")
     standard_start(s)
     s.carrier(-0.33, frequency=2.0e-6, phase_noise=5.0e-5)
-    # The first frame is accepted at delay-line position 182. An even position with bit 3 clear
-    # meets the deadline counter on time only if the counter is right in every cycle.
+    # The first frame must start at an even delay-line position with bit 3 clear, which meets the
+    # deadline counter on time only if the counter is right in every cycle (check_deadline_position).
     start = FIRST_FRAME - 9
     # a carrier step late in the first frame gives its backward step a large error, so gamma shows
     s.ramp(2 * start + 1700, 0.02, 200)
@@ -923,6 +989,7 @@ def checks(scenario, result):
         if sums.max() > 65504 or sums.max() < 60000:
             raise AssertionError(f"modswitch: largest window sum {sums.max()}, wanted 60,000 to 65,504")
         check_clamp(scenario, result)
+        check_lane_decisions(scenario, result)
     if scenario.name == "modulations":
         check_carried_start(scenario, result)
     if scenario.name == "arith":
@@ -933,6 +1000,7 @@ def checks(scenario, result):
         check_copy_ties(scenario, result)
     if scenario.name == "config":
         check_late_gains(scenario, result)
+        check_deadline_position(scenario, result)
         check_pattern_in_flight(scenario, result)
     if scenario.name == "pilots":
         check_boundaries(scenario, result)
@@ -943,6 +1011,8 @@ def checks(scenario, result):
     if scenario.name == "gaps":
         check_direct_load_after_reset(scenario, result)
         check_elapsed_prediction(scenario, result)
+    if scenario.name == "reset_both":
+        check_frame_in_register_reset(scenario, result)
     if scenario.name == "reset_cfg":
         check_frame_in_register_reset(scenario, result)
         check_direct_load_after_gap(scenario, result)
@@ -950,25 +1020,58 @@ def checks(scenario, result):
 
 
 def check_carried_start(scenario, result):
-    # a joined track that took the low byte of its start from its own smoothed phase would move the
-    # coarse index of some symbol
-    stream = result.stream
-    by_start = {f.start: f for f in result.frames if f.measured}
-    moved = 0
+    # a joined track that took the low byte of its start from the frame's own smoothed phase would
+    # change more than one output word
+    frames = copy.deepcopy(result.frames)
+    by_start = {f.start: f for f in frames if f.measured}
     for frame in by_start.values():
         before = by_start.get(frame.start - cru.FRAME_CYCLES)
         if before is None or before.epoch != frame.epoch or before.successor_phase is None:
             continue
-        anchor = (frame.anchor & ~0xFF) | (frame.smoothed & 0xFF)
-        step = frame.step
+        frame.anchor = (frame.anchor & ~0xFF) | (frame.smoothed & 0xFF)
         if frame.successor_phase is not None:
-            step = cru.signed32(frame.successor_phase - anchor) >> 12
-        k = np.flatnonzero((stream["frame"] == frame.index) & stream["output"])
-        coarse = cru.coarse_index(cru.track_phases(anchor, step, len(k)))
-        moved += int((coarse != stream["coarse"][k]).sum())
-    if moved < 1:
-        raise AssertionError(f"{scenario.name}: no joined track start is near a coarse index boundary")
-    return moved
+            frame.step = cru.signed32(frame.successor_phase - frame.anchor) >> 12
+    model = cru.CruModel()
+    stream = model.output_stream(scenario.stim, frames, result.core_resets)
+    model.search(stream)
+    model.correct(stream, result.core_resets)
+    words = changed_words(result, stream)
+    if len(words) < 2:
+        raise AssertionError(f"{scenario.name}: a joined track start with its own low byte changes "
+                             f"{len(words)} output words")
+    return words
+
+
+def deadline_counter(steps, flip, wrapped):
+    # The deadline counter from its reset value with the bits of flip inverted in the sum, and also
+    # in the wrap to 0 where wrapped is set.
+    last = cru.DELAY_POSITIONS - 1
+    value = cru.DELAY_POSITIONS - cru.DEADLINE_CYCLES
+    values = [value]
+    for _ in range(steps):
+        value = (0 if value == last else (value + 1) ^ flip) ^ (flip if wrapped and value == last else 0)
+        values.append(value)
+    return values
+
+
+def check_deadline_position(scenario, result):
+    # A deadline counter with bit 3 of its next value inverted must meet the first frame after the
+    # gains applied 2 cycles past its deadline, which check_late_gains shows to matter.
+    start, _, _ = scenario.late_gains
+    frame = next(f for f in result.frames if f.start == start)
+    applied = min(f.start for f in result.frames if f.start > frame.deadline)
+    ready = frame.position + cru.FORWARD_READY_CYCLES + cru.FORWARD_BUSY_CYCLES
+    found = {}
+    for wrapped in (False, True):
+        values = deadline_counter(ready + cru.DELAY_POSITIONS, 8, wrapped)
+        meets = [n for n, value in enumerate(values) if n > ready and value == frame.position]
+        late = frame.start + meets[0] - frame.position if meets else None
+        if late is not None and late < applied:
+            raise AssertionError(f"config: frame {start} at delay-line position {frame.position} meets a "
+                                 f"deadline counter with bit 3 inverted in cycle {late}, before the gains "
+                                 f"applied in cycle {applied} (deadline {frame.deadline})")
+        found[wrapped] = late
+    return frame.position, found
 
 
 def check_late_gains(scenario, result):
@@ -1111,7 +1214,7 @@ def check_frame_in_register_reset(scenario, result):
     reset_pattern = cru.Config()
     changed = sum(frame.config.pilot_code(k) != reset_pattern.pilot_code(k) for k in range(cru.PILOT_COUNT))
     if not fall < frame.start < rise or frame.config != spec.config or changed < 16:
-        raise AssertionError(f"reset_cfg: frame {spec.start} does not take the committed pattern inside "
+        raise AssertionError(f"{scenario.name}: frame {spec.start} does not take the committed pattern inside "
                              f"the register reset")
 
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/moves.tcl
 set_thread_count [env_or METAL_ECO_THREADS 4]
 set ::clock_tree_built 1
 set started [clock seconds]
@@ -48,18 +49,15 @@ proc find_named {kind name} {
 # pin moves, one a line: instance, pin, net
 # The net is a name in the database, +name for a new net, @instance/pin for
 # the net on that pin in the start database, or - to leave the pin open.
+if {[catch {read_moves $moves_file} lines]} { error "metal_eco: $lines" }
 set moves {}
 set created {}
-set in [open $moves_file]
-set number 0
-while {[gets $in line] >= 0} {
-    incr number
-    set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} continue
-    if {[llength $fields] != 3} { error "metal_eco: $moves_file:$number: expected instance, pin and net" }
-    lassign $fields inst_name pin_name net_name
+set used {}
+foreach move $lines {
+    lassign $move number inst_name pin_name net_name
     set inst [find_named Inst $inst_name]
     if {$inst eq "NULL"} { error "metal_eco: $moves_file:$number: no instance $inst_name" }
+    if {[string match spare_* [$inst getName]]} { dict set used [$inst getName] $inst }
     set iterm [$inst findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getSigType] ni {SIGNAL CLOCK}} {
         error "metal_eco: $moves_file:$number: $inst_name has no signal pin $pin_name"
@@ -78,6 +76,7 @@ while {[gets $in line] >= 0} {
             error "metal_eco: $moves_file:$number: no net on $owner/$pin"
         }
         set target [[[$other findITerm $pin] getNet] getName]
+        if {[string match spare_* [$other getName]]} { dict set used [$other getName] $other }
     } else {
         set net [find_named Net $net_name]
         if {$net ne "NULL"} {
@@ -93,8 +92,6 @@ while {[gets $in line] >= 0} {
     }
     lappend moves [list $number $iterm $target]
 }
-close $in
-if {[llength $moves] == 0} { error "metal_eco: $moves_file holds no move" }
 puts [format "metal_eco: %d pin moves and %d new nets from %s" [llength $moves] [dict size $created] $moves_file]
 
 # edits inside the incremental global route
@@ -126,7 +123,22 @@ foreach move $moves {
     puts $changes [format "moved %s/%s from %s to %s" [$inst getName] [[$iterm getMTerm] getName] \
         [expr {$old eq "NULL" ? "-" : [$old getName]}] [expr {$new eq "NULL" ? "-" : [$new getName]}]]
 }
-foreach object [lsort -unique $untouchable] { $object setDoNotTouch 1 }
+
+# A spare that a move names is an ordinary cell from now on, so it is left
+# without don't-touch. Tie nets and unused spares keep the attribute.
+foreach object [lsort -unique $untouchable] {
+    if {$object ni [dict values $used]} { $object setDoNotTouch 1 }
+}
+set released {}
+dict for {name inst} $used {
+    if {[$inst isDoNotTouch] || $inst in $untouchable} {
+        $inst setDoNotTouch 0
+        lappend released $name
+        puts $changes "released $name from don't-touch"
+    }
+}
+puts [format "metal_eco: %d spares in use, %d released from don't-touch: %s" [dict size $used] [llength $released] \
+    [join [lsort $released]]]
 
 # every touched net keeps one driver; a net that lost all its pins is left empty
 foreach name [dict keys $touched] {

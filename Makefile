@@ -150,8 +150,28 @@ check-slvt:
 check-fanout:
 	$(call layout_check,fanout,scripts/check_fanout.tcl)
 
+# moves of the metal-only change that made the layout, none for release 1.4
+SPARE_MOVES ?=
+
+# The don't-touch list comes from the layout stage's database, which only the
+# layout tool reads, and the check itself runs on the DEF.
+check-spares: THREADS = 1
 check-spares:
-	$(call layout_check,spares,scripts/check_spares.tcl,SPARE_LIST=$(CHECKS_DIR)/spares.txt)
+	@mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/spare_dont_touch.txt
+	@SPARE_DONT_TOUCH=$(CHECKS_DIR)/spare_dont_touch.txt timeout $(CHECK_TIMEOUT_S) $(PNR) scripts/spare_dont_touch.tcl \
+	    > $(CHECKS_DIR)/spare_dont_touch.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|don't-touch)" $(CHECKS_DIR)/spare_dont_touch.log; \
+	    [ $$status -eq 0 ] || { echo "spares: FAIL (exit $$status, log $(CHECKS_DIR)/spare_dont_touch.log)"; exit 1; }
+	$(call layout_check,spares,scripts/check_spares.tcl,SPARE_LIST=$(CHECKS_DIR)/spares.txt \
+	    SPARE_DONT_TOUCH=$(CHECKS_DIR)/spare_dont_touch.txt SPARE_MOVES=$(SPARE_MOVES))
+
+# a script of layout commands in the layout tool, such as a fault that edits the database
+LAYOUT_SCRIPT =
+
+layout-script: THREADS = 1
+layout-script:
+	$(if $(LAYOUT_SCRIPT),,$(error LAYOUT_SCRIPT, the script to run, is not set))
+	$(PNR) $(LAYOUT_SCRIPT)
 
 stage-fill:
 	$(call layout_check,stage_fill,scripts/stage_fill.tcl)
@@ -223,5 +243,5 @@ signoff: synth finish handoff $(GATE_BENCH)
 FORCE:
 
 .PHONY: all synth equiv equiv-final bench gate-bench gate-checks smoother-margin lint check-flow signoff-early signoff-function ci signoff FORCE \
-    check-slvt check-fanout check-spares stage-fill check-insertion xcheck scan-shift project-checks \
+    check-slvt check-fanout check-spares layout-script stage-fill check-insertion xcheck scan-shift project-checks \
     check-abstract check-abstract-slow check-abstract-fast check-boundary check-boundary-slow check-boundary-fast

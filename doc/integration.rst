@@ -652,13 +652,24 @@ gate, SE on the ``scan_en`` tree, and SI and QN in a scan chain of the list
 above. ``spares.txt`` gives every instance with its master, the centre of
 the cell in um and its placement status.
 
+Spare gates, tie cells and tie nets are don't-touch, and the flip-flops are
+not, because the clock tree builder stops on a don't-touch sink.
+
 ``make check-spares`` compares the routed layout with the spare plan. It
-fails on a spare that is missing, has another master, is not fixed or lies
-more than 3.39 um from its cluster's centre (half the span and two rows), on
-any pin that is not connected as described above, on a tie net with a load
-that is not a spare of its own cluster, and on a site point over 20 um from
-every centre. The check samples every row at 0.5 um or finer, row edges and
-corners included.
+reads the DEF, and takes the don't-touch attribute from the database saved
+with it (``final.odb``), because the DEF does not carry it. The check fails on
+any of these:
+
+* a spare that is missing, has another master or is not fixed
+* a spare off its row's orientation or site grid, or more than 3.39 um from
+  its cluster's centre (half the span and two rows)
+* a gate or tie that is not don't-touch, or a flip-flop that is
+* a pin that is not connected as described above
+* a tie net that is not don't-touch or has a load that is not a spare of its
+  own cluster
+* a site point over 20 um from every centre, with every row sampled at
+  0.5 um or finer, row edges and corners included
+* a database whose numbers of instances and nets differ from the DEF's
 
 ECO gate at the farthest point
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -707,9 +718,20 @@ A metal-only change uses only the spare cells and their tie cells. No cell
 is added, removed, moved or resized, so every base layer stays as taped out
 and only the metal layers and vias change. The inputs of a spare that is
 used are taken off its tie net and connected to the new logic, and its
-output is connected to the loads. The spare check as it stands fails on a
-spare whose pins have been reconnected, so it judges the layout before a
-change.
+output is connected to the loads. The metal-only stage clears don't-touch on
+every spare that a move names, so that later repair can treat it as an
+ordinary cell, and keeps the attribute on the tie nets and on every other
+spare.
+
+The spare check of a changed layout is given the change's moves file
+(``make check-spares SPARE_MOVES=FILE``). A spare that a move names, as the
+instance or as the owner of an ``@INST/PIN`` net, is in use. It must keep its
+master, row, orientation and placement status, and its pins may be on any
+net. Every other spare is held to all the rules above. The check lists the
+spares in use and those that the change released from don't-touch. It fails
+on a moves file that is missing or holds no move, on a line that does not have
+three fields, and on an instance or pin that the layout does not hold. Without
+``SPARE_MOVES`` no spare is in use, as in release 1.4.
 
 Resets
 ------

@@ -583,8 +583,11 @@ The faults that need the routed database are planted only at a release.
                                                                                    registers over)
    ``scripts/check_spares.tcl``      every spare of the plan present, of its       one spare NAND2 of ``r1c3`` moved 12 um     ``spare_moved``
                                      master, fixed, within its cluster, tied or    east (9.67 um from the centre, 3.39 um
-                                     chained as planned, and no site over 20 um    allowed)
-                                     from a cluster centre
+                                     chained as planned unless a move uses it,     allowed)
+                                     don't-touch as planned, and no site over 20   one unused spare NAND2 of ``r1c3``          ``spare_released``
+                                     um from a cluster centre                      released from don't-touch in the database
+                                                                                   a moves file naming ``spare_r0c2_or2_1``,   ``spare_moves_unknown``
+                                                                                   which the plan does not hold
    ``scripts/stage_fill.tcl``        every search and rotator stage at least 65%   rotator result registers moved to the far   ``far_result``
                                      of the period, meeting setup                  corner (stage 5 at -599.4 ps)
    ``scripts/check_insertion.tcl``   insertion delay at most 380 ps, every sink,   the two buffers under the clock root with   ``far_tree_buffers``

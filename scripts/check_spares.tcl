@@ -1,11 +1,15 @@
 source [file dirname [info script]]/layout_common.tcl
 source $root/flow/spares.tcl
+source $root/flow/moves.tcl
 
 set def [layout_def]
 set chains_file $layout_dir/scan_chains.txt
 set spef $layout_dir/cru_slow.spef
 set list_file [env_or SPARE_LIST build/checks/spares.txt]
-require $chains_file $spef $set_rc_script {*}$libs(slow)
+set dont_touch_file [env_or SPARE_DONT_TOUCH ""]
+set moves_file [env_or SPARE_MOVES ""]
+if {$dont_touch_file eq ""} { fail "SPARE_DONT_TOUCH, the don't-touch list of the database, is not set" }
+require $chains_file $spef $set_rc_script {*}$libs(slow) $dont_touch_file
 set block [read_layout $def]
 set dbu [$block getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
@@ -13,6 +17,29 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
 proc plain {name} { string map {\\ ""} $name }
+
+# don't-touch objects of the database, which must hold the same layout as the DEF
+set in [open $dont_touch_file]
+set header [gets $in]
+set dont_touch {}
+set dont_touch_nets {}
+while {[gets $in line] >= 0} {
+    switch -- [lindex $line 0] {
+        instance { dict set dont_touch [plain [lindex $line 1]] 1 }
+        net { dict set dont_touch_nets [plain [lindex $line 1]] 1 }
+        default { fail "$dont_touch_file: not understood: $line" }
+    }
+}
+close $in
+if {![regexp {^database (\S+) (\d+) instances (\d+) nets$} $header -> db_file db_insts db_nets]} {
+    fail "$dont_touch_file has no database line"
+}
+set def_insts [llength [$block getInsts]]
+set def_nets [llength [$block getNets]]
+if {$db_insts != $def_insts || $db_nets != $def_nets} {
+    fail "$db_file has $db_insts instances and $db_nets nets, $def has $def_insts and $def_nets"
+}
+
 proc find_inst {name} { $::block findInst [string map {[ \\[ ] \\]} $name] }
 proc um {value} { expr {$value / double($::dbu)} }
 
@@ -151,6 +178,50 @@ foreach cluster $clusters {
     dict set tolerance $name [expr {$span / 2.0 + $spare_cluster_rows * $row_height}]
 }
 
+# A spare that a move names, as the instance or as the owner of an @ net, is
+# in use. Its pins may be on any net, and it need not be don't-touch.
+set used {}
+set move_count 0
+if {$moves_file ne ""} {
+    if {![file readable $moves_file]} { fail "moves file $moves_file is missing" }
+    if {[catch {read_moves $moves_file} lines]} { fail $lines }
+    set move_count [llength $lines]
+    foreach move $lines {
+        lassign $move number inst_name pin net_name
+        set owners [list [list $inst_name $pin]]
+        if {[string index $net_name 0] eq "@"} {
+            if {![regexp {^@(.+)/([^/]+)$} $net_name -> owner owner_pin]} { fail "$moves_file:$number: $net_name is no instance/pin" }
+            lappend owners [list $owner $owner_pin]
+        } elseif {$net_name eq "+"} {
+            fail "$moves_file:$number: a new net needs a name"
+        }
+        foreach item $owners {
+            lassign $item name pin_name
+            set inst [find_named $block $name]
+            if {$inst eq "NULL"} { fail "$moves_file:$number: no instance $name in $def" }
+            if {[$inst findITerm $pin_name] eq "NULL"} { fail "$moves_file:$number: $name has no pin $pin_name" }
+            set name [plain [$inst getName]]
+            if {[dict exists $cluster_of $name]} { dict lappend used $name $number }
+        }
+    }
+}
+
+# orientation of each row, by its lower edge and span
+set row_orients {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_orients [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+proc row_of {inst} {
+    lassign [$inst getLocation] x y
+    if {![dict exists $::row_orients $y]} { return "" }
+    foreach segment [dict get $::row_orients $y] {
+        lassign $segment x0 x1 orient
+        if {$x >= $x0 && $x < $x1} { return $segment }
+    }
+    return ""
+}
+
 # the instances of a cluster present in the layout, as role and index range: tie_0-1 flop_0-1 ...
 proc compact {cluster} {
     set ranges {}
@@ -174,6 +245,10 @@ proc problem {text} {
 }
 
 set listing {}
+set in_use {}
+set released {}
+set still_held {}
+set dont_touch_by_cluster {}
 set found_by_cluster {}
 set roles_by_cluster {}
 set offset_by_cluster {}
@@ -182,6 +257,7 @@ foreach cluster $clusters {
     set ties [lmap tie [spare_ties $name] { lindex $tie 0 }]
     set tie_nets [lmap tie $ties { string cat $tie _net }]
     set found 0
+    set held 0
     set offset 0.0
     foreach member [dict get $planned $name] {
         lassign $member inst_name master_name
@@ -201,7 +277,30 @@ foreach cluster $clusters {
         if {$distance > [dict get $tolerance $name]} {
             problem [format "%s is %.2f um from the centre of %s (tolerance %.2f um)" $inst_name $distance $name [dict get $tolerance $name]]
         }
+        set segment [row_of $inst]
+        if {$segment eq ""} {
+            problem "$inst_name is on no row"
+        } else {
+            lassign $segment row_x0 row_x1 orient
+            if {[$inst getOrient] ne $orient} { problem "$inst_name is [$inst getOrient], not $orient as its row" }
+            if {([lindex [$inst getLocation] 0] - $row_x0) % [$site getWidth]} { problem "$inst_name is off the site grid" }
+        }
         lappend listing [format "%-6s %-28s %-22s %8.3f %8.3f %s" $name $inst_name $master $x $y $status]
+
+        set touch [dict exists $dont_touch $inst_name]
+        incr held $touch
+        if {[dict exists $used $inst_name]} {
+            lappend in_use [format "%-26s %-22s %8.3f %8.3f %-4s %-5s %-10s %s" $inst_name $master $x $y [$inst getOrient] $status \
+                [expr {$touch ? "yes" : "no"}] [join [lsort -integer -unique [dict get $used $inst_name]] ,]]
+            if {[string match *_flop_* $inst_name]} continue
+            if {$touch} { lappend still_held $inst_name } else { lappend released $inst_name }
+            continue
+        }
+        if {[string match *_flop_* $inst_name]} {
+            if {$touch} { problem "$inst_name is don't-touch, where the clock tree builder stops" }
+        } elseif {!$touch} {
+            problem "$inst_name is not don't-touch in $db_file"
+        }
 
         foreach iterm [signal_pins $inst] {
             set pin [[$iterm getMTerm] getName]
@@ -272,11 +371,16 @@ foreach cluster $clusters {
         }
     }
     dict set found_by_cluster $name $found
+    dict set dont_touch_by_cluster $name $held
     dict set roles_by_cluster $name [compact $name]
     dict set offset_by_cluster $name $offset
 
     # tie nets: the tie cell and spares of the same cluster
     foreach tie $ties {
+        if {[dict exists $used $tie]} continue
+        if {[$block findInst $tie] ne "NULL" && ![dict exists $dont_touch_nets ${tie}_net]} {
+            problem "${tie}_net is not don't-touch in $db_file"
+        }
         set net [$block findNet ${tie}_net]
         if {$net eq "NULL"} {
             if {[$block findInst $tie] ne "NULL"} { problem "${tie}_net is missing" }
@@ -307,12 +411,29 @@ foreach {role cell count} $spare_cells { lappend roles "$role $count" }
 puts [format "spares: %d clusters in %s, each with %d ties and %s" [llength $clusters] $def \
     [llength [spare_ties [lindex $clusters 0 0]]] [join $roles ", "]]
 puts "offset: the largest distance of a spare's centre from the planned centre, limit: half the planned row span and $spare_cluster_rows rows"
-puts [format "%-7s %8s %8s %6s %9s %9s  %s" cluster x_um y_um cells offset_um limit_um instances]
+puts "dont_touch: the cluster's spares that are don't-touch in [file tail $db_file], every gate and tie unless in use"
+puts [format "%-7s %8s %8s %6s %9s %9s %10s  %s" cluster x_um y_um cells offset_um limit_um dont_touch instances]
 foreach cluster $clusters {
     lassign $cluster name cx cy
-    puts [format "%-7s %8.2f %8.2f %3d/%-2d %9.2f %9.2f  spare_%s_{%s}" $name $cx $cy [dict get $found_by_cluster $name] \
+    puts [format "%-7s %8.2f %8.2f %3d/%-2d %9.2f %9.2f %10d  spare_%s_{%s}" $name $cx $cy [dict get $found_by_cluster $name] \
         [llength [dict get $planned $name]] [dict get $offset_by_cluster $name] [dict get $tolerance $name] \
-        $name [string map {" " ,} [dict get $roles_by_cluster $name]]]
+        [dict get $dont_touch_by_cluster $name] $name [string map {" " ,} [dict get $roles_by_cluster $name]]]
+}
+
+# don't-touch and spares in use
+set spare_held [llength [lmap name [dict keys $dont_touch] { if {![dict exists $cluster_of $name]} continue; set name }]]
+set nets_held [llength [lmap name [dict keys $dont_touch_nets] { if {![string match spare_*_tie_*_net $name]} continue; set name }]]
+puts [format "don't-touch in %s: %d spares and %d tie nets, %d other instances and %d other nets" $db_file \
+    $spare_held $nets_held [expr {[dict size $dont_touch] - $spare_held}] [expr {[dict size $dont_touch_nets] - $nets_held}]]
+if {$moves_file eq ""} {
+    puts "in use: none, no moves file"
+} else {
+    puts [format "in use: %d spares named by the %d moves of %s, held to their master, row and status only" \
+        [dict size $used] $move_count $moves_file]
+    puts [format "  %-26s %-22s %8s %8s %-4s %-5s %-10s %s" instance master x_um y_um orient status dont_touch lines]
+    foreach line $in_use { puts "  $line" }
+    puts "released from don't-touch by the change: [expr {[llength $released] ? [join $released] : {none}}]"
+    if {[llength $still_held]} { puts "in use but still don't-touch: [join $still_held]" }
 }
 
 # reach: every site of every row to the nearest centre

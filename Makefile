@@ -214,6 +214,19 @@ check-boundary:
 check-boundary-slow check-boundary-fast: check-boundary-%:
 	$(call layout_check,boundary_$*,scripts/check_boundary.tcl,BOUNDARY_CORNER=$*)
 
+# Two GDS files compared layer by layer, for a metal-only change. Only the
+# router's signal metals and the vias below them may differ.
+GDS_BEFORE =
+GDS_AFTER =
+MASK_REPORT = $(CHECKS_DIR)/mask_layers.txt
+MASK_SIGNAL_LAYERS = $(shell sed -n 's/^set signal_layers //p' flow/config.tcl)
+
+compare-gds:
+	$(if $(and $(GDS_BEFORE),$(GDS_AFTER)),,$(error GDS_BEFORE and GDS_AFTER, the files to compare, are not set))
+	@mkdir -p $(dir $(MASK_REPORT))
+	@$(PYTHON_EXE) scripts/compare_gds.py $(GDS_BEFORE) $(GDS_AFTER) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --signal-layers '$(MASK_SIGNAL_LAYERS)' --threads 4 --report $(MASK_REPORT)
+
 project-checks:
 	$(MAKE) -k check-slvt check-fanout check-spares stage-fill check-insertion xcheck scan-shift check-floorplan check-abstract check-boundary
 
@@ -243,5 +256,5 @@ signoff: synth finish handoff $(GATE_BENCH)
 FORCE:
 
 .PHONY: all synth equiv equiv-final bench gate-bench gate-checks smoother-margin lint check-flow signoff-early signoff-function ci signoff FORCE \
-    check-slvt check-fanout check-spares layout-script stage-fill check-insertion xcheck scan-shift project-checks \
+    check-slvt check-fanout check-spares layout-script compare-gds stage-fill check-insertion xcheck scan-shift project-checks \
     check-abstract check-abstract-slow check-abstract-fast check-boundary check-boundary-slow check-boundary-fast

@@ -733,6 +733,16 @@ on a moves file that is missing or holds no move, on a line that does not have
 three fields, and on an instance or pin that the layout does not hold. Without
 ``SPARE_MOVES`` no spare is in use, as in release 1.4.
 
+``make compare-gds GDS_BEFORE=FILE GDS_AFTER=FILE`` compares two GDS files
+layer by layer, flattened from the top cell, over every layer and datatype
+that either file holds. Only the router's signal metals (M2 to M7) and the
+vias below them (V1 to V6) may differ. M1, the base layers, the pin and label
+datatypes, V7, M8, V8 and M9 are held. The layer numbers are read from the
+kit's LEF/DEF layer map. Where no cell below the top cell differs on a layer,
+only the area of the top cell's own differences and of the instances that one
+file alone holds is flattened, so the whole block is compared in about 30 s.
+The rehearsal differs from release 1.4 on the 12 signal layers alone.
+
 Resets
 ------
 

@@ -600,6 +600,9 @@ The faults that need the routed database are planted only at a release.
                                                                                                                                ``scan_list_edited``
    ``scripts/check_floorplan.tcl``   utilization, outline, blockages, pin sides,   one macro turned from MY to R0              ``macro_turned``
                                      macro orientation, chains, layers
+   ``scripts/compare_gds.py``        two GDS files differ on no layer but M2 to    release 1.4's GDS with one ``INVx1`` moved  ``gds_cell_moved``
+                                     M7 and V1 to V6                               1.08 um east, against the rehearsal's (17
+                                                                                   held layers differ)
    ``scripts/check_flow.py``         no negative slack or router marker that       a report with -3 ps of hold, and one with   ``flow_hold``,
                                      signoff/pending does not list                 one router marker                           ``flow_marker``
    ``scripts/check_abstract.tcl``    LEF size, pins, supply straps and             pin ``eq_sof`` moved 0.192 um along its     ``abstract_pin_moved``,

@@ -152,8 +152,28 @@ check-slvt:
 check-fanout:
 	$(call layout_check,fanout,scripts/check_fanout.tcl)
 
+# moves of the metal-only change that made the layout, none for release 1.4
+SPARE_MOVES ?=
+
+# The don't-touch list comes from the layout stage's database, which only the
+# layout tool reads, and the check itself runs on the DEF.
+check-spares: THREADS = 1
 check-spares:
-	$(call layout_check,spares,scripts/check_spares.tcl,SPARE_LIST=$(CHECKS_DIR)/spares.txt)
+	@mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/spare_dont_touch.txt
+	@SPARE_DONT_TOUCH=$(CHECKS_DIR)/spare_dont_touch.txt timeout $(CHECK_TIMEOUT_S) $(PNR) scripts/spare_dont_touch.tcl \
+	    > $(CHECKS_DIR)/spare_dont_touch.log 2>&1; \
+	    status=$$?; grep -E "^(FAIL|don't-touch)" $(CHECKS_DIR)/spare_dont_touch.log; \
+	    [ $$status -eq 0 ] || { echo "spares: FAIL (exit $$status, log $(CHECKS_DIR)/spare_dont_touch.log)"; exit 1; }
+	$(call layout_check,spares,scripts/check_spares.tcl,SPARE_LIST=$(CHECKS_DIR)/spares.txt \
+	    SPARE_DONT_TOUCH=$(CHECKS_DIR)/spare_dont_touch.txt SPARE_MOVES=$(SPARE_MOVES))
+
+# a script of layout commands in the layout tool, such as a fault that edits the database
+LAYOUT_SCRIPT =
+
+layout-script: THREADS = 1
+layout-script:
+	$(if $(LAYOUT_SCRIPT),,$(error LAYOUT_SCRIPT, the script to run, is not set))
+	$(PNR) $(LAYOUT_SCRIPT)
 
 stage-fill:
 	$(call layout_check,stage_fill,scripts/stage_fill.tcl)
@@ -196,6 +216,19 @@ check-boundary:
 check-boundary-slow check-boundary-fast: check-boundary-%:
 	$(call layout_check,boundary_$*,scripts/check_boundary.tcl,BOUNDARY_CORNER=$*)
 
+# Two GDS files compared layer by layer, for a metal-only change. Only the
+# router's signal metals and the vias below them may differ.
+GDS_BEFORE =
+GDS_AFTER =
+MASK_REPORT = $(CHECKS_DIR)/mask_layers.txt
+MASK_SIGNAL_LAYERS = $(shell sed -n 's/^set signal_layers //p' flow/config.tcl)
+
+compare-gds:
+	$(if $(and $(GDS_BEFORE),$(GDS_AFTER)),,$(error GDS_BEFORE and GDS_AFTER, the files to compare, are not set))
+	@mkdir -p $(dir $(MASK_REPORT))
+	@$(PYTHON_EXE) scripts/compare_gds.py $(GDS_BEFORE) $(GDS_AFTER) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --signal-layers '$(MASK_SIGNAL_LAYERS)' --threads 4 --report $(MASK_REPORT)
+
 project-checks:
 	$(MAKE) -k check-slvt check-fanout check-spares stage-fill check-insertion xcheck scan-shift check-floorplan check-abstract check-boundary
 
@@ -236,5 +269,5 @@ FORCE:
 
 .PHONY: all synth equiv equiv-final bench gate-bench gate-checks smoother-margin lint check-flow signoff-early signoff-function ci signoff FORCE \
     signoff-function-1.4 signoff-1.4 \
-    check-slvt check-fanout check-spares stage-fill check-insertion xcheck scan-shift project-checks \
+    check-slvt check-fanout check-spares layout-script compare-gds stage-fill check-insertion xcheck scan-shift project-checks \
     check-abstract check-abstract-slow check-abstract-fast check-boundary check-boundary-slow check-boundary-fast

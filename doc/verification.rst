@@ -586,8 +586,11 @@ The faults that need the routed database are planted only at a release.
                                                                                    registers over)
    ``scripts/check_spares.tcl``      every spare of the plan present, of its       one spare NAND2 of ``r1c3`` moved 12 um     ``spare_moved``
                                      master, fixed, within its cluster, tied or    east (9.67 um from the centre, 3.39 um
-                                     chained as planned, and no site over 20 um    allowed)
-                                     from a cluster centre
+                                     chained as planned unless a move uses it,     allowed)
+                                     don't-touch as planned, and no site over 20   one unused spare NAND2 of ``r1c3``          ``spare_released``
+                                     um from a cluster centre                      released from don't-touch in the database
+                                                                                   a moves file naming ``spare_r0c2_or2_1``,   ``spare_moves_unknown``
+                                                                                   which the plan does not hold
    ``scripts/stage_fill.tcl``        every search and rotator stage at least 65%   rotator result registers moved to the far   ``far_result``
                                      of the period, meeting setup                  corner (stage 5 at -599.4 ps)
    ``scripts/check_insertion.tcl``   insertion delay at most 380 ps, every sink,   the two buffers under the clock root with   ``far_tree_buffers``
@@ -600,6 +603,9 @@ The faults that need the routed database are planted only at a release.
                                                                                                                                ``scan_list_edited``
    ``scripts/check_floorplan.tcl``   utilization, outline, blockages, pin sides,   one macro turned from MY to R0              ``macro_turned``
                                      macro orientation, chains, layers
+   ``scripts/compare_gds.py``        two GDS files differ on no layer but M2 to    release 1.4's GDS with one ``INVx1`` moved  ``gds_cell_moved``
+                                     M7 and V1 to V6                               1.08 um east, against the rehearsal's (17
+                                                                                   held layers differ)
    ``scripts/check_flow.py``         no negative slack or router marker that       a report with -3 ps of hold, and one with   ``flow_hold``,
                                      signoff/pending does not list                 one router marker                           ``flow_marker``
    ``scripts/check_abstract.tcl``    LEF size, pins, supply straps and             pin ``eq_sof`` moved 0.192 um along its     ``abstract_pin_moved``,

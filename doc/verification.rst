@@ -627,13 +627,15 @@ change the copy and never the real build. The copies of the duplication table
 are found by their shared data net, except the enabled ones, whose data mux
 holds their own output. Those are matched by name and bit.
 
-A rewritten ``final.def`` is newer than the extracted SPEF files, so
-``stage_fill.tcl`` and ``check_insertion.tcl`` fall back to placement
-estimates. On estimates the clean routed layout already misses setup in two
-stages (window pair sum by 16.8 ps, rotator stage 4 by 0.1 ps), which would
-hide what the fault does. The two faults that move cells therefore give only
-the nets of the moved cells a placement estimate and write it into both SPEF
-files after the DEF. The moved result registers also lengthen the output nets
+The stage-fill, insertion and boundary checks time the routed layout with
+the hand-off extraction (``build/handoff_work/cru.spef``), which is the
+sign-off's own, and fail without it or when it is older than
+``final.def``. Placement estimates can't stand in for it, because on them the
+clean routed layout already misses setup in two stages (window pair sum by
+16.8 ps, rotator stage 4 by 0.1 ps), which would hide what the fault does.
+The three faults that move cells therefore give only the nets of the moved
+cells a placement estimate and write it into the hand-off extraction after
+the DEF. The moved result registers also lengthen the output nets
 of their neighbours on the scan chain, which are rotator registers too, so
 rotator stages 2 to 4 miss setup as well as stage 5.
 
@@ -893,7 +895,9 @@ whose messages named run 18's figures were read again on run 19:
 ``far_tree_buffers`` (8,719 sinks over the limit), ``scan_si_removed`` and
 ``scan_list_edited`` (the new chain lengths), ``sram_read_far`` (which now
 plants into the hand-off extraction that the boundary check reads) and
-``abstract_table_raised``.
+``abstract_table_raised``. ``far_result`` and ``far_tree_buffers`` later
+moved onto that extraction with the stage-fill and insertion checks, and
+their messages did not change.
 
 The metal-only ECO stage is checked by its rehearsal, whose frozen and
 equivalence checks passed in the sign-off command (runs/rehearsal_14.rst).

@@ -3,14 +3,14 @@ source [file dirname [info script]]/layout_common.tcl
 # Setup budget (times in the libraries' unit, ps) of a routed database under another clock period: every
 # register and port endpoint whose setup slack is under BUDGET_MARGIN_PS,
 # by path class, with the worst path of each class and the SRAM paths
-# against their floors. It reads the DEF and the extracted parasitics at the
+# against their floors. It reads the DEF and the hand-off extraction at the
 # slow corner, in one corner's session.
 set def [layout_def]
 set sdc [env_or BUDGET_SDC ""]
-set spef [env_or BUDGET_SPEF $layout_dir/cru_slow.spef]
 set margin_ps [env_or BUDGET_MARGIN_PS 0]
 set out_file [env_or BUDGET_OUT ""]
-require $sdc $spef
+require $sdc
+set spef [handoff_spef $def]
 
 read_corner_libraries {slow}
 set block [read_layout $def]

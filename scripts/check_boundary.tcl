@@ -5,14 +5,8 @@ if {$corner ni $corners} { fail "BOUNDARY_CORNER $corner is none of $corners" }
 set sdc constraints/cru_func.sdc
 set def $layout_dir/final.def
 
-# The hand-off extraction serves both corners, as sign-off's own does. The
-# finish stage's files come from the layout tool's extractor, which finds a
-# fifth of the coupling capacitance and puts SRAM slacks up to 8 ps off sign-off.
-set spef [env_or HANDOFF_SPEF build/handoff_work/cru.spef]
-
 if {![file readable $def]} { fail "$def is missing; make finish writes it" }
-if {![file readable $spef]} { fail "$spef is missing; make handoff extracts it from $def" }
-if {[file mtime $spef] < [file mtime $def]} { fail "$spef is older than $def; make handoff extracts it again" }
+set spef [handoff_spef $def]
 require $sdc
 
 read_corner_libraries [list $corner]

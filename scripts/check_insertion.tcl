@@ -8,6 +8,7 @@ if {$mode ni {func shift}} { fail "INSERTION_MODE $mode is neither func nor shif
 if {$corner ni $corners} { fail "INSERTION_CORNER $corner is none of $corners" }
 set sdc constraints/cru_$mode.sdc
 set def [layout_def]
+set spef [handoff_spef $def]
 
 read_corner_libraries [list $corner]
 set block [read_layout $def]
@@ -64,19 +65,7 @@ if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
 source $set_rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 
-set spef [env_or INSERTION_SPEF ""]
-if {$spef eq "" && [file tail $def] eq "final.def" && [file exists $layout_dir/cru_$corner.spef]
-        && [file mtime $layout_dir/cru_$corner.spef] >= [file mtime $def]} {
-    set spef $layout_dir/cru_$corner.spef
-}
-if {$spef ne ""} {
-    require $spef
-    read_spef $spef
-    set parasitics $spef
-} else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-}
+read_spef $spef
 
 set arrivals {}
 set missing {}
@@ -96,7 +85,7 @@ if {[llength $missing]} { fail "[llength $missing] clk_core sinks have no clock 
 set ranked [lsort -real -decreasing -index 2 $arrivals]
 set values [lmap item $ranked {lindex $item 2}]
 set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-puts [format "insertion: clk_core, mode %s, %s corner, %s, parasitics %s" $mode $corner $def $parasitics]
+puts [format "insertion: clk_core, mode %s, %s corner, %s, parasitics %s" $mode $corner $def $spef]
 puts [format "%d sinks (%d registers, %d gates, %d macros): latest %.1f ps, earliest %.1f ps, mean %.1f ps, limit %s ps" \
     [llength $ranked] $kinds(register) $kinds(gate) $kinds(macro) [lindex $values 0] [lindex $values end] $mean $limit_ps]
 set register_values [lmap item $ranked { if {[lindex $item 1] ne "register"} continue; lindex $item 2 }]

@@ -23,6 +23,17 @@ proc layout_def {} {
     return $def
 }
 
+# A routed layout is timed with the hand-off extraction, which is the
+# sign-off's own and serves both corners. The finish stage's files come from
+# the layout tool's own extractor, whose capacitances differ. The checks
+# build no extraction, and no estimate stands in for it.
+proc handoff_spef {def} {
+    set spef [env_or HANDOFF_SPEF build/handoff_work/cru.spef]
+    if {![file readable $spef]} { fail "$spef is missing; make handoff extracts it from $def" }
+    if {[file mtime $spef] < [file mtime $def]} { fail "$spef is older than $def; make handoff extracts it again" }
+    return $spef
+}
+
 proc read_layout {def} {
     require $::tech_lef {*}$::cell_lefs $::macro_lef
     read_lef $::tech_lef

@@ -2,6 +2,8 @@ source [file dirname [info script]]/layout_common.tcl
 
 set fill_pct [env_or STAGE_FILL_PCT 65]
 set def [layout_def]
+set routed [expr {[file tail $def] eq "final.def"}]
+if {$routed} { set spef [handoff_spef $def] }
 
 # unit, stage and the base name of its registers; a stage written with \1 takes it from the name
 set stages {
@@ -27,14 +29,8 @@ set period [get_property [get_clocks clk_core] period]
 source $set_rc_script
 set_wire_rc -clock -layer $clock_wire_layer
 
-# the extracted parasitics belong to the final database only, and only when written after it
-set spef [env_or STAGE_SPEF ""]
-if {$spef eq "" && [file tail $def] eq "final.def" && [file exists $layout_dir/cru_slow.spef]
-        && [file mtime $layout_dir/cru_slow.spef] >= [file mtime $def]} {
-    set spef $layout_dir/cru_slow.spef
-}
-if {$spef ne ""} {
-    require $spef
+# a placed database has only estimates
+if {$routed} {
     read_spef $spef
     set parasitics $spef
 } else {

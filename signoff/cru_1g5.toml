@@ -100,18 +100,18 @@ release = true
 
 [[fault]]
 name = "far_result"
-build = "openroad -threads 1 -exit -no_splash tests/faults/far_result.tcl && python3 tests/faults/splice_spef.py build/faults/far_result.spef build/faults/far_result.nets build/layout/cru_slow.spef build/layout/cru_fast.spef"
+build = "openroad -threads 1 -exit -no_splash tests/faults/far_result.tcl && python3 tests/faults/splice_spef.py build/faults/far_result.spef build/faults/far_result.nets build/handoff_work/cru.spef"
 command = "make stage-fill"
 says = "FAIL 2 stages under 65% or failing setup: rotator 4: VIOLATED, rotator 5: VIOLATED"
-needs = ["build/layout/final.def", "build/layout/cru_slow.spef", "build/layout/cru_fast.spef"]
+needs = ["build/layout/final.def", "build/handoff_work/cru.spef"]
 release = true
 
 [[fault]]
 name = "far_tree_buffers"
-build = "openroad -threads 1 -exit -no_splash tests/faults/far_tree_buffers.tcl && python3 tests/faults/splice_spef.py build/faults/far_tree_buffers.spef build/faults/far_tree_buffers.nets build/layout/cru_slow.spef build/layout/cru_fast.spef"
+build = "openroad -threads 1 -exit -no_splash tests/faults/far_tree_buffers.tcl && python3 tests/faults/splice_spef.py build/faults/far_tree_buffers.spef build/faults/far_tree_buffers.nets build/handoff_work/cru.spef"
 command = "make check-insertion"
 says = "FAIL 8719 sinks of clk_core over 380 ps in func at the slow corner"
-needs = ["build/layout/final.def", "build/layout/cru_slow.spef", "build/layout/cru_fast.spef"]
+needs = ["build/layout/final.def", "build/handoff_work/cru.spef"]
 release = true
 
 # the boundary check's floors on the SRAM paths

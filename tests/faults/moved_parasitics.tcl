@@ -1,6 +1,6 @@
 # The extracted parasitics no longer fit the pins of moved cells. Their nets
-# take a placement estimate, written for splice_spef.py to put into both
-# extracted files after the DEF, so that the checks still read the SPEF.
+# take a placement estimate, written for splice_spef.py to put into the
+# hand-off extraction after the DEF, so that the checks still read the SPEF.
 proc write_moved_estimate {insts name} {
     set touched {}
     foreach inst $insts {

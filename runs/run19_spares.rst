@@ -188,11 +188,12 @@ the check's session with the sign-off's SPEF, which matched the endpoint
 table on the paths it lists. Hold into bank 7 fell from +17.7 to +14.6 ps,
 3 ps over the floor.
 
-The stage-fill report, the budget classes and the faults ``far_result`` and
-``far_tree_buffers`` still read the finish stage's parasitics, which carry
-about a fifth of the coupling capacitance. They may read a few picoseconds
-more kindly than sign-off. The stage fill is a share of the period and the
-sign-off judges the slack, so no result here rests on it alone.
+The stage-fill report, the budget classes, the insertion check and the
+faults ``far_result`` and ``far_tree_buffers`` read the finish stage's
+parasitics in this run and have since moved onto the hand-off extraction. On
+it run 19's stages fill 87.3 to 94.0% of 667 ps. The finish stage's
+extraction carries 13% more capacitance in all, so its figures were the
+harsher ones.
 
 Congestion
 ----------

@@ -385,13 +385,42 @@ The other port groups move by less than 11 ps. The largest changes are on
 test paths: ``scan_en`` to ``scan_out[0]`` (+96.4 ps at SS), which the
 output's scan gate passes only in shift, and ``scan_en``'s setup to
 ``cfg_clk`` (+57.9 ps), both of which the shift mode's budget of 5 ns
-covers. Of the functional ports, ``st_frame_error``'s clock to output grows
-by 44.8 ps at SS. Its register stands by its pin as before. Its output net
-now drives the next flip-flop of its scan chain directly, where release 1.3
-had a hold buffer between them, and the cause of the 44.8 ps was not traced
-further. The sign-off's port budgets hold at every port
-(runs/run19_spares.rst). The clock tree paths are 8.9 ps shorter
-at SS (191.0 to 182.1 ps, late).
+covers. The clock tree paths are 8.9 ps shorter at SS (191.0 to 182.1 ps,
+late).
+
+Of the functional ports, ``st_frame_error``'s clock to output grows by
+44.8 ps at SS. Its register stands by its pin as before, on another clock
+leaf, which the tree reaches 10.3 ps sooner from the block's pin. The
+inverter between the register's QN and the port buffer (``_104194_``) is
+placed 65.5 um west of both, beside the pin of ``scan_in[3]``, which feeds
+the register as the head of chain 3. Its input and output nets each run
+about 67 um, mostly on M6, where release 1.3's ran 1.6 and 0.6 um. The place
+stage sets a port register by its pin after global placement, but the
+inverters and buffers between the register and its port stay where global
+placement put them. In release 1.3 that was beside the register. In release
+1.4 it is the incremental placement that follows the spare clusters and the
+new chains, which is what changed in the stage. Placement repair then sized
+the inverter up, which does not shorten the wire. From the register's clock
+pin to the port the path is 54.5 ps longer, so flat timing at the
+constraints' 4 fF gives 44.3 ps more clock to output, and the model 44.8 ps
+at its least load. The port still meets its 400 ps output budget at SS with
++86.5 ps (+143.9 ps in release 1.3), the least setup slack of any port.
+
+.. table:: Path from ``clk_core`` to ``st_frame_error``, SS, sign-off extraction, late (ps)
+
+   ==================================  ============================  ============================
+   step                                release 1.3 (run 18)          release 1.4 (run 19)
+   ==================================  ============================  ============================
+   clock pin to register, tree only    189.0, ``clkbuf_leaf_82``     178.7, ``clkbuf_leaf_74``
+   register CLK to QN (``SDFHx2``)     54.6, 1.1 fF                  75.0, 8.4 fF
+   QN net                              0.1, 1.6 um                   4.6, 68.2 um
+   inverter ``_104194_``               16.6, ``INVx1_ASAP7_75t_R``,  32.5, ``INVx2_ASAP7_75t_SL``,
+                                       0.6 fF                        7.8 fF
+   inverter output net                 0.1, 0.6 um                   5.6, 66.7 um
+   port buffer (``BUFx2``) and pin     32.3                          40.6
+   register CLK to port                103.7                         158.2
+   setup slack at the port             +143.9                        +86.5
+   ==================================  ============================  ============================
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~

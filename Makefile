@@ -152,9 +152,6 @@ check-slvt:
 check-fanout:
 	$(call layout_check,fanout,scripts/check_fanout.tcl)
 
-# moves of the metal-only change that made the layout, none for release 1.4
-SPARE_MOVES ?=
-
 # The don't-touch list comes from the layout stage's database, which only the
 # layout tool reads, and the check itself runs on the DEF.
 check-spares: THREADS = 1

@@ -19,7 +19,7 @@ base-check: $(LAYOUT_DIR)/final.odb
 # the ECO's folder, where the finish stage's rule names the same database.
 ifneq ($(abspath $(LAYOUT_DIR)),$(abspath $(ECO_LAYOUT)))
 $(STAMPS)/eco_layout.sha: FORCE $(LAYOUT_DIR)/final.odb
-	$(call content_stamp,$(LAYOUT_DIR)/final.def $(ECO_MOVES) flow/metal_eco.tcl $(LAYOUT_COMMON) $(PNR_HOOKS),$(PNR))
+	$(call content_stamp,$(LAYOUT_DIR)/final.def $(ECO_MOVES) flow/metal_eco.tcl flow/moves.tcl $(LAYOUT_COMMON) $(PNR_HOOKS),$(PNR))
 
 $(ECO_LAYOUT)/final.odb: $(STAMPS)/eco_layout.sha
 	@$(MAKE) --no-print-directory base-check

@@ -55,12 +55,13 @@ _122350_ A2 eco_lock_hold
 # ID 0x43525502
 # The register port's read data for index 0 comes from two product terms.
 # In read_data[0], term B of the AO222 _092226_ is the index-0 decode
-# (_020398_ & _020386_); its B1 input goes to a tie-low, so bit 0 reads 0.
+# (_020398_ & _020386_); its B1 input goes to the net of a spare tie-low,
+# so bit 0 reads 0.
 # In read_data[1], the AO221 _092230_ gains the same decode through its C
 # input, C | (_020398_ & _020386_), so bit 1 reads 1. Cluster r3c0 (centre
 # 15.6, 134.9 um) is the nearest to these gates at (12.2 to 12.7, 142.0 to
 # 146.6 um), 7.9 to 12.1 um away. The paths run on cfg_clk (10 ns).
-_092226_ B1 spare_r3c0_tie_0_net
+_092226_ B1 @spare_r3c0_tie_0/L
 spare_r3c0_and2_0 A _020398_
 spare_r3c0_and2_0 B _020386_
 spare_r3c0_and2_0 Y +eco_id_index

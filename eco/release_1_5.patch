@@ -94,7 +94,7 @@ diff -u a/design.json b/design.json
 diff -u a/model/cru_model.py b/model/cru_model.py
 --- a/model/cru_model.py
 +++ b/model/cru_model.py
-@@ -49,7 +49,7 @@
+@@ -51,7 +51,7 @@
  REG_COMMIT = 0x08
  REG_STATUS = 0x10
  
@@ -103,7 +103,7 @@ diff -u a/model/cru_model.py b/model/cru_model.py
  SHADOW_RESET = {
      REG_PILOT_LO: 0x6C93E41B,
      REG_PILOT_HI: 0x2DB471C8,
-@@ -278,8 +278,8 @@
+@@ -280,8 +280,8 @@
      if abs(innovation) <= LOCK_LIMIT:
          inside = min(inside + 1, 2)
          return int(lock or inside == 2), inside, 0
@@ -117,7 +117,7 @@ diff -u a/model/cru_model.py b/model/cru_model.py
 diff -u a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -273,6 +273,18 @@
+@@ -282,6 +282,18 @@
      return levels
  
  
@@ -136,7 +136,7 @@ diff -u a/model/test_model.py b/model/test_model.py
  def measured_frames(starts, innovations, epoch=1):
      frames = []
      for n, (start, innovation) in enumerate(zip(starts, innovations)):
-@@ -302,23 +314,58 @@
+@@ -311,23 +323,58 @@
          self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE]), [0, 1, 1])
          self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, INSIDE, INSIDE]), [0, 1, 1, 1, 1])
  
@@ -201,7 +201,7 @@ diff -u a/model/test_model.py b/model/test_model.py
  
      def test_cleared_by_the_core_reset(self):
          model = cru.CruModel()
-@@ -329,6 +376,11 @@
+@@ -338,6 +385,11 @@
          # a result that would be seen after the fall is lost
          resets[1] = cru.CoreReset(2410, 2474, 2634, 2474)
          self.assertEqual(model.lock_changes(frames, resets), [(0, 0), (5697, 1)])

@@ -68,7 +68,9 @@ congestion-picture: flow/congestion.tcl
 
 # spare-cell clusters of the routed layout with their reach, as a picture
 SPARE_MAP_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+# moves of the metal-only change that made the layout, none for release 1.4
 SPARE_MOVES ?=
+
 spare-map: $(LAYOUT_DIR)/final.def flow/spare_map.py
 	$(PYTHON_EXE) flow/spare_map.py --def $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(SPARE_MAP_LEFS)) \
 	    --reach 20 --out $(LAYOUT_DIR)/spares.png --list $(LAYOUT_DIR)/spares_left.txt $(addprefix --moves ,$(SPARE_MOVES))
@@ -170,7 +172,8 @@ $(HANDOFF_DIR)/scan_chains.txt: $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(@D) && cp $(LAYOUT_DIR)/scan_chains.txt $@
 
 # the spare list is written by the spare check, so a layout off the plan has none
-$(HANDOFF_DIR)/spares.txt: $(LAYOUT_DIR)/final.odb scripts/check_spares.tcl flow/spares.tcl $(LAYOUT_COMMON)
+$(HANDOFF_DIR)/spares.txt: $(LAYOUT_DIR)/final.odb scripts/check_spares.tcl scripts/spare_dont_touch.tcl flow/spares.tcl flow/moves.tcl \
+    $(SPARE_MOVES) $(LAYOUT_COMMON)
 	@$(MAKE) --no-print-directory check-spares
 	@mkdir -p $(@D) && cp $(CHECKS_DIR)/spares.txt $@
 

@@ -20,9 +20,9 @@ if args.moves:
             continue
         if words[0].startswith("spare_"):
             used.add(words[0])
-        tie = re.fullmatch(r"(spare_\w+_tie_\d+)_net", words[2])
-        if tie:
-            used.add(tie.group(1))
+        owner = re.fullmatch(r"@(spare_\w+)/\w+", words[2])
+        if owner:
+            used.add(owner.group(1))
 
 # masters' sizes from the LEFs
 sizes = {}

@@ -635,25 +635,6 @@ set driver_added [expr {$gate_delay - [lindex [arc_delay $nand $slew $pin_c] 0]}
 set eco_total [expr {$driver_added + 2 * $wire_delay + $gate_delay}]
 
 # routed two-pin nets of about the same Manhattan length, for the detour and the extracted RC
-set decoder [odb::dbWireDecoder]
-proc routed_length {wire} {
-    set decoder $::decoder
-    $decoder begin $wire
-    set length 0
-    set last ""
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {$last ne ""} {
-                incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
-            }
-            set last $point
-        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-            set last ""
-        }
-    }
-    um $length
-}
 
 set sample {}
 foreach net [$block getNets] {

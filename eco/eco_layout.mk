@@ -79,11 +79,16 @@ eco-paths: $(ECO_LAYOUT)/final.odb
 	    sed -n '/^eco paths:/,/^==/p' $(ECO_LAYOUT_CHECKS)/eco_paths_$$corner.log | grep -v '^=='; \
 	done
 
+# mask layers that differ from release 1.4's
+eco-compare-gds: $(ECO_LAYOUT)/final.odb
+	$(MAKE) compare-gds GDS_BEFORE=$(LAYOUT_DIR)/cru.gds GDS_AFTER=$(ECO_LAYOUT)/cru.gds \
+	    MASK_REPORT=$(ECO_LAYOUT_CHECKS)/mask_layers.txt
+
 eco-project-checks: eco-handoff
-	$(MAKE) -k eco-layout-checks eco-xcheck
+	$(MAKE) -k eco-layout-checks eco-xcheck eco-compare-gds eco-paths
 
 eco-signoff-run:
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/cru_eco
 
-.PHONY: base-check eco-layout eco-handoff eco-check-flow eco-check-spares eco-equiv-final eco-layout-checks eco-check-floorplan eco-paths eco-project-checks \
+.PHONY: base-check eco-layout eco-handoff eco-check-flow eco-check-spares eco-equiv-final eco-layout-checks eco-check-floorplan eco-paths eco-compare-gds eco-project-checks \
     eco-signoff-run

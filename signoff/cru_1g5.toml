@@ -95,7 +95,23 @@ name = "spare_moved"
 build = "openroad -threads 1 -exit -no_splash tests/faults/spare_moved.tcl"
 command = "make check-spares"
 says = "FAIL spare_r1c3_nand2_0 is 9.67 um from the centre of r1c3 (tolerance 3.39 um)"
-needs = ["build/layout/final.def", "build/layout/scan_chains.txt", "build/layout/cru_slow.spef"]
+needs = ["build/layout/final.def", "build/layout/final.odb", "build/layout/scan_chains.txt", "build/layout/cru_slow.spef"]
+release = true
+
+[[fault]]
+name = "spare_released"
+build = "make layout-script LAYOUT_SCRIPT=tests/faults/spare_released.tcl"
+command = "make check-spares"
+says = "FAIL spare_r1c3_nand2_1 is not don't-touch in build/layout/final.odb"
+needs = ["build/layout/final.def", "build/layout/final.odb", "build/layout/scan_chains.txt", "build/layout/cru_slow.spef"]
+release = true
+
+[[fault]]
+name = "spare_moves_unknown"
+patch = "tests/faults/spare_moves_unknown.patch"
+command = "make check-spares SPARE_MOVES=eco/rehearsal.moves"
+says = "FAIL eco/rehearsal.moves:6: no instance spare_r0c2_or2_1 in build/layout/final.def"
+needs = ["build/layout/final.def", "build/layout/final.odb", "build/layout/scan_chains.txt", "build/layout/cru_slow.spef"]
 release = true
 
 [[fault]]

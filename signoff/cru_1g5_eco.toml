@@ -137,6 +137,55 @@ says = "FAIL 112 registers drive more than 32 sinks"
 needs = ["build/eco/layout/final.def"]
 release = true
 
+[[fault]]
+name = "spare_moved"
+build = "LAYOUT_DIR=build/eco/layout openroad -threads 1 -exit -no_splash tests/faults/spare_moved.tcl"
+command = "make -o build/eco/layout/final.odb eco-check-spares"
+says = "FAIL spare_r1c3_nand2_0 is 9.67 um from the centre of r1c3 (tolerance 3.39 um)"
+needs = ["build/eco/layout/final.def", "build/eco/layout/final.odb", "build/eco/layout/scan_chains.txt", "build/eco/layout/cru_slow.spef"]
+release = true
+
+[[fault]]
+name = "spare_released"
+build = "make layout-script LAYOUT_SCRIPT=tests/faults/spare_released.tcl LAYOUT_DIR=build/eco/layout"
+command = "make -o build/eco/layout/final.odb eco-check-spares"
+says = "SAYS"
+needs = ["build/eco/layout/final.def", "build/eco/layout/final.odb", "build/eco/layout/scan_chains.txt", "build/eco/layout/cru_slow.spef"]
+release = true
+
+[[fault]]
+name = "eco_moves_unknown"
+patch = "tests/faults/eco_moves_unknown.patch"
+command = "make -o build/eco/layout/final.odb eco-check-spares"
+says = "SAYS"
+needs = ["build/eco/layout/final.def", "build/eco/layout/final.odb", "build/eco/layout/scan_chains.txt", "build/eco/layout/cru_slow.spef"]
+release = true
+
+# the mask layers of release 1.5 against release 1.4's GDS
+[[fault]]
+name = "gds_cell_moved"
+build = "python3 tests/faults/gds_cell_moved.py build/eco/layout/cru.gds"
+command = "make eco-compare-gds"
+says = "SAYS"
+needs = ["build/layout/cru.gds", "build/eco/layout/cru.gds"]
+release = true
+
+[[fault]]
+name = "far_result"
+build = "LAYOUT_DIR=build/eco/layout openroad -threads 1 -exit -no_splash tests/faults/far_result.tcl && python3 tests/faults/splice_spef.py build/faults/far_result.spef build/faults/far_result.nets build/eco/handoff_work/cru.spef"
+command = "make stage-fill LAYOUT_DIR=build/eco/layout HANDOFF_WORK=build/eco/handoff_work CHECKS_DIR=build/eco/layout_checks"
+says = "SAYS"
+needs = ["build/eco/layout/final.def", "build/eco/handoff_work/cru.spef"]
+release = true
+
+[[fault]]
+name = "far_tree_buffers"
+build = "LAYOUT_DIR=build/eco/layout openroad -threads 1 -exit -no_splash tests/faults/far_tree_buffers.tcl && python3 tests/faults/splice_spef.py build/faults/far_tree_buffers.spef build/faults/far_tree_buffers.nets build/eco/handoff_work/cru.spef"
+command = "make check-insertion LAYOUT_DIR=build/eco/layout HANDOFF_WORK=build/eco/handoff_work CHECKS_DIR=build/eco/layout_checks"
+says = "SAYS"
+needs = ["build/eco/layout/final.def", "build/eco/handoff_work/cru.spef"]
+release = true
+
 # the boundary check's floors on the SRAM paths
 [[fault]]
 name = "sram_read_far"

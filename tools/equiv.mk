@@ -44,3 +44,49 @@ define run_equivalence
 	cd $$work && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || { code=$$?; tail -20 eqcheck.out; echo "equivalence: exit $$code"; exit 1; }; \
 	grep -h "Verdict" eqcheck.out
 endef
+
+# A netlist changed in metal only against the synthesized netlist of the
+# changed RTL, which run_equivalence proves equal to that RTL. A spare
+# flip-flop that holds a register of the RTL takes that register's name from
+# the pairs file, since the checker pairs registers by name.
+# $(1): folder, $(2): synthesized netlist, $(3): changed netlist, $(4): file of spare and register names
+define run_netlist_equivalence
+	@set -e; \
+	work=$$(realpath -m $(1)); \
+	rm -rf $$work && mkdir -p $$work/in; \
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(ASAP7_SLOW_LIBS)) -G TEST_PHASES=$(TEST_PHASES) \
+	    --remove-port scan_out --findings $$work/in/ref.findings -o $$work/in/ref.v $(RTL_FILES) \
+	    > $$work/ref.log 2>&1 || { tail -20 $$work/ref.log; exit 1; }; \
+	for netlist in golden:$(2) net:$(3); do \
+	    perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?),\s*scan_out\b/$$1/s; s/\boutput\s+(\[16:0\]\s*)scan_out\s*;/wire $$1scan_out;/' \
+	        $${netlist#*:} > $$work/in/$${netlist%%:*}.v; \
+	done; \
+	PAIRS=$(4) perl -i -pe 'BEGIN { open(my $$f, "<", $$ENV{PAIRS}) or die "$$ENV{PAIRS}: $$!"; \
+	    while (<$$f>) { my ($$s, $$r) = split; $$name{$$s} = $$r if defined $$r } } \
+	    s/^(\s*\w+\s+)(\w+)(\s+\()/exists $$name{$$2} ? "$$1\\$$name{$$2} $$3" : "$$1$$2$$3"/e' $$work/in/net.v; \
+	while read -r spare register; do \
+	    grep -qF "\\$$register " $$work/in/net.v || { echo "equivalence: $$spare is not in $(3)"; exit 1; }; \
+	done < $(4); \
+	{ \
+	    echo "input_paths:"; \
+	    echo "  - ['in/golden.v', 'in/ref.v.boxes']"; \
+	    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	    echo "verilog_design1_top: '$(TOP)'"; \
+	    echo "verilog_design2_top: '$(TOP)'"; \
+	    echo "liberty_files: [$(EQUIV_LIBS)]"; \
+	    echo "mode: replace"; \
+	    echo "golden_x: free"; \
+	    echo "coarse_cells: false"; \
+	    echo "clock: [clk_core, cfg_clk]"; \
+	    echo "control_rule: off"; \
+	    echo "constants: {scan_en: 0}"; \
+	    echo "hints: []"; \
+	    echo "threads: $(THREADS)"; \
+	    echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	    echo "report_json: report.json"; \
+	    echo "log_file: eqcheck.log"; \
+	} > $$work/job.yaml; \
+	echo "equivalence: log in $$work/eqcheck.log"; \
+	cd $$work && $(EQUIV) --config job.yaml > eqcheck.out 2>&1 || { code=$$?; tail -20 eqcheck.out; echo "equivalence: exit $$code"; exit 1; }; \
+	grep -h "Verdict" eqcheck.out
+endef

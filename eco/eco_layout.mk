@@ -48,12 +48,19 @@ eco-check-flow: $(ECO_LAYOUT)/final.odb
 eco-check-spares: $(ECO_LAYOUT)/final.odb
 	$(MAKE) -o $(ECO_LAYOUT)/final.odb check-spares $(ECO_PATHS)
 
-# equivalence of the changed layout's netlist and the patched RTL, with the
-# patched synthesis's stages as hints
+# Equivalence of the changed layout's netlist and the patched RTL, in two
+# steps: the patched synthesis equals the patched RTL (eco-equiv-synth), and
+# the changed netlist equals the patched synthesis register by register, with
+# each spare flip-flop named after the register that the moves file says it
+# holds.
+ECO_REGISTERS = $(ECO_DIR)/equiv/registers.txt
+
 $(ECO_DIR)/equiv/final.pass: private RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_DIR)/equiv/final.pass: $(ECO_LAYOUT)/final.odb $(ECO_SYNTH_DIR)/synth.done
-	@rm -f $@
-	$(call run_equivalence,$(ECO_DIR)/equiv/final,$(ECO_LAYOUT)/cru_final.v,$(ECO_SYNTH_DIR)/run/stages)
+$(ECO_DIR)/equiv/final.pass: $(ECO_LAYOUT)/final.odb $(ECO_DIR)/equiv/synth.pass
+	@rm -f $@ && mkdir -p $(@D)
+	@sed -n 's/^# register: \([^ ]*\) holds \([^ ]*\)$$/\1 \2/p' $(ECO_MOVES) > $(ECO_REGISTERS)
+	@[ -s $(ECO_REGISTERS) ] || { echo "equivalence: $(ECO_MOVES) names no register on a spare flip-flop"; exit 1; }
+	$(call run_netlist_equivalence,$(ECO_DIR)/equiv/final,$(ECO_NETLIST),$(ECO_LAYOUT)/cru_final.v,$(ECO_REGISTERS))
 	@touch $@
 
 eco-equiv-final: $(ECO_DIR)/equiv/final.pass

@@ -37,6 +37,7 @@ spare_r2c0_nand2_0 A @rebuffer3765/Y
 spare_r2c0_nand2_0 B _052864_
 spare_r2c0_nand2_0 Y +eco_streak_before_next_n
 
+# register: spare_r2c0_flop_0 holds u_smoother.streak_before$_DFFE_PP_
 # hold mux: D = select ? next : streak_before, the held value from QN
 spare_r2c0_mux_0 A1 eco_streak_before_select
 spare_r2c0_mux_0 A2 eco_streak_before_next_n

@@ -14,6 +14,9 @@ read against its budgets, which added rows G1 to G6, and a reading of release
 1.2's models and records added rows F1 and F2. The plan of the spare cells
 (release 1.4) was read against its budgets and mode changes, which added rows
 T1 to T5 and M1, and a reading of release 1.3's records added rows K1 and K2.
+The plan of the first change of function in metal only (release 1.5) was read
+against its limits, budgets and mode changes, which added rows U1 to U5, and a
+reading of release 1.4's records added rows H1 to H4.
 
 .. table:: Findings
 
@@ -154,6 +157,37 @@ T1 to T5 and M1, and a reading of release 1.3's records added rows K1 and K2.
          into bank 3 of release 1.2 at +11.7 ps and             does                                        sign-off's timing of the same paths
          the sign-off's timer at +8.4 ps, so it                                                             (runs/run19_spares.rst)
          read the floor more kindly than sign-off
+   U1    folding the gate table into the main bench   high      the gate bench stays an extra bench; new    the release 1.5 sign-off's design and
+         needs probes inside the block, and a new               scenarios go into existing runs and their   bench checks (twelve runs); mutant draws
+         64-QAM or clock-phase run would be the main            generated cases; the verification manual    of the default seed and seeds 7, 13 and 21
+         bench's thirteenth                                     argues each gate-enable mutant
+   U2    the four-state check's bench holds ID        high      every bench that holds the ID or the lock   ``make eco-xcheck`` in ``make signoff``;
+         0x43525501 and its script takes the root's             rule is patched; ``scripts/xcheck`` and     faults ``id_1_4_xcheck`` and
+         bench, so ``make signoff`` fails on the                ``scripts/smoother_margin`` take the        ``dm_valid_from_sof`` on the copy
+         patched copy                                           copy's bench for release 1.5
+   U3    the new register needs the end of the range  medium    the lock's D input and the compare's        ECO paths at SS and FF in the release 1.5
+         compare, and one spare gate at 20 um costs             arrival were timed on run 19 first; the     record (runs/run20_eco.rst)
+         about 87 ps, so a cluster chosen by                    nearest cluster (r2c0, 13.0 um) is used,
+         distance alone can miss setup                          and no new gate follows the compare
+   U4    the spare check holds every spare input to   medium    the check reads the used spares from the    ``make check-spares`` on both layouts
+         a tie, so it fails on the changed layout by            moves file, holds them to master, place     (``eco-check-spares``); faults
+         design                                                 and status, and the rest to the tie and     ``spare_moved`` and ``eco_moves_unknown``
+                                                                reach rules
+   U5    a ``nets_rerouted`` bound equal to the       medium    a bound of the 21 touched nets plus 10 for  the frozen check's figures in the release
+         touched nets fails on the first neighbour              neighbours; the record lists each extra     1.5 sign-off
+         that the router moves                                  net, and insertion delay is checked again
+   H1    repair at placement put a hold buffer        low       open for the next new layout: release 1.5   run 19's record (placement at -52.3 ps,
+         (HB1xp67) on a bounded macro path as a                 changes no cell, so the base layers keep    closed by the tree stage)
+         setup rebuffer                                         it
+   H2    the stage-fill report, budget classes and    medium    they read the hand-off SPEF, which is the   ``make stage-fill`` and ``make check-
+         two faults read the finish stage's own                 sign-off's extraction, and fail without it  insertion``; faults ``far_result`` and
+         extraction                                                                                         ``far_tree_buffers``
+   H3    ``st_frame_error``'s clock to output grew    low       traced: an inverter of the output path was  the trace in the integration notes
+         44.8 ps at SS from release 1.3 to 1.4,                 placed 65.5 um from its register and port   (changes from release 1.3); port budget
+         cause not traced                                       after the spares were inserted              +86.5 ps
+   H4    the spare check did not read don't-touch     medium    the check reads the attribute from the      ``make check-spares``; fault
+                                                                layout database and lists the spares that   ``spare_released``
+                                                                the change released
    ====  ===========================================  ========  ==========================================  ==========================================
 
 Release 1.2 puts the smoother behind a gate, which R7's fix had left ungated.

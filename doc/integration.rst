@@ -140,14 +140,14 @@ holds the 254 signal pins and the VDD and VSS straps on M8 and M9.
 Committed views
 ~~~~~~~~~~~~~~~
 
-``views/`` holds release 1.4's ``cru.lef``, ``cru_ss.lib`` and ``cru_ff.lib``,
+``views/`` holds release 1.5's ``cru.lef``, ``cru_ss.lib`` and ``cru_ff.lib``,
 for a top level that starts before the block is built, and
-``views/release_1.3/`` to ``views/release_1.0/`` hold those of the earlier
-releases. Each file begins with a comment that
+``views/release_1.4/`` to ``views/release_1.0/`` hold those of the earlier
+releases. Release 1.5's LEF is release 1.4's, byte for byte. Each file begins with a comment that
 names the make target and the script that wrote it. The files are never
 edited by hand. ``make update-views`` copies the views of ``build/handoff``
 into ``views/``. The sign-off compares the committed copies with a new build,
-and release 1.3's LEF with the new one. Two builds of the same layout give
+and release 1.4's LEF with the new one. Two builds of the same layout give
 identical files.
 
 Clocks and budgets
@@ -351,6 +351,64 @@ model's load points of 2.88 and 11.52 fF bracket the 4 fF of the check. The
 ECO stage now drives every output port with the port buffer (``BUFx2``).
 Release 1.2's models, whose ports had the same hold cells, were 4.5 ps early
 on ``dm_data[13]``.
+
+Changes from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is release 1.4's layout with a change of function made in the
+metal layers alone. It is a drop-in for release 1.4: the cells, fill, pins,
+outline and supply layers are the same, and so is the LEF.
+
+.. table:: Function of release 1.5 against release 1.4
+
+   ============================  ===========================================  ==========================================
+   item                          release 1.4                                  release 1.5
+   ============================  ===========================================  ==========================================
+   ``ID`` register               0x43525501                                   0x43525502 (low byte: function revision 2)
+   ``st_lock``, STATUS bit 30    cleared by two forward innovations in a      cleared by three in a row; one or two
+                                 row outside +-2,048 phase LSB                outliers leave it set
+   ============================  ===========================================  ==========================================
+
+The set rule, the clear by a directly loaded measurement and by the core
+reset are unchanged (interface manual, sections Symbol stream and Register
+port). Software tells the two releases apart by the ID's low byte.
+
+The change uses nine spare cells of two clusters (``make spare-map
+SPARE_MOVES=eco/release_1_5.moves`` lists them and what every cluster has
+left). Cluster r2c0 holds the lock rule: a spare flip-flop with its hold
+multiplexer for the new register ``u_smoother.streak_before``, an AOI21 for
+its select and two NAND2. Cluster r3c0 holds the ID: an AND2, an OR2 and a
+tie-low. Clusters r2c0 and r3c0 have 19 and 22 cells left, the other 32
+clusters all 25.
+
+.. table:: Mask layers of release 1.5 that differ from release 1.4 (``make eco-compare-gds``)
+
+   =======  ==========  ==========
+   layer    polygons    XOR, um2
+   =======  ==========  ==========
+   M2       79          0.635
+   V1       97          0.031
+   V2       107         0.035
+   M3       84          0.826
+   V3       76          0.033
+   M4       57          2.502
+   V4       44          0.025
+   M5       30          1.606
+   V5       16          0.012
+   M6       9           1.628
+   V6       2           0.002
+   M7       1           0.071
+   =======  ==========  ==========
+
+The other 33 layers of the GDS are the same, among them every base layer,
+M1, V7, M8, V8, M9 and the pin and label datatypes. A new mask set therefore
+needs the 12 masks of M2 to M7 and V1 to V6 alone.
+
+``scripts/compare_models.py`` on release 1.4's and release 1.5's models
+finds no port arc that moved by more than 0.4 ps at either corner. The
+largest change is the ``cfg_clk`` minimum period, 9.3 ps longer at SS
+(1,095.0 ps against the 10 ns period), from the read path of ``cfg_rdata[1]``
+through the two spare gates.
 
 Changes from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~

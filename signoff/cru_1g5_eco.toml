@@ -97,20 +97,20 @@ release = true
 
 [[fault]]
 name = "lock_rule_1_4"
-build = "sed -i 's/lock & (streak | streak_before))/lock \\& streak)/' build/eco/src/rtl/cru_smoother.v && grep -q 'lock & streak);' build/eco/src/rtl/cru_smoother.v"
+build = "make eco-src && sed -i 's/lock & (streak | streak_before))/lock \\& streak)/' build/eco/src/rtl/cru_smoother.v && grep -q 'lock & streak);' build/eco/src/rtl/cru_smoother.v"
 fails = "bench"
 release = true
 
 [[fault]]
 name = "id_1_4_bench"
-build = "sed -i \"s/32'h43525502/32'h43525501/\" build/eco/src/rtl/cru_cfg.v && grep -q \"32'h43525501\" build/eco/src/rtl/cru_cfg.v"
+build = "make eco-src && sed -i \"s/32'h43525502/32'h43525501/\" build/eco/src/rtl/cru_cfg.v && grep -q \"32'h43525501\" build/eco/src/rtl/cru_cfg.v"
 fails = "bench"
 release = true
 
 # The four-state check takes the patched copy's bench, which holds the new ID.
 [[fault]]
 name = "id_1_4_xcheck"
-build = "sed -i \"s/32'h43525502/32'h43525501/\" build/eco/src/rtl/cru_cfg.v && grep -q \"32'h43525501\" build/eco/src/rtl/cru_cfg.v"
+build = "make eco-src && sed -i \"s/32'h43525502/32'h43525501/\" build/eco/src/rtl/cru_cfg.v && grep -q \"32'h43525501\" build/eco/src/rtl/cru_cfg.v"
 command = "make -o build/eco/src/applied eco-xcheck"
 says = "SAYS"
 
@@ -119,7 +119,7 @@ name = "dm_valid_from_sof"
 patch = "tests/faults/dm_valid_from_sof.patch"
 build = "make eco-src"
 command = "make eco-xcheck"
-says = "SAYS"
+says = "ERROR: build/eco/src/tests/xcheck_tb.sv:282: unknown control outputs after reset"
 
 [[fault]]
 name = "all_slvt"
@@ -149,7 +149,7 @@ release = true
 name = "spare_released"
 build = "make layout-script LAYOUT_SCRIPT=tests/faults/spare_released.tcl LAYOUT_DIR=build/eco/layout"
 command = "make -o build/eco/layout/final.odb eco-check-spares"
-says = "SAYS"
+says = "FAIL spare_r1c3_nand2_1 is not don't-touch in build/eco/layout/final.odb"
 needs = ["build/eco/layout/final.def", "build/eco/layout/final.odb", "build/eco/layout/scan_chains.txt", "build/eco/layout/cru_slow.spef"]
 release = true
 
@@ -157,7 +157,7 @@ release = true
 name = "eco_moves_unknown"
 patch = "tests/faults/eco_moves_unknown.patch"
 command = "make -o build/eco/layout/final.odb eco-check-spares"
-says = "SAYS"
+says = "FAIL eco/release_1_5.moves:51: no instance spare_r2c0_nand2_2 in build/eco/layout/final.def"
 needs = ["build/eco/layout/final.def", "build/eco/layout/final.odb", "build/eco/layout/scan_chains.txt", "build/eco/layout/cru_slow.spef"]
 release = true
 

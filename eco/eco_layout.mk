@@ -34,8 +34,10 @@ eco-layout: $(ECO_LAYOUT)/final.odb
 ECO_PATHS = LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_WORK=$(ECO_HANDOFF_WORK) \
     CHECKS_DIR=$(ECO_LAYOUT_CHECKS) SPARE_MOVES=$(ECO_MOVES)
 
+# The sub-make takes the database as built (-o), so that nothing of release
+# 1.4 is remade into it, and would therefore keep views of an older database.
 $(BUILD)/eco/handoff.done: $(ECO_LAYOUT)/final.odb
-	@rm -f $@
+	@rm -rf $(ECO_HANDOFF) $(ECO_HANDOFF_WORK) $@
 	$(MAKE) -o $(ECO_LAYOUT)/final.odb handoff $(ECO_PATHS) HANDOFF_RUN='$(ECO_RUN)'
 	@touch $@
 

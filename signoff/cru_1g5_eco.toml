@@ -165,7 +165,7 @@ release = true
 [[fault]]
 name = "gds_cell_moved"
 build = "python3 tests/faults/gds_cell_moved.py build/eco/layout/cru.gds"
-command = "make eco-compare-gds"
+command = "make compare-gds GDS_BEFORE=build/layout/cru.gds GDS_AFTER=build/eco/layout/cru.gds MASK_REPORT=build/eco/layout_checks/mask_layers.txt"
 says = "SAYS"
 needs = ["build/layout/cru.gds", "build/eco/layout/cru.gds"]
 release = true
@@ -191,7 +191,7 @@ release = true
 name = "sram_read_far"
 build = "LAYOUT_DIR=build/eco/layout openroad -threads 1 -exit -no_splash tests/faults/sram_read_far.tcl && python3 tests/faults/splice_spef.py build/faults/sram_read_far.spef build/faults/sram_read_far.nets build/eco/handoff_work/cru.spef"
 command = "make check-boundary LAYOUT_DIR=build/eco/layout HANDOFF_WORK=build/eco/handoff_work CHECKS_DIR=build/eco/layout_checks"
-says = "SAYS"
+says = "FAIL out of SRAM, setup, slow: u_delay.bank[5].u_sram.bank/rd_out[40] -> u_delay.read_east[40]$_DFF_P_/D at -183.7 ps, under the 80.0 ps floor"
 needs = ["build/eco/layout/final.def", "build/eco/handoff_work/cru.spef"]
 release = true
 
@@ -203,42 +203,42 @@ name = "bank_gate_open"
 patch = "tests/faults/bank_gate_open.patch"
 build = "make eco-src"
 command = "make eco-gate-checks"
-says = "SAYS"
+says = "ERROR cycle 132: clock gate u_delay.bank[3].u_bank_gate (delay-line bank 3) passed an edge at delay-line position 1, where it writes and reads no frame word (no core reset, scan_en low)"
 
 [[fault]]
 name = "bank_write_unqualified"
 patch = "tests/faults/bank_write_unqualified.patch"
 build = "make eco-src"
 command = "make eco-gate-checks"
-says = "SAYS"
+says = "ERROR cycle 132: clock gate u_delay.bank[0].u_bank_gate (delay-line bank 0) passed an edge at delay-line position 1, where it writes and reads no frame word (no core reset, scan_en low)"
 
 [[fault]]
 name = "bank_read_unqualified"
 patch = "tests/faults/bank_read_unqualified.patch"
 build = "make eco-src"
 command = "make eco-gate-checks"
-says = "SAYS"
+says = "ERROR cycle 132: clock gate u_delay.bank[1].u_bank_gate (delay-line bank 1) passed an edge at delay-line position 1, where it writes and reads no frame word (no core reset, scan_en low)"
 
 [[fault]]
 name = "bank_write_late"
 patch = "tests/faults/bank_write_late.patch"
 build = "make eco-src"
 command = "make eco-gate-checks"
-says = "SAYS"
+says = "ERROR cycle 3395: clock gate u_delay.bank[2].u_bank_gate (delay-line bank 2) passed an edge at delay-line position 704, where it writes and reads no frame word (no core reset, scan_en low)"
 
 [[fault]]
 name = "bank_read_boundary"
 patch = "tests/faults/bank_read_boundary.patch"
 build = "make eco-src"
 command = "make eco-gate-checks"
-says = "SAYS"
+says = "ERROR cycle 2690: clock gate u_delay.bank[0].u_bank_gate (delay-line bank 0) passed an edge at delay-line position 2559, where it writes and reads no frame word (no core reset, scan_en low)"
 
 [[fault]]
 name = "work_without_job"
 patch = "tests/faults/work_without_job.patch"
 build = "make eco-src"
 command = "make eco-gate-checks"
-says = "SAYS"
+says = "ERROR cycle 2523: clock gate u_record_gate (frame records and measurement gain) passed no edge, but the deadline of the frame from cycle 320 starts its backward pass, which keeps it open from cycle 2523 to 2538"
 
 [[fault]]
 name = "scan_si_removed"
@@ -279,12 +279,14 @@ name = "flow_hold"
 build = "LAYOUT_DIR=build/eco/layout STAGE_REPORT=metal_eco.txt DRC_REPORT=metal_eco_drc.rpt sh tests/faults/flow_report.sh hold"
 command = "make -o build/eco/layout/final.odb eco-check-flow"
 says = "check_flow: FAIL hold_wns_fast_ps = -3.0 ps"
+needs = ["build/eco/layout/reports/metal_eco.txt", "build/eco/layout/reports/metal_eco_drc.rpt"]
 
 [[fault]]
 name = "flow_marker"
 build = "LAYOUT_DIR=build/eco/layout STAGE_REPORT=metal_eco.txt DRC_REPORT=metal_eco_drc.rpt sh tests/faults/flow_report.sh marker"
 command = "make -o build/eco/layout/final.odb eco-check-flow"
 says = "check_flow: FAIL 1 router DRC markers"
+needs = ["build/eco/layout/reports/metal_eco.txt", "build/eco/layout/reports/metal_eco_drc.rpt"]
 
 [[fault]]
 name = "abstract_pin_moved"

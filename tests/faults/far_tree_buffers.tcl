@@ -1,7 +1,7 @@
 source scripts/layout_common.tcl
 source tests/faults/moved_parasitics.tcl
 
-set def build/layout/final.def
+set def $layout_dir/final.def
 read_corner_libraries {slow}
 set block [read_layout $def]
 

@@ -1125,3 +1125,64 @@ alone, and there they stay uncaught. Each was caught by the gate bench.
                                       with its measurement discarded, because the reset clears the frame
                                       records. Power only, and less of it.
    =================================  ======================================================================
+
+Release 1.5's change
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 changes the lock rule and the ID (interface manual, Symbol stream
+and Register port) in the metal layers of release 1.4's layout. Release
+1.4's sources stay as they are, so the root testbench, model and cases check
+release 1.4. ``eco/release_1_5.patch`` changes the RTL, the model and its
+unit tests, the testbench's and the four-state bench's ID, the copy's
+``design.json`` and the generated case files that follow, in a copy of the
+sources made by ``make eco-src`` in ``build/eco/src``. ``make eco-patch``
+makes the patch again from the root sources, with the copy's cases written
+by the copy's generator, so that a later change of the root bench or cases
+carries into release 1.5.
+
+The ``pilots`` run holds the lock scenario at both releases: a directly
+loaded measurement, one outlier, an in-range innovation between outliers,
+two and three outliers in a row, two in-range innovations that set the lock
+again, a second direct load between outliers after a gap, and a core reset.
+Release 1.4 clears the lock at cycle 6,513, after the second outlier in a
+row, and release 1.5 at cycle 7,537, after the third. STATUS reads at cycles
+2,880, 6,976 and 8,000 see the lock. The model's unit tests walk every
+reachable state of ``lock``, ``streak`` and ``streak_before`` against the
+count of outliers in a row for an in-range, an out-of-range and a directly
+loaded innovation, and the lock output agrees in all 11 reachable pairs. The
+locked workload does not set the lock at either release: its four
+innovations are all out of range, so its lock file holds at both.
+
+.. table:: Checks of release 1.5's function
+
+   ===============================  ==================================================================
+   check                            release 1.5
+   ===============================  ==================================================================
+   ``make eco-bench``               twelve runs pass on the patched RTL and cases
+   ``make eco-gate-checks``         the gate bench's five runs pass on the copy
+   ``make eco-model``               33 unit tests pass
+   ``make eco-xcheck``              the four-state run passes with the copy's RTL and bench, which
+                                    holds ID 0x43525502 (the root's would stop on the new ID)
+   ``make eco-smoother-margin``     passes with the copy's RTL and bench
+   ``make eco-lint``                clean
+   ``make eco-equiv-synth``         the patched synthesis equals the patched RTL
+   ``make eco-equiv-final``         the changed layout's netlist equals the patched synthesis
+   ===============================  ==================================================================
+
+Each was seen to fail once on a bad input. The patched copy with release
+1.4's lock line failed ``pilots`` (``MISMATCH cycle 6513 expected lock 1,
+actual lock 0``, then ``BENCH FAIL (1 errors, 3072 mismatches)``) and the
+gate bench's ``pilots`` run. The copy with the old ID failed ``config``
+(``ERROR cycle 2185: ID read 43525501``), the four-state run (``ID read
+43525501``) and the smoother margin, and the root's four-state bench on the
+patched RTL stopped on ``ID read 43525502``. Release 1.4's netlist against
+the patched RTL was not equivalent, with the first difference at
+``cfg_rdata[0]``. A copy of the changed layout's netlist with the second input
+of ``spare_r2c0_nand2_1`` moved onto a tie net ended the equivalence of
+``make eco-equiv-final`` without a pass (exit 2).
+
+The sign-off configuration of release 1.5 (``signoff/cru_1g5_eco.toml``)
+runs the copy's bench (``build/eco/src/design.json``) and its gate bench.
+The faults ``lock_rule_1_4`` and ``id_1_4_bench`` put release 1.4's lock line
+and ID into the copy and fail the bench check, and ``id_1_4_xcheck`` the
+four-state check, which takes the copy's bench.

@@ -112,7 +112,7 @@ release = true
 name = "id_1_4_xcheck"
 build = "make eco-src && sed -i \"s/32'h43525502/32'h43525501/\" build/eco/src/rtl/cru_cfg.v && grep -q \"32'h43525501\" build/eco/src/rtl/cru_cfg.v"
 command = "make -o build/eco/src/applied eco-xcheck"
-says = "SAYS"
+says = "ERROR: build/eco/src/tests/xcheck_tb.sv:202: ID read 43525501"
 
 [[fault]]
 name = "dm_valid_from_sof"
@@ -166,7 +166,7 @@ release = true
 name = "gds_cell_moved"
 build = "python3 tests/faults/gds_cell_moved.py build/eco/layout/cru.gds"
 command = "make compare-gds GDS_BEFORE=build/layout/cru.gds GDS_AFTER=build/eco/layout/cru.gds MASK_REPORT=build/eco/layout_checks/mask_layers.txt"
-says = "SAYS"
+says = "FAIL 17 held layers differ: 1/0, 1/251, 2/0, 3/251, 7/0 (GATE), 10/0, 11/0, 12/0, 13/0, 16/0, 17/0, 18/0 (V0), 19/0 (M1), 19/251 (M1.PIN), 88/0, 98/0, 100/0 (BOUNDARY)"
 needs = ["build/layout/cru.gds", "build/eco/layout/cru.gds"]
 release = true
 
@@ -174,7 +174,7 @@ release = true
 name = "far_result"
 build = "LAYOUT_DIR=build/eco/layout openroad -threads 1 -exit -no_splash tests/faults/far_result.tcl && python3 tests/faults/splice_spef.py build/faults/far_result.spef build/faults/far_result.nets build/eco/handoff_work/cru.spef"
 command = "make stage-fill LAYOUT_DIR=build/eco/layout HANDOFF_WORK=build/eco/handoff_work CHECKS_DIR=build/eco/layout_checks"
-says = "SAYS"
+says = "FAIL 2 stages under 65% or failing setup: rotator 4: VIOLATED, rotator 5: VIOLATED"
 needs = ["build/eco/layout/final.def", "build/eco/handoff_work/cru.spef"]
 release = true
 

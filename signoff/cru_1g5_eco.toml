@@ -182,7 +182,7 @@ release = true
 name = "far_tree_buffers"
 build = "LAYOUT_DIR=build/eco/layout openroad -threads 1 -exit -no_splash tests/faults/far_tree_buffers.tcl && python3 tests/faults/splice_spef.py build/faults/far_tree_buffers.spef build/faults/far_tree_buffers.nets build/eco/handoff_work/cru.spef"
 command = "make check-insertion LAYOUT_DIR=build/eco/layout HANDOFF_WORK=build/eco/handoff_work CHECKS_DIR=build/eco/layout_checks"
-says = "SAYS"
+says = "FAIL 8719 sinks of clk_core over 380 ps in func at the slow corner"
 needs = ["build/eco/layout/final.def", "build/eco/handoff_work/cru.spef"]
 release = true
 
@@ -300,7 +300,7 @@ release = true
 name = "abstract_table_raised"
 build = "tclsh tests/faults/raise_abstract_table.tcl build/eco/handoff/cru_ss.lib"
 command = "make check-abstract LAYOUT_DIR=build/eco/layout HANDOFF_DIR=build/eco/handoff CHECKS_DIR=build/eco/layout_checks"
-says = "SAYS"
+says = "FAIL lib: eq_sof setup to clk_core (data rise) at the second point is -6.4 ps in the model"
 needs = ["build/eco/layout/final.def", "build/eco/handoff/cru.lef", "build/eco/handoff/cru_ss.lib", "build/eco/handoff/cru_ff.lib", "build/eco/handoff/cru_model_ss.sdc", "build/eco/handoff/cru_model_ff.sdc", "build/eco/handoff/cru_ss.spef", "build/eco/handoff/cru_ff.spef"]
 release = true
 

@@ -30,6 +30,7 @@ has them). Sign-off figures are in the run records.
    17   242821d    final           +2.7         0          +8.9        0          0         94936  14190       copies per lane and window
    18   0fd072b    ECO, final      +2.9         0          +8.9        0          0         94936  14192       port buffers on outputs, 1.3
    19   e7874e4    ECO, final      +3.6         0          +5.6        0          0         96997  14462       34 spare-cell clusters, 1.4
+   20   c28147d    metal ECO       +3.6         0          +5.6        0          0         96997  14462       lock rule and ID in metal, 1.5
    ===  =========  ==============  ===========  =========  ==========  =========  ========  =====  ==========  ==================================
 
 Records of the runs that decided something: ``run01_trial.rst``,
@@ -37,12 +38,13 @@ Records of the runs that decided something: ``run01_trial.rst``,
 for release 1.0 ``run06_signoff.rst`` and ``run06_release.rst``, for
 the ECO of release 1.1 ``run07_eco.rst``, for release 1.2
 ``run09_power.rst``, for release 1.3 ``run18_grade.rst``, which covers
-runs 10 to 18, and for release 1.4 ``run19_spares.rst`` with the metal-only
-rehearsal on run 19 in ``rehearsal_14.rst``. A commit with ``+`` is the working tree after it, and 14 ran
+runs 10 to 18, for release 1.4 ``run19_spares.rst`` with the metal-only
+rehearsal on run 19 in ``rehearsal_14.rst``, and for release 1.5's change
+in metal only on run 19 ``run20_eco.rst``. A commit with ``+`` is the working tree after it, and 14 ran
 the first form of a926c45's placement step. Run 6
 rebuilt run 5's layout from a clean clone, and its routed DEF is identical.
 Run 8 rebuilt release 1.0 and the ECO from a clean clone; its
 record is the last section of ``run07_eco.rst``. ``signoff.csv`` holds the
-main figures of run 19's sign-off (``cru_1g5``), of run 9's (``cru``) and of release 1.1's ECO
+main figures of run 20's sign-off (``cru_1g5_eco``), of run 19's (``cru_1g5``), of run 9's (``cru``) and of release 1.1's ECO
 (``cru_eco``, whose configuration is kept at its commit), written by the
 sign-off command's record option.

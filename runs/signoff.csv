@@ -31,6 +31,22 @@ cru_1g5,setup_slack_ns,0.010497
 cru_1g5,synth_cells,84544
 cru_1g5,timed_endpoints,77244
 cru_1g5,wire_length_um,353060
+cru_1g5_eco,bench_latency_cycles,2333
+cru_1g5_eco,bench_symbols_per_cycle,2
+cru_1g5_eco,cell_area_um2,14461.6
+cru_1g5_eco,core_area_um2,31870.7
+cru_1g5_eco,die_area_um2,33463.5
+cru_1g5_eco,excepted_endpoints,1180
+cru_1g5_eco,exceptions,19
+cru_1g5_eco,hold_slack_ns,0.010358
+cru_1g5_eco,latency_spread,0
+cru_1g5_eco,max_delays_ns,0.667
+cru_1g5_eco,period_ns,0.667
+cru_1g5_eco,power_mw,91.2311
+cru_1g5_eco,setup_slack_ns,0.010497
+cru_1g5_eco,synth_cells,85470
+cru_1g5_eco,timed_endpoints,77246
+cru_1g5_eco,wire_length_um,353239
 cru_eco,bench_latency_cycles,2333
 cru_eco,bench_symbols_per_cycle,2
 cru_eco,cell_area_um2,13727.9

@@ -239,11 +239,16 @@ check-flow: $(LAYOUT_DIR)/final.odb
 signoff-early: $(LAYOUT_DIR)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
 
+# the hand-off of the current release, 1.5, and of release 1.4
+handoff: eco-handoff
+
+handoff-1.4: handoff-folder
+
 # release 1.4, the layout that release 1.5 changes in metal only
 signoff-function-1.4: $(GATE_BENCH)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function_1.4
 
-signoff-1.4: synth finish handoff $(GATE_BENCH)
+signoff-1.4: synth finish handoff-1.4 $(GATE_BENCH)
 	$(MAKE) equiv-final check-flow project-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cru
 
@@ -265,6 +270,6 @@ signoff: synth finish eco-synth eco-layout eco-handoff $(ECO_GATE_BENCH)
 FORCE:
 
 .PHONY: all synth equiv equiv-final bench gate-bench gate-checks smoother-margin lint check-flow signoff-early signoff-function ci signoff FORCE \
-    signoff-function-1.4 signoff-1.4 \
+    handoff handoff-1.4 signoff-function-1.4 signoff-1.4 \
     check-slvt check-fanout check-spares layout-script compare-gds stage-fill check-insertion xcheck scan-shift project-checks \
     check-abstract check-abstract-slow check-abstract-fast check-boundary check-boundary-slow check-boundary-fast

@@ -9,17 +9,21 @@ interface manual (doc/interface.rst).
 Hand-off views
 --------------
 
-The current release is 1.4, release 1.3 with 34 clusters of spare cells in
-the layout for metal-only changes (runs/run19_spares.rst). Its function,
-outline, pins and LEF are release 1.3's, the LEF byte for byte, so the top
-level's floorplan and routing stand. Its timing models change with the new
-layout, by the amounts given below (Changes from release 1.3).
+The current release is 1.5, release 1.4's layout with the three-outlier
+lock rule and ID 0x43525502 made in the metal layers alone
+(runs/run20_eco.rst). Its cells, outline, pins and LEF are release 1.4's, the
+LEF byte for byte, and release 1.4's are release 1.3's, so the top level's
+floorplan and routing stand. Its timing models change by the amounts given
+below (Changes from release 1.4).
 
-The top level takes the views from ``build/handoff``. ``make handoff`` builds
-that folder from the sources. It runs synthesis and the layout where they are
-out of date and then writes the views from the routed database, which takes
-about 16 minutes on an up-to-date layout (7 with ``make -j2``). ``make views``
-builds only the abstract and the two timing models.
+The top level takes release 1.5's views from ``build/eco/handoff``. ``make
+handoff`` builds that folder from the sources: it runs synthesis and release
+1.4's layout where they are out of date, applies the metal-only change, and
+writes the views from the changed database, which takes about 16 minutes on
+an up-to-date layout. ``make handoff-1.4`` builds release 1.4's views in
+``build/handoff`` by the same rules. ``make views`` builds only the abstract
+and the two timing models of the layout in ``LAYOUT_DIR``. Both folders hold
+the same files.
 
 .. table:: Files in ``build/handoff``
 
@@ -143,10 +147,10 @@ Committed views
 ``views/`` holds release 1.5's ``cru.lef``, ``cru_ss.lib`` and ``cru_ff.lib``,
 for a top level that starts before the block is built, and
 ``views/release_1.4/`` to ``views/release_1.0/`` hold those of the earlier
-releases. Release 1.5's LEF is release 1.4's, byte for byte. Each file begins with a comment that
-names the make target and the script that wrote it. The files are never
-edited by hand. ``make update-views`` copies the views of ``build/handoff``
-into ``views/``. The sign-off compares the committed copies with a new build,
+releases. Release 1.5's LEF is release 1.4's, byte for byte. Each file
+begins with a comment that names the make target and the script that wrote
+it. The files are never edited by hand. ``make eco-update-views`` copies the
+views of ``build/eco/handoff`` into ``views/``. The sign-off compares the committed copies with a new build,
 and release 1.4's LEF with the new one. Two builds of the same layout give
 identical files.
 

@@ -38,10 +38,14 @@ ECO_PATHS = LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) HANDOFF_WORK=$(E
 # 1.4 is remade into it, and would therefore keep views of an older database.
 $(BUILD)/eco/handoff.done: $(ECO_LAYOUT)/final.odb
 	@rm -rf $(ECO_HANDOFF) $(ECO_HANDOFF_WORK) $@
-	$(MAKE) -o $(ECO_LAYOUT)/final.odb handoff $(ECO_PATHS) HANDOFF_RUN='$(ECO_RUN)'
+	$(MAKE) -o $(ECO_LAYOUT)/final.odb handoff-folder $(ECO_PATHS) HANDOFF_RUN='$(ECO_RUN)'
 	@touch $@
 
 eco-handoff: $(BUILD)/eco/handoff.done
+
+# views/ holds release 1.5's views, views/release_1.4/ those of 1.4
+eco-update-views: eco-handoff
+	cp $(addprefix $(ECO_HANDOFF)/,cru.lef cru_ss.lib cru_ff.lib) views/
 
 # the router's own report on the changed database
 eco-check-flow: $(ECO_LAYOUT)/final.odb
@@ -99,5 +103,5 @@ eco-project-checks: eco-handoff
 eco-signoff-run:
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/cru_eco
 
-.PHONY: base-check eco-layout eco-handoff eco-check-flow eco-check-spares eco-equiv-final eco-layout-checks eco-check-floorplan eco-paths eco-compare-gds eco-project-checks \
+.PHONY: base-check eco-layout eco-handoff eco-update-views eco-check-flow eco-check-spares eco-equiv-final eco-layout-checks eco-check-floorplan eco-paths eco-compare-gds eco-project-checks \
     eco-signoff-run

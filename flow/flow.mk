@@ -193,7 +193,7 @@ $(HANDOFF_DIR)/cru_%.sdc: $(HANDOFF_WORK)/cru_%.sdc $(HANDOFF_WORK)/slacks.txt
 	@mkdir -p $(@D) && cp $< $@
 
 # the manifest is written anew each time, since the commit moves without the files
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/manifest.py
+handoff-folder: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/manifest.py
 	@$(PYTHON_EXE) flow/manifest.py --folder $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' $(HANDOFF_FILES)
 	@echo "handoff: $(HANDOFF_DIR), sign-off run $(HANDOFF_RUN)"
 
@@ -204,5 +204,5 @@ VIEWS_DIR ?= views
 update-views: views
 	cp $(addprefix $(HANDOFF_DIR)/,cru.lef cru_ss.lib cru_ff.lib) $(VIEWS_DIR)/
 
-.PHONY: handoff views update-views
+.PHONY: handoff-folder views update-views
 include flow/metal_eco.mk

@@ -1186,3 +1186,8 @@ runs the copy's bench (``build/eco/src/design.json``) and its gate bench.
 The faults ``lock_rule_1_4`` and ``id_1_4_bench`` put release 1.4's lock line
 and ID into the copy and fail the bench check, and ``id_1_4_xcheck`` the
 four-state check, which takes the copy's bench.
+
+Release 1.5's sign-off ran in clean clones of commit 5824929. ``make
+signoff`` passed with 32 checks, and the release run (``signoff run
+signoff/cru_1g5_eco.toml --release``) passed with 28 of 28 faults planted and
+mutants 28 of 30 and 18 of 20 by the main bench alone (runs/run20_eco.rst).

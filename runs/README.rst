@@ -40,7 +40,8 @@ the ECO of release 1.1 ``run07_eco.rst``, for release 1.2
 ``run09_power.rst``, for release 1.3 ``run18_grade.rst``, which covers
 runs 10 to 18, for release 1.4 ``run19_spares.rst`` with the metal-only
 rehearsal on run 19 in ``rehearsal_14.rst``, and for release 1.5's change
-in metal only on run 19 ``run20_eco.rst``. A commit with ``+`` is the working tree after it, and 14 ran
+in metal only on run 19 ``run20_eco.rst``, whose clean clones at 5824929
+gave run 20's DEF byte for byte. A commit with ``+`` is the working tree after it, and 14 ran
 the first form of a926c45's placement step. Run 6
 rebuilt run 5's layout from a clean clone, and its routed DEF is identical.
 Run 8 rebuilt release 1.0 and the ECO from a clean clone; its

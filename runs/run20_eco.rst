@@ -221,7 +221,20 @@ four-state run on the copy and the mask layers.
    run                                  sources         result
    ===================================  ==============  ===========================================
    ``signoff run --record``             c28147d         SIGNOFF PASS, 31 checks, about 25 minutes
+   ``make signoff``, clean clone,       5824929         SIGNOFF PASS, 32 checks (record matched), 11
+   empty ``build/``                                     faults that need no release, every project
+                                                        check passed, 3,807 s
+   ``signoff run --release``, second    5824929         SIGNOFF PASS, 32 checks, 28 of 28 faults,
+   clean clone, built by make synth,                    mutants 28 of 30 and 18 of 20 by the main
+   finish, eco-synth, eco-layout,                       bench alone, 2,162 s (build 1,212 s)
+   eco-handoff and the gate bench
+   CI (``.ci/run``, empty home), third  5824929         passed, 766 s
+   clean clone
    ===================================  ==============  ===========================================
+
+The three clones' routed DEFs of release 1.4 have the sha256 that ``make
+base-check`` holds, and their routed DEFs of release 1.5 are byte for byte
+run 20's. Commits after 5824929 change only documents and record these runs.
 
 Mutants of release 1.5
 ----------------------

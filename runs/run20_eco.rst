@@ -234,7 +234,9 @@ four-state run on the copy and the mask layers.
 
 The three clones' routed DEFs of release 1.4 have the sha256 that ``make
 base-check`` holds, and their routed DEFs of release 1.5 are byte for byte
-run 20's. Commits after 5824929 change only documents and record these runs.
+run 20's. Commits after 5824929 change only documents, which record these
+runs, and release 1.4's configuration, whose committed views now come from
+``views/release_1.4/``.
 
 Mutants of release 1.5
 ----------------------

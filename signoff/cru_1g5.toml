@@ -264,10 +264,11 @@ max = 91.5
 committed = "views/release_1.3/cru.lef"
 built = "build/handoff/cru.lef"
 
+# views/ holds release 1.5's views; release 1.4's are kept beside them
 [[rebuilt]]
-committed = "views/cru.lef"
+committed = "views/release_1.4/cru.lef"
 built = "build/handoff/cru.lef"
 
 [[rebuilt]]
-committed = "views/cru_*.lib"
+committed = "views/release_1.4/cru_*.lib"
 built = "build/handoff/cru_*.lib"

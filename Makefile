@@ -22,8 +22,6 @@ all: synth
 
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
-include eco/eco_layout.mk
 
 # A stamp holds the sha256 of a stage's inputs and settings. It is rewritten
 # only when that content changes, so make's date check follows content.
@@ -239,37 +237,27 @@ check-flow: $(LAYOUT_DIR)/final.odb
 signoff-early: $(LAYOUT_DIR)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
 
-# the hand-off of the current release, 1.5, and of release 1.4
-handoff: eco-handoff
+handoff: handoff-folder
 
-handoff-1.4: handoff-folder
+# function: lock, design, the testbench, coverage and mutants
+signoff-function: $(GATE_BENCH)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
-# release 1.4, the layout that release 1.5 changes in metal only
-signoff-function-1.4: $(GATE_BENCH)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function_1.4
-
-signoff-1.4: synth finish handoff-1.4 $(GATE_BENCH)
-	$(MAKE) equiv-final check-flow project-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cru
-
-# release 1.5: the patched copy's function, then release 1.4's flow and the metal-only stage
-signoff-function: $(ECO_GATE_BENCH)
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
-
-# every landing: function, the flow through detailed routing and its checks, and the ECO on it
+# every landing: function, the flow through detailed routing and its checks,
+# and the rehearsal of a metal-only change on the routed database
 ci: signoff-function
 	$(MAKE) bench synth finish
 	$(MAKE) signoff-early check-floorplan check-spares check-flow equiv-final
-	$(MAKE) eco-layout eco-check-flow eco-check-spares eco-equiv-final
+	$(MAKE) rehearsal rehearsal-check-flow
 
-# the whole sign-off of release 1.5 from the sources
-signoff: synth finish eco-synth eco-layout eco-handoff $(ECO_GATE_BENCH)
-	$(MAKE) eco-equiv-final eco-check-flow eco-project-checks
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/cru_eco
+# the whole sign-off from the sources
+signoff: synth finish handoff $(GATE_BENCH)
+	$(MAKE) equiv-final check-flow project-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cru
 
 FORCE:
 
 .PHONY: all synth equiv equiv-final bench gate-bench gate-checks smoother-margin lint check-flow signoff-early signoff-function ci signoff FORCE \
-    handoff handoff-1.4 signoff-function-1.4 signoff-1.4 \
+    handoff \
     check-slvt check-fanout check-spares layout-script compare-gds stage-fill check-insertion xcheck scan-shift project-checks \
     check-abstract check-abstract-slow check-abstract-fast check-boundary check-boundary-slow check-boundary-fast

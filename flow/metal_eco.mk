@@ -27,7 +27,21 @@ REHEARSAL_MOVES = eco/rehearsal.moves
 rehearsal-moves:
 	$(PYTHON_EXE) eco/clone_moves.py --netlist $(SYNTH_NETLIST) --def $(LAYOUT_DIR)/final.def --out $(REHEARSAL_MOVES)
 
-rehearsal:
-	$(MAKE) metal-eco METAL_ECO_MOVES=$(REHEARSAL_MOVES) METAL_ECO_DIR=$(BUILD)/rehearsal
+REHEARSAL_DIR = $(BUILD)/rehearsal
 
-.PHONY: metal-eco metal-eco-wiring rehearsal-moves rehearsal
+rehearsal: $(LAYOUT_DIR)/final.odb
+	$(MAKE) metal-eco METAL_ECO_MOVES=$(REHEARSAL_MOVES) METAL_ECO_DIR=$(REHEARSAL_DIR)
+
+# the router's own report on the rehearsal's database
+rehearsal-check-flow:
+	$(PYTHON) scripts/check_flow.py $(REHEARSAL_DIR) signoff/pending metal_eco_drc.rpt metal_eco.txt
+
+# mask layers of the rehearsal against the routed layout
+rehearsal-compare-gds:
+	$(MAKE) compare-gds GDS_BEFORE=$(LAYOUT_DIR)/cru.gds GDS_AFTER=$(REHEARSAL_DIR)/cru.gds \
+	    MASK_REPORT=$(REHEARSAL_DIR)/checks/mask_layers.txt
+
+rehearsal-signoff:
+	$(SIGNOFF) run signoff/cru_1g5_rehearsal.toml --out $(BUILD)/signoff/rehearsal
+
+.PHONY: metal-eco metal-eco-wiring rehearsal-moves rehearsal rehearsal-check-flow rehearsal-compare-gds rehearsal-signoff

@@ -51,7 +51,7 @@ REG_GAIN_BACKWARD = 0x04
 REG_COMMIT = 0x08
 REG_STATUS = 0x10
 
-ID_VALUE = 0x43525501
+ID_VALUE = 0x43525502
 SHADOW_RESET = {
     REG_PILOT_LO: 0x6C93E41B,
     REG_PILOT_HI: 0x2DB471C8,
@@ -280,8 +280,8 @@ def lock_step(state, innovation):
     if abs(innovation) <= LOCK_LIMIT:
         inside = min(inside + 1, 2)
         return int(lock or inside == 2), inside, 0
-    outside = min(outside + 1, 2)
-    return int(lock and outside < 2), 0, outside
+    outside = min(outside + 1, 3)
+    return int(lock and outside < 3), 0, outside
 
 
 def forward_starts(group):

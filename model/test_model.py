@@ -282,6 +282,18 @@ def lock_levels(innovations):
     return levels
 
 
+RTL_LOCK_START = (0, 0, 0)
+
+
+def rtl_lock_step(state, innovation):
+    # lock, streak and streak_before of cru_smoother.v at the end of a forward pass
+    lock, streak, streak_before = state
+    direct = innovation is None
+    in_range = not direct and abs(innovation) <= cru.LOCK_LIMIT
+    lock = not direct and (in_range and (lock or streak) or lock and (streak or streak_before))
+    return int(lock), int(in_range), streak
+
+
 def measured_frames(starts, innovations, epoch=1):
     frames = []
     for n, (start, innovation) in enumerate(zip(starts, innovations)):
@@ -311,23 +323,58 @@ class LockDetector(unittest.TestCase):
         self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE]), [0, 1, 1])
         self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, INSIDE, INSIDE]), [0, 1, 1, 1, 1])
 
-    def test_cleared_by_two_outliers_in_a_row(self):
-        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, OUTSIDE]), [0, 1, 1, 0])
-        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, -OUTSIDE, INSIDE, INSIDE]), [0, 1, 1, 0, 0, 1])
+    # release 1.4 cleared lock at the second outlier: [0, 1, 1, 0] and [0, 1, 1, 0, 0, 1]
+    def test_held_through_two_outliers_in_a_row(self):
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, OUTSIDE]), [0, 1, 1, 1])
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, -OUTSIDE, INSIDE, INSIDE]), [0, 1, 1, 1, 1, 1])
         self.assertEqual(lock_levels([OUTSIDE, OUTSIDE, INSIDE, INSIDE]), [0, 0, 0, 1])
 
-    # release 1.0 cleared lock at each outlier here, [0, 1, 0, 0, 0]
+    # release 1.4 gave [0, 1, 1, 0, 0], [0, 1, 1, 0, 0, 0, 1, 1] and [0, 1, 1, 0, 0, 0]
+    def test_cleared_by_three_outliers_in_a_row(self):
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, OUTSIDE, OUTSIDE]), [0, 1, 1, 1, 0])
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, -OUTSIDE, OUTSIDE, INSIDE, INSIDE, INSIDE]),
+                         [0, 1, 1, 1, 0, 0, 1, 1])
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, OUTSIDE, OUTSIDE, OUTSIDE]), [0, 1, 1, 1, 0, 0])
+        self.assertEqual(lock_levels([OUTSIDE, OUTSIDE, OUTSIDE, INSIDE, INSIDE]), [0, 0, 0, 0, 1])
+
+    # release 1.4 gave [0, 1, 1, 1, 1, 0], [0, 1, 1, 0, 0, 0, 0] and [0, 1, 1, 1, 1, 0, 0]
     def test_in_range_between_outliers_starts_the_count_again(self):
         self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, INSIDE, OUTSIDE]), [0, 1, 1, 1, 1])
-        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, INSIDE, OUTSIDE, OUTSIDE]), [0, 1, 1, 1, 1, 0])
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, INSIDE, OUTSIDE, OUTSIDE]), [0, 1, 1, 1, 1, 1])
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, OUTSIDE, INSIDE, OUTSIDE, OUTSIDE]),
+                         [0, 1, 1, 1, 1, 1, 1])
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, INSIDE, OUTSIDE, OUTSIDE, OUTSIDE]),
+                         [0, 1, 1, 1, 1, 1, 0])
 
-    # the direct load also clears the outlier count; release 1.0 gave [0, 1, 0, 0, 0, 1, 0]
+    # the direct load also clears the outlier count
     def test_cleared_by_a_direct_load(self):
         self.assertEqual(lock_levels([INSIDE, INSIDE, None, INSIDE, INSIDE]), [0, 1, 0, 0, 1])
         self.assertEqual(lock_levels([INSIDE, None, INSIDE]), [0, 0, 0])
         self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, None, INSIDE, INSIDE, OUTSIDE]),
                          [0, 1, 1, 0, 0, 1, 1])
         self.assertEqual(lock_levels([OUTSIDE, None, OUTSIDE]), [0, 0, 0])
+        self.assertEqual(cru.lock_step((1, 0, 2), None), cru.LOCK_START)
+
+    # release 1.4 gave [0, 1, 1, 0, 0, 0] and [0, 1, 1, 0, 0, 0, 1, 1, 0]
+    def test_direct_load_between_outliers(self):
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, OUTSIDE, None, OUTSIDE]), [0, 1, 1, 1, 0, 0])
+        self.assertEqual(lock_levels([INSIDE, INSIDE, OUTSIDE, OUTSIDE, None, INSIDE, INSIDE, OUTSIDE, OUTSIDE]),
+                         [0, 1, 1, 1, 0, 0, 1, 1, 1])
+
+    def test_smoother_registers_give_the_count_rule(self):
+        # every pair of register and count states that innovations and direct loads reach from reset
+        start = (RTL_LOCK_START, cru.LOCK_START)
+        seen = {start}
+        waiting = [start]
+        while waiting:
+            registers, counts = waiting.pop()
+            for innovation in (INSIDE, OUTSIDE, None):
+                pair = (rtl_lock_step(registers, innovation), cru.lock_step(counts, innovation))
+                self.assertEqual(pair[0][0], pair[1][0], (registers, counts, innovation))
+                if pair not in seen:
+                    seen.add(pair)
+                    waiting.append(pair)
+        self.assertEqual(len(seen), 11)
 
     def test_cleared_by_the_core_reset(self):
         model = cru.CruModel()
@@ -338,6 +385,11 @@ class LockDetector(unittest.TestCase):
         # a result that would be seen after the fall is lost
         resets[1] = cru.CoreReset(2410, 2474, 2634, 2474)
         self.assertEqual(model.lock_changes(frames, resets), [(0, 0), (5697, 1)])
+        # two outliers before the reset; release 1.4 gave [(0, 0), (2417, 1), (4465, 0), (7697, 1)]
+        frames = measured_frames([320, 1344, 2368, 3392, 4416], [None, INSIDE, INSIDE, OUTSIDE, OUTSIDE])
+        frames += measured_frames([5600, 6624, 7648, 8672], [None, INSIDE, INSIDE, OUTSIDE], epoch=2)
+        resets[1] = cru.CoreReset(5000, 5064, 5224, 5064)
+        self.assertEqual(model.lock_changes(frames, resets), [(0, 0), (2417, 1), (5000, 0), (7697, 1)])
 
     def test_change_seen_49_cycles_after_eq_sof(self):
         self.assertEqual(cru.LOCK_CYCLES, 49)

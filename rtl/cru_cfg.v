@@ -19,7 +19,7 @@ module cru_cfg (
   input lock
 );
 
-  localparam [31:0] ID_VALUE = 32'h43525501;
+  localparam [31:0] ID_VALUE = 32'h43525502;
   localparam [31:0] PILOT_LO_RESET = 32'h6C93E41B;
   localparam [31:0] PILOT_HI_RESET = 32'h2DB471C8;
   localparam [31:0] GAIN_FORWARD_RESET = 32'h10008000;

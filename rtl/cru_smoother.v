@@ -234,6 +234,7 @@ module cru_smoother (
   reg [31:0] frequency_smoothed_hold;
   reg [3:0] carry_valid;
   reg streak;
+  reg streak_before;
   reg [7:0] used_next;
   reg [3:0] used_far;
   reg [3:0] continuous;
@@ -348,6 +349,7 @@ module cru_smoother (
       frequency_prev <= 32'd0;
       lock <= 1'b0;
       streak <= 1'b0;
+      streak_before <= 1'b0;
       forward_valid <= 1'b0;
     end else begin
       forward_valid <= forward_done;
@@ -378,10 +380,13 @@ module cru_smoother (
         if (~direct[11]) begin
           frequency_prev[31:24] <= frequency_new[31:24];
         end
-        // While locked, streak also marks an in-range previous innovation, so one
-        // outlier keeps the lock and a second in a row clears it.
-        lock <= ~direct[11] & (in_range & (lock | streak) | lock & streak);
+        // A third outlier in a row clears the lock, because holding it needs one of
+        // the two earlier innovations in range. streak_before is not cleared by a
+        // direct load: it is read only while lock is set, which the load clears and
+        // which takes two in-range innovations to set again.
+        lock <= ~direct[11] & (in_range & (lock | streak) | lock & (streak | streak_before));
         streak <= ~direct[11] & in_range;
+        streak_before <= streak;
         forward_interval <= interval;
       end
     end

@@ -146,6 +146,24 @@ fails = "bench"
 release = true
 
 [[fault]]
+name = "lock_rule_1_4"
+patch = "tests/faults/lock_rule_1_4.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "id_1_4_bench"
+patch = "tests/faults/id_1_4.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "id_1_4_xcheck"
+patch = "tests/faults/id_1_4.patch"
+command = "make xcheck"
+says = "ERROR: tests/xcheck_tb.sv:202: ID read 43525501"
+
+[[fault]]
 name = "dm_valid_from_sof"
 patch = "tests/faults/dm_valid_from_sof.patch"
 command = "make xcheck"
@@ -215,6 +233,15 @@ says = "chain  5 clk_core 1168 flops, inverting 0: MISMATCH (clk_core alone, shi
 needs = ["build/layout/final.def", "build/layout/scan_chains.txt"]
 release = true
 
+# the mask layers of the rehearsal against the routed layout's GDS
+[[fault]]
+name = "gds_cell_moved"
+build = "python3 tests/faults/gds_cell_moved.py build/rehearsal/cru.gds"
+command = "make rehearsal-compare-gds"
+says = "FAIL 17 held layers differ"
+needs = ["build/layout/cru.gds", "build/rehearsal/cru.gds"]
+release = true
+
 [[fault]]
 name = "macro_turned"
 build = "openroad -threads 1 -exit -no_splash tests/faults/macro_turned.tcl"
@@ -259,16 +286,7 @@ release = true
 figure = "power_mw"
 max = 91.5
 
-# Release 1.4 is a drop-in for release 1.3: its abstract equals 1.3's.
+# Release 1.6 is a drop-in for release 1.5, whose abstract is release 1.3's and 1.4's.
 [[rebuilt]]
-committed = "views/release_1.3/cru.lef"
+committed = "views/release_1.5/cru.lef"
 built = "build/handoff/cru.lef"
-
-# views/ holds release 1.5's views; release 1.4's are kept beside them
-[[rebuilt]]
-committed = "views/release_1.4/cru.lef"
-built = "build/handoff/cru.lef"
-
-[[rebuilt]]
-committed = "views/release_1.4/cru_*.lib"
-built = "build/handoff/cru_*.lib"

@@ -73,7 +73,7 @@ module cru_tb;
   localparam logic [7:0] REG_COMMIT = 8'h08;
   localparam logic [7:0] REG_STATUS = 8'h10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4352_5501;
+  localparam logic [31:0] ID_VALUE = 32'h4352_5502;
   localparam logic [31:0] STATUS_IN_RESET = 32'h8000_0000;
 
   // a care word that no legal output can match, so a missing or short expect file fails

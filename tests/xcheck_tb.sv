@@ -9,7 +9,7 @@ module xcheck_tb;
   localparam int STIM_DEPTH = 32768;
   localparam int ACK_TIMEOUT = 64;
   localparam int REPORT_LIMIT = 10;
-  localparam logic [31:0] ID_VALUE = 32'h4352_5501;
+  localparam logic [31:0] ID_VALUE = 32'h4352_5502;
 
   // ports; every input starts unknown
   logic        clk_core = 1'b0;

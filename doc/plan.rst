@@ -655,6 +655,54 @@ timing called for (doc/duplication.rst) brought the design to 82,228
 synthesized cells and 84,622 placed cells, and 90,687 after the clock tree,
 hold repair and routing. The counts by run are kept in runs/.
 
+Power budget of release 1.6
+---------------------------
+
+Release 1.6 lays the block out anew with the RTL frozen, and its power on
+the workload run at TT is to come to at most 90.5 mW, spares counted.
+Release 1.5 took 91.23 mW (runs/run20_eco.rst): the ten SRAMs 32.26 mW (of
+which 25.0 mW is the sign-off's own adder for the macros), the flip-flops
+32.52 mW, of which 29.43 mW is internal power at their clock pins, the
+clock tree's 819 buffers 9.49 mW, other logic 11.41 mW, buffers and
+inverters of synthesis 3.70 mW, setup rebuffers 0.81 mW, hold buffers
+0.89 mW and the ports and clock gates 0.10 mW. The 0.73 mW to be found
+comes from these levers, each estimated before the layout on run 20's
+routed DEF, with the sign-off's activity of that run and placement
+parasitics in the layout tool (whose total, 67.57 mW without the macro
+adder, reads 1.34 mW above the sign-off's 66.23 mW):
+
+.. table:: Power levers of release 1.6 and their estimates
+
+   ============================  ======================  =====================================  ===========
+   lever                         component (run 20)      estimate                               budget
+   ============================  ======================  =====================================  ===========
+   flip-flops with setup slack   flip-flops, 32.52 mW    every LVT and SLVT scan flip-flop      -0.80 mW
+   take RVT                                              (14,470) to RVT: -2.25 mW; those with
+                                                         over 30 ps on every pin, guessed at
+                                                         a third of them
+   clock tree of LVT buffers     clock tree, 9.49 mW     every SLVT buffer of the tree's four    -0.45 mW
+   in place of SLVT                                      masters to LVT: -0.61 mW, some of
+                                                         them data buffers
+   power recovery at global      logic and buffers,      setup repair already sizes cells for    -0.10 mW
+   route (sizing down,           15.92 mW                area; a recovery pass after it, on
+   thresholds)                                           paths with over 20 ps
+   hold work                     hold buffers, 0.89 mW   delay cells only for hold repair (run   +0.05 mW
+                                                         20's 691 delay-cell rebuffers become
+                                                         buffers); 7 ps more hold margin at
+                                                         the SRAMs' clock pins (about 40
+                                                         buffers); RVT flip-flops' slower
+                                                         clock to output spares some
+   clock tree clustering and     clock tree, 9.49 mW     not counted: the tree builder's          0
+   buffer count                                          cluster size trades leaf buffers
+                                                         against clock slew at the
+                                                         flip-flops, whose clock-pin power
+                                                         rises with slew
+   ============================  ======================  =====================================  ===========
+
+The budget sums to -1.30 mW against the -0.73 mW needed. Each lever is
+measured in the run record of release 1.6 by the sign-off's power on the
+layouts with and without it.
+
 RTL freeze
 ----------
 

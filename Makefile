@@ -173,6 +173,11 @@ layout-script:
 stage-fill:
 	$(call layout_check,stage_fill,scripts/stage_fill.tcl)
 
+# every delay cell of the routed layout with the stage that made it; only hold repair may
+check-hold-buffers:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/check_hold_buffers.py $(LAYOUT_DIR) --list $(CHECKS_DIR)/hold_buffers.txt
+
 check-insertion:
 	$(call layout_check,insertion_func_slow,scripts/check_insertion.tcl,INSERTION_MODE=func INSERTION_CORNER=slow)
 	$(call layout_check,insertion_func_fast,scripts/check_insertion.tcl,INSERTION_MODE=func INSERTION_CORNER=fast)
@@ -225,7 +230,7 @@ compare-gds:
 	    --signal-layers '$(MASK_SIGNAL_LAYERS)' --threads 4 --report $(MASK_REPORT)
 
 project-checks:
-	$(MAKE) -k check-slvt check-fanout check-spares stage-fill check-insertion xcheck scan-shift check-floorplan check-abstract check-boundary
+	$(MAKE) -k check-slvt check-fanout check-spares check-hold-buffers stage-fill check-insertion xcheck scan-shift check-floorplan check-abstract check-boundary
 
 # sign-off command and its configuration
 SIGNOFF = signoff
@@ -247,7 +252,7 @@ signoff-function: $(GATE_BENCH)
 # and the rehearsal of a metal-only change on the routed database
 ci: signoff-function
 	$(MAKE) bench synth finish
-	$(MAKE) signoff-early check-floorplan check-spares check-flow equiv-final
+	$(MAKE) signoff-early check-floorplan check-spares check-hold-buffers check-flow equiv-final
 	$(MAKE) rehearsal rehearsal-check-flow
 
 # the whole sign-off from the sources
@@ -259,5 +264,5 @@ FORCE:
 
 .PHONY: all synth equiv equiv-final bench gate-bench gate-checks smoother-margin lint check-flow signoff-early signoff-function ci signoff FORCE \
     handoff \
-    check-slvt check-fanout check-spares layout-script compare-gds stage-fill check-insertion xcheck scan-shift project-checks \
+    check-slvt check-fanout check-spares check-hold-buffers layout-script compare-gds stage-fill check-insertion xcheck scan-shift project-checks \
     check-abstract check-abstract-slow check-abstract-fast check-boundary check-boundary-slow check-boundary-fast

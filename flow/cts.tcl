@@ -116,7 +116,7 @@ report_clock_latency -clock clk_core -digits 1
 report_clock_skew -digits 1
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -32,7 +32,7 @@ if {$edits ne ""} {
 } else {
     # only ends that miss: a margin chased on every shift path costs thousands of hold buffers
     if {[worst_slack -max] < 0} { repair_timing -setup -setup_margin $setup_margin }
-    if {[worst_slack -min] < 0} { repair_timing -hold -hold_margin $hold_margin }
+    if {[worst_slack -min] < 0} { repair_hold $hold_margin }
 }
 
 # output ports driven by a buffer of the port size

@@ -10,7 +10,7 @@ estimate_parasitics -global_routing
 report_stage global_route_start
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -37,15 +37,27 @@ proc read_constraints {} {
         set_layer_rc -layer $layer -resistance $resistance
     }
 
-    # delay cells stay free for hold repair
+    # Delay cells are barred like the rest, and freed only while hold repair
+    # runs (repair_hold): run 19's setup repair at placement took an HB1xp67 as
+    # a rebuffer on a bounded macro path, and 691 rebuffers were delay cells.
     set barred {}
     foreach pattern $::dont_use {
-        foreach cell [get_lib_cells -quiet $pattern] {
-            set name [get_name $cell]
-            if {![string match HB* $name]} { lappend barred $name }
-        }
+        foreach cell [get_lib_cells -quiet $pattern] { lappend barred [get_name $cell] }
     }
     set_dont_use [lsort -unique $barred]
+}
+
+# the delay cells that only hold repair may use
+proc hold_cells {} {
+    lsort -unique [lmap cell [get_lib_cells -quiet HB*] {get_name $cell}]
+}
+
+proc repair_hold {margin args} {
+    set cells [hold_cells]
+    unset_dont_use $cells
+    set status [catch {repair_timing -hold -hold_margin $margin {*}$args} result options]
+    set_dont_use $cells
+    return -options $options $result
 }
 
 # from the netlist (floorplan, constraints once the flops are swapped) or from a saved stage

@@ -114,6 +114,16 @@ says = "FAIL eco/rehearsal.moves:6: no instance spare_r0c2_or2_1 in build/layout
 needs = ["build/layout/final.def", "build/layout/final.odb", "build/layout/scan_chains.txt", "build/layout/cru_slow.spef"]
 release = true
 
+# a buffer of the routed DEF made into a delay cell, as a setup rebuffer on a
+# delay-cell master would be
+[[fault]]
+name = "hold_buffer_planted"
+build = "python3 tests/faults/hold_buffer_planted.py build/layout/final.def"
+command = "make check-hold-buffers"
+says = "hold buffers: FAIL 1 delay cells not made by hold repair"
+needs = ["build/layout/place.def", "build/layout/cts.def", "build/layout/global_route.def", "build/layout/route.def", "build/layout/eco.def", "build/layout/final.def"]
+release = true
+
 [[fault]]
 name = "far_result"
 build = "openroad -threads 1 -exit -no_splash tests/faults/far_result.tcl && python3 tests/faults/splice_spef.py build/faults/far_result.spef build/faults/far_result.nets build/handoff_work/cru.spef"

@@ -126,7 +126,9 @@ set macros [get_cells u_delay.bank*.u_sram.bank]
 set_max_delay 577 -from $macros
 set_max_delay 577 -to $macros
 
-# Hold into a macro keeps 11.7 ps at the fast corner in sign-off, where layout
-# had left 9.3 ps beside the write registers. Its repair therefore sees 10 ps
-# more hold uncertainty at the macros' clock pins.
-set_clock_uncertainty -hold 20 [get_pins u_delay.bank*.u_sram.bank/clk]
+# Hold into a macro keeps 16.7 ps at the fast corner in sign-off (release 1.6;
+# 11.7 ps before), where layout had left 9.3 ps beside the write registers
+# with the same uncertainty as elsewhere, and release 1.5 14.6 ps into bank
+# 7's write data with 10 ps more. Its repair therefore sees 17 ps more hold
+# uncertainty at the macros' clock pins.
+set_clock_uncertainty -hold 27 [get_pins u_delay.bank*.u_sram.bank/clk]

@@ -120,15 +120,23 @@ set spare_tie TIELOx1
 set spare_tie_loads 24
 
 # clock tree
-set clock_root_buffer BUFx12f_ASAP7_75t_SL
-set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
-set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+# LVT buffers: release 1.6's trials took the tree from 9.69 to 9.24 mW against
+# SLVT, for 27 ps more insertion delay at SS (limit 380 ps)
+set clock_vt [env_or FLOW_CLOCK_VT L]
+set clock_root_buffer BUFx12f_ASAP7_75t_$clock_vt
+set clock_buffers [lmap cell {BUFx12f BUFx8 BUFx6f BUFx4f} {string cat $cell _ASAP7_75t_ $clock_vt}]
+set macro_clock_buffer BUFx12f_ASAP7_75t_$clock_vt
 set insertion_limit 380
 
 # repair
 set setup_margin 0
 set hold_margin 12
 set hold_buffer BUFx2_ASAP7_75t_R
+# flip-flops with more setup slack than this (ps) on every pin take RVT after
+# the tree, and go back to their old threshold when a pin is left under the
+# second figure (flop_vt_recovery in setup.tcl); 0 turns it off
+set flop_vt_slack [env_or FLOW_FLOP_VT_SLACK 30]
+set flop_vt_keep [env_or FLOW_FLOP_VT_KEEP 8]
 
 # route
 set layer_adjustment 0.25

@@ -116,6 +116,11 @@ report_clock_latency -clock clk_core -digits 1
 report_clock_skew -digits 1
 
 repair_timing -setup -setup_margin $setup_margin
+# no setup repair after it: a second one sized 1,500 flip-flops up to SDFHx2
+# and SDFHx4 in run 21's trials, swap or not
+if {$flop_vt_slack > 0} {
+    flop_vt_recovery $flop_vt_slack $flop_vt_keep
+}
 repair_hold $hold_margin
 detailed_placement
 optimize_mirroring

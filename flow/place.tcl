@@ -4,9 +4,14 @@ source $flow_dir/spares.tcl
 load_design floorplan
 hook place
 
+# Spares first, fixed at their cluster centres, so that the first placement
+# already leaves them room. Inserted after it, as in run 19, they pushed logic
+# aside in the incremental placement, and st_frame_error's output inverter
+# went 65.5 um west of its pin (44.3 ps more clock to output).
+spare_insert
+
 # first placement, then chains by location
 global_placement -timing_driven -routability_driven -density $place_density
-spare_insert
 scan_stitch $layout_dir/scan_chains.txt
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
@@ -20,19 +25,20 @@ foreach blockage [$block getBlockages] {
 # At 667 ps timing-driven placement pulled dm_sof's and dm_valid's registers
 # 60 um toward their data, which moves the block's port timing. The register
 # behind each port, through at most two inverters or buffers and the scan
-# chain aside, is set by its pin before legalization.
-proc port_register {net depth} {
+# chain aside, is set by its pin before legalization, and so are the
+# inverters and buffers between them.
+proc port_register {net depth {between {}}} {
     set found {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] in {SI SE}} continue
         if {[is_register $inst]} {
-            lappend found $inst
+            lappend found [list $inst $between]
         } elseif {$depth > 0 && [llength [signal_inputs $inst]] == 1} {
             foreach other [$inst getITerms] {
                 if {$other eq $iterm || [$other getNet] eq "NULL" || [$other getNet] eq $net} continue
                 if {[$other isInputSignal] || [$other isOutputSignal]} {
-                    lappend found {*}[port_register [$other getNet] [expr {$depth - 1}]]
+                    lappend found {*}[port_register [$other getNet] [expr {$depth - 1}] [concat $between [list $inst]]]
                 }
             }
         }
@@ -42,20 +48,24 @@ proc port_register {net depth} {
 
 set core [$block getCoreArea]
 set moved 0
+set moved_between 0
 foreach bterm [$block getBTerms] {
     if {![regexp {^(eq|dm|st|cfg)_} [$bterm getName]]} continue
     set registers [port_register [$bterm getNet] 2]
-    if {[llength $registers] != 1} continue
-    set inst [lindex $registers 0]
-    lassign [$bterm getFirstPinLocation] found x y
+    if {[llength [lsort -unique [lmap entry $registers {lindex $entry 0}]]] != 1} continue
+    lassign [$bterm getFirstPinLocation] found px py
     if {!$found} continue
-    set master [$inst getMaster]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $inst setLocation $x $y
+    set between [lsort -unique [concat {*}[lmap entry $registers {lindex $entry 1}]]]
+    foreach inst [concat [list [lindex $registers 0 0]] $between] {
+        set master [$inst getMaster]
+        set x [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+    }
     incr moved
+    incr moved_between [llength $between]
 }
-puts "place: $moved port registers set beside their pins"
+puts "place: $moved port registers set beside their pins, with $moved_between inverters and buffers between them"
 
 # ports, drive limits, ties (scan_en gets its buffer tree here)
 estimate_parasitics -placement

@@ -135,3 +135,64 @@ proc report_stage {stage} {
     close $in
     report_design_area
 }
+
+# Flip-flops with setup slack to spare take the regular threshold. A
+# low-threshold scan flip-flop's clock pin costs more at each edge: run 20's
+# power report, with every LVT and SLVT flip-flop swapped to RVT under the
+# same activity, fell by 2.2 mW of 66. A flip-flop is swapped when every one
+# of its pins has more than $threshold ps of setup slack at the slow corner.
+# Its slower clock to output and setup time then count on the paths between
+# two swapped flip-flops, so each one left under $keep ps on any pin takes
+# its old threshold back, rather than setup repair sizing it up (run 21's
+# first trial swapped at 30 ps without this, and repair made 1,800 of them
+# SDFHx2 and SDFHx4, which cost more than the swap saved). Spare flip-flops
+# keep their threshold.
+proc flop_worst_slack {cell} {
+    set worst ""
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] ni {input output} || [get_name $pin] eq "CLK"} continue
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc flop_vt_recovery {threshold keep} {
+    set candidates 0
+    set swapped {}
+    foreach vt {L SL} {
+        foreach cell [get_cells -quiet -filter "ref_name =~ SDFH*_ASAP7_75t_$vt"] {
+            if {[string match spare_* [get_name $cell]]} continue
+            incr candidates
+            set worst [flop_worst_slack $cell]
+            if {$worst eq "" || $worst <= $threshold} continue
+            set master [get_property $cell ref_name]
+            set regular [get_lib_cells -quiet */[regsub "_ASAP7_75t_$vt\$" $master _ASAP7_75t_R]]
+            if {$regular eq ""} continue
+            replace_cell $cell $regular
+            lappend swapped [list $cell $master]
+        }
+    }
+    set count [llength $swapped]
+    set restored 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set kept {}
+        set back 0
+        foreach item $swapped {
+            lassign $item cell master
+            set worst [flop_worst_slack $cell]
+            if {$worst ne "" && $worst < $keep} {
+                replace_cell $cell [get_lib_cells */$master]
+                incr back
+            } else {
+                lappend kept $item
+            }
+        }
+        set swapped $kept
+        incr restored $back
+        if {$back == 0} break
+    }
+    puts [format "flop_vt_recovery: %d of %d LVT and SLVT flip-flops to RVT with over %.1f ps of setup slack, %d of them back under %.1f ps, %d kept" \
+        $count $candidates $threshold $restored $keep [llength $swapped]]
+}

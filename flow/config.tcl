@@ -129,7 +129,9 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_$clock_vt
 set insertion_limit 380
 
 # repair
-set setup_margin 0
+# Setup repair aims 6 ps past the clock: release 1.6 keeps 10 ps at SS in
+# sign-off, and its trial without a margin ended at +7.4 ps there
+set setup_margin [env_or FLOW_SETUP_MARGIN 6]
 set hold_margin 12
 set hold_buffer BUFx2_ASAP7_75t_R
 # flip-flops with more setup slack than this (ps) on every pin take RVT after

@@ -80,6 +80,7 @@ if {[dict size $touched]} {
     detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
         -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
 }
+output_paths_low_vt
 save_stage eco
 
 extracted_timing eco

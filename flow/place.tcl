@@ -67,6 +67,34 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: $moved port registers set beside their pins, with $moved_between inverters and buffers between them"
 
+# A port register by its pin still drives its scan successor, which the chain
+# order may put far away: run 21's first layout had st_frame_error's QN
+# drive 13.9 fF with a slew of 181 ps, 66 ps more clock to output than
+# st_lock's. Every load off the port's own path gets a buffer at the register.
+set isolated 0
+set path_cells [output_path_cells]
+set on_path {}
+foreach inst $path_cells { dict set on_path [$inst getName] 1 }
+foreach inst $path_cells {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        set loads {}
+        foreach iterm [[$out getNet] getITerms] {
+            if {[$iterm isInputSignal] && ![dict exists $on_path [[$iterm getInst] getName]]} {
+                lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        if {![llength $loads] || [llength [[$out getNet] getBTerms]]} continue
+        lassign [$inst getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $port_buffer -load_pins [get_pins $loads] -buffer_name port_isolation \
+            -net_name port_isolation -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr isolated
+    }
+}
+puts "place: $isolated port registers' other loads behind a buffer of their own"
+
 # ports, drive limits, ties (scan_en gets its buffer tree here)
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer

@@ -136,6 +136,52 @@ proc report_stage {stage} {
     report_design_area
 }
 
+# The cells of each dm_* and st_* output path: the port's driver, the
+# inverters and buffers back to the register, and the register itself.
+proc output_path_cells {} {
+    set cells {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(dm|st)_} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            lappend cells $inst
+            if {[string match SDFH* [[$inst getMaster] getName]]} break
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { lappend inputs $iterm }
+            }
+            if {[llength $inputs] != 1} break
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    lsort -unique $cells
+}
+
+# Output path cells that repair left on RVT go back to LVT, the same cell
+# of another threshold, which needs no new wiring. With slack on the port
+# paths, repair gives them RVT for power, and each port's clock to output
+# grows by it (run 21's first layout: 30 to 70 ps over release 1.5 at SS).
+proc output_paths_low_vt {} {
+    set db [ord::get_db]
+    set swapped 0
+    set cells [output_path_cells]
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L low]} continue
+        set faster [$db findMaster $low]
+        if {$faster eq "NULL"} continue
+        $inst swapMaster $faster
+        incr swapped
+    }
+    puts [format "output paths: %d of %d cells of the dm_* and st_* paths from RVT to LVT" $swapped [llength $cells]]
+}
+
 # Flip-flops with setup slack to spare take the regular threshold. A
 # low-threshold scan flip-flop's clock pin costs more at each edge: run 20's
 # power report, with every LVT and SLVT flip-flop swapped to RVT under the
@@ -146,7 +192,7 @@ proc report_stage {stage} {
 # its old threshold back, rather than setup repair sizing it up (run 21's
 # first trial swapped at 30 ps without this, and repair made 1,800 of them
 # SDFHx2 and SDFHx4, which cost more than the swap saved). Spare flip-flops
-# keep their threshold.
+# and the registers of the dm_* and st_* ports keep their threshold.
 proc flop_worst_slack {cell} {
     set worst ""
     foreach pin [get_pins -of_objects $cell] {
@@ -161,9 +207,12 @@ proc flop_worst_slack {cell} {
 proc flop_vt_recovery {threshold keep} {
     set candidates 0
     set swapped {}
+    set ports {}
+    foreach inst [output_path_cells] { dict set ports [string map {\\ ""} [$inst getName]] 1 }
     foreach vt {L SL} {
         foreach cell [get_cells -quiet -filter "ref_name =~ SDFH*_ASAP7_75t_$vt"] {
             if {[string match spare_* [get_name $cell]]} continue
+            if {[dict exists $ports [string map {\\ ""} [get_name $cell]]]} continue
             incr candidates
             set worst [flop_worst_slack $cell]
             if {$worst eq "" || $worst <= $threshold} continue

@@ -173,6 +173,12 @@ layout-script:
 stage-fill:
 	$(call layout_check,stage_fill,scripts/stage_fill.tcl)
 
+# worst clock to output of each dm_* and st_* port group in the timing models of
+# releases 1.3 and 1.5 and of the hand-off, at SS and at FF
+port-arcs:
+	$(PYTHON) scripts/port_arcs.py views/release_1.3/cru_ss.lib views/release_1.5/cru_ss.lib $(HANDOFF_DIR)/cru_ss.lib
+	$(PYTHON) scripts/port_arcs.py views/release_1.3/cru_ff.lib views/release_1.5/cru_ff.lib $(HANDOFF_DIR)/cru_ff.lib
+
 # every delay cell of the routed layout with the stage that made it; only hold repair may
 check-hold-buffers:
 	@mkdir -p $(CHECKS_DIR)
@@ -264,5 +270,5 @@ FORCE:
 
 .PHONY: all synth equiv equiv-final bench gate-bench gate-checks smoother-margin lint check-flow signoff-early signoff-function ci signoff FORCE \
     handoff \
-    check-slvt check-fanout check-spares check-hold-buffers layout-script compare-gds stage-fill check-insertion xcheck scan-shift project-checks \
+    check-slvt check-fanout check-spares check-hold-buffers port-arcs layout-script compare-gds stage-fill check-insertion xcheck scan-shift project-checks \
     check-abstract check-abstract-slow check-abstract-fast check-boundary check-boundary-slow check-boundary-fast

@@ -176,9 +176,12 @@ reading of release 1.4's records added rows H1 to H4.
    U5    a ``nets_rerouted`` bound equal to the       medium    a bound of the 21 touched nets plus 10 for  the frozen check's figures in the release
          touched nets fails on the first neighbour              neighbours; the record lists each extra     1.5 sign-off
          that the router moves                                  net, and insertion delay is checked again
-   H1    repair at placement put a hold buffer        low       open for the next new layout: release 1.5   run 19's record (placement at -52.3 ps,
-         (HB1xp67) on a bounded macro path as a                 changes no cell, so the base layers keep    closed by the tree stage)
-         setup rebuffer                                         it
+   H1    repair at placement put a hold buffer        low       fixed at the cause in release 1.6: the      ``make check-hold-buffers`` (774 delay
+         (HB1xp67) on a bounded macro path as a                 flow bars the delay cells from every        cells not made by hold repair on the old
+         setup rebuffer                                         repair but hold repair (repair_hold frees   cell list, none on release 1.6); fault
+                                                                them only there); the project checks list   ``hold_buffer_planted``
+                                                                every delay cell with the stage that made
+                                                                it
    H2    the stage-fill report, budget classes and    medium    they read the hand-off SPEF, which is the   ``make stage-fill`` and ``make check-
          two faults read the finish stage's own                 sign-off's extraction, and fail without it  insertion``; faults ``far_result`` and
          extraction                                                                                         ``far_tree_buffers``
@@ -188,6 +191,28 @@ reading of release 1.4's records added rows H1 to H4.
    H4    the spare check did not read don't-touch     medium    the check reads the attribute from the      ``make check-spares``; fault
                                                                 layout database and lists the spares that   ``spare_released``
                                                                 the change released
+   V1    the patch rewrote ``design.json`` to the     high      every folded file equals the copy but       CI on the fold commit e63118f (passed, 575
+         copy's paths and ``+cases=`` plusargs, and             ``design.json``, which keeps the root's     s); ``make signoff`` in a clean clone of
+         ``make ci`` and ``make signoff`` went                  paths (the comparison is in the fold        release 1.6
+         through the copy, whose patch fails on                 commit's message); the same commit moves
+         folded files                                           both targets onto ``signoff/cru_1g5.toml``
+                                                                and drops the copy's targets
+   V2    margins written as goals and left pending    high      the margins are targets of the job: each    the release run of release 1.6; goals
+         after three misses make the verdict OPEN,              met one becomes a goal or a floor of the    ``power_mw`` at most 90.5 and
+         which the release run refuses                          project's check; a missed one would stay    ``setup_slack_func_SS_ns`` at least 0.010
+                                                                open in the README and the record with
+                                                                release 1.5's bound and no pending row
+   V3    the sign-off has no SRAM hold figure, and a  medium    +16.7 ps is release 1.6's floor of the      ``make check-boundary``; fault
+         goal on the worst hold at FF would bind                boundary check; its fault message was read  ``sram_read_far``
+         every endpoint                                         again on release 1.6
+   V4    the locked bench holds ID 0x43525502, so     medium    rebuilding releases 1.4 and 1.5 is not      open until then: ``signoff lock`` at
+         ``make signoff`` at 4bf8bf5 and 5824929                part of the job; the bench leaves the lock  5824929 was not run
+         fails the lock check while this job runs               when release 1.6 is accepted
+   V5    90.5 mW had no source: release 1.3's         medium    the plan budgets the levers by component    runs/run22_respin.rst, Power levers:
+         components with the spares give about 90.55            before the layout (Power budget of release  91.597 mW for the first trial, 90.359 mW
+         mW and the RTL is frozen                               1.6), and the record measures each one      for release 1.6
+                                                                with the sign-off's power check on a full
+                                                                layout
    ====  ===========================================  ========  ==========================================  ==========================================
 
 Release 1.2 puts the smoother behind a gate, which R7's fix had left ungated.

@@ -164,9 +164,10 @@ Spare cells
 -----------
 
 From release 1.4 the layout holds 34 clusters of spare cells, so that a later
-change of function can be made in the metal layers alone. The clusters are
-placed after the first global placement, before the scan chains are
-stitched, and are fixed from then on (``flow/spares.tcl``, settings in
+change of function can be made in the metal layers alone. From release 1.6
+the clusters are placed before the first global placement, so that the
+placer leaves them room and moves no logic aside for them (release 1.4 and
+1.5 placed them after it), and are fixed from then on (``flow/spares.tcl``, settings in
 ``flow/config.tcl``). A cluster centre must lie within 20 um, in a straight
 line, of every standard-cell site, the band above the SRAM row, the core's
 edges and the strip east of the row included. No cluster sits on a macro, a

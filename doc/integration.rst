@@ -9,21 +9,17 @@ interface manual (doc/interface.rst).
 Hand-off views
 --------------
 
-The current release is 1.5, release 1.4's layout with the three-outlier
-lock rule and ID 0x43525502 made in the metal layers alone
-(runs/run20_eco.rst). Its cells, outline, pins and LEF are release 1.4's, the
-LEF byte for byte, and release 1.4's are release 1.3's, so the top level's
-floorplan and routing stand. Its timing models change by the amounts given
-below (Changes from release 1.4).
+The current release is 1.6, a new layout of release 1.5's function: the
+three-outlier lock rule and ID 0x43525502 (runs/run22_respin.rst). Its
+outline, pins and LEF are release 1.5's, the LEF byte for byte, and release
+1.5's are release 1.3's, so the top level's floorplan and routing stand. Its
+timing models are new (Changes from release 1.5).
 
-The top level takes release 1.5's views from ``build/eco/handoff``. ``make
-handoff`` builds that folder from the sources: it runs synthesis and release
-1.4's layout where they are out of date, applies the metal-only change, and
-writes the views from the changed database, which takes about 16 minutes on
-an up-to-date layout. ``make handoff-1.4`` builds release 1.4's views in
-``build/handoff`` by the same rules. ``make views`` builds only the abstract
-and the two timing models of the layout in ``LAYOUT_DIR``. Both folders hold
-the same files.
+The top level takes the views from ``build/handoff``. ``make handoff`` builds
+that folder from the sources: it runs synthesis and the layout where they
+are out of date and writes the views from the routed database, which takes
+about 14 minutes on an up-to-date layout. ``make views`` builds only the
+abstract and the two timing models of the layout in ``LAYOUT_DIR``.
 
 .. table:: Files in ``build/handoff``
 
@@ -144,15 +140,15 @@ holds the 254 signal pins and the VDD and VSS straps on M8 and M9.
 Committed views
 ~~~~~~~~~~~~~~~
 
-``views/`` holds release 1.5's ``cru.lef``, ``cru_ss.lib`` and ``cru_ff.lib``,
+``views/`` holds release 1.6's ``cru.lef``, ``cru_ss.lib`` and ``cru_ff.lib``,
 for a top level that starts before the block is built, and
-``views/release_1.4/`` to ``views/release_1.0/`` hold those of the earlier
-releases. Release 1.5's LEF is release 1.4's, byte for byte. Each file
-begins with a comment that names the make target and the script that wrote
-it. The files are never edited by hand. ``make eco-update-views`` copies the
-views of ``build/eco/handoff`` into ``views/``. The sign-off compares the committed copies with a new build,
-and release 1.4's LEF with the new one. Two builds of the same layout give
-identical files.
+``views/release_1.5/`` to ``views/release_1.0/`` hold those of the earlier
+releases. Release 1.6's LEF is release 1.5's, byte for byte, and so release
+1.4's and 1.3's. Each file begins with a comment that names the make target
+and the script that wrote it. The files are never edited by hand; they are
+copies of ``build/handoff``. The sign-off compares the committed models with
+a new build, and the new LEF with release 1.5's. Two builds of the same
+layout give identical files.
 
 Clocks and budgets
 ------------------
@@ -355,6 +351,39 @@ model's load points of 2.88 and 11.52 fF bracket the 4 fF of the check. The
 ECO stage now drives every output port with the port buffer (``BUFx2``).
 Release 1.2's models, whose ports had the same hold cells, were 4.5 ps early
 on ``dm_data[13]``.
+
+Changes from release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 has release 1.5's function, ports, registers and ID
+(0x43525502) in a new layout on the same outline and pins: its LEF is
+release 1.5's byte for byte, so it drops into the same place. Its timing
+models are new, and a top level must take them. ``scripts/compare_models.py``
+on release 1.5's and 1.6's models (ps, at the least slew and load):
+
+.. table:: Port arcs of release 1.6 against release 1.5
+
+   ===============================  ======================  ======================
+   arc                              SS: 1.5 to 1.6          FF: 1.5 to 1.6
+   ===============================  ======================  ======================
+   ``clk_core`` insertion, latest   182.1 to 216.9          124.8 to 138.5
+   ``clk_core`` insertion,          152.7 to 181.5          96.9 to 105.8
+   earliest
+   clock to output, worst change    281.1 to 366.9          166.1 to 202.4
+                                    (``scan_out[0]``)       (``scan_out[0]``)
+   ``cfg_clk`` minimum period       1,095.0 to 1,092.8      545.8 to 541.9
+   ===============================  ======================  ======================
+
+The clock tree is built of LVT buffers in place of SLVT ones, for power, and
+its insertion delay grew by about 35 ps at SS; a top level that balances its
+own tree against the block's must take the new figures. The ``dm_*`` and
+``st_*`` groups' worst clock to output is in the run record of release 1.6
+(runs/run22_respin.rst, Ports' clock to output). The scan outputs and
+``cfg_rdata`` moved most, since their paths are not kept fast and had slack
+to give for power; they are timed against 5 ns and the shift budget.
+
+The 34 spare clusters are whole again (850 cells, none in use), each where
+release 1.4 placed it.
 
 Changes from release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -688,7 +717,8 @@ Spare cells
 
 The layout holds 34 clusters of spare cells for metal-only changes, 850
 cells in all (68 flip-flops, 714 gates and 68 tie cells, 96.67 um2). They
-are placed after the first global placement and fixed. Thirty-two clusters
+are placed before the first global placement (release 1.6; after it in
+releases 1.4 and 1.5) and fixed. Thirty-two clusters
 form a grid of 8 columns and 4 rows over the logic, and two stand in the
 strip east of the SRAM row. No cell site of the core is more than 20 um from
 a cluster centre. The farthest point is on the top edge of the core at

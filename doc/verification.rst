@@ -1191,3 +1191,17 @@ Release 1.5's sign-off ran in clean clones of commit 5824929. ``make
 signoff`` passed with 32 checks, and the release run (``signoff run
 signoff/cru_1g5_eco.toml --release``) passed with 28 of 28 faults planted and
 mutants 28 of 30 and 18 of 20 by the main bench alone (runs/run20_eco.rst).
+
+Release 1.6
+-----------
+
+Release 1.6 folds release 1.5's patch into the sources: the RTL, model,
+testbench, four-state bench and case files equal the patched copy of
+5824929 file for file, and the generator rewrites every case file byte for
+byte. The twelve bench runs, the five gate-bench runs, lint, the four-state
+run and the model's 33 unit tests pass on the folded tree. The faults now
+patch the root: ``lock_rule_1_4`` (release 1.4's lock line) and
+``id_1_4_bench`` (ID 0x43525501) fail the bench check, ``id_1_4_xcheck`` the
+four-state check (``ERROR: tests/xcheck_tb.sv:202: ID read 43525501``), and
+``lock_rule_1_0``'s patch was made again for the new lock line. The mutant
+draws equal release 1.5's (runs/run22_respin.rst, Mutants).

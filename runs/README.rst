@@ -31,6 +31,8 @@ has them). Sign-off figures are in the run records.
    18   0fd072b    ECO, final      +2.9         0          +8.9        0          0         94936  14192       port buffers on outputs, 1.3
    19   e7874e4    ECO, final      +3.6         0          +5.6        0          0         96997  14462       34 spare-cell clusters, 1.4
    20   c28147d    metal ECO       +3.6         0          +5.6        0          0         96997  14462       lock rule and ID in metal, 1.5
+   21   ec24282    ECO, final      +10.9        0          +11.0       1 track    0         94039  14363       folded 1.5, levers of 1.6, trial
+   22   a92af9c    ECO, final      +7.1         0          +10.6       1 track    0         96218  14475       port paths fast, setup margin, 1.6
    ===  =========  ==============  ===========  =========  ==========  =========  ========  =====  ==========  ==================================
 
 Records of the runs that decided something: ``run01_trial.rst``,
@@ -41,11 +43,13 @@ the ECO of release 1.1 ``run07_eco.rst``, for release 1.2
 runs 10 to 18, for release 1.4 ``run19_spares.rst`` with the metal-only
 rehearsal on run 19 in ``rehearsal_14.rst``, and for release 1.5's change
 in metal only on run 19 ``run20_eco.rst``, whose clean clones at 5824929
-gave run 20's DEF byte for byte. A commit with ``+`` is the working tree after it, and 14 ran
+gave run 20's DEF byte for byte, and for release 1.6 ``run22_respin.rst``,
+which covers run 21 and the power trials between them. A commit with ``+`` is the working tree after it, and 14 ran
 the first form of a926c45's placement step. Run 6
 rebuilt run 5's layout from a clean clone, and its routed DEF is identical.
 Run 8 rebuilt release 1.0 and the ECO from a clean clone; its
 record is the last section of ``run07_eco.rst``. ``signoff.csv`` holds the
-main figures of run 20's sign-off (``cru_1g5_eco``), of run 19's (``cru_1g5``), of run 9's (``cru``) and of release 1.1's ECO
-(``cru_eco``, whose configuration is kept at its commit), written by the
-sign-off command's record option.
+main figures of run 22's sign-off (``cru_1g5``), of run 20's
+(``cru_1g5_eco``), of run 9's (``cru``) and of release 1.1's ECO
+(``cru_eco``), written by the sign-off command's record option; the
+configurations of the last three are kept at their commits.

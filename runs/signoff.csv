@@ -17,20 +17,20 @@ cru,timed_endpoints,74940
 cru,wire_length_um,347016
 cru_1g5,bench_latency_cycles,2333
 cru_1g5,bench_symbols_per_cycle,2
-cru_1g5,cell_area_um2,14461.6
+cru_1g5,cell_area_um2,14474.9
 cru_1g5,core_area_um2,31870.7
 cru_1g5,die_area_um2,33463.5
 cru_1g5,excepted_endpoints,1180
 cru_1g5,exceptions,19
-cru_1g5,hold_slack_ns,0.010358
+cru_1g5,hold_slack_ns,0.010393
 cru_1g5,latency_spread,0
 cru_1g5,max_delays_ns,0.667
 cru_1g5,period_ns,0.667
-cru_1g5,power_mw,91.231
-cru_1g5,setup_slack_ns,0.010497
-cru_1g5,synth_cells,84544
-cru_1g5,timed_endpoints,77244
-cru_1g5,wire_length_um,353060
+cru_1g5,power_mw,90.3591
+cru_1g5,setup_slack_ns,0.012532
+cru_1g5,synth_cells,85470
+cru_1g5,timed_endpoints,77248
+cru_1g5,wire_length_um,358041
 cru_1g5_eco,bench_latency_cycles,2333
 cru_1g5_eco,bench_symbols_per_cycle,2
 cru_1g5_eco,cell_area_um2,14461.6

@@ -58,12 +58,13 @@ puts [format "%d SRAMs, clock pins reached at %.1f to %.1f ps" [llength $macros]
 # kind, path search, floor by corner
 set kinds [list \
     "into SRAM, setup"   [list -path_delay max -to $inputs]       {slow 80.0} \
-    "into SRAM, hold"    [list -path_delay min -to $inputs]       {fast 11.7} \
+    "into SRAM, hold"    [list -path_delay min -to $inputs]       {fast 16.7} \
     "out of SRAM, setup" [list -path_delay max -through $outputs] {slow 80.0} \
     "out of SRAM, hold"  [list -path_delay min -through $outputs] {}]
 
 # The floors are given to 0.1 ps, so a slack is judged as it is printed:
-# run 9's hold into wd_in at the fast corner is 11.696 ps, the floor itself.
+# run 9's hold into wd_in at the fast corner is 11.696 ps, the floor of
+# releases 1.2 to 1.5. Release 1.6 holds 5 ps more, 16.7 ps.
 set misses {}
 foreach {kind search floors} $kinds {
     set paths [find_timing_paths {*}$search -group_path_count 1 -sort_by_slack]

@@ -86,7 +86,7 @@ release = true
 name = "copies_merged"
 build = "openroad -threads 1 -exit -no_splash tests/faults/merge_copies.tcl"
 command = "make check-fanout"
-says = "FAIL 112 registers drive more than 32 sinks"
+says = "FAIL 113 registers drive more than 32 sinks"
 needs = ["build/layout/final.def"]
 release = true
 
@@ -110,7 +110,7 @@ release = true
 name = "spare_moves_unknown"
 patch = "tests/faults/spare_moves_unknown.patch"
 command = "make check-spares SPARE_MOVES=eco/rehearsal.moves"
-says = "FAIL eco/rehearsal.moves:6: no instance spare_r0c2_or2_1 in build/layout/final.def"
+says = "FAIL eco/rehearsal.moves:8: no instance spare_r0c4_or2_1 in build/layout/final.def"
 needs = ["build/layout/final.def", "build/layout/final.odb", "build/layout/scan_chains.txt", "build/layout/cru_slow.spef"]
 release = true
 
@@ -128,7 +128,7 @@ release = true
 name = "far_result"
 build = "openroad -threads 1 -exit -no_splash tests/faults/far_result.tcl && python3 tests/faults/splice_spef.py build/faults/far_result.spef build/faults/far_result.nets build/handoff_work/cru.spef"
 command = "make stage-fill"
-says = "FAIL 2 stages under 65% or failing setup: rotator 4: VIOLATED, rotator 5: VIOLATED"
+says = "FAIL 4 stages under 65% or failing setup: rotator 2: VIOLATED, rotator 3: VIOLATED, rotator 4: VIOLATED, rotator 5: VIOLATED"
 needs = ["build/layout/final.def", "build/handoff_work/cru.spef"]
 release = true
 
@@ -136,7 +136,7 @@ release = true
 name = "far_tree_buffers"
 build = "openroad -threads 1 -exit -no_splash tests/faults/far_tree_buffers.tcl && python3 tests/faults/splice_spef.py build/faults/far_tree_buffers.spef build/faults/far_tree_buffers.nets build/handoff_work/cru.spef"
 command = "make check-insertion"
-says = "FAIL 8719 sinks of clk_core over 380 ps in func at the slow corner"
+says = "FAIL 11355 sinks of clk_core over 380 ps in func at the slow corner"
 needs = ["build/layout/final.def", "build/handoff_work/cru.spef"]
 release = true
 
@@ -145,7 +145,7 @@ release = true
 name = "sram_read_far"
 build = "openroad -threads 1 -exit -no_splash tests/faults/sram_read_far.tcl && python3 tests/faults/splice_spef.py build/faults/sram_read_far.spef build/faults/sram_read_far.nets build/handoff_work/cru.spef"
 command = "make check-boundary"
-says = "FAIL out of SRAM, setup, slow: u_delay.bank[5].u_sram.bank/rd_out[40] -> u_delay.read_east[40]$_DFF_P_/D at -183.7 ps, under the 80.0 ps floor"
+says = "FAIL out of SRAM, setup, slow: u_delay.bank[5].u_sram.bank/rd_out[40] -> u_delay.read_east[40]$_DFF_P_/D at -175.2 ps, under the 80.0 ps floor"
 needs = ["build/layout/final.def", "build/handoff_work/cru.spef"]
 release = true
 
@@ -248,7 +248,7 @@ release = true
 name = "gds_cell_moved"
 build = "python3 tests/faults/gds_cell_moved.py build/rehearsal/cru.gds"
 command = "make rehearsal-compare-gds"
-says = "FAIL 17 held layers differ"
+says = "FAIL 16 held layers differ: 1/0, 1/251, 2/0, 3/251, 7/0 (GATE), 10/0, 11/0, 12/0, 13/0, 16/0, 17/0, 18/0 (V0), 19/0 (M1), 19/251 (M1.PIN), 88/0, 100/0 (BOUNDARY)"
 needs = ["build/layout/cru.gds", "build/rehearsal/cru.gds"]
 release = true
 
@@ -289,14 +289,25 @@ says = "FAIL lib: eq_sof setup to clk_core (data rise) at the second point is -6
 needs = ["build/layout/final.def", "build/handoff/cru.lef", "build/handoff/cru_ss.lib", "build/handoff/cru_ff.lib", "build/handoff/cru_model_ss.sdc", "build/handoff/cru_model_ff.sdc", "build/handoff/cru_ss.spef", "build/handoff/cru_ff.spef"]
 release = true
 
-# Power on the unchanged workload run at TT. Release 1.2's goal of 85 mW with
-# its clocked part scaled to 667 ps: the 25.0 mW of the ten macros and the
-# 1.48 mW of leakage stay, and the rest grows by 741 / 667.
+# Power on the unchanged workload run at TT. The grade's goal is release 1.2's
+# 85 mW with its clocked part scaled to 667 ps (the 25.0 mW of the ten macros
+# and the 1.48 mW of leakage stay, and the rest grows by 741 / 667): 91.5 mW.
+# Release 1.6 met 1.0 mW under it, and later work keeps that.
 [[goal]]
 figure = "power_mw"
-max = 91.5
+max = 90.5
+
+# Setup in func at SS keeps release 1.6's margin of 10 ps.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.010
 
 # Release 1.6 is a drop-in for release 1.5, whose abstract is release 1.3's and 1.4's.
 [[rebuilt]]
 committed = "views/release_1.5/cru.lef"
 built = "build/handoff/cru.lef"
+
+# views/ holds release 1.6's models, which a new build must give again
+[[rebuilt]]
+committed = "views/cru_*.lib"
+built = "build/handoff/cru_*.lib"

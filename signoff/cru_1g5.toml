@@ -285,7 +285,7 @@ release = true
 name = "abstract_table_raised"
 build = "tclsh tests/faults/raise_abstract_table.tcl build/handoff/cru_ss.lib"
 command = "make check-abstract"
-says = "FAIL lib: eq_sof setup to clk_core (data rise) at the second point is -6.3 ps in the model"
+says = "FAIL lib: eq_sof setup to clk_core (data rise) at the second point is -38.2 ps in the model"
 needs = ["build/layout/final.def", "build/handoff/cru.lef", "build/handoff/cru_ss.lib", "build/handoff/cru_ff.lib", "build/handoff/cru_model_ss.sdc", "build/handoff/cru_model_ff.sdc", "build/handoff/cru_ss.spef", "build/handoff/cru_ff.spef"]
 release = true
 

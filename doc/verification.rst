@@ -1129,6 +1129,9 @@ alone, and there they stay uncaught. Each was caught by the gate bench.
 Release 1.5's change
 ~~~~~~~~~~~~~~~~~~~~
 
+The patch and the ``eco-*`` targets below are kept at 5824929; main holds
+the patch folded into the sources from release 1.6 on (Release 1.6).
+
 Release 1.5 changes the lock rule and the ID (interface manual, Symbol stream
 and Register port) in the metal layers of release 1.4's layout. Release
 1.4's sources stay as they are, so the root testbench, model and cases check

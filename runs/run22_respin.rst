@@ -290,6 +290,45 @@ changed with the layout: ``copies_merged`` (113 registers),
 the rehearsal against run 22); the new fault ``hold_buffer_planted`` fails
 the hold-buffer check.
 
+Sign-off runs
+-------------
+
+The release commit is 4cb4dd6. It differs from 23c98f2, which holds run
+22's sources, views, the renewed ``runs/signoff.csv`` and the faults'
+messages, only in the expected message of one release fault
+(``abstract_table_raised``), which ``make signoff`` does not plant.
+
+.. table:: Sign-off runs of release 1.6
+
+   ===================================  ==============  ===========================================
+   run                                  sources         result
+   ===================================  ==============  ===========================================
+   ``signoff run --record``             working tree    SIGNOFF PASS, 30 checks, 18 minutes
+                                        of a92af9c
+   ``make signoff``, clean clone,       23c98f2         SIGNOFF PASS, 31 checks (record matched),
+   empty ``build/``                                     11 faults that need no release, every
+                                                        project check passed, 3,417 s
+   ``signoff run --release``, second    23c98f2         not judged: the disk filled while the
+   clean clone, built by make synth,                    faults' copies were made (8 of 29 faults
+   finish, handoff, gate-bench and                      ran); the clone's build was kept and
+   rehearsal (1,249 s)                                  scratch folders of the trials were removed
+   the same, again                      23c98f2         SIGNOFF FAIL, 30 checks passed, 28 of 29
+                                                        faults: ``abstract_table_raised``'s
+                                                        message was release 1.4's (-6.3 ps for
+                                                        -38.2 ps)
+   the same clone brought to 4cb4dd6    4cb4dd6         SIGNOFF PASS, 31 checks, 29 of 29 faults,
+   with its build kept                                  mutants 28 of 30 and 18 of 20 by the main
+                                                        bench alone, 1,896 s
+   CI (``.ci/run``, empty home), third  23c98f2         passed, 715 s
+   clean clone
+   ===================================  ==============  ===========================================
+
+No clean clone ran the release run at 4cb4dd6 from an empty ``build/``: the
+second clone's build was made at 23c98f2, whose sources and layout inputs
+are 4cb4dd6's. ``make signoff`` was not run again at 4cb4dd6.
+
+The three clones' routed DEFs are byte for byte run 22's.
+
 Mutants
 -------
 

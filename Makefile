@@ -1,14 +1,22 @@
-BUILD = build
 TOP = cru
 TEST_PHASES = 20
 PYTHON = python3
 
-design = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); v = $(1); print(*(v if isinstance(v, list) else [v]))')
+# The product is design.json and builds in build/. A derivative has its own
+# design file under designs/, builds in build/NAME and may set its own
+# settings in a make include beside the design file (designs/NAME.mk).
+DESIGN = design.json
+DESIGN_NAME = $(basename $(notdir $(DESIGN)))
+BUILD = $(if $(filter design.json,$(DESIGN)),build,build/$(DESIGN_NAME))
+-include $(DESIGN:.json=.mk)
+
+design = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); v = $(1); print(*(v if isinstance(v, list) else [v]))')
 RTL_FILES := $(call design,d["files"])
 BENCH_TOP := $(call design,d["bench"]["top"])
 BENCH_FILES := $(call design,d["bench"]["files"])
 BENCH_DATA := $(call design,d["bench"]["data"])
 PERIOD_NS := $(call design,d["clocks"][0]["period_ns"])
+MACRO := $(call design,d["macros"][0])
 SIM_MODELS = $(sort $(wildcard sim/*.v))
 BENCH_SOURCES = $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES)
 
@@ -67,7 +75,7 @@ equiv: $(BUILD)/equiv/pass
 
 # testbench, every run of design.json
 $(STAMPS)/bench.sha: FORCE
-	$(call content_stamp,design.json $(BENCH_SOURCES) $(shell find $(BENCH_DATA) -type f | sort),$(SIM_VERSION) $(SIM))
+	$(call content_stamp,$(DESIGN) $(BENCH_SOURCES) $(shell find $(BENCH_DATA) -type f | sort),$(SIM_VERSION) $(SIM))
 
 $(BUILD)/bench/pass: $(STAMPS)/bench.sha
 	@rm -f $@
@@ -78,7 +86,8 @@ bench: $(BUILD)/bench/pass
 
 # gate bench: a copy of the locked testbench whose gate table knows every clock gate
 GATE_BENCH = $(BUILD)/gate_bench/cru_tb.sv
-GATE_TABLE = tb/gate_table.patch
+GATE_TABLE ?= tb/gate_table.patch
+GATE_PROBES ?= tb/cru_gate_probes.sv
 GATE_PATCH = patch -s -F 0 -p1 -r -
 
 $(STAMPS)/gate_bench.sha: FORCE
@@ -96,7 +105,7 @@ $(GATE_BENCH): $(STAMPS)/gate_bench.sha
 gate-bench: $(GATE_BENCH)
 
 # gate bench, every run of the sign-off configuration's extra bench
-GATE_BENCH_SOURCES = $(SIM_MODELS) $(RTL_FILES) $(GATE_BENCH) tb/cru_gate_probes.sv
+GATE_BENCH_SOURCES = $(SIM_MODELS) $(RTL_FILES) $(GATE_BENCH) $(GATE_PROBES)
 GATE_RUNS = $(PYTHON) -c 'import tomllib; print(*tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["extra_bench"][0]["plusargs"], sep="\n")'
 
 $(STAMPS)/gate_checks.sha: FORCE $(GATE_BENCH)
@@ -111,7 +120,7 @@ gate-checks: $(BUILD)/gate_bench/pass
 
 # smoother margin to the deadline, every bench run with a probe on the frame records
 smoother-margin:
-	SIM='$(SIM)' MARGIN_DIR='$(BUILD)/smoother_margin' MARGIN_TIMEOUT_S='$(SIM_TIMEOUT_S)' scripts/smoother_margin
+	SIM='$(SIM)' MARGIN_DESIGN='$(DESIGN)' MARGIN_DIR='$(BUILD)/smoother_margin' MARGIN_TIMEOUT_S='$(SIM_TIMEOUT_S)' scripts/smoother_margin
 
 # lint
 $(STAMPS)/lint.sha: FORCE
@@ -191,10 +200,10 @@ check-insertion:
 	$(call layout_check,insertion_shift_fast,scripts/check_insertion.tcl,INSERTION_MODE=shift INSERTION_CORNER=fast)
 
 xcheck:
-	SIM='$(SIM)' scripts/xcheck
+	SIM='$(SIM)' XCHECK_DESIGN='$(DESIGN)' XCHECK_DIR='$(CHECKS_DIR)/xcheck' scripts/xcheck
 
 scan-shift:
-	SIM='$(SIM)' OPENROAD='$(OPENROAD)' scripts/scan_shift
+	SIM='$(SIM)' OPENROAD='$(OPENROAD)' SCAN_DIR='$(CHECKS_DIR)/scan_shift' scripts/scan_shift
 
 # abstract views against the routed block, one timing session a corner, the LEF with the slow one
 ABSTRACT_LEF = $(HANDOFF_DIR)/cru.lef
@@ -240,7 +249,7 @@ project-checks:
 
 # sign-off command and its configuration
 SIGNOFF = signoff
-SIGNOFF_CONFIG = signoff/cru_1g5.toml
+SIGNOFF_CONFIG ?= signoff/cru_1g5.toml
 
 check-flow: $(LAYOUT_DIR)/final.odb
 	$(PYTHON) scripts/check_flow.py $(LAYOUT_DIR) signoff/pending

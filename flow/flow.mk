@@ -1,15 +1,17 @@
-SYNTH_NETLIST ?= build/synth/cru.v
+SYNTH_NETLIST ?= $(BUILD)/synth/cru.v
 FLOW_SDC ?= constraints/cru_flow.sdc
-LAYOUT_DIR ?= build/layout
+LAYOUT_DIR ?= $(BUILD)/layout
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 ECO_EDITS ?=
 PIN_ABSTRACT ?= views/release_1.3/cru.lef
-export SYNTH_NETLIST FLOW_SDC LAYOUT_DIR OPENROAD PYTHON_EXE ECO_EDITS PNR_HOOKS PIN_ABSTRACT
+# a derivative's settings over flow/config.tcl, none for the product
+FLOW_SETTINGS ?=
+export SYNTH_NETLIST FLOW_SDC LAYOUT_DIR OPENROAD PYTHON_EXE ECO_EDITS PNR_HOOKS PIN_ABSTRACT FLOW_SETTINGS
 
 LAYOUT_STAGES = floorplan place cts route eco finish
 LAYOUT_LOGS = $(LAYOUT_DIR)/logs
-LAYOUT_COMMON = flow/config.tcl flow/setup.tcl
+LAYOUT_COMMON = flow/config.tcl flow/setup.tcl $(FLOW_SETTINGS)
 
 # one stage: its script, its log, and the tail of the log on failure
 define layout_stage
@@ -67,7 +69,7 @@ congestion-picture: flow/congestion.tcl
 	@echo "congestion: $(LAYOUT_DIR)/congestion.png (log in $(LAYOUT_LOGS)/congestion.log)"
 
 # spare-cell clusters of the routed layout with their reach, as a picture
-SPARE_MAP_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SPARE_MAP_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/$(MACRO).lef
 # moves of the metal-only change that made the layout, none for release 1.4
 SPARE_MOVES ?=
 
@@ -81,11 +83,12 @@ check-floorplan: $(LAYOUT_DIR)/place.def
 .PHONY: $(LAYOUT_STAGES) picture congestion-picture spare-map check-floorplan $(addprefix redo-,$(LAYOUT_STAGES))
 
 # hand-off views, from the routed database
-HANDOFF_DIR ?= build/handoff
-HANDOFF_WORK ?= build/handoff_work
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_LOGS = $(HANDOFF_WORK)/logs
 HANDOFF_THREADS = 4
-HANDOFF_RUN ?= $(lastword $(filter-out %eco,$(basename $(notdir $(sort $(wildcard runs/run[0-9]*.rst))))))
+# the run record of the sign-off that the hand-off belongs to, set for each design
+HANDOFF_RUN ?= run22_respin
 HANDOFF_SPEF = $(HANDOFF_WORK)/cru.spef
 HANDOFF_COMMON = flow/routed_setup.tcl $(LAYOUT_COMMON)
 HANDOFF_TIMER = $(OPENROAD) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
@@ -194,7 +197,8 @@ $(HANDOFF_DIR)/cru_%.sdc: $(HANDOFF_WORK)/cru_%.sdc $(HANDOFF_WORK)/slacks.txt
 
 # the manifest is written anew each time, since the commit moves without the files
 handoff-folder: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) flow/manifest.py
-	@$(PYTHON_EXE) flow/manifest.py --folder $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' $(HANDOFF_FILES)
+	@$(PYTHON_EXE) flow/manifest.py --folder $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --config '$(SIGNOFF_CONFIG)' \
+	    --design '$(DESIGN)' --macro '$(MACRO)' $(HANDOFF_FILES)
 	@echo "handoff: $(HANDOFF_DIR), sign-off run $(HANDOFF_RUN)"
 
 views: $(addprefix $(HANDOFF_DIR)/,cru.lef cru_ss.lib cru_ff.lib)

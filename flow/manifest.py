@@ -34,11 +34,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--folder', required=True)
     parser.add_argument('--run', required=True, help='sign-off run that the layout passed')
+    parser.add_argument('--config', required=True, help='sign-off configuration of that run')
+    parser.add_argument('--design', required=True, help='design file of the build')
+    parser.add_argument('--macro', required=True, help='SRAM macro master')
     parser.add_argument('files', nargs='+')
     options = parser.parse_args()
 
-    if not options.run:
-        sys.exit('manifest: no sign-off run named')
+    for option in ('run', 'config', 'design', 'macro'):
+        if not getattr(options, option):
+            sys.exit(f'manifest: no {option} named')
+    if not os.path.exists(f'runs/{options.run}.rst'):
+        sys.exit(f'manifest: no run record runs/{options.run}.rst')
     name = 'manifest.txt'
     present = set(os.listdir(options.folder)) - {name}
     missing = sorted(set(options.files) - present)
@@ -51,7 +57,10 @@ def main():
     lines = [
         'design cru',
         f'commit {commit}{" dirty" if dirty else ""}',
+        f'design_file {options.design}',
+        f'signoff_config {options.config}',
         f'signoff_run {options.run}',
+        f'macro {options.macro}',
     ]
     lines += [f'note {note}' for note in NOTES]
     lines += [f'{sha256(os.path.join(options.folder, file))}  {file}' for file in sorted(options.files)]

@@ -3,6 +3,7 @@ set out build/synth
 set sdc constraints/cru_flow.sdc
 set platform $env(FLOW_HOME)/platforms/asap7
 set params {}
+set macro fakeram_256x64
 set leak_price 0.2
 set sources {}
 for {set i 0} {$i < [llength $argv]} {incr i} {
@@ -13,6 +14,7 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
     -sdc { set sdc [lindex $argv [incr i]] }
     -platform { set platform [lindex $argv [incr i]] }
     -param { lappend params [lindex $argv [incr i]] }
+    -macro { set macro [lindex $argv [incr i]] }
     -leak_price { set leak_price [lindex $argv [incr i]] }
     default { lappend sources $word }
   }
@@ -30,13 +32,13 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
-read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/$macro.lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$macro.lef
 flow_source $platform/setRC.tcl
 
 # the platform's own bars, then every flop without a rising-edge scan twin

@@ -8,14 +8,14 @@ ASAP7_SLOW_LIBS = $(foreach vt,LVT RVT SLVT, \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
-    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+    $(PLATFORM_DIR)/lib/NLDM/$(MACRO).lib
 
 # synthesis
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_VERSION = $(shell $(SYNTH) --version)
 SYNTH_COMMAND = $(SYNTH) $(SYNTH_SCRIPT) -top $(TOP) -sdc $(FLOW_SDC) -platform $(PLATFORM_DIR) \
-    -param TEST_PHASES=$(TEST_PHASES)
+    -param TEST_PHASES=$(TEST_PHASES) -macro $(MACRO)
 SYNTH_TOOL_FILES = $(SYNTH_SCRIPT) /opt/signoff/sdc.tcl
 
 # $(1): output folder
@@ -46,7 +46,7 @@ SIM = poppy sim --threads $(THREADS) --seed 1
 SIM_VERSION = $(shell poppy --version)
 SIM_TIMEOUT_S = 900
 
-BENCH_RUNS = $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")'
+BENCH_RUNS = $(PYTHON) -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"]["plusargs"], sep="\n")'
 
 # $(1): folder, $(2): command that prints the plusargs of one run a line (default: the
 # bench's runs), $(3): sources (default: the bench's); runs from the project's root, and

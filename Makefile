@@ -257,27 +257,55 @@ check-flow: $(LAYOUT_DIR)/final.odb
 signoff-early: $(LAYOUT_DIR)/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff_early
 
-handoff: handoff-folder
-
 # function: lock, design, the testbench, coverage and mutants
 signoff-function: $(GATE_BENCH)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
-# every landing: function, the flow through detailed routing and its checks,
-# and the rehearsal of a metal-only change on the routed database
-ci: signoff-function
+# every landing, for one design: function, the flow through detailed routing
+# and its checks; the product also rehearses a metal-only change on its
+# routed database
+ci-design: signoff-function
 	$(MAKE) bench synth finish
 	$(MAKE) signoff-early check-floorplan check-spares check-hold-buffers check-flow equiv-final
-	$(MAKE) rehearsal rehearsal-check-flow
+	$(if $(filter design.json,$(DESIGN)),$(MAKE) rehearsal rehearsal-check-flow)
 
-# the whole sign-off from the sources
-signoff: synth finish handoff $(GATE_BENCH)
+# the whole sign-off of one design from the sources
+signoff-design: synth finish handoff-folder $(GATE_BENCH)
 	$(MAKE) equiv-final check-flow project-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cru
+
+# The product and every derivative, each in its own build folder. Landing
+# checks run side by side when the machine has the cores for two layouts of
+# 8 threads; a whole sign-off needs the disk for its fault copies, so the
+# designs sign off one after the other unless SIGNOFF_JOBS says otherwise.
+DESIGNS = design.json designs/cru_w.json
+CI_JOBS = $(if $(filter-out 0 1 2 3 4 5 6 7 8 9 10 11,$(shell nproc)),2,1)
+SIGNOFF_JOBS = 1
+
+design_name = $(if $(filter design.json,$(1)),cru,$(basename $(notdir $(1))))
+
+# $(1): step, $(2): design file
+define each_design
+$(1)-$(call design_name,$(2)):
+	$$(MAKE) --no-print-directory $(1)-design DESIGN=$(2)
+.PHONY: $(1)-$(call design_name,$(2))
+endef
+$(foreach step,ci signoff handoff,$(foreach file,$(DESIGNS),$(eval $(call each_design,$(step),$(file)))))
+
+handoff-design: handoff-folder
+
+ci:
+	$(MAKE) -j$(CI_JOBS) --output-sync=recurse $(foreach file,$(DESIGNS),ci-$(call design_name,$(file)))
+
+signoff:
+	$(MAKE) -j$(SIGNOFF_JOBS) --output-sync=recurse $(foreach file,$(DESIGNS),signoff-$(call design_name,$(file)))
+
+handoff:
+	$(MAKE) $(foreach file,$(DESIGNS),handoff-$(call design_name,$(file)))
 
 FORCE:
 
 .PHONY: all synth equiv equiv-final bench gate-bench gate-checks smoother-margin lint check-flow signoff-early signoff-function ci signoff FORCE \
-    handoff \
+    handoff ci-design signoff-design handoff-design \
     check-slvt check-fanout check-spares check-hold-buffers port-arcs layout-script compare-gds stage-fill check-insertion xcheck scan-shift project-checks \
     check-abstract check-abstract-slow check-abstract-fast check-boundary check-boundary-slow check-boundary-fast

@@ -1,0 +1,4 @@
+# wide-word derivative: five fakeram_256x128 banks in place of ten 256x64
+FLOW_SETTINGS = flow/cru_w.tcl
+SIGNOFF_CONFIG = signoff/cru_w.toml
+HANDOFF_RUN = run23_wide

@@ -200,7 +200,7 @@ check-insertion:
 	$(call layout_check,insertion_shift_fast,scripts/check_insertion.tcl,INSERTION_MODE=shift INSERTION_CORNER=fast)
 
 xcheck:
-	SIM='$(SIM)' XCHECK_DESIGN='$(DESIGN)' XCHECK_DIR='$(CHECKS_DIR)/xcheck' scripts/xcheck
+	SIM='$(SIM)' XCHECK_DESIGN='$(DESIGN)' XCHECK_MACRO='$(MACRO)' XCHECK_DIR='$(CHECKS_DIR)/xcheck' scripts/xcheck
 
 scan-shift:
 	SIM='$(SIM)' OPENROAD='$(OPENROAD)' SCAN_DIR='$(CHECKS_DIR)/scan_shift' scripts/scan_shift

@@ -53,3 +53,6 @@ main figures of run 22's sign-off (``cru_1g5``), of run 20's
 (``cru_1g5_eco``), of run 9's (``cru``) and of release 1.1's ECO
 (``cru_eco``), written by the sign-off command's record option; the
 configurations of the last three are kept at their commits.
+
+The releases, their clean-clone runs and the caveats of older releases are
+in the release history (`Release history <history.rst>`__).

@@ -282,6 +282,12 @@ views at both corners, and the SRAM margins: +144.9 ps into and +154.7 ps
 out of the macros at SS, hold +26.3 ps into bank 7's write data at FF
 (floor 16.7 ps).
 
+The floorplan check gave a starting utilization of 64.7% with 96.7 um2 of
+spares (ceiling 67%), and the flow check counted no router marker. Among
+the ``cru_1g5`` rows of ``runs/signoff.csv`` are the bench's latency of 2,333
+cycles with a spread of 0 over the twelve runs, 2.0 symbols a cycle, 85,470
+synthesized cells and a die of 33,463.5 um2.
+
 The release faults' messages were read again on run 22's build. Six
 changed with the layout: ``copies_merged`` (113 registers),
 ``spare_moves_unknown`` (line 8 of the new moves, ``spare_r0c4_or2_1``),
@@ -362,3 +368,18 @@ Not run or left open
 * Trials b to f ran without the layout hooks and were dropped; the claim in
   ec24282's message about flip-flops sized up comes from those trials
   (corrected in a92af9c's message).
+* Power, the paths into and out of the SRAMs and the static IR drop are
+  estimates, because the SRAM's power and timing views are typical only. A
+  real SRAM's idle clock energy is not zero and is not known here, so the
+  bank saving is the macro Liberty's. The SRAM floors of the boundary check
+  are the margin for this (integration notes, Power and What was not
+  analysed).
+* The static IR drop rose from 0.55% to 1.03%, a third of the limit, and
+  its cause was not traced (Sign-off).
+* Crosstalk delay and noise, electromigration, ATPG fault coverage and
+  dynamic IR drop were not analysed, as for the releases before
+  (integration notes, What was not analysed).
+* DRC judged 74 of the die's 368 windows, and its 72,308 markers in rules
+  that stock blocks break too are not judged. LVS traced the metal and vias
+  to the cells' pins, because the kit has no LVS deck, so no device was
+  extracted.

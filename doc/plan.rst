@@ -182,6 +182,115 @@ The kit's model of ``fakeram_256x64`` ORs a write into the old word. The
 project's simulations use a model of its own that overwrites, named as the
 macro (``sim/fakeram_256x64.v``).
 
+Wide-word delay line
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``cru_w`` has the ports, registers, function, latency and
+throughput of the block, and stores the delay line in five
+``fakeram_256x128`` macros in place of the ten ``fakeram_256x64``. Its design
+file (``designs/cru_w.json``) takes wide versions of ``cru_delay`` and
+``cru_sram`` under the same module names, so the rest of the RTL is shared.
+The counter ``T``, the positions, the read cycle of every symbol and the
+value of ``read_data`` in every cycle in which it is used are those of the
+product. ``P(c)`` below is the position in cycle ``c``.
+
+Word ``w`` (0 to 1,279) holds position ``2w`` in bits 63:0 (the low half) and
+position ``2w + 1`` in bits 127:64 (the high half). It is stored in bank
+``floor(w / 256)`` at address ``w mod 256``. Writes and reads take turns:
+
+* In a cycle with ``P(c)`` even, word ``((P(c) - 2) mod 2,560) / 2`` is
+  written. Its low half is the symbol of input cycle ``c - 4`` and its high
+  half that of input cycle ``c - 3``, taken from the third and second stages
+  of a chain of three 64-bit write registers beside the banks. The bank is
+  clocked only if either half is a frame word.
+* In a cycle with ``P(c)`` odd, word ``((P(c) + 257) mod 2,560) / 2`` is read.
+  Its low half is the position that the product reads in cycle ``c`` and its
+  high half the one that the product reads in cycle ``c + 1``. The bank is
+  clocked when either half is a symbol that is read.
+
+A word whose low half comes from input cycle ``u`` is written in cycle
+``u + 4`` and read in cycle ``u + 2,305``, 2,301 cycles later. The gap must be
+odd, because writes then fall in cycles with ``P`` even and reads in cycles
+with ``P`` odd. No bank sees a read and a write in the same cycle, and outside
+reset and scan at most one bank is clocked in a cycle. A write from the chain
+one cycle earlier (``u + 3``) would give an even gap of 2,302 and put every
+read on a write cycle, and a write in cycle ``u + 2`` would need the high half
+straight from the port register.
+
+Every macro input is driven by a register set in the cycle before: the
+address and the write enable (one register each, shared by the five banks),
+one chip enable for each bank, and the write data from the chain.
+
+A word read in cycle ``c`` is on the macro's ``rd_out`` in cycle ``c + 1``,
+and both halves are taken into a 128-bit read register at edge ``c + 2``. The register cannot wait longer,
+because the same bank may be written in cycle ``c + 1`` and its read port then
+returns another word. Each 16-bit part of the register selects its bank with
+its own copy of the read bank, registered one cycle after the read.
+``read_data`` is the low half of the register. At edge ``c + 3`` the high half
+moves into the low half, so ``read_data`` carries position ``P(c) + 257`` in
+cycle ``c + 2`` and position ``P(c) + 258`` in cycle ``c + 3``, each two cycles
+after the product's read of it.
+
+For the read in cycle ``c``, ``read_valid`` of the high half arrives in cycle
+``c + 1``, too late for the bank's gate. ``read_valid`` is high for one unbroken run per read frame, so
+the only word whose high half is read while its low half is not is the first
+word of a read frame that starts at an odd position. These frames are noted
+on the write side. When ``write_valid`` rises in a cycle with ``P`` even, the
+frame's first word goes to the odd position ``P + 1``, the high half of word
+``P / 2``. That word index is put into a look-ahead queue once the frame has
+16 words, the length from which frames are read. In each cycle with ``P``
+even, the head of the queue is compared with the word of the next read, and
+the registered result opens the read bank's gate for that read and pops the
+entry. A frame that follows a 1,024-word frame without a gap gives no rise of
+``write_valid``, and needs no entry, because the low half of its first word is
+the last word of the frame before, which is read. A core reset empties the
+queue, as it clears the frame records.
+
+For a frame accepted in input cycle ``s``, ``write_valid`` rises in cycle
+``s + 1``, the entry is written at edge ``s + 17`` and popped at edge
+``s + 2,305``, after the look-ahead read in cycle ``s + 2,304``. An entry is
+therefore held for 2,288 cycles. Accepted frames start at least 1,024 cycles
+apart, so entries of at most three frames (``s``, ``s + 1,024`` and
+``s + 2,048``) are held at once. The next frame's entry comes at edge
+``s + 3,089`` at the earliest, after the first entry has gone. The queue has
+three entries and an overflow cannot occur. A push and a pop at the same edge
+are allowed.
+
+.. table:: Registers of ``cru_delay``, product / derivative bits
+
+   ==========================  ==========  ==========================  ==========================
+   register                    bits        product                     derivative
+   ==========================  ==========  ==========================  ==========================
+   position ``count``          12 / 12     counter                     unchanged
+   write data                  128 / 192   ``write_west``,             chain ``write_first``,
+                                           ``write_east``, one copy    ``write_second``,
+                                           for each half of the row    ``write_third``
+   write valid                 1 / 2       ``write_word_valid``        ``valid_first``,
+                                                                       ``valid_second``
+   bank and address            28 / 25     ``write_bank``,             ``read_word`` (11),
+                                           ``read_bank`` (one-hot),    ``address`` (8), one
+                                           ``read_address``, address   ``bank_select`` for each
+                                           muxed at the macro          bank, ``write_cycle``
+   gate enables                0 / 16      none, combinational from    ``write_open``,
+                                           the bank selects            ``read_select``,
+                                                                       ``ahead_open`` (5 each),
+                                                                       ``ahead_hit``
+   reset term of the gates     10 / 5      ``clock_reset``             ``clock_reset``
+   read bank select            40 / 44     ``read_bank_late``, 4 x 10  ``read_late``, 8 x 5, and
+                                                                       ``high_turn``, 4
+   read register               128 / 128   ``read_west``,              ``read_low``,
+                                           ``read_east``               ``read_high``
+   look-ahead queue            0 / 52      none                        ``start_pending``,
+                                                                       ``start_length`` (4),
+                                                                       ``start_word`` (11),
+                                                                       ``ahead_valid`` (3),
+                                                                       ``ahead_word`` (3 x 11)
+   total                       347 / 476
+   ==========================  ==========  ==========================  ==========================
+
+The kit's model of ``fakeram_256x128`` also ORs a write into the old word,
+and the project's simulations use their own overwriting model of it.
+
 Pilot estimator
 ---------------
 
@@ -623,6 +732,17 @@ between one frame's last read and the next one's first.
   zero. No output changes, because the distances are forced to zero there.
   Before the first core reset the position is
   unknown.
+* In the derivative ``cru_w`` (Wide-word delay line), the five gates
+  ``u_delay.bank[b].u_bank_gate`` (``b`` = 0 to 4) pass an edge ``n`` only for a
+  word that bank ``b`` writes or reads. A frame of ``k`` words accepted in
+  input cycle ``s`` is written at the edges ``s + 4`` to ``s + k + 4`` at which
+  ``P(n - 1)`` is even, in bank ``((P(n - 1) - 2) mod 2,560) div 512``. A frame
+  that is read is read at the edges ``R`` to ``R + k`` at which ``P(n - 1)`` is
+  odd, in bank ``((P(n - 1) + 257) mod 2,560) div 512``. Edge ``R`` is one of
+  them only when the frame's first word is at an odd position, and is then
+  opened by the look-ahead queue. The reset and ``scan_en`` windows are those
+  of every gate, and outside them at most one of the five gates passes an
+  edge.
 * Every gate is open in every cycle while ``scan_en`` is high, whatever its
   enable: ``scan_en`` high through the low phase of cycle ``n - 1`` opens edge
   ``n``, and the gate follows its enable again from the first edge after

@@ -823,6 +823,42 @@ The budget sums to -1.30 mW against the -0.73 mW needed. Each lever is
 measured in the run record of release 1.6 by the sign-off's power on the
 layouts with and without it.
 
+Power budget of the wide-word derivative
+----------------------------------------
+
+The derivative ``cru_w`` is to take at most 88.0 mW on the workload run at
+TT, spares counted, against release 1.6's 90.36 mW (run 22). The budget is
+set by component from run 22's sign-off power report before the
+derivative's layout:
+
+.. table:: Power budget of cru_w against run 22 (mW)
+
+   ============================  ========  ==========================================  ========
+   component                     run 22    change in cru_w                             budget
+   ============================  ========  ==========================================  ========
+   macros, sign-off adder        25.00     five macros at 5.0 mW for ten at 2.5 mW     25.00
+   macros, Liberty part          7.26      clock-pin energy per edge as the 256x64,    3.63
+                                           one bank clocked per cycle instead of two
+   flip-flops                    31.54     write chain of three 64-bit stages for      31.76
+                                           two copies of one, the look-ahead queue,
+                                           fewer read-select copies: 129 flip-flops
+                                           more in the trial synthesis (18,983
+                                           against 18,854) at 1.67 uW each
+   clock tree                    9.31      five bank gates and macro clock pins in     9.31
+                                           place of ten, taken as unchanged
+   logic, buffers and hold       17.25     half the address pins and a select of five  17.25
+   buffers                                 banks in place of ten (1,449 fewer cells
+                                           in the trial synthesis), taken as
+                                           unchanged
+   total                         90.36                                                 86.95
+   ============================  ========  ==========================================  ========
+
+The budget leaves 1.05 mW under the target. Layouts that differ only in a
+new tree or placement moved the product's figure by up to 0.36 mW (run 22's
+record), so the target holds only if the macro saving is found in full.
+The clock tree's masters of the derivative are chosen from its own measured
+power and insertion delay (run record of the derivative).
+
 RTL freeze
 ----------
 

@@ -1208,3 +1208,135 @@ patch the root: ``lock_rule_1_4`` (release 1.4's lock line) and
 four-state check (``ERROR: tests/xcheck_tb.sv:202: ID read 43525501``), and
 ``lock_rule_1_0``'s patch was made again for the new lock line. The mutant
 draws equal release 1.5's (runs/run22_respin.rst, Mutants).
+
+Wide-word derivative
+--------------------
+
+The derivative ``cru_w`` stores the delay line in five ``fakeram_256x128``
+banks (Drumheller-CRU specification, Wide-word delay line) and keeps the
+ports, function and latency of the block. Its design file
+``designs/cru_w.json`` runs the twelve runs of the locked testbench on its
+RTL unchanged. Three further checks look at what the main bench can't see:
+the gate bench with the derivative's gate table, rules on the delay line
+inside that bench, and a comparison of every output port with the product.
+
+Gate bench
+~~~~~~~~~~
+
+The derivative's gate bench is the locked testbench patched with
+``tb/gate_table_w.patch`` and compiled with ``tb/cru_gate_probes.sv`` and
+``tb/cru_gate_probes_w.sv``. The patch holds the product's table with five
+bank gates in place of ten, 20 gates in all. The second probe file binds a
+probe into every ``fakeram_256x128`` instance, which counts the writes and
+reads at the edges that reach the macro and keeps the last address. A run
+fails unless the five macros ``u_delay.bank[b].u_sram.bank`` enroll, each
+once.
+
+The bench places every word at its edge and bank from the inputs it drives.
+With ``P(c)`` counted from the last core reset, a cycle with ``P(c)`` even
+writes word ``((P(c) - 2) mod 2,560) / 2`` from the inputs of cycles
+``c - 4`` and ``c - 3``, and a cycle with ``P(c)`` odd reads word
+``((P(c) + 257) mod 2,560) / 2``, whose halves the product reads in cycles
+``c`` and ``c + 1``. A bank gate must pass the edge after a write that holds
+a frame word in either half and after a read of which either half is read,
+and no other edge outside reset and scan. The second case covers the first
+word of a frame read from an odd position, which only the look-ahead queue
+can open in time.
+
+In every judged cycle the bench also checks these rules on the delay line:
+
+* outside reset and scan at most one of the five bank gates passes an edge;
+* no bank is asked for a write and a read in one cycle, where a bank is
+  asked for an access that its macro makes or that the schedule above gives
+  it;
+* every write falls in a cycle with ``P`` even and every read in a cycle
+  with ``P`` odd;
+* a word read for a frame was written by the same bank at the same address
+  exactly 2,301 cycles before;
+* no macro takes an edge with ``ce_in``, ``we_in`` or ``addr_in`` unknown.
+
+An error names the cycle, the bank, the word and the position, in the form
+of the gate errors, and fails the run. The first three errors of each rule
+are printed, and a line at the end of the run counts them all. The edges of
+a core reset and of ``scan_en``, and the cycles that the gate table does not
+judge, are not checked.
+
+The gate bench runs the product's five runs and ``config``. Every frame of
+the five runs starts at an even position, so only ``config``, whose two
+read frames start at odd positions, reaches the look-ahead. Its run carries
+``+gate_ahead``, under which a run fails unless it judged a read for a high
+half alone.
+
+.. table:: Bank gates and delay-line rules of the derivative's gate bench
+
+   ======================  ======  ======  ==========  ===========  =========  =======  ==========  ========
+   run                     write   read    high half   gate-cycles  closed     with     cycles      reads at
+                           edges   edges   alone       open                    scan_en  judged      2,301
+   ======================  ======  ======  ==========  ===========  =========  =======  ==========  ========
+   ``gaps``                 2,070   2,056           0        4,766     32,859       40       7,397     2,056
+   ``framing``              1,891   1,886           0        4,417     36,133       40       7,982     1,886
+   ``reset_core``           2,306   1,156           0       12,397    104,358       40      21,564     1,156
+   ``pilots``              12,288  11,209           0       24,457    130,998       40      30,899    11,209
+   ``slip``                22,888  22,888           0       46,416  1,328,169       40     274,789    22,888
+   ``config``               2,562   2,562           2        5,764     34,786       40       7,982     2,562
+   ======================  ======  ======  ==========  ===========  =========  =======  ==========  ========
+
+All six runs pass on the derivative, with no delay-line error, and no word
+is left unjudged. The product's own gate bench, ``tb/gate_table.patch`` with
+its five runs, passes unchanged on the product.
+
+Port comparison
+~~~~~~~~~~~~~~~
+
+``tb/cru_port_trace.sv`` is bound into ``cru`` and writes the value of every
+output port in every ``clk_core`` cycle, at the falling edge at which the
+testbench compares them (``+port_trace=FILE``). ``scripts/compare_ports``
+runs every bench run of two design files with it, compares the two traces
+line by line and prints one line a run with the first differing cycle and
+its ports. It fails on any difference, on a run whose bench fails or times
+out, and on a trace that is missing, short or without its header. The
+simulator command comes from ``SIM``, the folder from ``PORTS_DIR`` and the
+limit of a run from ``PORTS_TIMEOUT_S``.
+
+``scripts/compare_ports design.json designs/cru_w.json`` passes: all twelve
+runs agree at every port in every cycle, from 7,537 cycles (``gaps``) to
+274,929 (``slip``). Unknown values are compared as they are printed, so
+both designs must also leave the same outputs unknown before the first
+reset.
+
+Faults
+~~~~~~
+
+.. table:: Faults of the derivative's checks
+
+   ===============================  ===============================================  ==================================================================
+   fault                            change                                           first error
+   ===============================  ===============================================  ==================================================================
+   ``bank_write_early_w``           words written from the chain one cycle earlier,  gate bench, ``gaps``: cycle 324, bank 0 writes word 96 at position
+                                    in the odd cycle, taking it from the read        193, which is odd
+   ``bank_read_ahead_dropped_w``    look-ahead term dropped from the bank enables    gate bench, ``config``: cycle 2,616, bank 0 passed no edge for word
+                                                                                     91, read for its high half; main bench, ``config``: unknown
+                                                                                     outputs at cycle 2,644
+   ``bank_gate_open_w``             bank 2's clock enable held high                  gate bench, ``gaps``: cycle 132, bank 2 passed an edge at
+                                                                                     position 1
+   ``read_bit_flipped``             the product's read word with bit 14 inverted     port comparison, ``workload``: cycle 2,653, ``dm_data`` differs
+                                    once after each core reset
+   ===============================  ===============================================  ==================================================================
+
+The early write also breaks the other rules: in ``gaps`` it counts 2,070
+writes in a cycle of the wrong position, 493 cycles with a read and a write
+asked of one bank and 1,143 reads not 2,301 cycles after their write. Eleven
+runs of the main bench fail on it. ``reset_cfg`` passes, because it never
+writes and reads frames at once, and a word written one cycle early is still
+the right word. The held gate counts 3,294 cycles with two
+banks clocked in ``gaps`` and changes no output, so the main bench and the
+port comparison pass with it. Without the look-ahead only ``config`` fails, in
+both benches and in the port comparison. ``+gate_ahead`` given to ``gaps``
+fails that run, because it judges no read for a high half alone.
+
+Only ``config`` reaches the look-ahead, with the frames from cycles 311 and
+2,513, whose entries are held together for 86 cycles. No run resets the
+core while an entry is held, and no run fills the queue's three entries, so
+the reset of the queue and its bound are checked by no run. The rule on a
+read and a write asked together can only fail with the rule on positions,
+because a macro makes one access an edge.

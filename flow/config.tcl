@@ -69,6 +69,14 @@ set core_size {218.592 145.800}
 # release 1.4 is a drop-in for 1.3, so its pins are 1.3's
 set pin_abstract [env_or PIN_ABSTRACT views/release_1.3/cru.lef]
 set core_margin 2.16
+
+# macro row, west to east along the south edge
+# A pin channel follows each MY macro and the next stands back to back after
+# an R0. A strip narrower than tap_strip_min gets no tap and is blocked.
+set macro_count 10
+set macro_row_start 0.0
+set macro_orientations {MY R0 MY R0 MY R0 MY R0 MY R0}
+set macro_row_length {182 192}
 set channel_width 4.0
 # back to back, a macro's wide M4 supply pins need 72 nm to the next one's obstruction
 set macro_gap 0.072
@@ -76,6 +84,8 @@ set tap_strip_min 14.0
 set hold_buffers_per_input 5
 set hold_band_density 0.5
 set tap_distance 25
+# rows within this reach of a macro (x and y) are cut, which clears the 4.0 um channels
+set tap_halo {2.1 0.54}
 
 # placement
 set place_density 0.70
@@ -91,6 +101,8 @@ set sync_first_stage *.first_stage*
 set spare_columns 8
 set spare_rows {57.0 83.0 109.0 135.0}
 set spare_strip_rows {0.25 0.75}
+# a strip wider than this takes more than one column of clusters
+set spare_strip_width 32.0
 set spare_reach 20.0
 set spare_cluster_rows 2
 # A threshold is fixed in the base layers and an ECO lands on a stage that is
@@ -153,4 +165,9 @@ foreach tag $vt_tags {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend fill_cells ${cell}_ASAP7_75t_$tag
     }
+}
+
+# a derivative's own settings over these
+if {[env_or FLOW_SETTINGS ""] ne ""} {
+    source $::env(FLOW_SETTINGS)
 }

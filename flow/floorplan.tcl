@@ -60,23 +60,32 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# macro row: facing pairs (MY then R0) share a pin channel, pairs stand back to back
+# macro row, from the settings
 proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
-set pairs [expr {[llength $macros] / 2}]
-set row_length [expr {[llength $macros] * $macro_width + $pairs * $channel_width + ($pairs - 1) * $macro_gap}]
+if {[llength $macros] != $macro_count} {
+    error "floorplan: [llength $macros] $macro_master instances in the netlist, $macro_count in the settings"
+}
+set row_length [expr {[llength $macros] * $macro_width}]
+foreach orientation [lrange $macro_orientations 0 end-1] {
+    set row_length [expr {$row_length + ($orientation eq "MY" ? $channel_width : $macro_gap)}]
+}
+set row_start [snap_up $macro_row_start $site_width]
 set rows 1
-if {$core_width < $row_length + $tap_strip_min} { set rows 2 }
+if {$core_width < $row_start + $row_length + $tap_strip_min} { set rows 2 }
 set per_row [expr {[llength $macros] / $rows}]
 puts [format "floorplan: macro row %.2f um in a core of %.2f um, %d row(s) of %d" \
     $row_length $core_width $rows $per_row]
+if {$row_start > 0} {
+    puts [format "floorplan: the row starts %.3f um east of the core's west edge" $row_start]
+}
 
 set placed {}
 for {set index 0} {$index < [llength $macros]} {incr index} {
     set row [expr {$index / $per_row}]
     set column [expr {$index % $per_row}]
-    if {$column == 0} { set x $core_x }
+    if {$column == 0} { set x [expr {$core_x + $row_start}] }
     set y [expr {$core_y + $row * $macro_height}]
-    set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
+    set orientation [lindex $macro_orientations $column]
     set name [lindex $macros $index]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     set inst [$block findInst $name]
@@ -97,12 +106,15 @@ for {set row 0} {$row < $rows} {incr row} {
         set box [$inst getBBox]
         list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
     }]]
+    set row_west($row) [expr {[lindex $edges 0 0] / double($dbu)}]
     set previous [expr {round($core_x * $dbu)}]
     foreach edge $edges {
         lassign $edge x1 x2 y1 y2
-        if {$x1 > $previous} {
+        if {$x1 > $previous && $x1 - $previous < $tap_strip_min * $dbu} {
             odb::dbBlockage_create $block $previous $y1 $x1 $y2
             puts [format "  blockage %.3f wide at x %.3f" [expr {($x1 - $previous) / double($dbu)}] [expr {$previous / double($dbu)}]]
+        } elseif {$x1 > $previous} {
+            puts [format "  strip %.3f wide at x %.3f, keeps its taps" [expr {($x1 - $previous) / double($dbu)}] [expr {$previous / double($dbu)}]]
         }
         set previous $x2
         set row_top [expr {max($row_top, $y2)}]
@@ -118,7 +130,7 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 set row_top [expr {$row_top / double($dbu)}]
 
-# band above the row, held below full density for the macros' input hold buffers
+# hold buffers of the macro inputs
 set inputs 0
 foreach mterm [$macro getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && [$mterm getName] ne "clk"} { incr inputs }
@@ -126,13 +138,67 @@ foreach mterm [$macro getMTerms] {
 set buffer [$db findMaster $hold_buffer]
 set buffer_area [expr {[$buffer getWidth] * [$buffer getHeight] / double($dbu * $dbu)}]
 set hold_area [expr {[llength $macros] * $inputs * $hold_buffers_per_input * $buffer_area}]
-set band_length [expr {$row_east(0) - $core_x}]
-set band [snap_up [expr {$hold_area / ((1.0 - $hold_band_density) * $band_length)}] $row_height]
-set box [lmap value [list $core_x $row_top $row_east(0) [expr {$row_top + $band}]] {expr {round($value * $dbu)}}]
-set partial [odb::dbBlockage_create $block {*}$box]
-$partial setMaxDensity [expr {100.0 * $hold_band_density}]
-puts [format "floorplan: hold band %.2f um above the row at %.0f%% (%d inputs x %d buffers x %.4f um2 = %.1f um2)" \
-    $band [expr {100 * $hold_band_density}] [expr {[llength $macros] * $inputs}] $hold_buffers_per_input $buffer_area $hold_area]
+
+# free width in front of a macro's pins, to the next macro or the core's edge
+proc pin_side_gap {inst} {
+    set box [$inst getBBox]
+    set east [expr {[$inst getOrient] eq "MY"}]
+    set edge [expr {$east ? [$box xMax] : [$box xMin]}]
+    set limit [expr {round(($east ? $::core_right : $::core_x) * $::dbu)}]
+    foreach other $::placed {
+        set other_box [$other getBBox]
+        if {$other eq $inst || [$other_box yMin] != [$box yMin]} continue
+        if {$east && [$other_box xMin] >= $edge} { set limit [expr {min($limit, [$other_box xMin])}] }
+        if {!$east && [$other_box xMax] <= $edge} { set limit [expr {max($limit, [$other_box xMax])}] }
+    }
+    expr {abs($limit - $edge) / double($::dbu)}
+}
+set beside 1
+foreach inst $placed {
+    if {[pin_side_gap $inst] < $tap_strip_min} { set beside 0 }
+}
+
+if {!$beside} {
+    # band above the row, held below full density
+    set band_length [expr {$row_east(0) - $row_west(0)}]
+    set band [snap_up [expr {$hold_area / ((1.0 - $hold_band_density) * $band_length)}] $row_height]
+    set box [lmap value [list $row_west(0) $row_top $row_east(0) [expr {$row_top + $band}]] {expr {round($value * $dbu)}}]
+    set partial [odb::dbBlockage_create $block {*}$box]
+    $partial setMaxDensity [expr {100.0 * $hold_band_density}]
+    puts [format "floorplan: hold band %.2f um above the row at %.0f%% (%d inputs x %d buffers x %.4f um2 = %.1f um2)" \
+        $band [expr {100 * $hold_band_density}] [expr {[llength $macros] * $inputs}] $hold_buffers_per_input $buffer_area $hold_area]
+} else {
+    # every macro's pins face a strip with taps: a band in front of each one's inputs
+    set low ""
+    set high ""
+    foreach mterm [$macro getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set low [expr {$low eq "" ? [$shape yMin] : min($low, [$shape yMin])}]
+                set high [expr {$high eq "" ? [$shape yMax] : max($high, [$shape yMax])}]
+            }
+        }
+    }
+    set span [expr {($high - $low) / double($dbu)}]
+    set depth [snap_up [expr {$hold_area / [llength $macros] / ((1.0 - $hold_band_density) * $span)}] $site_width]
+    set reach [expr {round(([lindex $tap_halo 0] + $depth) * $dbu)}]
+    foreach inst $placed {
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MY"} {
+            set x1 [$box xMax]
+            set x2 [expr {[$box xMax] + $reach}]
+        } else {
+            set x1 [expr {[$box xMin] - $reach}]
+            set x2 [$box xMin]
+        }
+        set partial [odb::dbBlockage_create $block $x1 [expr {[$box yMin] + $low}] $x2 [expr {[$box yMin] + $high}]]
+        $partial setMaxDensity [expr {100.0 * $hold_band_density}]
+    }
+    set band 0
+    puts [format "floorplan: hold bands %.3f um deep past the halo in front of each macro's inputs (%.2f um high) at %.0f%% (%d inputs x %d buffers x %.4f um2 = %.1f um2)" \
+        $depth $span [expr {100 * $hold_band_density}] [expr {[llength $macros] * $inputs}] $hold_buffers_per_input $buffer_area $hold_area]
+}
 
 # pins: a drop-in takes every pin from the abstract that it replaces
 if {$pin_abstract ne ""} {
@@ -191,7 +257,7 @@ if {$pin_abstract ne ""} {
 
 # taps; rows in the channels are cut by the halo
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x [expr {$channel_width / 2 + 0.1}] -halo_width_y 0.54
+    -halo_width_x [lindex $tap_halo 0] -halo_width_y [lindex $tap_halo 1]
 
 source $flow_dir/pdn.tcl
 

@@ -1,35 +1,56 @@
-# cluster centres in microns: the grid over the logic and the strip east of the macro row
+# cluster centres in microns: the grid over the logic and the strips beside the macro row
 proc spare_clusters {block} {
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set x0 [expr {[$core xMin] / double($dbu)}]
     set width [expr {[$core dx] / double($dbu)}]
-    set clusters {}
-    set row 0
-    foreach y $::spare_rows {
-        for {set column 0} {$column < $::spare_columns} {incr column} {
-            set x [expr {$x0 + ($column + 0.5) * $width / $::spare_columns}]
-            lappend clusters [list r${row}c$column $x $y]
-        }
-        incr row
-    }
 
-    set macro_east 0
+    set edges {}
     set macro_bottom ""
     set macro_top 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        set macro_east [expr {max($macro_east, [$box xMax])}]
+        lappend edges [list [$box xMin] [$box xMax]]
         set macro_top [expr {max($macro_top, [$box yMax])}]
         set macro_bottom [expr {$macro_bottom eq "" ? [$box yMin] : min($macro_bottom, [$box yMin])}]
     }
-    set x [expr {($macro_east + [$core xMax]) / 2.0 / $dbu}]
+    set edges [lsort -integer -index 0 $edges]
+
+    # a grid point over the row, its channels included, has no cluster
+    set clusters {}
+    set row 0
+    foreach y $::spare_rows {
+        for {set column 0} {$column < $::spare_columns} {incr column} {
+            set x [expr {$x0 + ($column + 0.5) * $width / $::spare_columns}]
+            set over_row [expr {[llength $edges] && $y * $dbu >= $macro_bottom && $y * $dbu <= $macro_top
+                && $x * $dbu >= [lindex $edges 0 0] && $x * $dbu <= [lindex $edges end 1]}]
+            if {!$over_row} { lappend clusters [list r${row}c$column $x $y] }
+        }
+        incr row
+    }
+
+    # strips wide enough for taps, west of the row, between its macros and east of it
+    set strips {}
+    set previous [$core xMin]
+    foreach edge $edges {
+        lassign $edge west east
+        if {$west - $previous >= $::tap_strip_min * $dbu} { lappend strips [list $previous $west] }
+        set previous [expr {max($previous, $east)}]
+    }
+    if {[llength $edges] && [$core xMax] - $previous >= $::tap_strip_min * $dbu} { lappend strips [list $previous [$core xMax]] }
     set index 0
-    foreach share $::spare_strip_rows {
-        set y [expr {($macro_bottom + $share * ($macro_top - $macro_bottom)) / double($dbu)}]
-        lappend clusters [list s$index $x $y]
-        incr index
+    foreach strip $strips {
+        lassign $strip west east
+        set columns [expr {int(ceil(($east - $west) / ($::spare_strip_width * $dbu)))}]
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {($west * (2 * $columns - 2 * $column - 1) + $east * (2 * $column + 1)) / (2.0 * $columns) / $dbu}]
+            foreach share $::spare_strip_rows {
+                set y [expr {($macro_bottom + $share * ($macro_top - $macro_bottom)) / double($dbu)}]
+                lappend clusters [list s$index $x $y]
+                incr index
+            }
+        }
     }
     return $clusters
 }

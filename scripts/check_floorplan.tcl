@@ -57,12 +57,21 @@ set start_ceiling 0.67
 set ratio [expr {double([$core dx]) / [$core dy]}]
 check outline.aspect [expr {abs($ratio - $aspect_ratio) <= 0.03}] [format "%.3f (%s x %s um)" $ratio [um [$core dx]] [um [$core dy]]]
 
-set band 0
+set bands {}
 foreach blockage [$start getBlockages] {
     set density [$blockage getMaxDensity]
-    if {$density > 0 && $density < 100} { set band $blockage }
+    if {$density > 0 && $density < 100} { lappend bands $blockage }
 }
-check start.hold_band [expr {$band ne "0"}] [expr {$band ne "0" ? "[um [[$band getBBox] getDY]] um at [$band getMaxDensity]%" : "none"}]
+set band [lindex $bands end]
+if {[llength $bands] == 0} {
+    check start.hold_band 0 none
+} elseif {[llength $bands] == 1} {
+    check start.hold_band 1 "[um [[$band getBBox] getDY]] um at [$band getMaxDensity]%"
+} else {
+    # one band in front of each macro's inputs
+    check start.hold_band [expr {[llength $bands] == $macro_count}] \
+        "[llength $bands] bands of [um [[$band getBBox] getDX]] x [um [[$band getBBox] getDY]] um at [$band getMaxDensity]%"
+}
 
 # placed design
 set block [load_block $place_def]
@@ -90,7 +99,7 @@ set macros [lsort -integer -index 1 [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} continue
     list $inst [[$inst getBBox] xMin]
 }]]
-check macros.count [expr {[llength $macros] == 10}] [llength $macros]
+check macros.count [expr {[llength $macros] == $macro_count}] [llength $macros]
 set rows {}
 foreach item $macros {
     set inst [lindex $item 0]
@@ -108,6 +117,20 @@ proc covered {x1 y1 x2 y2} {
     }
     return 0
 }
+proc taps_in {x1 y1 x2 y2} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $::tap_master} continue
+        set box [$inst getBBox]
+        if {[$box xMin] >= $x1 && [$box yMin] >= $y1 && [$box xMax] <= $x2 && [$box yMax] <= $y2} { incr count }
+    }
+    return $count
+}
+# a strip beside a macro: blocked if narrower than a tap step, else with taps
+proc strip_ok {x1 y1 x2 y2} {
+    if {$x2 - $x1 < $::tap_strip_min * $::dbu} { return [covered $x1 $y1 $x2 $y2] }
+    expr {[taps_in $x1 $y1 $x2 $y2] > 0}
+}
 set mfg [expr {max(1, [[[$block getDataBase] getTech] getManufacturingGrid])}]
 set m4 [$block findTrackGrid [[[$block getDataBase] getTech] findLayer M4]]
 set m4_origin [lindex [$m4 getGridY] 0]
@@ -117,35 +140,54 @@ dict for {y insts} $rows {
     set expected_y [expr {[$core yMin] + $row_index * [[[lindex $insts 0] getBBox] getDY]}]
     check row$row_index.south [expr {$y == $expected_y}] "y [um $y]"
     set first [lindex $insts 0]
-    check row$row_index.west_flush [expr {[[$first getBBox] xMin] == [$core xMin]}] "x [um [[$first getBBox] xMin]]"
+    set box [$first getBBox]
+    set west [expr {[$box xMin] - [$core xMin]}]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set start [expr {round(ceil($macro_row_start * $dbu / $site - 1e-9)) * $site}]
+    if {$start == 0} {
+        check row$row_index.west_flush [expr {$west == 0}] "x [um [$box xMin]]"
+    } else {
+        set strip [list [$core xMin] [$box yMin] [$box xMin] [$box yMax]]
+        check row$row_index.west_strip [expr {$west == $start && [strip_ok {*}$strip]}] \
+            "x [um [$box xMin]], [um $west] um wide (planned [um $start]) with [taps_in {*}$strip] taps"
+    }
     set orientations [lmap inst $insts {$inst getOrient}]
-    set wanted {}
-    for {set index 0} {$index < [llength $insts]} {incr index} { lappend wanted [expr {$index % 2 ? "R0" : "MY"}] }
+    set wanted [lrange $macro_orientations 0 [expr {[llength $insts] - 1}]]
     check row$row_index.orientations [expr {$orientations eq $wanted}] [join $orientations " "]
     set length [expr {[[[lindex $insts end] getBBox] xMax] - [[$first getBBox] xMin]}]
     set channels {}
     set bad_gap 0
     set unblocked 0
+    set wide {}
     for {set index 0} {$index < [llength $insts] - 1} {incr index} {
         set left [[lindex $insts $index] getBBox]
         set right [[lindex $insts [expr {$index + 1}]] getBBox]
         set gap [expr {[$right xMin] - [$left xMax]}]
-        if {$index % 2 == 0} {
+        if {[[lindex $insts $index] getOrient] eq "MY"} {
             lappend channels [um $gap]
-            if {$gap < 3 * $dbu || $gap > 5 * $dbu} { set bad_gap 1 }
+            if {$gap < ($channel_width - 1) * $dbu || $gap > ($channel_width + 1) * $dbu} { set bad_gap 1 }
         } elseif {$gap > 0.2 * $dbu} {
             set bad_gap 1
         }
-        if {$gap > 0 && ![covered [$left xMax] [$left yMin] [$right xMin] [$left yMax]]} { incr unblocked }
+        if {$gap >= $tap_strip_min * $dbu} {
+            lappend wide [list [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+        } elseif {$gap > 0 && ![covered [$left xMax] [$left yMin] [$right xMin] [$left yMax]]} {
+            incr unblocked
+        }
     }
     check row$row_index.channels [expr {!$bad_gap}] "channels [join $channels " "] um, pairs back to back"
     check row$row_index.strips_blocked [expr {$unblocked == 0}] "$unblocked open"
+    if {[llength $wide]} {
+        set untapped [llength [lmap strip $wide { if {[strip_ok {*}$strip]} continue; set strip }]]
+        check row$row_index.wide_strips_tapped [expr {$untapped == 0}] "[llength $wide] of $tap_strip_min um or more, $untapped without taps"
+    }
     if {[dict size $rows] == 1} {
-        check row$row_index.length [expr {$length >= 182 * $dbu && $length <= 192 * $dbu}] "[um $length] um"
+        lassign $macro_row_length shortest longest
+        check row$row_index.length [expr {$length >= $shortest * $dbu && $length <= $longest * $dbu}] "[um $length] um"
     }
     set last [[lindex $insts end] getBBox]
     set east [expr {[$core xMax] - [$last xMax]}]
-    check row$row_index.east_strip [expr {$east >= $tap_strip_min * $dbu || [covered [$last xMax] [$last yMin] [$core xMax] [$last yMax]]}] "[um $east] um"
+    check row$row_index.east_strip [expr {$east == 0 || [strip_ok [$last xMax] [$last yMin] [$core xMax] [$last yMax]]}] "[um $east] um"
     set off 0
     foreach inst $insts {
         set box [$inst getBBox]

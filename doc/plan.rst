@@ -222,29 +222,32 @@ address and the write enable (one register each, shared by the five banks),
 one chip enable for each bank, and the write data from the chain.
 
 A word read in cycle ``c`` is on the macro's ``rd_out`` in cycle ``c + 1``,
-and both halves are taken into a 128-bit read register at edge ``c + 2``. The register cannot wait longer,
-because the same bank may be written in cycle ``c + 1`` and its read port then
-returns another word. Each 16-bit part of the register selects its bank with
-its own copy of the read bank, registered one cycle after the read.
-``read_data`` is the low half of the register. At edge ``c + 3`` the high half
-moves into the low half, so ``read_data`` carries position ``P(c) + 257`` in
-cycle ``c + 2`` and position ``P(c) + 258`` in cycle ``c + 3``, each two cycles
-after the product's read of it.
+and both halves are taken into a 128-bit read register at edge ``c + 2``. The
+register cannot wait longer, because the same bank may be written in cycle
+``c + 1`` and its read port then returns another word. Each 16-bit part of the
+register selects its bank with its own copy of the read bank, registered one
+cycle after the read, so the path from ``rd_out`` is a five-way select like
+each half of the product's row. The high half is copied into a third 64-bit
+register at edge ``c + 3``. ``read_data`` is the low half in cycles with ``P``
+odd and the copy of the high half in cycles with ``P`` even, chosen by a
+registered half select. It carries position ``P(c) + 257`` in cycle ``c + 2``
+and position ``P(c) + 258`` in cycle ``c + 3``, each two cycles after the
+product's read of it.
 
 For the read in cycle ``c``, ``read_valid`` of the high half arrives in cycle
-``c + 1``, too late for the bank's gate. ``read_valid`` is high for one unbroken run per read frame, so
-the only word whose high half is read while its low half is not is the first
-word of a read frame that starts at an odd position. These frames are noted
-on the write side. When ``write_valid`` rises in a cycle with ``P`` even, the
-frame's first word goes to the odd position ``P + 1``, the high half of word
-``P / 2``. That word index is put into a look-ahead queue once the frame has
-16 words, the length from which frames are read. In each cycle with ``P``
-even, the head of the queue is compared with the word of the next read, and
-the registered result opens the read bank's gate for that read and pops the
-entry. A frame that follows a 1,024-word frame without a gap gives no rise of
-``write_valid``, and needs no entry, because the low half of its first word is
-the last word of the frame before, which is read. A core reset empties the
-queue, as it clears the frame records.
+``c + 1``, too late for the bank's gate. ``read_valid`` is high for one
+unbroken run per read frame, so the only word whose high half is read while
+its low half is not is the first word of a read frame that starts at an odd
+position. These frames are noted on the write side. When ``write_valid`` rises
+in a cycle with ``P`` even, the frame's first word goes to the odd position
+``P + 1``, the high half of word ``P / 2``. That word index is put into a
+look-ahead queue once the frame has 16 words, the length from which frames are
+read. In each cycle with ``P`` even, the head of the queue is compared with
+the word of the next read, and the registered result opens the read bank's
+gate for that read and pops the entry. A frame that follows a 1,024-word frame
+without a gap gives no rise of ``write_valid``, and needs no entry, because
+the low half of its first word is the last word of the frame before, which is
+read. A core reset empties the queue, as it clears the frame records.
 
 For a frame accepted in input cycle ``s``, ``write_valid`` rises in cycle
 ``s + 1``, the entry is written at edge ``s + 17`` and popped at edge
@@ -277,15 +280,17 @@ are allowed.
                                                                        ``ahead_hit``
    reset term of the gates     10 / 5      ``clock_reset``             ``clock_reset``
    read bank select            40 / 44     ``read_bank_late``, 4 x 10  ``read_late``, 8 x 5, and
+                                                                       the half select
                                                                        ``high_turn``, 4
-   read register               128 / 128   ``read_west``,              ``read_low``,
-                                           ``read_east``               ``read_high``
+   read register               128 / 192   ``read_west``,              ``read_low``,
+                                           ``read_east``               ``read_high``,
+                                                                       ``read_high_copy``
    look-ahead queue            0 / 52      none                        ``start_pending``,
                                                                        ``start_length`` (4),
                                                                        ``start_word`` (11),
                                                                        ``ahead_valid`` (3),
                                                                        ``ahead_word`` (3 x 11)
-   total                       347 / 476
+   total                       347 / 540
    ==========================  ==========  ==========================  ==========================
 
 The kit's model of ``fakeram_256x128`` also ORs a write into the old word,

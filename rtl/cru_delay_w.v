@@ -34,6 +34,7 @@ module cru_delay (
   reg [3:0] high_turn;
   reg [63:0] read_low;
   reg [63:0] read_high;
+  reg [63:0] read_high_copy;
   reg start_pending;
   reg [3:0] start_length;
   reg [10:0] start_word;
@@ -53,7 +54,6 @@ module cru_delay (
   wire pop;
 
   assign position = count;
-  assign read_data = read_low;
 
   // position and read word
   always @(posedge clk) begin
@@ -211,15 +211,17 @@ module cru_delay (
 
   // read register, one copy of the bank select for each 16-bit part
   // Both halves are taken the cycle after the read, because in that cycle the
-  // bank may be written and its read port then returns another word. The high
-  // half moves into the low half one cycle later.
+  // bank may be written and its read port then returns another word. The
+  // high half is given out one cycle later from a copy, which keeps the
+  // select into the read register as short as the product's.
   integer k;
 
   always @(posedge clk) begin
     for (k = 0; k < 8; k = k + 1) begin
       read_late[k] <= read_select;
     end
-    high_turn <= {4{~reset & ~count[0]}};
+    high_turn <= {4{reset | count[0]}};
+    read_high_copy <= read_high;
   end
 
   genvar part;
@@ -229,8 +231,7 @@ module cru_delay (
                            | ({16{read_late[part][1]}} & bank_data[128+16*part +: 16])
                            | ({16{read_late[part][2]}} & bank_data[256+16*part +: 16])
                            | ({16{read_late[part][3]}} & bank_data[384+16*part +: 16])
-                           | ({16{read_late[part][4]}} & bank_data[512+16*part +: 16])
-                           | ({16{high_turn[part]}} & read_high[16*part +: 16]);
+                           | ({16{read_late[part][4]}} & bank_data[512+16*part +: 16]);
       wire [15:0] high_word = ({16{read_late[part+4][0]}} & bank_data[64+16*part +: 16])
                             | ({16{read_late[part+4][1]}} & bank_data[192+16*part +: 16])
                             | ({16{read_late[part+4][2]}} & bank_data[320+16*part +: 16])
@@ -241,6 +242,8 @@ module cru_delay (
         read_low[16*part +: 16] <= low_word;
         read_high[16*part +: 16] <= high_word;
       end
+
+      assign read_data[16*part +: 16] = high_turn[part] ? read_high_copy[16*part +: 16] : read_low[16*part +: 16];
     end
   endgenerate
 

@@ -844,21 +844,22 @@ derivative's layout:
    macros, sign-off adder        25.00     five macros at 5.0 mW for ten at 2.5 mW     25.00
    macros, Liberty part          7.26      clock-pin energy per edge as the 256x64,    3.63
                                            one bank clocked per cycle instead of two
-   flip-flops                    31.54     write chain of three 64-bit stages for      31.76
+   flip-flops                    31.54     write chain of three 64-bit stages for      31.86
                                            two copies of one, the look-ahead queue,
-                                           fewer read-select copies: 129 flip-flops
-                                           more in the trial synthesis (18,983
-                                           against 18,854) at 1.67 uW each
+                                           a copy of the read register's high half,
+                                           fewer read-select copies: 193 flip-flops
+                                           more in the synthesis (19,047 against
+                                           18,854) at 1.67 uW each
    clock tree                    9.31      five bank gates and macro clock pins in     9.31
                                            place of ten, taken as unchanged
    logic, buffers and hold       17.25     half the address pins and a select of five  17.25
    buffers                                 banks in place of ten (1,449 fewer cells
                                            in the trial synthesis), taken as
                                            unchanged
-   total                         90.36                                                 86.95
+   total                         90.36                                                 87.05
    ============================  ========  ==========================================  ========
 
-The budget leaves 1.05 mW under the target. Layouts that differ only in a
+The budget leaves 0.95 mW under the target. Layouts that differ only in a
 new tree or placement moved the product's figure by up to 0.36 mW (run 22's
 record), so the target holds only if the macro saving is found in full.
 The clock tree's masters of the derivative are chosen from its own measured

@@ -122,6 +122,14 @@ gate-checks: $(BUILD)/gate_bench/pass
 smoother-margin:
 	SIM='$(SIM)' MARGIN_DESIGN='$(DESIGN)' MARGIN_DIR='$(BUILD)/smoother_margin' MARGIN_TIMEOUT_S='$(SIM_TIMEOUT_S)' scripts/smoother_margin
 
+# every output port of the design against the product's, cycle by cycle, on every bench run
+compare-ports:
+	SIM='$(SIM)' PORTS_DIR='$(BUILD)/compare_ports' PORTS_TIMEOUT_S='$(SIM_TIMEOUT_S)' scripts/compare_ports design.json $(DESIGN)
+
+# the derivative's delay line against the product's, unit by unit, on random and chosen frames
+delay-pair:
+	SIM='$(SIM)' PAIR_DIR='$(BUILD)/delay_pair' scripts/delay_pair
+
 # lint
 $(STAMPS)/lint.sha: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SIM_MODELS),$(SYNTH_VERSION) $(LINT_COMMAND))
@@ -245,7 +253,8 @@ compare-gds:
 	    --signal-layers '$(MASK_SIGNAL_LAYERS)' --threads 4 --report $(MASK_REPORT)
 
 project-checks:
-	$(MAKE) -k check-slvt check-fanout check-spares check-hold-buffers stage-fill check-insertion xcheck scan-shift check-floorplan check-abstract check-boundary
+	$(MAKE) -k check-slvt check-fanout check-spares check-hold-buffers stage-fill check-insertion xcheck scan-shift check-floorplan check-abstract check-boundary \
+	    $(PROJECT_CHECKS_MORE)
 
 # sign-off command and its configuration
 SIGNOFF = signoff
@@ -267,7 +276,7 @@ signoff-function: $(GATE_BENCH)
 ci-design: signoff-function
 	$(MAKE) bench synth finish
 	$(MAKE) signoff-early check-floorplan check-spares check-hold-buffers check-flow equiv-final
-	$(if $(filter design.json,$(DESIGN)),$(MAKE) rehearsal rehearsal-check-flow)
+	$(if $(filter design.json,$(DESIGN)),$(MAKE) rehearsal rehearsal-check-flow,$(MAKE) compare-ports)
 
 # the whole sign-off of one design from the sources
 signoff-design: synth finish handoff-folder $(GATE_BENCH)
@@ -307,5 +316,5 @@ FORCE:
 
 .PHONY: all synth equiv equiv-final bench gate-bench gate-checks smoother-margin lint check-flow signoff-early signoff-function ci signoff FORCE \
     handoff ci-design signoff-design handoff-design \
-    check-slvt check-fanout check-spares check-hold-buffers port-arcs layout-script compare-gds stage-fill check-insertion xcheck scan-shift project-checks \
+    check-slvt check-fanout check-spares check-hold-buffers port-arcs compare-ports delay-pair layout-script compare-gds stage-fill check-insertion xcheck scan-shift project-checks \
     check-abstract check-abstract-slow check-abstract-fast check-boundary check-boundary-slow check-boundary-fast

@@ -10,11 +10,12 @@ foreach corner $corners {
 
 # floorplan
 # The row stands 22.464 um (416 sites) off the core's west edge, so that the
-# eq_* pins face a strip with taps. Channels of 18.36 um keep rows of 14.16 um
-# between the halos, with taps, for the read and write logic at the pins.
+# eq_* pins face a strip with taps, and the first macro faces that strip,
+# where the write chain stands. Channels of 18.38 um keep rows of 14.18 um
+# between the halos, with taps, for the read register and the hold buffers.
 set macro_count 5
 set macro_row_start 22.464
-set macro_orientations {MY R0 MY R0 MY}
+set macro_orientations {R0 MY R0 MY R0}
 set channel_width 18.36
 set macro_row_length {119 122}
 

@@ -257,3 +257,119 @@ built on one keeps full scan. About 92% of the flip-flops sit behind the 25
 clock gates. A spare flip-flop that stands in for a gated register therefore
 holds its value through a multiplexer, with the gate's enable routed to the
 cluster.
+
+Wide-word derivative
+--------------------
+
+The derivative ``cru_w`` has the block's outline, core, pins and function,
+and holds the delay line in five ``fakeram_256x128`` macros of 16.72 x
+84.00 um in place of the ten ``fakeram_256x64``. The wider macro has the same
+timing tables and clock-pin energy. Its 267 signal pins stand on its west edge
+on M4: ``rd_out`` from 0.05 to 36.65 um above its lower edge, ``wd_in`` from
+39.22 to 75.82 um, and the address, enables and clock from 78.38 to
+83.59 um. The derivative's settings are read over the product's, and the
+floorplan stage, its check and the spare grid take the macro row and the
+clusters from them. The figures below come from the derivative's first
+layout, from the netlist of the wide-word RTL.
+
+The ``eq_*`` pins stand at y 49.15 to 55.22 um on the west edge and the
+``dm_*`` pins at y 49.15 to 71.16 um on the east edge. A macro on the south
+edge covers y 2.16 to 86.16 um, so a macro block flush with either south
+corner would stand in front of a bus, and the port registers that the
+placement stage sets beside their pins would land on it. The row therefore
+starts 22.464 um (416 sites) east of the core's west edge. The input side
+(the ``eq_*`` port registers, ``cru_input`` and the write chain) stands in
+that strip and above it, and the output side (the read register, the symbol
+pipeline, the rotator and the ``dm_*`` port registers) east of the row.
+
+A facing pair shares one pin channel, and pairs stand back to back 0.074 um
+apart, which is blocked. The product's 4.0 um channel only carries wires,
+but the wider macro's read data leaves 47 to 84 um below the top of the row.
+A first trial with 4.0 um channels placed the read select 100 um from the
+read register and missed setup by 128 ps at placement. The channels are
+therefore 18.38 um wide (340 sites), which leaves rows of 14.18 um between
+the 2.1 um halos, with taps, for the read register, its select and the hold
+buffers in front of the pins. The first macro (R0) faces the west strip with
+its pins, where the write chain stands. A second trial with the pairs first
+and the fifth macro facing east gave the write data a path across the row
+(table below).
+
+.. table:: Macro row of the derivative (x along the south edge, y 2.16 to 86.16 um)
+
+   ====================  ==========  ===========  ===========================================
+   part                  x (um)      width (um)   use
+   ====================  ==========  ===========  ===========================================
+   west strip            2.160       22.464       taps, ``eq_*`` port registers, write chain
+   bank 0, R0            24.624      16.720       pins face the west strip
+   gap                   41.344      0.074        blocked
+   bank 1, MY            41.418      16.720       pins face channel 1
+   channel 1             58.138      18.380       taps, read register, hold buffers
+   bank 2, R0            76.518      16.720       pins face channel 1
+   gap                   93.238      0.074        blocked
+   bank 3, MY            93.312      16.720       pins face channel 2
+   channel 2             110.032     18.380       taps, read register, hold buffers
+   bank 4, R0            128.412     16.720       pins face channel 2
+   east strip            145.132     75.620       taps, output side, ``dm_*`` port registers
+   ====================  ==========  ===========  ===========================================
+
+The row is 5 x 16.72 + 2 x 18.38 + 2 x 0.074 = 120.508 um long. The starting
+utilization is 64.1% at the floorplan stage and 64.5% with the spare cells,
+under the ceiling of 67%.
+
+Every macro's pins face a strip with taps, so the hold band stands in front
+of each macro's inputs rather than above the row. Each band reaches 4.422 um
+from the pin edge (the halo and 2.322 um of rows) over the inputs' 44.09 um
+(y 41.38 to 85.46 um) at 50% placement density. The five bands leave room for
+690 inputs x 5 buffers x 0.0729 um2 = 251.5 um2.
+
+.. table:: Delay-line registers of the derivative (routed layout)
+
+   =====================================  ===========  ==========  ================================
+   registers                              flip-flops   area (um2)  place
+   =====================================  ===========  ==========  ================================
+   write chain (``write_first``,          192          about 70    west strip, x 3 to 24 um,
+   ``write_second``, ``write_third``)                              in front of bank 0's ``wd_in``
+   read register (``read_low``,           192          about 70    channels 1 and 2, x 60 to
+   ``read_high``, ``read_high_copy``)                              116 um, y 2 to 20 um
+   read select (``read_late``)            40           about 15    channel 1, x 60 to 72 um
+   bank clock gates                       5            \-          above the row, y 88 to 94 um
+   =====================================  ===========  ==========  ================================
+
+.. table:: Macro row trials of the derivative after routing, SS and FF (the layout tool's extraction)
+
+   ==============================  ==============  ==============
+   figure                          MY R0 MY R0 MY  R0 MY R0 MY R0
+   ==============================  ==============  ==============
+   setup, worst, SS                +5.6 ps         +7.7 ps
+   setup into an SRAM, SS          +43.6 ps        +64.6 ps
+   setup out of an SRAM, SS        +112.6 ps       +75.1 ps
+   hold into an SRAM, FF           +8.7 ps         +5.6 ps
+   global route, edges over        1               6
+   ==============================  ==============  ==============
+
+The layout tool's extraction reads the SRAM paths about 100 ps worse than
+the hand-off extraction. The product's layout gives +45.7 ps into and
++65.0 ps out of its SRAMs there, against the boundary check's +144.9 and
++154.7 ps. The derivative's hold into its SRAMs is 5 ps under the product's
+in the same extraction.
+
+The power grid is the product's. The M5 straps that cross each macro reach
+its M4 supply rails, and the drop analysis of the finish stage gives each
+macro 5.0 mW. The clock tree's insertion delay is 247 ps at SS, under the
+cap of 380 ps, and the five bank gates stand above the row.
+
+.. figure:: floorplan_w.png
+
+   The derivative's placed layout: the west strip, the two channels and the
+   east strip hold logic with taps.
+
+The spare grid keeps the product's eight columns in three rows above the row
+(y 98.0, 122.0 and 140.0 um), where the logic is 61.8 um high. Every strip
+with taps beside the row has clusters at a sixth, a half and five sixths of
+the macro height (y 16.16, 44.16 and 72.16 um), in one column, or in three
+in the east strip, which is wider than 32 um. The 42 clusters (1,050 cells,
+119.4 um2) leave no site more than 18.84 um from a centre. The clusters in
+the channels are 11.4 um wide, so each reaches about 1 um into the hold
+bands on either side. The 17 scan chains are balanced with the 84 spare
+flip-flops among the registers (1,182 or 1,183 on each ``clk_core`` chain,
+218 on the ``cfg_clk`` chain).

@@ -1340,3 +1340,98 @@ core while an entry is held, and no run fills the queue's three entries, so
 the reset of the queue and its bound are checked by no run. The rule on a
 read and a write asked together can only fail with the rule on positions,
 because a macro makes one access an edge.
+
+Delay-line pair test
+~~~~~~~~~~~~~~~~~~~~
+
+``tests/delay_pair_tb.sv`` runs the product's and the derivative's
+``cru_delay`` side by side on one stimulus. ``scripts/delay_pair`` (``make
+delay-pair``) copies both delay lines into the build folder with their modules
+renamed, runs seeds 1 to 5 or the seeds it is given, and prints one line a
+seed. It fails on a failing run, a time-out (``PAIR_TIMEOUT_S``, 900 s) and a
+log without its counts. ``PAIR_FAULT`` names a patch that is applied to the
+copy of the derivative's delay line.
+
+The bench drives the delay line as ``cru_input`` and the core reset do.
+Frames of 1 to 1,024 words start at least 1,024 cycles apart with zero data
+between them, and a frame of 16 words or more is read as one run 2,304 cycles
+after its write. A core reset lasts 64 to 160 cycles and drops every frame in
+flight, and the next frame may start in the first cycle after it. Each run
+first places frames of 15, 16 and 17 words with the first word at an odd and
+an even position, 1,024-word frames back to back at both parities and followed
+directly by short frames, two sets of three frames 1,024 cycles apart that
+fill the look-ahead queue, and a push and a pop at one edge. Nine core resets
+follow frames that need the look-ahead: while one or three entries are held,
+and in the cycle of the push, of the look-ahead compare, of the look-ahead
+read and of the first read, and during a read. 160 frames of random length,
+parity and spacing follow, with a core reset after one frame in eight, drawn
+from ``+seed``. In every cycle the bench compares:
+
+* the position of both designs with its own count from the last reset;
+* ``read_data`` two cycles after each ``read_valid``, the product's with the
+  written symbol and the derivative's with the product's;
+* every edge of the five bank gates with the windows of the specification
+  (Drumheller-CRU specification, Clock gate windows), so that a gate passes
+  the edges of its writes, its reads with the look-ahead and the reset, and
+  no other;
+* the chip enable, write enable and address at each bank edge with the
+  scheduled word, with at most one bank clocked and no write and read at one
+  edge outside reset, and the product's write and read bank selects;
+* the occupancy of the look-ahead queue with the entries that the
+  specification schedules (Wide-word delay line), and no push into a full
+  queue.
+
+A run fails unless it reached every case above, a look-ahead read, a reset
+with entries held and three entries held.
+
+Two cycles around a core reset are judged differently. A symbol read in the
+cycle before a reset or in its first cycle reaches ``read_data`` after the
+reset has acted, when the block holds its outputs at zero (Drumheller-CRU
+interface manual, Core reset alone). The derivative then gives the copy of the
+high half, because its half select is forced in reset, so these symbols are
+counted and not compared. A reset in the cycle after the look-ahead compare
+cannot take back the registered enable, and the bank passes the edge of a read
+that the reset has dropped. The specification gives no such edge. The bench
+counts it on its own line, and with that edge judged as an error seed 1 fails
+with ``ERROR cycle 43968: bank 2 passed edge 43968 at position 767 with no
+frame word to write or read``.
+
+.. table:: Delay-line pair test on the RTL
+
+   ====  =======  =======  ======  ========  ==========  ======  =======  =====  ==========
+   seed  cycles   frames   frames  symbols   symbols in  resets  resets   look-  dropped
+                  written  read    compared  a reset             with     ahead  look-ahead
+                                                                 entries  reads  edges
+   ====  =======  =======  ======  ========  ==========  ======  =======  =====  ==========
+   1     270,862      210     146    71,179          15      27       14     84           1
+   2     284,623      217     131    65,880          15      37       19     81           1
+   3     265,284      204     144    80,044          13      26       13     77           1
+   4     268,300      214     138    71,254          15      33       19     88           1
+   5     269,804      208     133    67,394          13      32       21     67           1
+   ====  =======  =======  ======  ========  ==========  ======  =======  =====  ==========
+
+All five seeds pass. Each holds three entries at most and once pushes and
+pops at one edge, and none pushes into a full queue. The four faults below
+each fail all five seeds, with these first errors in seed 1.
+
+.. table:: Faults of the delay-line pair test
+
+   ===========================  ==============================================  ==================================================================
+   fault                        change                                          first error, seed 1
+   ===========================  ==============================================  ==================================================================
+   ``ahead_gate_dropped_w``     the look-ahead result opens no gate but still   ``ERROR cycle 5556: bank 1 passed no edge 5556 for the look-ahead
+                                pops the entry                                  read of word 313 (high half, position 627)``
+   ``ahead_push_15_w``          a queue entry at the 15th word                  ``ERROR cycle 1217: look-ahead queue holds 1 entries, the schedule
+                                                                                0``
+   ``ahead_reset_kept_w``       the core reset leaves the queue as it is        ``ERROR cycle 30173: look-ahead queue holds 1 entries, the schedule
+                                                                                0``
+   ``write_chain_early_w``      the write takes the first and second chain      ``ERROR cycle 179: bank 0 passed edge 179 at position 112 with no
+                                stages and opens the bank a cycle early         frame word to write or read``
+   ===========================  ==============================================  ==================================================================
+
+The gates and the data catch the dropped look-ahead and the early write, and
+the gates also catch the 15-word entry (at the edge where a 15-word frame
+would be read) and the kept queue, which also loses reads and pushes into a
+full queue. The faults of the gate bench, ``bank_read_ahead_dropped_w``,
+``bank_write_early_w`` and ``bank_gate_open_w``, fail every seed too, at
+cycles 5,556, 180 and 68 of seed 1.

@@ -680,11 +680,14 @@ internal power domain.
    VDD     M9     x = 9.56 + 10.8 k, k = 0 to 19             y 2.15 to 147.97
    ======  =====  =========================================  =====================
 
-The sign-off drop of the block (run 19) is 0.55% on VDD (3.83 mV) and 0.48%
-on VSS (3.38 mV), static, with the workload's power and each M9 strap held
-at the ideal supply. The top level and the block share 3% of the supply, so the top
-level's grid and bumps may drop at most 2.45% up to the block's M9 straps,
-and must feed every one of them.
+The sign-off drop of the block (release 1.6, run 22) is 1.006% on VDD
+(7.04 mV) and 1.03% on VSS (7.21 mV), static, with the workload's power and
+each M9 strap held at the ideal supply; release 1.4 and 1.5 (run 19) had
+0.55% and 0.48%. The worst spot is a clock buffer on a rail end that no M5
+strap reaches, in the strip east of the SRAM row (run record "Run 22: the
+static IR drop of release 1.6"). The top level and the block share 3% of the
+supply, so the top level's grid and bumps may drop at most 1.97% up to the
+block's M9 straps, and must feed every one of them.
 
 Test
 ----

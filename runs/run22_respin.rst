@@ -253,8 +253,8 @@ and the committed models against the new build.
    logic                               16.904 mW       17.246 mW
    SRAMs                               32.262 mW       32.263 mW
    leakage, in the total               1.595 mW        1.577 mW
-   static IR drop, VDD                 0.55% (3.83     1.03% (7.21
-                                       mV)             mV)
+   static IR drop, worst rail          0.55% (3.83     1.03% (7.21
+                                       mV, VDD)        mV, VSS)
    clock arrival, register, SS / FF    186.0 / 115.0   217.3 / 127.8
                                        ps              ps
    register skew                       15.8 ps         19.9 ps
@@ -374,8 +374,11 @@ Not run or left open
   bank saving is the macro Liberty's. The SRAM floors of the boundary check
   are the margin for this (integration notes, Power and What was not
   analysed).
-* The static IR drop rose from 0.55% to 1.03%, a third of the limit, and
-  its cause was not traced (Sign-off).
+* The static IR drop rose from 0.55% to 1.03%, a third of the limit. The
+  cause was traced afterwards on this layout, without changing it, to a
+  clock branch buffer on a rail end that no M5 strap reaches (`Run 22: the
+  static IR drop of release 1.6 <run22_ir_drop.rst>`__). The 1.03% (7.21 mV) is VSS's drop;
+  VDD's is 1.006% (7.04 mV).
 * Crosstalk delay and noise, electromigration, ATPG fault coverage and
   dynamic IR drop were not analysed, as for the releases before
   (integration notes, What was not analysed).

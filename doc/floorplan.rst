@@ -347,11 +347,12 @@ from the pin edge (the halo and 2.322 um of rows) over the inputs' 44.09 um
    global route, edges over        1               6
    ==============================  ==============  ==============
 
-The layout tool's extraction reads the SRAM paths about 100 ps worse than
-the hand-off extraction. The product's layout gives +45.7 ps into and
-+65.0 ps out of its SRAMs there, against the boundary check's +144.9 and
-+154.7 ps. The derivative's hold into its SRAMs is 5 ps under the product's
-in the same extraction.
+The layout tool's extraction reads the SRAM paths 90 to 100 ps worse than
+the hand-off extraction. The product's layout gives +45.7 ps into and +65.0
+ps out of its SRAMs there, against the boundary check's +144.9 and +154.7
+ps. The boundary check gives the derivative +162.2 ps into and +167.5 ps out
+of its SRAMs at SS, and +21.4 ps of hold into them at FF (floor 16.7 ps),
+4.9 ps under the product's.
 
 The power grid is the product's. The M5 straps that cross each macro reach
 its M4 supply rails, and the drop analysis of the finish stage gives each

@@ -126,6 +126,10 @@ smoother-margin:
 compare-ports:
 	SIM='$(SIM)' PORTS_DIR='$(BUILD)/compare_ports' PORTS_TIMEOUT_S='$(SIM_TIMEOUT_S)' scripts/compare_ports design.json $(DESIGN)
 
+# size and pin shapes of the hand-off abstract against the product's, for a drop-in
+compare-lef-pins:
+	$(PYTHON) scripts/compare_lef_pins.py $(HANDOFF_DIR)/cru.lef --reference views/cru.lef
+
 # the derivative's delay line against the product's, unit by unit, on random and chosen frames
 delay-pair:
 	SIM='$(SIM)' PAIR_DIR='$(BUILD)/delay_pair' scripts/delay_pair
@@ -276,7 +280,7 @@ signoff-function: $(GATE_BENCH)
 ci-design: signoff-function
 	$(MAKE) bench synth finish
 	$(MAKE) signoff-early check-floorplan check-spares check-hold-buffers check-flow equiv-final
-	$(if $(filter design.json,$(DESIGN)),$(MAKE) rehearsal rehearsal-check-flow,$(MAKE) compare-ports)
+	$(if $(filter design.json,$(DESIGN)),$(MAKE) rehearsal rehearsal-check-flow,$(MAKE) compare-ports delay-pair)
 
 # the whole sign-off of one design from the sources
 signoff-design: synth finish handoff-folder $(GATE_BENCH)
@@ -316,5 +320,5 @@ FORCE:
 
 .PHONY: all synth equiv equiv-final bench gate-bench gate-checks smoother-margin lint check-flow signoff-early signoff-function ci signoff FORCE \
     handoff ci-design signoff-design handoff-design \
-    check-slvt check-fanout check-spares check-hold-buffers port-arcs compare-ports delay-pair layout-script compare-gds stage-fill check-insertion xcheck scan-shift project-checks \
+    check-slvt check-fanout check-spares check-hold-buffers port-arcs compare-ports delay-pair compare-lef-pins layout-script compare-gds stage-fill check-insertion xcheck scan-shift project-checks \
     check-abstract check-abstract-slow check-abstract-fast check-boundary check-boundary-slow check-boundary-fast

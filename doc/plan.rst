@@ -747,7 +747,12 @@ between one frame's last read and the next one's first.
   them only when the frame's first word is at an odd position, and is then
   opened by the look-ahead queue. The reset and ``scan_en`` windows are those
   of every gate, and outside them at most one of the five gates passes an
-  edge.
+  edge. The look-ahead's compare is registered, so a core reset that begins
+  in the cycle after the compare (core in reset from cycle ``R - 1``) still
+  lets the read bank pass edge ``R`` for a read that the reset has dropped.
+  That edge changes no stored word and no output, and costs only its clock
+  energy. The gate bench has no such reset; the delay-line pair test counts
+  the edge and allows it.
 * Every gate is open in every cycle while ``scan_en`` is high, whatever its
   enable: ``scan_en`` high through the low phase of cycle ``n - 1`` opens edge
   ``n``, and the gate follows its enable again from the first edge after

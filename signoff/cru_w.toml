@@ -98,6 +98,26 @@ patch = "tests/faults/bank_gate_open_w.patch"
 command = "make gate-checks DESIGN=designs/cru_w.json"
 says = "ERROR cycle 132: clock gate u_delay.bank[2].u_bank_gate (delay-line bank 2) passed an edge at delay-line position 1, where it writes and reads no frame word (no core reset, scan_en low)"
 
+# the delay-line pair test: a queue entry at 15 words, a queue that a core
+# reset leaves full, the write data one chain stage early
+[[fault]]
+name = "ahead_push_15_w"
+patch = "tests/faults/ahead_push_15_w.patch"
+command = "make delay-pair DESIGN=designs/cru_w.json"
+says = "ERROR cycle 1217: look-ahead queue holds 1 entries, the schedule 0"
+
+[[fault]]
+name = "ahead_reset_kept_w"
+patch = "tests/faults/ahead_reset_kept_w.patch"
+command = "make delay-pair DESIGN=designs/cru_w.json"
+says = "ERROR cycle 30173: look-ahead queue holds 1 entries, the schedule 0"
+
+[[fault]]
+name = "write_chain_early_w"
+patch = "tests/faults/write_chain_early_w.patch"
+command = "make delay-pair DESIGN=designs/cru_w.json"
+says = "ERROR cycle 179: bank 0 passed edge 179 at position 112 with no frame word to write or read"
+
 # the ports of the derivative against the product's, with one read word of
 # the product's delay line corrupted
 [[fault]]

@@ -16,7 +16,10 @@ read against its budgets, which added rows G1 to G6, and a reading of release
 T1 to T5 and M1, and a reading of release 1.3's records added rows K1 and K2.
 The plan of the first change of function in metal only (release 1.5) was read
 against its limits, budgets and mode changes, which added rows U1 to U5, and a
-reading of release 1.4's records added rows H1 to H4.
+reading of release 1.4's records added rows H1 to H4. The plan of release 1.7,
+which adds the wide-word derivative ``cru_w`` beside the product, was read
+against its limits, its delay-line schedule and the scripts that must serve
+two designs, which added rows W1 to W5.
 
 .. table:: Findings
 
@@ -206,8 +209,10 @@ reading of release 1.4's records added rows H1 to H4.
          goal on the worst hold at FF would bind                boundary check; its fault message was read  ``sram_read_far``
          every endpoint                                         again on release 1.6
    V4    the locked bench holds ID 0x43525502, so     medium    rebuilding releases 1.4 and 1.5 is not      open until then: ``signoff lock`` at
-         ``make signoff`` at 4bf8bf5 and 5824929                part of the job; the bench leaves the lock  5824929 was not run
-         fails the lock check while this job runs               when release 1.6 is accepted
+         ``make signoff`` at 4bf8bf5 and 5824929                part of the release; the lock keeps         5824929 was not run
+         fails the lock check                                   release 1.6's bench through release 1.7,
+                                                                and the check passes again once release
+                                                                1.7 is accepted
    V5    90.5 mW had no source: release 1.3's         medium    the plan budgets the levers by component    runs/run22_respin.rst, Power levers:
          components with the spares give about 90.55            before the layout (Power budget of release  91.597 mW for the first trial, 90.359 mW
          mW and the RTL is frozen                               1.6), and the record measures each one      for release 1.6

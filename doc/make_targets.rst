@@ -5,8 +5,14 @@ The product is described by ``design.json`` and builds in ``build/``, which
 holds every result and may be a link to a scratch folder. A derivative has
 its own design file under ``designs/``, chosen with ``DESIGN``. It builds in
 ``build/NAME`` and may set its own settings in a make include beside its
-design file (``designs/NAME.mk``). The sign-off configuration is chosen with
-``SIGNOFF_CONFIG`` and is ``signoff/cru_1g5.toml`` by default. The tools
+design file (``designs/NAME.mk``): ``designs/cru_w.mk`` names the
+derivative's layout settings (``flow/cru_w.tcl``), gate table, sign-off
+configuration (``signoff/cru_w.toml``), run record and extra project checks.
+The sign-off configuration of the product is ``signoff/cru_1g5.toml``. Every
+target below builds the design of ``DESIGN`` (``make DESIGN=designs/cru_w.json
+finish``), except ``ci``, ``signoff`` and ``handoff``, which run their steps
+for the product and every derivative in turn (``ci-cru``, ``ci-cru_w``,
+``signoff-cru``, ``signoff-cru_w``, ``handoff-cru``, ``handoff-cru_w``). The tools
 behind each step are listed in the tools manual (`Tools
 <../tools/README.rst>`__, Steps).
 
@@ -25,12 +31,24 @@ Main targets
                                   the floorplan check, the spare check, the hold-buffer
                                   list, the flow's slack and router markers against
                                   ``signoff/pending``, equivalence of the final netlist
-                                  with the RTL, then the rehearsal of a metal-only
-                                  change with its flow check
-   ``make signoff``               the layout from the sources, the hand-off views,
-                                  equivalence, the flow check and the project checks,
-                                  then the whole sign-off run of ``SIGNOFF_CONFIG``
-   ``make handoff``               the hand-off folder ``build/handoff``
+                                  with the RTL, then for the product the rehearsal of
+                                  a metal-only change with its flow check, and for the
+                                  derivative the port comparison and the delay-line
+                                  pair test; the two designs side by side on a machine
+                                  with 12 cores or more
+   ``make signoff``               for each design: the layout from the sources, the
+                                  hand-off views, equivalence, the flow check and the
+                                  project checks, then the whole sign-off run of its
+                                  configuration; one design after the other unless
+                                  ``SIGNOFF_JOBS=2``
+   ``make handoff``               the hand-off folders ``build/handoff`` and
+                                  ``build/cru_w/handoff``
+   ``make compare-ports``         every output port of ``DESIGN`` against the
+                                  product's, cycle by cycle, on every testbench run
+   ``make delay-pair``            the derivative's delay line against the product's in
+                                  a unit testbench, five seeds
+   ``make compare-lef-pins``      size and pin shapes of the hand-off abstract against
+                                  ``views/cru.lef``
    ``make bench``                 the twelve testbench runs in the simulator
    ``make gate-bench``            the gate bench's copy of the testbench
    ``make gate-checks``           the gate bench's five runs in the simulator
@@ -42,7 +60,8 @@ Main targets
    ``make project-checks``        SLVT share, fanout, spares (``make check-spares``),
                                   hold buffers, stage fill, insertion delay, four-state
                                   run, scan shift, floorplan, abstract, SRAM margins
-                                  (``make check-boundary``)
+                                  (``make check-boundary``), and the design's own
+                                  (``PROJECT_CHECKS_MORE``)
    ``make congestion-picture``    routing congestion at global route, as a picture
    ``make spare-map``             the spare-cell clusters and their reach, as a picture
    ``make metal-eco``             pin moves of ``METAL_ECO_MOVES`` onto spare cells in

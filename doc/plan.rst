@@ -257,7 +257,8 @@ apart, so entries of at most three frames (``s``, ``s + 1,024`` and
 ``s + 2,048``) are held at once. The next frame's entry comes at edge
 ``s + 3,089`` at the earliest, after the first entry has gone. The queue has
 three entries and an overflow cannot occur. A push and a pop at the same edge
-are allowed.
+are allowed. The look-ahead's hit and the half select are registered in
+copies (three and eight), so that no register drives more than 32 loads.
 
 .. table:: Registers of ``cru_delay``, product / derivative bits
 
@@ -274,14 +275,14 @@ are allowed.
                                            ``read_bank`` (one-hot),    ``address`` (8), one
                                            ``read_address``, address   ``bank_select`` for each
                                            muxed at the macro          bank, ``write_cycle``
-   gate enables                0 / 16      none, combinational from    ``write_open``,
+   gate enables                0 / 18      none, combinational from    ``write_open``,
                                            the bank selects            ``read_select``,
                                                                        ``ahead_open`` (5 each),
-                                                                       ``ahead_hit``
+                                                                       ``ahead_hit`` (3 copies)
    reset term of the gates     10 / 5      ``clock_reset``             ``clock_reset``
-   read bank select            40 / 44     ``read_bank_late``, 4 x 10  ``read_late``, 8 x 5, and
+   read bank select            40 / 48     ``read_bank_late``, 4 x 10  ``read_late``, 8 x 5, and
                                                                        the half select
-                                                                       ``high_turn``, 4
+                                                                       ``high_turn``, 8 copies
    read register               128 / 192   ``read_west``,              ``read_low``,
                                            ``read_east``               ``read_high``,
                                                                        ``read_high_copy``
@@ -290,7 +291,7 @@ are allowed.
                                                                        ``start_word`` (11),
                                                                        ``ahead_valid`` (3),
                                                                        ``ahead_word`` (3 x 11)
-   total                       347 / 540
+   total                       347 / 546
    ==========================  ==========  ==========================  ==========================
 
 The kit's model of ``fakeram_256x128`` also ORs a write into the old word,

@@ -28,10 +28,10 @@ module cru_delay (
   reg [BANKS-1:0] write_open;
   reg [BANKS-1:0] read_select;
   reg [BANKS-1:0] ahead_open;
-  reg ahead_hit;
+  reg [2:0] ahead_hit;
   reg [BANKS-1:0] clock_reset;
   reg [BANKS-1:0] read_late [0:7];
-  reg [3:0] high_turn;
+  reg [7:0] high_turn;
   reg [63:0] read_low;
   reg [63:0] read_high;
   reg [63:0] read_high_copy;
@@ -110,7 +110,7 @@ module cru_delay (
       write_open <= {BANKS{1'b0}};
       read_select <= {BANKS{1'b0}};
       ahead_open <= {BANKS{1'b0}};
-      ahead_hit <= 1'b0;
+      ahead_hit <= 3'b000;
     end else if (count[0]) begin
       address <= count[8:1];
       write_cycle <= 1'b1;
@@ -118,7 +118,7 @@ module cru_delay (
       write_open <= write_bank & {BANKS{valid_first | valid_second}};
       read_select <= {BANKS{1'b0}};
       ahead_open <= {BANKS{1'b0}};
-      ahead_hit <= 1'b0;
+      ahead_hit <= 3'b000;
     end else begin
       address <= read_word[7:0];
       write_cycle <= 1'b0;
@@ -126,7 +126,7 @@ module cru_delay (
       write_open <= {BANKS{1'b0}};
       read_select <= read_bank;
       ahead_open <= read_bank & {BANKS{ahead_match}};
-      ahead_hit <= ahead_match;
+      ahead_hit <= {3{ahead_match}};
     end
   end
 
@@ -139,7 +139,9 @@ module cru_delay (
   // three entries are enough.
   assign frame_start = write_valid & ~valid_first;
   assign push = start_pending & write_valid & (start_length == 4'd15);
-  assign pop = ahead_hit;
+  // one copy of the pop for the valid bits and one for each shifted word, so
+  // that none drives more than 32 loads
+  assign pop = ahead_hit[0];
 
   always @(posedge clk) begin
     if (reset) begin
@@ -173,8 +175,8 @@ module cru_delay (
   end
 
   always @(posedge clk) begin
-    ahead_word[0] <= fill[0] ? start_word : pop ? ahead_word[1] : ahead_word[0];
-    ahead_word[1] <= fill[1] ? start_word : pop ? ahead_word[2] : ahead_word[1];
+    ahead_word[0] <= fill[0] ? start_word : ahead_hit[1] ? ahead_word[1] : ahead_word[0];
+    ahead_word[1] <= fill[1] ? start_word : ahead_hit[2] ? ahead_word[2] : ahead_word[1];
     ahead_word[2] <= fill[2] ? start_word : ahead_word[2];
   end
 
@@ -220,7 +222,7 @@ module cru_delay (
     for (k = 0; k < 8; k = k + 1) begin
       read_late[k] <= read_select;
     end
-    high_turn <= {4{reset | count[0]}};
+    high_turn <= {8{reset | count[0]}};
     read_high_copy <= read_high;
   end
 
@@ -243,7 +245,8 @@ module cru_delay (
         read_high[16*part +: 16] <= high_word;
       end
 
-      assign read_data[16*part +: 16] = high_turn[part] ? read_high_copy[16*part +: 16] : read_low[16*part +: 16];
+      assign read_data[16*part +: 8] = high_turn[2*part] ? read_high_copy[16*part +: 8] : read_low[16*part +: 8];
+      assign read_data[16*part+8 +: 8] = high_turn[2*part+1] ? read_high_copy[16*part+8 +: 8] : read_low[16*part+8 +: 8];
     end
   endgenerate
 

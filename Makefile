@@ -215,7 +215,7 @@ xcheck:
 	SIM='$(SIM)' XCHECK_DESIGN='$(DESIGN)' XCHECK_MACRO='$(MACRO)' XCHECK_DIR='$(CHECKS_DIR)/xcheck' scripts/xcheck
 
 scan-shift:
-	SIM='$(SIM)' OPENROAD='$(OPENROAD)' SCAN_DIR='$(CHECKS_DIR)/scan_shift' scripts/scan_shift
+	SIM='$(SIM)' OPENROAD='$(OPENROAD)' SCAN_DIR='$(CHECKS_DIR)/scan_shift' SCAN_MACRO_MODEL='sim/$(MACRO).v' scripts/scan_shift
 
 # abstract views against the routed block, one timing session a corner, the LEF with the slow one
 ABSTRACT_LEF = $(HANDOFF_DIR)/cru.lef

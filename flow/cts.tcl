@@ -22,8 +22,10 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
+set slew_args {}
+if {$clock_leaf_slew ne ""} { set slew_args [list -max_slew $clock_leaf_slew] }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-    {*}[hook_args clock_tree_synthesis]
+    {*}$slew_args {*}[hook_args clock_tree_synthesis]
 repair_clock_nets
 
 # one buffer at the mouth of each channel, beside the nearest leaf buffer of the ungated tree

@@ -218,6 +218,34 @@ two designs, which added rows W1 to W5.
          mW and the RTL is frozen                               1.6), and the record measures each one      for release 1.6
                                                                 with the sign-off's power check on a full
                                                                 layout
+   W1    a 128-bit word written from registers three  high      the word is written from a three-stage      gate bench of ``cru_w`` (writes in even
+         cycles after its first input cycle and read            chain 2,301 cycles before its read, so      and reads in odd positions, no bank read
+         2,305 cycles after it gives an even gap of             writes fall in even and reads in odd        and written in one cycle, one bank a
+         2,302 cycles, which puts every read on a               positions (plan, Wide-word delay line);     cycle); delay-line pair test; faults
+         write cycle, half of them in the bank being            a look-ahead queue opens the read of a      ``bank_write_early_w``,
+         written                                                frame's first word in a high half           ``write_chain_early_w``,
+                                                                                                            ``bank_read_ahead_dropped_w``
+   W2    the floorplan script and check assume ten    medium    macro count, row start, orientations,       ``make check-floorplan`` on both designs;
+         macros flush with the south-west corner and            channel width and row length come from      the product's floorplan to routed DEFs
+         block every strip west of the first macro              each design's settings, and only strips     byte for byte run 22's; the check seen to
+         whatever its width                                     under 14 um are blocked                     fail with bank 0 moved to the west edge
+   W3    a four-state run of the derivative that      high      every script that reads RTL takes the       fault ``xcheck_product_files_w``;
+         simulates the product's files passes                   design file; the four-state run fails       ``make xcheck`` on the derivative
+         without testing it                                     when the simulated RTL lacks the build's
+                                                                macro
+   W4    the hand-off manifest names the newest run   medium    the run record is set for each design       ``make handoff``: each manifest names its
+         record, so a derivative's record would be              (``HANDOFF_RUN``), and each manifest        design file, configuration, run record
+         named in the product's manifest                        names its design file, sign-off             and macro master
+                                                                configuration and macro master; a
+                                                                missing record fails the hand-off
+   W5    release targets written as goals make the    medium    power at most 88.0 mW and setup in func     run 23: 86.831 mW, +11.6 ps, both met, no
+         verdict FAIL until met, and one missed                 at SS at least +10 ps are goals of          pending row
+         three times would block the release                    ``signoff/cru_w.toml`` from its first
+                                                                commit; a target missed after three
+                                                                attempts would stay in ``signoff/pending``
+                                                                with its best figure, and the README would
+                                                                say that the derivative is not signed off
+                                                                on it
    ====  ===========================================  ========  ==========================================  ==========================================
 
 Release 1.2 puts the smoother behind a gate, which R7's fix had left ungated.

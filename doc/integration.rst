@@ -150,6 +150,44 @@ copies of ``build/handoff``. The sign-off compares the committed models with
 a new build, and the new LEF with release 1.5's. Two builds of the same
 layout give identical files.
 
+Wide-word derivative
+--------------------
+
+The derivative ``cru_w`` (release 1.7, run 23) fits the product's slot: its
+abstract is the product's, byte for byte (outline, the 256 pins, the M8 and
+M9 straps and the obstruction of every occupied layer over the die), and
+``make compare-lef-pins`` holds its pins and size to ``views/cru.lef``. Its
+function is the product's, port for port and cycle for cycle on every
+testbench run (``make DESIGN=designs/cru_w.json compare-ports``), with the
+same ID, latency and throughput. Its views are built by ``make handoff``
+into ``build/cru_w/handoff``, whose manifest names ``designs/cru_w.json``,
+``signoff/cru_w.toml``, run 23 and ``fakeram_256x128``, and are committed in
+``views/cru_w/``.
+
+What differs is inside the block, and a top level that takes the
+derivative must take its timing models and power figures:
+
+.. table:: Product and derivative at the block's boundary
+
+   ===============================  ==========================  ==========================
+   figure                           product (release 1.6)       derivative (run 23)
+   ===============================  ==========================  ==========================
+   SRAM macros                      ten ``fakeram_256x64``      five ``fakeram_256x128``
+   power, workload at TT            90.36 mW                    86.83 mW
+   SRAMs in that                    32.26 mW                    28.80 mW
+   worst clock to output, SS        ``dm_data`` 325.3 ps        ``dm_data`` 304.3 ps
+   worst clock to output, FF        ``dm_data`` 181.8 ps        ``dm_data`` 170.9 ps
+   static IR drop, worst rail       1.03%                       IRDROP
+   ===============================  ==========================  ==========================
+
+Every ``dm_*`` and ``st_*`` group leaves the derivative 3.6 to 24.2 ps
+earlier at SS and 4.6 to 10.9 ps earlier at FF than the product, because its
+clock tree is shorter (insertion 241 ps against 246 ps at SS). The input
+arcs differ by the placement of the port registers' clock pins. The
+derivative's IR drop and power are estimates for the same reason as the
+product's (the SRAM views are typical only), and its SRAM power is the
+Liberty model's with one bank clocked per cycle.
+
 Clocks and budgets
 ------------------
 

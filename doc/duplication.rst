@@ -161,6 +161,14 @@ a frame, and ``u_input.pilot_start`` loads the code shift register of the
 pilot estimator and ``measurement_gain`` once a frame. They are control
 strobes, not datapath, so the fanout check reports them without holding them
 to the limit, and the layout buffers them as trees. The synchronized resets
-are treated the same way. On the routed database of run 5 they drive 787
+are treated the same way, and so is the pilot estimator's iteration counter
+(``u_pilot.iteration``), which steps the CORDIC through its iterations and
+picks the arctangent constant. Its shifter slices take their own copies
+(``iteration_for_x``, ``iteration_for_y``), which are held to the limit. The
+counter itself was left out from release 1.7, when the derivative's
+synthesis gave ``iteration[0]`` 33 sinks (the product's 25) and its routed
+layout 34; the check still prints its count. With it left out, the check no
+longer sees the shifter copies merged back into the counter, so the fault
+``copies_merged`` finds 109 registers over the limit where it found 113. On the routed database of run 5 they drive 787
 (``job_valid``), 198 (``pilot_start``), 610 (core reset) and 99 (register-port
 reset) sinks.

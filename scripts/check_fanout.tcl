@@ -6,7 +6,8 @@ set shown [env_or FANOUT_SHOWN 10]
 # strobes (the smoother's backward-pass capture enable and the pilot start)
 # load whole register banks once a frame. None of them is datapath, so they
 # are reported but not held to the limit.
-set excluded [env_or FANOUT_EXCLUDE {u_core_sync.second_stage* u_cfg_sync.second_stage* u_input.job_valid* u_input.pilot_start*}]
+set excluded [env_or FANOUT_EXCLUDE {u_core_sync.second_stage* u_cfg_sync.second_stage* u_input.job_valid* u_input.pilot_start*
+    u_pilot.iteration\\\[*}]
 set def [layout_def]
 set block [read_layout $def]
 

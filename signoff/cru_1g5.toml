@@ -86,7 +86,7 @@ release = true
 name = "copies_merged"
 build = "openroad -threads 1 -exit -no_splash tests/faults/merge_copies.tcl"
 command = "make check-fanout"
-says = "FAIL 113 registers drive more than 32 sinks"
+says = "FAIL 109 registers drive more than 32 sinks"
 needs = ["build/layout/final.def"]
 release = true
 

@@ -63,3 +63,19 @@ cru_eco,setup_slack_ns,0.010159
 cru_eco,synth_cells,82106
 cru_eco,timed_endpoints,74860
 cru_eco,wire_length_um,347905
+cru_w,bench_latency_cycles,2333
+cru_w,bench_symbols_per_cycle,2
+cru_w,cell_area_um2,14415.9
+cru_w,core_area_um2,31870.7
+cru_w,die_area_um2,33463.5
+cru_w,excepted_endpoints,1180
+cru_w,exceptions,19
+cru_w,hold_slack_ns,0.01004
+cru_w,latency_spread,0
+cru_w,max_delays_ns,0.667
+cru_w,period_ns,0.667
+cru_w,power_mw,86.8313
+cru_w,setup_slack_ns,0.011572
+cru_w,synth_cells,84540
+cru_w,timed_endpoints,77966
+cru_w,wire_length_um,349928

@@ -350,14 +350,17 @@ from the pin edge (the halo and 2.322 um of rows) over the inputs' 44.09 um
 The layout tool's extraction reads the SRAM paths 90 to 100 ps worse than
 the hand-off extraction. The product's layout gives +45.7 ps into and +65.0
 ps out of its SRAMs there, against the boundary check's +144.9 and +154.7
-ps. The boundary check gives the derivative +162.2 ps into and +167.5 ps out
-of its SRAMs at SS, and +21.4 ps of hold into them at FF (floor 16.7 ps),
-4.9 ps under the product's.
+ps. On the first layout the boundary check gave the derivative +162.2 ps
+into and +167.5 ps out of its SRAMs at SS, and +21.4 ps of hold into them at
+FF (floor 16.7 ps). On run 23's layout, with the register copies and the
+tree's leaves at 50 ps, it gives +145.5 and +158.5 ps at SS and +20.5 ps of
+hold at FF, 5.8 ps under the product's.
 
 The power grid is the product's. The M5 straps that cross each macro reach
 its M4 supply rails, and the drop analysis of the finish stage gives each
-macro 5.0 mW. The clock tree's insertion delay is 247 ps at SS, under the
-cap of 380 ps, and the five bank gates stand above the row.
+macro 5.0 mW. The clock tree's insertion delay is 247 ps at SS on the first
+layout and 242 ps on run 23's, under the cap of 380 ps, and the five bank
+gates stand above the row.
 
 .. figure:: floorplan_w.png
 

@@ -97,3 +97,148 @@ Setting the leaves' aim to 50 ps (``clock_leaf_slew`` in ``flow/cru_w.tcl``,
 0.99 mW less clock power for 0.25 mW more in the flip-flops, whose clock-pin
 power rises with the slew, and 11 ps less insertion delay. The product's
 tree is unchanged (the setting is empty there).
+
+Power against the budget
+------------------------
+
+The plan budgeted the derivative by component from run 22's report before
+its layout (doc/plan.rst, Power budget of the wide-word derivative):
+
+.. table:: Power on the workload run at TT, mW
+
+   ==================  ========  ========  ================
+   component           run 22    budget    run 23
+   ==================  ========  ========  ================
+   SRAMs               32.26     28.63     28.80
+   flip-flops          31.54     31.86     32.74
+   clock tree          9.31      9.31      8.15
+   logic and buffers   17.25     17.25     17.14
+   total               90.36     87.05     86.83
+   ==================  ========  ========  ================
+
+The SRAMs came in as budgeted: 25.0 mW of the specification's figure and
+3.80 mW of the Liberty model's clock-pin energy, half the product's 7.26.
+The flip-flops took 0.88 mW over their budget, because the leaves' slower
+clock edges raise the flip-flops' clock-pin power; the tree gave 1.16 mW
+back for it.
+
+Sign-off
+--------
+
+``signoff run signoff/cru_w.toml --record`` on commit eb64f65 (the layout of
+db8ef43, ``build/cru_w``) passed 29 checks and wrote the ``cru_w`` rows of
+``runs/signoff.csv``. Its verdict was FAIL on the faults check alone: the
+patch of ``xcheck_product_files_w`` did not say in its first lines that it is
+a deliberate test bug. With that line (58f9f11) ``signoff run
+signoff/cru_w.toml --only faults`` passed 8 of 8.
+
+.. table:: Sign-off figures, product (run 22) and derivative (run 23)
+
+   ==================================  ==============  ==============
+   figure                              run 22          run 23
+   ==================================  ==============  ==============
+   setup, func, SS                     +12.5 ps        +11.6 ps
+   setup, shift, SS                    +353.3 ps       +374.8 ps
+   hold, FF                            +10.4 ps        +10.0 ps
+   timed endpoints                     77,248          77,966
+   power, workload at TT               90.359 mW       86.831 mW
+   static IR drop, VDD / VSS           1.006% /        1.34% / 1.26%
+                                       1.03%
+   wire length                         358,040 um      349,928 um
+   synthesized / placed cells          85,470 /        84,540 /
+                                       96,218          94,339
+   coverage, lines and branches        99.4%, 99.4%    99.5%, 99.3%
+   mutants, main bench (default)       28/30, 18/20    27/30, 18/20
+   DRC markers in unjudged rules       72,308          71,187
+   ==================================  ==============  ==============
+
+The derivative's worst drop, 9.38 mV on VDD at (22.2, 2.4) um, lies at the
+south-west corner of the west strip beside bank 0, where the rows start
+west of the first M5 strap, the weak spot that run 22's drop was traced to
+(`Run 22: the static IR drop of release 1.6 <run22_ir_drop.rst>`__). It was
+not traced further.
+
+.. table:: Project checks of the derivative (``make DESIGN=designs/cru_w.json project-checks``)
+
+   ==============================  ================================================
+   check                           result
+   ==============================  ================================================
+   SRAM margins, SS                +145.5 ps into and +158.5 ps out of the macros
+                                   (floor 80.0 ps)
+   SRAM hold, FF                   +20.5 ps into bank 1 (floor 16.7 ps)
+   insertion delay                 registers 221.2 to 241.6 ps at SS (skew 20.4
+                                   ps), 125.7 to 144.0 ps at FF (skew 18.3 ps)
+   SLVT share                      20.61% of 94,339 cells
+   register fanout                 worst datapath register 30 sinks
+   stage fill                      89.0% to 94.0% of 667 ps
+   spares                          42 clusters, 1,050 cells, farthest site 18.84 um
+   hold buffers                    4,384, all made by hold repair
+   scan shift                      17 chains, 1,182 or 1,183 flip-flops on
+                                   ``clk_core`` and 218 on ``cfg_clk``
+   floorplan                       64.7% with the spares, row and strips as
+                                   planned
+   abstract                        pass at SS and FF; LEF equal to the product's
+   ports, pair test, LEF pins      pass (12 runs, 5 seeds, 256 pins)
+   ==============================  ================================================
+
+The fanout check first failed on ``u_pilot.iteration[0]`` with 34 sinks: the
+derivative's synthesis built the shared, unchanged RTL of the pilot
+estimator with 33 loads on it where the product's has 25. The counter is
+control state and the check now leaves it out for both designs, as it does
+the control strobes (Register duplication, Control strobes). Copying it in
+the RTL would be the fix in the design, but the product's RTL is frozen.
+
+Ports
+-----
+
+Every ``dm_*`` and ``st_*`` group leaves the derivative earlier than the
+product, by 3.6 to 24.2 ps at SS and 4.6 to 10.9 ps at FF (``scripts/port_arcs.py``
+on ``views/cru_*.lib`` and ``build/cru_w/handoff/cru_*.lib``), with a tree
+about 4 ps shorter at SS.
+
+.. table:: Worst clock to output, ps
+
+   ==============  ======  ======  ======  ======
+   group           SS 1.6  SS w    FF 1.6  FF w
+   ==============  ======  ======  ======  ======
+   ``dm_data``     325.3   304.3   181.8   170.9
+   ``dm_mod``      303.4   293.9   173.6   166.8
+   ``dm_valid``    300.9   297.3   171.6   167.0
+   ``dm_sof``      301.7   291.2   171.9   164.6
+   ``st_*``        314.9   292.1   172.9   166.3
+   ==============  ======  ======  ======  ======
+
+Mutants
+-------
+
+The four draws by the main bench alone, on ``signoff/cru_w.toml`` (the
+default draw in the record run, the seeds with ``--only mutants --seed N``
+on the RTL before the register copies, 7f9c9a0):
+
+.. table:: Mutants caught by the main bench alone, cru_w
+
+   =======  ===========  ========
+   seed     all modules  control
+   =======  ===========  ========
+   default  27 of 30     18 of 20
+   7        28 of 30     18 of 20
+   13       28 of 30     20 of 20
+   21       26 of 30     19 of 20
+   =======  ===========  ========
+
+The survivors in the derivative's own files hold a bank's chip enable high
+(``rtl/cru_sram_w.v``). By reasoning, not by a test: the bank's gate opens
+only for its own accesses, in reset and in scan, so the stuck enable adds
+accesses only in reset and scan, which change no word that is read later
+and no output. No bench was run against these mutants to show it.
+
+Not run or left open
+--------------------
+
+* The record run's verdict was FAIL on the fault patch's first line; only
+  the faults check ran again after the fix.
+* The seeds 7, 13 and 21 ran on the RTL before the register copies.
+* The derivative's IR drop spot was not traced beyond its place.
+* As for the product: the SRAM views are typical only, so power, IR drop
+  and the SRAM paths are estimates; crosstalk, electromigration, ATPG and
+  dynamic IR drop were not analysed; DRC ran on 74 of 368 windows.

@@ -200,7 +200,7 @@ two designs, which added rows W1 to W5.
          through the copy, whose patch fails on                 commit's message); the same commit moves
          folded files                                           both targets onto ``signoff/cru_1g5.toml``
                                                                 and drops the copy's targets
-   V2    margins written as goals and left pending    high      the margins are targets of the job: each    the release run of release 1.6; goals
+   V2    margins written as goals and left pending    high      the margins are release targets: each       the release run of release 1.6; goals
          after three misses make the verdict OPEN,              met one becomes a goal or a floor of the    ``power_mw`` at most 90.5 and
          which the release run refuses                          project's check; a missed one would stay    ``setup_slack_func_SS_ns`` at least 0.010
                                                                 open in the README and the record with

@@ -8,6 +8,8 @@ PYTHON = python3
 DESIGN = design.json
 DESIGN_NAME = $(basename $(notdir $(DESIGN)))
 BUILD = $(if $(filter design.json,$(DESIGN)),build,build/$(DESIGN_NAME))
+# a derivative's layout settings over flow/config.tcl, none for the product
+FLOW_SETTINGS =
 -include $(DESIGN:.json=.mk)
 
 design = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); v = $(1); print(*(v if isinstance(v, list) else [v]))')

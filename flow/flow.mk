@@ -1,12 +1,12 @@
+# Each design's folders follow its own BUILD, also in a make that a make of
+# another design started, whose exported values are in the environment.
 SYNTH_NETLIST ?= $(BUILD)/synth/cru.v
 FLOW_SDC ?= constraints/cru_flow.sdc
-LAYOUT_DIR ?= $(BUILD)/layout
+LAYOUT_DIR = $(BUILD)/layout
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 ECO_EDITS ?=
 PIN_ABSTRACT ?= views/release_1.3/cru.lef
-# a derivative's settings over flow/config.tcl, none for the product
-FLOW_SETTINGS ?=
 export SYNTH_NETLIST FLOW_SDC LAYOUT_DIR OPENROAD PYTHON_EXE ECO_EDITS PNR_HOOKS PIN_ABSTRACT FLOW_SETTINGS
 
 LAYOUT_STAGES = floorplan place cts route eco finish
@@ -83,8 +83,8 @@ check-floorplan: $(LAYOUT_DIR)/place.def
 .PHONY: $(LAYOUT_STAGES) picture congestion-picture spare-map check-floorplan $(addprefix redo-,$(LAYOUT_STAGES))
 
 # hand-off views, from the routed database
-HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_LOGS = $(HANDOFF_WORK)/logs
 HANDOFF_THREADS = 4
 # the run record of the sign-off that the hand-off belongs to, set for each design

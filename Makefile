@@ -293,6 +293,8 @@ signoff-design: synth finish handoff-folder $(GATE_BENCH)
 # checks run side by side when the machine has the cores for two layouts of
 # 8 threads; a whole sign-off needs the disk for its fault copies, so the
 # designs sign off one after the other unless SIGNOFF_JOBS says otherwise.
+# Each design's own steps run in order (-j1), since some of them, such as the
+# rehearsal and its flow check, follow each other without a prerequisite.
 DESIGNS = design.json designs/cru_w.json
 CI_JOBS = $(if $(filter-out 0 1 2 3 4 5 6 7 8 9 10 11,$(shell nproc)),2,1)
 SIGNOFF_JOBS = 1
@@ -302,7 +304,7 @@ design_name = $(if $(filter design.json,$(1)),cru,$(basename $(notdir $(1))))
 # $(1): step, $(2): design file
 define each_design
 $(1)-$(call design_name,$(2)):
-	$$(MAKE) --no-print-directory $(1)-design DESIGN=$(2)
+	$$(MAKE) -j1 --no-print-directory $(1)-design DESIGN=$(2)
 .PHONY: $(1)-$(call design_name,$(2))
 endef
 $(foreach step,ci signoff handoff,$(foreach file,$(DESIGNS),$(eval $(call each_design,$(step),$(file)))))

@@ -19,10 +19,44 @@ Register port).
    1.4      1.5 GHz   19        34 spare-cell clusters                            `Run 19: release 1.4 <run19_spares.rst>`__
    1.5      1.5 GHz   20        lock rule and ID changed in metal only on run 19  `Run 20: release 1.5 <run20_eco.rst>`__
    1.6      1.5 GHz   21, 22    a new layout of release 1.5's function            `Run 22: release 1.6 <run22_respin.rst>`__
+   1.7      1.5 GHz   22, 23    the product of 1.6 and the derivative ``cru_w``   `Run 23: the wide-word derivative cru_w
+                                with five 256x128 SRAMs                           <run23_wide.rst>`__
    =======  ========  ========  ================================================  ================================================
 
 The commit, command and sign-off configuration of every release are in the
 release table of the README (`Drumheller-CRU <../README.rst>`__, Releases).
+
+Release 1.7
+-----------
+
+Release 1.7 builds two configurations from the same sources: the product,
+whose routed DEF stays run 22's byte for byte, and the wide-word derivative
+``cru_w`` (run 23). The release commit is 580fea1.
+
+.. table:: Clean-clone runs of release 1.7
+
+   =========================================  ============  =========================================
+   run                                        commit        result
+   =========================================  ============  =========================================
+   ``make signoff-cru``, empty build          580fea1       SIGNOFF PASS, 31 checks, record matched,
+                                                            60 minutes; DEF run 22's byte for byte
+   ``make signoff-cru_w``, empty build        44baaeb       SIGNOFF PASS, 31 checks, record matched,
+                                                            56 minutes; DEF run 23's byte for byte
+   release run of ``signoff/cru_w.toml``      44baaeb,      SIGNOFF PASS, 31 checks, 8 of 8 faults,
+                                              same build    18 minutes
+   release run of ``signoff/cru_1g5.toml``    580fea1,      SIGNOFF FAIL: 30 checks passed, faults 28
+                                              same build    of 29; ``gds_cell_moved`` failed on the
+                                                            clean copy, since that clone had no
+                                                            rehearsal GDS (``make signoff`` builds
+                                                            none); 34 minutes
+   CI (``.ci/run``, empty HOME)               580fea1       passed in 11 minutes 35 seconds
+   =========================================  ============  =========================================
+
+44baaeb differs from 580fea1 only in the Makefile line that runs each
+design's steps in order, which CI needed: the first CI rehearsal on 44baaeb
+ran the product's rehearsal and its flow check at once under ``make -j2``
+and failed. The derivative's record run in the working tree ended FAIL on
+one fault patch's first line (run 23's record, Sign-off).
 
 Release 1.6
 -----------

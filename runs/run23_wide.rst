@@ -130,7 +130,16 @@ db8ef43, ``build/cru_w``) passed 29 checks and wrote the ``cru_w`` rows of
 ``runs/signoff.csv``. Its verdict was FAIL on the faults check alone: the
 patch of ``xcheck_product_files_w`` did not say in its first lines that it is
 a deliberate test bug. With that line (58f9f11) ``signoff run
-signoff/cru_w.toml --only faults`` passed 8 of 8.
+signoff/cru_w.toml --only faults`` passed 8 of 8. ``make signoff-cru_w`` in a
+clean clone of 44baaeb with an empty build then gave SIGNOFF PASS with 31
+checks and the record matched (18 of 18 items), in 56 minutes, every project
+check passing before it; its routed DEF is run 23's byte for byte (sha256
+``6bfb82fcae663f4735da2285e0922931a7bf3b20416e0a461db4b0849867b77d``).
+``signoff run signoff/cru_w.toml --release`` in the same clone and build
+gave SIGNOFF PASS with 31 checks, 8 of 8 faults and the mutants by the main
+bench alone at their bars, in 18 minutes. 44baaeb differs from the release
+commit 580fea1 only in the Makefile line that runs each design's steps in
+order under ``make ci``.
 
 .. table:: Sign-off figures, product (run 22) and derivative (run 23)
 

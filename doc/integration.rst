@@ -914,11 +914,14 @@ own domain. They may be asserted in any order with their clocks running.
 and ``rst_cfg_n`` for at least 8 ``cfg_clk`` cycles (80 ns). After both are
 released, the core accepts its first frame once the register side's first
 commit has been applied, at most 4 ``cfg_clk`` and 8 ``clk_core`` cycles
-after the later release. A core reset alone drops the frames in flight and
-holds every ``dm_`` and ``st_`` output at 0 until the next frame leaves, and
-the register port goes on working. A register reset alone returns the shadow
-registers to their reset values while the core goes on with its active
-configuration, which the reset values replace at the next accepted frame.
+after the later of the two rises. A core reset alone drops the frames in
+flight, and the register port goes on working. Every ``dm_`` output,
+``st_slip`` and ``st_slip_dir`` are held at 0 until the next frame leaves,
+and ``st_frame_error`` and ``st_lock`` until frame acceptance opens again, at
+most 4 ``cfg_clk`` and 8 ``clk_core`` cycles after ``rst_core_n`` rises. A
+register reset alone returns the shadow registers to their reset values
+while the core goes on with its active configuration, which the reset values
+replace at the next accepted frame.
 The interface manual (doc/interface.rst, Resets) gives the details.
 
 Keep-outs and obstructions

@@ -35,7 +35,8 @@ Ports
    ``cfg_addr``         in     8      cfg_clk     register index, held with ``cfg_req``
    ``cfg_wdata``        in     32     cfg_clk     write data, held with ``cfg_req``
    ``cfg_ack``          out    1      cfg_clk     acknowledge
-   ``cfg_rdata``        out    32     cfg_clk     read data while ``cfg_ack`` is high, else 0
+   ``cfg_rdata``        out    32     cfg_clk     read data while ``cfg_ack`` is high for a read,
+                                                  else 0
    ``scan_en``          in     1                  scan shift enable, 0 in functional mode
    ``scan_in``          in     17                 chain inputs, chain 16 on ``cfg_clk``
    ``scan_out``         out    17                 chain outputs, 0 before scan insertion
@@ -89,8 +90,12 @@ until it sees ``cfg_ack`` high. ``cfg_ack`` then stays high, with
 ``cfg_rdata`` valid for a read, until the block sees ``cfg_req`` low, and
 falls in the cycle after. The host raises ``cfg_req`` again only after it has
 seen ``cfg_ack`` low. A register access is acknowledged in the cycle after
-the request is seen. A status read and an access that waits for a commit are
-acknowledged later, within the bounds below.
+the request is seen. A ``STATUS`` read is acknowledged 5 to 6 ``cfg_clk``
+cycles after ``cfg_req`` rises, or as a register access while the register
+side sees the core in reset. A write that waits for a commit is acknowledged
+in the cycle after ``COMMIT`` bit 0 has returned to 0. With the core out of
+reset, the shadow registers are captured 1 to 2 ``cfg_clk`` cycles after the
+``COMMIT`` write is acknowledged.
 
 .. table:: Registers
 
@@ -120,7 +125,7 @@ frame accepted in the cycle of the capture does not take it. The status
 counters are cleared by the core reset alone.
 
 COMMIT bit 0 reads 1 from the write that starts a commit until its handshake
-has returned to idle, 2 to 3 ``cfg_clk`` cycles after the capture. It also
+has returned to idle, 5 to 8 ``cfg_clk`` cycles after the capture. It also
 reads 1 while the commit that follows a reset is due, so COMMIT reads 0x3
 during a core reset and 0x1 after a register reset until the reset values
 are committed. Polling bit 0 until it is 0 therefore tells the host that the
@@ -140,9 +145,12 @@ Requests that meet
    ``COMMIT`` write while one is pending     acknowledged after the pending one completes, then
                                              starts a new commit
    shadow or ``COMMIT`` read while pending   acknowledged at once, shadow value
-   shadow write while the core is in reset   acknowledged at once when no host commit is held;
-                                             the write is carried by the commit that follows
-                                             the core reset
+   shadow write while the core is in reset   acknowledged at once when no commit is held, the
+                                             reset values' commit after a register reset
+                                             included, and then carried by the commit that
+                                             follows the core reset. A write that waits is
+                                             acknowledged after that commit and is not
+                                             carried by it
    ``STATUS`` read against status updates    the read returns the counters of one core cycle,
                                              taken when the core sees the request; order free
    commit against an ``eq_sof``              a commit captured before the cycle of the
@@ -159,10 +167,14 @@ Requests that meet
    reset or meeting a core reset             sees the core reset 2 to 3 ``cfg_clk`` cycles late
                                              at both ends, so 0x80000000 can also answer a read
                                              up to 3 cycles after the reset ends
-   commit while the core is in reset         held pending, completed in one handshake with the
-                                             refetch after the core reset
-   register reset with a commit captured     the commit of the reset values replaces it, so
-   but not yet applied                       the next frame takes the reset values
+   commit while the core is in reset         acknowledged at once when no commit is held, then
+                                             held pending and completed in one handshake with
+                                             the refetch after the core reset
+   register reset with a commit in flight    a commit in flight may still be captured. The
+   or captured but not yet applied           commit of the reset values replaces it, so the
+                                             first frame accepted after the reset values are
+                                             captured takes them, and a frame accepted before
+                                             takes the captured commit
    ========================================  ==================================================
 
 Resets
@@ -187,27 +199,31 @@ the logic behind it is in reset.
    ===============  ============================  ==================================
 
 Core reset alone
-   Every frame in flight is lost, and every ``dm_`` and ``st_`` output is 0
-   from at most 4 cycles after ``rst_core_n`` falls until the first new frame
-   leaves. The frame records, the Kalman state, window sums, unwrap count,
-   status counters and handshake state are cleared. Frame acceptance stays
-   closed, and ``eq_`` inputs are ignored, until the register side has
-   committed its current shadow registers again and the core has applied
-   them. That takes at most 4 ``cfg_clk`` cycles and 8 ``clk_core`` cycles
-   after the reset ends. A commit pending at the reset completes then. The
-   register port goes on working. A status read during the core reset
-   returns 0x80000000.
+   Every frame in flight is lost. Every ``dm_`` output, ``st_slip`` and
+   ``st_slip_dir`` are 0 from at most 4 cycles after ``rst_core_n`` falls
+   until the first new frame leaves, and ``st_frame_error`` and ``st_lock``
+   until frame acceptance opens. The frame records, the Kalman state, window
+   sums, unwrap count, status counters and handshake state are cleared.
+   Frame acceptance stays closed, and ``eq_`` inputs are ignored, until the
+   register side has committed its current shadow registers again and the
+   core has applied them. That takes at most 4 ``cfg_clk`` cycles and
+   8 ``clk_core`` cycles after ``rst_core_n`` rises. A commit pending at the
+   reset completes then. The register port goes on working. A status read
+   during the core reset returns 0x80000000.
 
 Register reset alone
    Shadow registers return to their reset values, any transfer in flight is
    dropped, and ``cfg_ack`` and ``cfg_rdata`` are 0. The core goes on with its
    active configuration. When the reset ends, the register side commits the
    reset values, so the active configuration again equals what a read
-   returns. The core applies them at the next accepted frame start.
+   returns. The reset values are captured at most 4 ``cfg_clk`` cycles and
+   8 ``clk_core`` cycles after ``rst_cfg_n`` rises, when the core is out of
+   reset. The core applies them at the next accepted frame start.
 
 Both resets
    The core starts with the reset values once the register side's first
-   commit after the resets has been applied. If the register reset ends
-   first, its commit waits for the core. If the core reset ends first, frame
-   acceptance stays closed until that commit, however long the register
-   reset lasts.
+   commit after the resets has been applied, at most 4 ``cfg_clk`` cycles
+   and 8 ``clk_core`` cycles after the later of the two rises. If the
+   register reset ends first, its commit waits for the core. If the core
+   reset ends first, frame acceptance stays closed until that commit,
+   however long the register reset lasts.

@@ -780,11 +780,13 @@ The first synthesis of the full design at 16 test phases gave 68,260 cells
 window and a share of the select, about 2,200 cells, so ``TEST_PHASES`` is set
 to 20, the nearest count to 80,000 placed cells within the accepted range of 6
 to 20. Twenty test phases also narrow the search step to 819 or 820 phase LSB
-(4.5 degrees). ``COPIES`` is 10, one copy register for each pair of lanes, so
-that no copy bit drives more than 32 sinks. The register copies that placed
-timing called for (doc/duplication.rst) brought the design to 82,228
-synthesized cells and 84,622 placed cells, and 90,687 after the clock tree,
-hold repair and routing. The counts by run are kept in runs/.
+(4.5 degrees). Below 16 test phases, 64-QAM symbols can leave a quarter turn
+off after a quarter-turn jump of the carrier until the next frame's pilots.
+``COPIES`` is 10, one copy register for each pair of lanes, so that no copy
+bit drives more than 32 sinks. The register copies that placed timing called
+for (doc/duplication.rst) brought the design to 82,228 synthesized cells and
+84,622 placed cells, and 90,687 after the clock tree, hold repair and
+routing. The counts by run are kept in runs/.
 
 Power budget of release 1.6
 ---------------------------

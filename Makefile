@@ -284,9 +284,11 @@ ci-design: signoff-function
 	$(MAKE) signoff-early check-floorplan check-spares check-hold-buffers check-flow equiv-final
 	$(if $(filter design.json,$(DESIGN)),$(MAKE) rehearsal rehearsal-check-flow,$(MAKE) compare-ports delay-pair)
 
-# the whole sign-off of one design from the sources
+# the whole sign-off of one design from the sources; the product's release
+# run also needs the rehearsal's GDS, for the fault that moves a cell in it
 signoff-design: synth finish handoff-folder $(GATE_BENCH)
 	$(MAKE) equiv-final check-flow project-checks
+	$(if $(filter design.json,$(DESIGN)),$(MAKE) rehearsal)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/cru
 
 # The product and every derivative, each in its own build folder. Landing

@@ -64,7 +64,7 @@
       "+test=arith",
       "+test=framing",
       "+test=reset_core",
-      "+test=reset_cfg",
+      "+test=reset_cfg +reset_request",
       "+test=reset_both",
       "+test=config",
       "+test=gaps"

@@ -161,7 +161,8 @@ Requests that meet
                                              reset; the host drops it and raises it again
                                              after the reset. An access already under way may
                                              still be acknowledged up to 3 ``cfg_clk`` cycles
-                                             after the fall
+                                             after the fall. A request raised in the cycle of
+                                             the fall may be served or dropped
    request raised during ``rst_cfg_n``       served after the register side leaves reset
    ``STATUS`` read while the core is in      acknowledged with 0x80000000; the register side
    reset or meeting a core reset             sees the core reset 2 to 3 ``cfg_clk`` cycles late

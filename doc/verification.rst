@@ -84,11 +84,13 @@ The register script runs on ``cfg_clk`` beside the stimulus. ``cfg_clk`` starts
 the three reset runs inject resets at offsets of 0 to 9 ``cfg_clk`` cycles
 into commits and status reads, and the two runs with a core reset end with a
 long one. The slip run ends with a slip train that the testbench drives
-itself (Slip train). A watchdog ends a run that
+itself (Slip train). The ``reset_cfg`` run is given ``+reset_request`` and
+ends with reads raised around register resets (Register reset trials). A
+watchdog ends a run that
 stops making progress. A run prints ``FIGURE latency_cycles``, the workload
 run also ``FIGURE symbols_per_cycle``, and a run that passes ends with
 ``BENCH PASS``. All twelve runs together take about 2.5 s in Verilator, of
-which the slip train takes 0.9 s.
+which the slip train takes 0.9 s and the register reset trials 0.2 s.
 
 .. table:: Runs
 
@@ -122,7 +124,9 @@ which the slip train takes 0.9 s.
                     the reset
    ``reset_cfg``    register reset in mid-traffic and inside a commit and a status    7,990
                     read, a frame accepted inside a long register reset, direct
-                    load after a long gap
+                    load after a long gap, then with ``+reset_request`` reads
+                    raised from 3 cycles before to 9 after the fall of
+                    ``rst_cfg_n`` (Register reset trials)
    ``reset_both``   both resets at their minimum lengths, traffic on the reset        7,800
                     values afterwards, a register reset inside a commit at the
                     second ``cfg_clk`` phase
@@ -158,6 +162,75 @@ not compared with vectors.
 The train adds about 265,700 cycles to the slip run, 0.9 s in Verilator, so
 the slip run has about 36 times its former cycles, also in the gate-level
 runs.
+
+Register reset trials
+---------------------
+
+A request that is high when ``rst_cfg_n`` falls is never acknowledged, and
+one raised while ``rst_cfg_n`` is low is served after the register side
+leaves reset (Drumheller-CRU interface manual, Requests that meet). With
+``+reset_request`` the testbench follows the run's stress resets with 117
+register resets, each met by one read. Cycle F is the
+``cfg_clk`` cycle in which ``rst_cfg_n`` falls. The host raises a read at the
+falling edge of ``cfg_clk`` in one cycle from F - 3 to F + 9 and holds it
+until ``cfg_ack``. For each raise cycle it reads ``ID``, ``PILOT_HI`` and
+``STATUS`` three times each. In the first trial ``rst_cfg_n`` falls and rises
+mid-cycle and is low for the minimum of 80 ns. In the other two the phases
+of both edges and the length, from 80 to 110 ns, are drawn from ``+seed``
+(default 1). ``PILOT_HI`` is written with a value other than its reset value
+before each of its trials. The core runs throughout and sees no reset.
+
+An acknowledge is placed in the cycle in which the host first sees it.
+
+.. table:: Register reset trials
+
+   ================  ==============================================================
+   raise             required
+   ================  ==============================================================
+   F - 3 to F - 1    acknowledged by cycle F + 3 with the value from before the
+                     reset, or never
+   F                 either, counted
+   F + 1 to F + 9    acknowledged after the reset with the ID, the reset value of
+                     ``PILOT_HI`` or the ``STATUS`` value read before the trials
+   ================  ==============================================================
+
+An acknowledge after cycle F + 3 that comes before the register side has left
+reset, two edges after the rise, fails in every case. A request that is not
+acknowledged is held until 16 cycles after the reset and then dropped. After
+each trial the port must return to idle, the same register must read
+normally, and ``COMMIT`` must return to 0 once the reset values are
+committed. The run prints the outcomes of each raise cycle and register.
+
+.. table:: Outcomes on the RTL, of three trials each (acknowledged by F + 3 / after the reset / never)
+
+   ================  =========  ============  ==========
+   raise             ``ID``     ``PILOT_HI``  ``STATUS``
+   ================  =========  ============  ==========
+   F - 3             3 / 0 / 0  3 / 0 / 0     3 / 0 / 0
+   F - 2, F - 1      3 / 0 / 0  3 / 0 / 0     0 / 0 / 3
+   F                 3 / 0 / 0  3 / 0 / 0     0 / 3 / 0
+   F + 1 to F + 9    0 / 3 / 0  0 / 3 / 0     0 / 3 / 0
+   ================  =========  ============  ==========
+
+A plain read raised before F is acknowledged before the reset acts, so only
+the ``STATUS`` reads raised in F - 2 and F - 1, whose handshake with the core
+the reset cuts, are held through a reset. The fault
+``request_after_fall_dropped`` puts back the earlier rule, under which any
+request high at the first edge of the reset counts as held. All nine trials
+raised in F + 1 then fail, the first with ``ERROR reset_request: read of
+register 00 raised in cycle F+1 (rst_cfg_n fell 5.000 ns into cycle F, low
+for 80.000 ns) never acknowledged, though raised after the cycle of the
+fall``, and the ``STATUS`` reads raised in F are never acknowledged. Both
+sign-off configurations plant the fault at a release and expect the bench
+check to fail.
+
+The handshake monitor counts a register reset from the fourth ``cfg_clk``
+edge after the fall to the third after the rise, because a request held
+through the reset may be acknowledged at that edge. In simulation the
+synchronizer always takes two edges, so the reset acts at the third edge
+after the fall at every phase. The case in which the first stage settles
+late, and the reset acts one edge later, is not reached. The trials add
+about 54,000 ``clk_core`` cycles to the run.
 
 Clock-gate checks
 -----------------

@@ -94,12 +94,16 @@ module cru_cfg (
 
   // port registers
   reg request_port;
+  reg request_before;
+  reg request_earlier;
   reg write_port;
   reg [7:0] index_port;
   reg [31:0] write_data_port;
 
   always @(posedge cfg_clk) begin
     request_port <= cfg_req;
+    request_before <= request_port;
+    request_earlier <= request_before;
     write_port <= cfg_write;
     index_port <= cfg_addr;
     write_data_port <= cfg_wdata;
@@ -165,13 +169,18 @@ module cru_cfg (
   // the holding register is read only under the synchronized status acknowledge
   wire [31:0] read_value = status_sample ? {1'b0, status_holding} : status_read ? STATUS_IN_RESET : write_port ? 32'd0 : register_value;
 
-  // a request held through a reset is dropped until the host releases it
+  // A request held through a reset is dropped until the host releases it.
+  // The reset acts 2 or 3 edges after rst_cfg_n falls, so at its first edge
+  // a request counts as held only when it was high in the last three samples;
+  // one raised after the cycle of the fall is served after the reset.
+  wire request_held = request_port & request_before & request_earlier;
+
   always @(posedge cfg_clk) begin
     if (cfg_reset) begin
       access_ack <= 1'b0;
       read_data <= 32'd0;
       status_request <= 1'b0;
-      port_armed <= ~request_port | (port_armed & cfg_reset_state);
+      port_armed <= ~request_held | (port_armed & cfg_reset_state);
     end else begin
       if (access_done) begin
         access_ack <= 1'b1;

@@ -168,6 +168,12 @@ fails = "bench"
 release = true
 
 [[fault]]
+name = "request_after_fall_dropped"
+patch = "tests/faults/request_after_fall_dropped.patch"
+fails = "bench"
+release = true
+
+[[fault]]
 name = "id_1_4_xcheck"
 patch = "tests/faults/id_1_4.patch"
 command = "make xcheck"

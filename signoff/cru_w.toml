@@ -78,6 +78,13 @@ from = ["u_cfg.status_holding"]
 to = ["u_cfg.read_data"]
 reason = "status snapshot held through the status handshake, read only while the synchronized status acknowledge is high"
 
+# the register port's earlier rule for a request held through a register reset
+[[fault]]
+name = "request_after_fall_dropped"
+patch = "tests/faults/request_after_fall_dropped.patch"
+fails = "bench"
+release = true
+
 # the derivative's own delay line: a write one cycle early, the read
 # look-ahead dropped, a bank gate open in every cycle
 [[fault]]

@@ -33,6 +33,15 @@ module cru_tb;
   localparam int AUTO_GUARD = 400;
   localparam int STALE_LIMIT = 4000;
   localparam int STRESS_OFFSETS = 10;
+  localparam int REQUEST_FIRST = -3;
+  localparam int REQUEST_LAST = 9;
+  localparam int REQUEST_FALLS = 3;
+  localparam int REQUEST_UNDER_WAY = 3;
+  localparam int REQUEST_WATCH = 16;
+  localparam int UNDER_WAY = 0;
+  localparam int AFTER_RESET = 1;
+  localparam int NEVER = 2;
+  localparam int INSIDE_RESET = 3;
   localparam real CFG_PERIOD_NS = 10.0;
 
   // slip train after the vectors of the slip run: short QPSK frames whose data
@@ -264,6 +273,10 @@ module cru_tb;
   bit   req_at_edge_prev;
   bit   ack_last;
   logic [31:0] rdata_last;
+
+  // register reset trials, outcomes by raise cycle and register
+  int   request_seed;
+  int   request_tally [REQUEST_LAST - REQUEST_FIRST + 1][3][4];
 
   function automatic logic [31:0] reset_value(input int index);
     case (index)
@@ -764,7 +777,9 @@ module cru_tb;
     end else begin
       cfg_low_edges = 0;
       if (cfg_high_edges < 64) cfg_high_edges++;
-      if (cfg_high_edges >= 4) cfg_reset_active = 0;
+      // the register side leaves reset at the second edge after the rise, so
+      // a request held through the reset may be acknowledged at the third
+      if (cfg_high_edges >= 3) cfg_reset_active = 0;
     end
   end
 
@@ -1074,6 +1089,170 @@ module cru_tb;
       if (core) stress(offset, 1'b1, 1'b0, 1'b1);
     end
     if (core) long_core_reset();
+  endtask
+
+  // register reset against a read raised near it
+  function automatic string request_cycle(input int offset);
+    if (offset == 0) return "F";
+    return $sformatf("F%s%0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset);
+  endfunction
+
+  function automatic int unsigned request_draw(input int trial, input int salt);
+    logic [31:0] mix;
+    mix = (trial * 32'h9E37_79B1) ^ (salt * 32'h85EB_CA6B) ^ (request_seed * 32'hC2B2_AE35);
+    mix = mix ^ (mix >> 15);
+    mix = mix * 32'h2C1B_3C6D;
+    return mix ^ (mix >> 12);
+  endfunction
+
+  function automatic logic [31:0] request_value(input logic [7:0] addr, input bit after_reset);
+    if (addr == REG_ID) return ID_VALUE;
+    if (addr == REG_STATUS) return status_ref;
+    return after_reset ? reset_value(addr) : shadow[addr];
+  endfunction
+
+  // Cycle F is the cfg_clk cycle in which rst_cfg_n falls, fall_ps after its
+  // rising edge. rst_cfg_n rises rise_ps into cycle F + low_cycles. The host
+  // raises a read at the falling edge of cycle F + offset and holds it until
+  // cfg_ack, or until the port has been out of reset for REQUEST_WATCH cycles.
+  task automatic request_trial(input int offset, input int kind, input logic [7:0] addr,
+                               input int fall_ps, input int low_cycles, input int rise_ps);
+    logic [31:0] held_value;
+    logic [31:0] value;
+    logic [31:0] want;
+    int step;
+    int ack_step;
+    bit acked;
+    int outcome;
+    string trial_text;
+
+    do @(negedge cfg_clk); while (!cfg_port_ready() || cfg_ack !== 1'b0);
+    held_value = request_value(addr, 1'b0);
+    value = 32'h0;
+    ack_step = 0;
+    acked = 0;
+    trial_text = $sformatf("read of register %02h raised in cycle %s (rst_cfg_n fell %0.3f ns into cycle F, low for %0.3f ns)",
+                           addr, request_cycle(offset), fall_ps / 1000.0, (low_cycles * CFG_PERIOD_NS * 1000.0 + rise_ps - fall_ps) / 1000.0);
+
+    // this falling edge is in cycle F - 4. rst_cfg_n is set here as well as
+    // through bench_cfg_rst_n, which would move its edges to clk_core's grid.
+    fork
+      begin
+        repeat (4) @(posedge cfg_clk);
+        #(fall_ps / 1000.0);
+        bench_cfg_rst_n = 0;
+        rst_cfg_n = 1'b0;
+        repeat (low_cycles) @(posedge cfg_clk);
+        #(rise_ps / 1000.0);
+        bench_cfg_rst_n = 1;
+        rst_cfg_n = 1'b1;
+      end
+      begin
+        step = -4;
+        while (!acked && step < low_cycles + 2 + REQUEST_WATCH) begin
+          @(negedge cfg_clk);
+          step++;
+          if (step == offset) begin
+            cfg_write = 1'b0;
+            cfg_addr = addr;
+            cfg_wdata = 32'h0;
+            cfg_req = 1'b1;
+          end else if (step > offset && cfg_ack === 1'b1) begin
+            acked = 1;
+            ack_step = step;
+            value = cfg_rdata;
+          end
+        end
+        cfg_req = 1'b0;
+        cfg_addr = 8'h0;
+      end
+    join
+
+    // the register side leaves reset two edges after the rise
+    if (!acked) outcome = NEVER;
+    else if (ack_step <= REQUEST_UNDER_WAY) outcome = UNDER_WAY;
+    else if (ack_step >= low_cycles + 3) outcome = AFTER_RESET;
+    else outcome = INSIDE_RESET;
+    request_tally[offset - REQUEST_FIRST][kind][outcome]++;
+
+    if (outcome == INSIDE_RESET)
+      report($sformatf("reset_request: %s acknowledged in cycle %s, inside the register reset", trial_text, request_cycle(ack_step)));
+    else if (offset > 0 && outcome == NEVER)
+      report($sformatf("reset_request: %s never acknowledged, though raised after the cycle of the fall", trial_text));
+    else if (offset > 0 && outcome == UNDER_WAY)
+      report($sformatf("reset_request: %s acknowledged in cycle %s, before the register reset", trial_text, request_cycle(ack_step)));
+    else if (offset < 0 && outcome == AFTER_RESET)
+      report($sformatf("reset_request: %s acknowledged in cycle %s, after the register reset, though high at the fall", trial_text, request_cycle(ack_step)));
+    if (outcome == UNDER_WAY || outcome == AFTER_RESET) begin
+      want = outcome == UNDER_WAY ? held_value : request_value(addr, 1'b1);
+      if (value !== want)
+        report($sformatf("reset_request: %s acknowledged in cycle %s with %08h, expected %08h", trial_text, request_cycle(ack_step), value, want));
+    end
+
+    // back to idle, then an ordinary read and the commit of the reset values;
+    // the request stays low for two edges, so that the port sees it dropped
+    step = 0;
+    do begin
+      @(negedge cfg_clk);
+      step++;
+    end while ((step < 2 || cfg_ack !== 1'b0 || !cfg_port_ready()) && step <= 16);
+    if (cfg_ack !== 1'b0) report($sformatf("reset_request: %s, cfg_ack stuck high after the host dropped it", trial_text));
+    cfg_read(addr, value);
+    if (addr == REG_STATUS && value !== status_ref)
+      report($sformatf("cycle %0d: STATUS read %08h after a register reset, expected %08h", cycle, value, status_ref));
+    poll_commit();
+  endtask
+
+  // every raise cycle from F - 3 to F + 9 for an ID, a shadow and a STATUS
+  // read, with rst_cfg_n falling and rising mid-cycle at its minimum length
+  // and at drawn phases and lengths
+  task automatic run_request_trials();
+    logic [7:0] order [3];
+    int trial;
+    int fall_ps;
+    int rise_ps;
+    int low_cycles;
+    int tally [4];
+
+    order = '{REG_ID, REG_PILOT_HI, REG_STATUS};
+    if (!$value$plusargs("seed=%d", request_seed)) request_seed = 1;
+    for (int offset = 0; offset < REQUEST_LAST - REQUEST_FIRST + 1; offset++)
+      for (int kind = 0; kind < 3; kind++)
+        for (int outcome = 0; outcome < 4; outcome++) request_tally[offset][kind][outcome] = 0;
+    cfg_read(REG_STATUS, status_ref);
+
+    trial = 0;
+    for (int offset = REQUEST_FIRST; offset <= REQUEST_LAST; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int fall = 0; fall < REQUEST_FALLS; fall++) begin
+          if (fall == 0) begin
+            fall_ps = 5000;
+            rise_ps = 5000;
+            low_cycles = 8;
+          end else begin
+            fall_ps = 100 + request_draw(trial, 1) % 9801;
+            rise_ps = 100 + request_draw(trial, 2) % 9801;
+            low_cycles = 8 + (rise_ps < fall_ps) + request_draw(trial, 3) % 3;
+          end
+          if (order[kind] == REG_PILOT_HI) cfg_write_reg(REG_PILOT_HI, 32'h5A00_0000 | trial);
+          request_trial(offset, kind, order[kind], fall_ps, low_cycles, rise_ps);
+          trial++;
+        end
+      end
+    end
+
+    $display("reset_request: %0d trials, seed %0d; acknowledged within %0d cycles of the fall / after the reset / never",
+             trial, request_seed, REQUEST_UNDER_WAY);
+    for (int offset = REQUEST_FIRST; offset <= REQUEST_LAST; offset++) begin
+      string line;
+      line = $sformatf("reset_request %s:", request_cycle(offset));
+      for (int kind = 0; kind < 3; kind++) begin
+        tally = request_tally[offset - REQUEST_FIRST][kind];
+        if (kind > 0) line = {line, ","};
+        line = {line, $sformatf(" register %02h %0d / %0d / %0d", order[kind], tally[UNDER_WAY], tally[AFTER_RESET], tally[NEVER])};
+      end
+      $display("%s", line);
+    end
   endtask
 
   // slip train
@@ -1416,6 +1595,7 @@ module cru_tb;
     wait (drained);
     if (train_run()) check_train_status();
     if (is_reset_run()) run_stress();
+    if ($test$plusargs("reset_request")) run_request_trials();
     host_done = 1;
     if (scan_run()) scan_window();
     repeat (4) @(negedge cfg_clk);

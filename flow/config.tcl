@@ -139,9 +139,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_$clock_vt
 set clock_buffers [lmap cell {BUFx12f BUFx8 BUFx6f BUFx4f} {string cat $cell _ASAP7_75t_ $clock_vt}]
 set macro_clock_buffer BUFx12f_ASAP7_75t_$clock_vt
 set insertion_limit 380
-# slew that the tree's leaves aim at on register clock pins (ps); empty
-# takes the libraries' own
-set clock_leaf_slew [env_or FLOW_CLOCK_LEAF_SLEW ""]
+# Leaves aim at 50 ps at the register clock pins, where the libraries' pace
+# gives 37 to 42 ps: the tree then takes a fifth fewer buffers and about
+# 1 mW less, for 0.1 to 0.3 mW more in the flip-flops (runs 23 and 24).
+# Empty takes the libraries' own.
+set clock_leaf_slew [env_or FLOW_CLOCK_LEAF_SLEW 50]
 
 # repair
 # Setup repair aims 6 ps past the clock: release 1.6 keeps 10 ps at SS in

@@ -25,10 +25,3 @@ set spare_strip_rows {0.1667 0.5 0.8333}
 
 # finish
 set macro_power 0.005
-
-# clock tree
-# Leaves aim at 50 ps at the register clock pins, not the libraries' 42 ps:
-# the first layout, whose leaves were eased to 50 ps for lack of room, took
-# 584 tree buffers and 0.93 mW less clock power than a tree of 975 at 42 ps,
-# for 0.15 mW more in the flip-flops (run 23's record)
-set clock_leaf_slew 50

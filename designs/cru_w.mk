@@ -1,7 +1,6 @@
 # wide-word derivative: five fakeram_256x128 banks in place of ten 256x64
 FLOW_SETTINGS = flow/cru_w.tcl
 SIGNOFF_CONFIG = signoff/cru_w.toml
-HANDOFF_RUN = run23_wide
 GATE_TABLE = tb/gate_table_w.patch
 GATE_PROBES = tb/cru_gate_probes.sv tb/cru_gate_probes_w.sv
 PROJECT_CHECKS_MORE = compare-ports delay-pair compare-lef-pins

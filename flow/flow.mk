@@ -87,8 +87,9 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
 HANDOFF_LOGS = $(HANDOFF_WORK)/logs
 HANDOFF_THREADS = 4
-# the run record of the sign-off that the hand-off belongs to, set for each design
-HANDOFF_RUN ?= run22_respin
+# the run record of the sign-off that the hand-off belongs to; a design's make
+# include may name its own
+HANDOFF_RUN ?= run24_request
 HANDOFF_SPEF = $(HANDOFF_WORK)/cru.spef
 HANDOFF_COMMON = flow/routed_setup.tcl $(LAYOUT_COMMON)
 HANDOFF_TIMER = $(OPENROAD) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit

@@ -313,7 +313,7 @@ min = 0.010
 committed = "views/release_1.5/cru.lef"
 built = "build/handoff/cru.lef"
 
-# views/ holds release 1.6's models, which a new build must give again
+# views/ holds release 1.8's models, which a new build must give again
 [[rebuilt]]
 committed = "views/cru_*.lib"
 built = "build/handoff/cru_*.lib"

@@ -40,7 +40,7 @@ Duplicated registers
 Copies of the rotator and the coarse derotation are per lane (``lane[0]``
 and ``lane[1]``). Sinks are the largest count of any bit of any copy on the
 routed database of run 5 at ``TEST_PHASES`` = 20 (run 18 for the rows of
-release 1.3), scan input included, as the fanout check counts them (``scripts/check_fanout.tcl`` on
+release 1.3, run 29 for the three rows that release 1.8 changed), scan input included, as the fanout check counts them (``scripts/check_fanout.tcl`` on
 ``final.def``, every register listed).
 
 .. table:: Duplicated registers
@@ -110,11 +110,13 @@ release 1.3), scan input included, as the fanout check counts them (``scripts/ch
                                                           ``iteration_for_x[0:4]``,
                                                           ``iteration_for_y[0:4]``: slices 4:0, 9:5,
                                                           14:10, 19:15 and 25:20 of each shifter
-   ``u_pilot.y[25]``                              4       ``y[25]``: shifter sign fill; ``y_sign[0]``:     24
-                                                          x update, ``[1]``: y update, ``[2]``: angle
-                                                          update
-   ``u_pilot.sum_i[23]``                          2       ``sum_i[23]``: start of x; ``sum_i_sign``:       28
-                                                          start of y and angle
+   ``u_pilot.y[25]``                              5       ``y[25]``: shifter sign fill; ``y_sign[0]``:     29
+                                                          x update bits 12:0 and its carry in, ``[3]``:
+                                                          x update bits 25:13, ``[1]``: y update,
+                                                          ``[2]``: angle update
+   ``u_pilot.sum_i[23]``                          3       ``sum_i[23]``: the sum and the sign fill of x's  27
+                                                          start; ``sum_i_sign``: start of y and angle;
+                                                          ``sum_i_sign_for_x``: the select of x's start
    ``u_interp.index_early``, ``index_late``       4 each  plain name: symbol pipeline, quadrant and sine   27
                                                           table bits 3:0; ``_copy`` slices 0, 1, 2: sine
                                                           bits 7:4, cosine bits 3:0, cosine bits 7:4
@@ -128,8 +130,9 @@ release 1.3), scan input included, as the fanout check counts them (``scripts/ch
    ``st_slip``, ``st_frame_error``, ``st_lock``   2 each  plain name: the output pin; ``slip_event``,      9
    (top, release 1.3)                                     ``frame_error_event``, ``lock_event``: the
                                                           register port's counters and status
-   ``u_slip.corrected_early_2``, ``_late_2``      2 each  plain name: total phase of the cosine slices;    28
-                                                          ``_copy``: total phase of the sine slices
+   ``u_slip.corrected_early_2``, ``_late_2``      2 each  plain name: total phase of the cosine slices     20
+                                                          and the sine slope; ``_copy``: total phase of
+                                                          the sine slices and the cosine slope
    ``u_delay.write_word`` (release 1.3)           2       ``write_west``: data pins of banks 0 to 4;       6
                                                           ``write_east``: banks 5 to 9
    =============================================  ======  ===============================================  =====

@@ -23,9 +23,10 @@ module cru_pilot (
   reg [23:0] sum_i;
   reg [23:0] sum_q;
   reg sum_i_sign;
+  reg sum_i_sign_for_x;
   reg [25:0] x;
   reg [25:0] y;
-  reg [2:0] y_sign;
+  reg [3:0] y_sign;
   reg [19:0] angle;
   reg [3:0] iteration_for_x [0:4];
   reg [3:0] iteration_for_y [0:4];
@@ -82,7 +83,8 @@ module cru_pilot (
     pair_q <= {term_early_q[17], term_early_q} + {term_late_q[17], term_late_q};
   end
 
-  // sum_i_sign is a copy of sum_i[23] for the start of y and angle
+  // sum_i_sign is a copy of sum_i[23] for the start of y and angle, and
+  // sum_i_sign_for_x for the start of x
   wire [23:0] sum_i_first;
   wire [23:0] sum_i_added;
 
@@ -93,10 +95,12 @@ module cru_pilot (
     if (step == 6'd2) begin
       sum_i <= sum_i_first;
       sum_i_sign <= sum_i_first[23];
+      sum_i_sign_for_x <= sum_i_first[23];
       sum_q <= {{5{pair_q[18]}}, pair_q};
     end else if (step >= 6'd3 && step <= 6'd17) begin
       sum_i <= sum_i_added;
       sum_i_sign <= sum_i_added[23];
+      sum_i_sign_for_x <= sum_i_added[23];
       sum_q <= sum_q + {{5{pair_q[18]}}, pair_q};
     end
   end
@@ -113,6 +117,7 @@ module cru_pilot (
   wire [25:0] y_shifted;
   wire [25:0] y_start;
   wire [25:0] y_up;
+  wire [25:0] x_step;
   wire [25:0] y_down;
   wire [19:0] rounded;
 
@@ -159,13 +164,17 @@ module cru_pilot (
   assign y_shifted = {y_by_copy[4][25:20], y_by_copy[3][19:15], y_by_copy[2][14:10], y_by_copy[1][9:5], y_by_copy[0][4:0]};
   assign y_start = sum_i_sign ? -wide_q : wide_q;
   assign y_up = y + x_shifted;
+
+  // x takes y_shifted, or its complement plus one, with the sign of y split
+  // over the two halves
+  assign x_step = {y_shifted[25:13] ^ {13{y_sign[3]}}, y_shifted[12:0] ^ {13{y_sign[0]}}};
   assign y_down = y - x_shifted;
 
   always @(posedge clk) begin
     if (step == 6'd18) begin
-      x <= sum_i[23] ? -wide_i : wide_i;
+      x <= sum_i_sign_for_x ? -wide_i : wide_i;
       y <= y_start;
-      y_sign <= {3{y_start[25]}};
+      y_sign <= {4{y_start[25]}};
       angle <= sum_i_sign ? 20'd524288 : 20'd0;
       iteration <= 4'd0;
       for (k = 0; k < 5; k = k + 1) begin
@@ -173,17 +182,13 @@ module cru_pilot (
         iteration_for_y[k] <= 4'd0;
       end
     end else if (step >= 6'd19 && step <= 6'd34) begin
-      if (~y_sign[0]) begin
-        x <= x + y_shifted;
-      end else begin
-        x <= x - y_shifted;
-      end
+      x <= x + x_step + {25'd0, y_sign[0]};
       if (~y_sign[1]) begin
         y <= y_down;
-        y_sign <= {3{y_down[25]}};
+        y_sign <= {4{y_down[25]}};
       end else begin
         y <= y_up;
-        y_sign <= {3{y_up[25]}};
+        y_sign <= {4{y_up[25]}};
       end
       if (~y_sign[2]) begin
         angle <= angle + arc;

@@ -479,7 +479,8 @@ module cru_rotator (
       wire [15:0] phase = {coarse + corrected[15:8], corrected[7:0]};
       wire [6:0] index = phase[13:7];
 
-      // the sine slices take their index from the second copy of the residual
+      // the sine slices and the cosine slope take their index from the second
+      // copy of the residual
       wire [15:0] corrected_copy = (part == 0) ? corrected_early_copy : corrected_late_copy;
       wire [15:0] phase_copy = {coarse + corrected_copy[15:8], corrected_copy[7:0]};
       wire [6:0] index_copy = phase_copy[13:7];
@@ -508,7 +509,7 @@ module cru_rotator (
         swap_for_cosine <= {3{phase[14]}};
         swap_for_sine <= {3{phase[14]}};
         sine_step_1 <= sine_slope(index);
-        cosine_step_1 <= sine_slope(~index);
+        cosine_step_1 <= sine_slope(~index_copy);
         fraction_1 <= phase[6:0];
         fraction_1_copy <= phase[6:0];
         quadrant_1 <= phase[15:14];

@@ -103,6 +103,12 @@ Other targets
    ``make eco``
    ``make redo-STAGE``            one layout stage again from the database of the one
                                   before
+   ``make timing-edits``          threshold swaps for setup at SS on the routed block
+                                  and its hand-off extraction, written to
+                                  ``TIMING_EDITS_OUT``; run on a layout built with
+                                  ``ECO_EDITS=`` empty. The ECO stage replays the
+                                  design's file (``eco/timing_edits_cru.tcl``,
+                                  ``eco/timing_edits_cru_w.tcl``) after its own repair
    ``make picture``               a picture of a saved layout (``PICTURE_STAGE``,
                                   placement by default)
    ``make update-views``          the committed LEF and Liberty in ``views/`` replaced

@@ -23,16 +23,25 @@ proc snapshot {} {
 }
 lassign [snapshot] cells_before nets_before
 
-# edits from a file of the project's, else repair of what extraction shows
+# Setup is repaired where extraction leaves less than the margin that the
+# earlier stages aim at, since detailed routing takes a few ps of it. Hold
+# only where it misses: a margin chased on every shift path costs thousands
+# of hold buffers.
 global_route -start_incremental
+if {[worst_slack -max] < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
+if {[worst_slack -min] < 0} { repair_hold $hold_margin }
+
+# then the design's own edits, such as threshold swaps from make timing-edits
+proc swap_master {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    set cell [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $cell eq "NULL"} { error "eco: no $name or no $master" }
+    $inst swapMaster $cell
+}
 set edits [env_or ECO_EDITS ""]
 if {$edits ne ""} {
     puts "eco: edits from $edits"
     source $edits
-} else {
-    # only ends that miss: a margin chased on every shift path costs thousands of hold buffers
-    if {[worst_slack -max] < 0} { repair_timing -setup -setup_margin $setup_margin }
-    if {[worst_slack -min] < 0} { repair_hold $hold_margin }
 }
 
 # output ports driven by a buffer of the port size

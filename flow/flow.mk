@@ -5,7 +5,7 @@ FLOW_SDC ?= constraints/cru_flow.sdc
 LAYOUT_DIR = $(BUILD)/layout
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-ECO_EDITS ?=
+ECO_EDITS ?= eco/timing_edits_cru.tcl
 PIN_ABSTRACT ?= views/release_1.3/cru.lef
 export SYNTH_NETLIST FLOW_SDC LAYOUT_DIR OPENROAD PYTHON_EXE ECO_EDITS PNR_HOOKS PIN_ABSTRACT FLOW_SETTINGS
 
@@ -39,6 +39,20 @@ $(eval $(call layout_inputs,cts,$(LAYOUT_DIR)/place.odb flow/cts.tcl,cts))
 $(eval $(call layout_inputs,route,$(LAYOUT_DIR)/cts.odb flow/route.tcl,route))
 $(eval $(call layout_inputs,eco,$(LAYOUT_DIR)/route.odb flow/eco.tcl $(ECO_EDITS),eco))
 $(eval $(call layout_inputs,finish,$(LAYOUT_DIR)/eco.odb flow/finish.tcl flow/merge_gds.py,final))
+
+# Threshold swaps for setup on the routed block, which the ECO stage replays
+# from the design's edits file. They are worked out on a layout whose ECO
+# stage had no edits (make timing-edits ECO_EDITS= TIMING_EDITS_OUT=FILE).
+TIMING_EDITS_TARGET = 12
+TIMING_EDITS_OUT ?=
+timing-edits: $(HANDOFF_SPEF)
+	$(if $(TIMING_EDITS_OUT),,$(error TIMING_EDITS_OUT, the edits file to write, is not set))
+	$(if $(ECO_EDITS),$(error ECO_EDITS is set: the swaps are worked out on a layout without edits))
+	$(if $(PNR),,$(error PNR, the command that runs a layout script, is not set))
+	@mkdir -p $(LAYOUT_LOGS)
+	@TIMING_EDITS=$(TIMING_EDITS_OUT) TIMING_EDITS_TARGET=$(TIMING_EDITS_TARGET) HANDOFF_CORNER=slow \
+	    $(PNR) flow/timing_edits.tcl > $(LAYOUT_LOGS)/timing_edits.log 2>&1 || (tail -40 $(LAYOUT_LOGS)/timing_edits.log; exit 1)
+	@grep -h "^timing_edits:" $(LAYOUT_LOGS)/timing_edits.log
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place: $(LAYOUT_DIR)/place.odb
@@ -209,5 +223,5 @@ VIEWS_DIR ?= views
 update-views: views
 	cp $(addprefix $(HANDOFF_DIR)/,cru.lef cru_ss.lib cru_ff.lib) $(VIEWS_DIR)/
 
-.PHONY: handoff-folder views update-views
+.PHONY: handoff-folder views update-views timing-edits
 include flow/metal_eco.mk

@@ -12,7 +12,7 @@ set def [layout_def]
 set block [read_layout $def]
 
 proc is_repeater {inst} {
-    regexp {^(BUF|INV|HB)[^_]*_ASAP7} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|HB|CKINVDC)[^_]*_ASAP7} [[$inst getMaster] getName]
 }
 
 # The scan flops have only QN, so most registers reach their loads through an

@@ -52,7 +52,7 @@ proc centre {inst} {
 proc inversion {inst} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|HB)[^_]*_ASAP7} $master]} { return 0 }
-    if {[regexp {^INV[^_]*_ASAP7} $master]} { return 1 }
+    if {[regexp {^(INV|CKINVDC)[^_]*_ASAP7} $master]} { return 1 }
     return ""
 }
 

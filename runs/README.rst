@@ -33,6 +33,16 @@ has them). Sign-off figures are in the run records.
    20   c28147d    metal ECO       +3.6         0          +5.6        0          0         96997  14462       lock rule and ID in metal, 1.5
    21   ec24282    ECO, final      +10.9        0          +11.0       1 track    0         94039  14363       folded 1.5, levers of 1.6, trial
    22   a92af9c    ECO, final      +7.1         0          +10.6       1 track    0         96218  14475       port paths fast, setup margin, 1.6
+   23   db8ef43    ECO, final      +7.3         0          +4.6        9 tracks   0         94339  14416       wide-word derivative ``cru_w``, 1.7
+   24   42f830c    ECO, final      +7.8         0          +8.8        n/a        n/a       n/a    n/a         register-port repair, fanout miss
+   25   6848fd1    ECO, final      +8.1         0          +11.3       1 track    0         95244  14399       leaves at 50 ps, fanout miss
+   26   6848fd1    ECO, final      +7.1         0          +4.8        10 tracks  0         95256  14458       ``cru_w`` with the repair
+   27   8d06c51-   ECO, final      n/a          n/a        n/a         n/a        n/a       n/a    n/a         rotator copy alone, fanout misses
+   28   8d06c51-   ECO, final      n/a          n/a        n/a         n/a        n/a       n/a    n/a         the same, ``cru_w``
+   29   8d06c51    ECO, final      +4.7         0          +10.5       1 track    0         94834  14367       register copies, setup under goal
+   30   8d06c51    ECO, final      +5.0         0          +8.4        5 tracks   0         96097  14476       the same, ``cru_w``
+   31   8dc1cb7    ECO, final      +6.5         0          +4.8        1 track    0         94834  14367       ECO swaps on run 29, 1.8
+   32   8dc1cb7    ECO, final      +5.8         0          +8.4        5 tracks   0         96097  14476       ECO swaps on run 30, ``cru_w``, 1.8
    ===  =========  ==============  ===========  =========  ==========  =========  ========  =====  ==========  ==================================
 
 Records of the runs that decided something: ``run01_trial.rst``,
@@ -43,13 +53,16 @@ the ECO of release 1.1 ``run07_eco.rst``, for release 1.2
 runs 10 to 18, for release 1.4 ``run19_spares.rst`` with the metal-only
 rehearsal on run 19 in ``rehearsal_14.rst``, and for release 1.5's change
 in metal only on run 19 ``run20_eco.rst``, whose clean clones at 5824929
-gave run 20's DEF byte for byte, and for release 1.6 ``run22_respin.rst``,
-which covers run 21 and the power trials between them. A commit with ``+`` is the working tree after it, and 14 ran
+gave run 20's DEF byte for byte, for release 1.6 ``run22_respin.rst``,
+which covers run 21 and the power trials between them, for release 1.7's
+derivative ``run23_wide.rst``, and for release 1.8 ``run24_request.rst``,
+which covers runs 24 to 32. A commit with ``+`` is the working tree after it, 27 and 28 ran
+8d06c51's rotator copy without its pilot copies, and 14 ran
 the first form of a926c45's placement step. Run 6
 rebuilt run 5's layout from a clean clone, and its routed DEF is identical.
 Run 8 rebuilt release 1.0 and the ECO from a clean clone; its
 record is the last section of ``run07_eco.rst``. ``signoff.csv`` holds the
-main figures of run 22's sign-off (``cru_1g5``), of run 20's
+main figures of run 31's sign-off (``cru_1g5``) and run 32's (``cru_w``), of run 20's
 (``cru_1g5_eco``), of run 9's (``cru``) and of release 1.1's ECO
 (``cru_eco``), written by the sign-off command's record option; the
 configurations of the last three are kept at their commits.

@@ -9,7 +9,7 @@ clusters are whole again; and the margins that release 1.5 left thin are
 recovered. Run 21 (ec24282) was the first layout of the folded sources, and
 run 22 (a92af9c) is release 1.6.
 
-.. image:: ../doc/layout.png
+.. image:: run22_layout.png
    :width: 480
    :alt: routed layout of run 22
 

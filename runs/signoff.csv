@@ -17,20 +17,20 @@ cru,timed_endpoints,74940
 cru,wire_length_um,347016
 cru_1g5,bench_latency_cycles,2333
 cru_1g5,bench_symbols_per_cycle,2
-cru_1g5,cell_area_um2,14474.9
+cru_1g5,cell_area_um2,14367.1
 cru_1g5,core_area_um2,31870.7
 cru_1g5,die_area_um2,33463.5
 cru_1g5,excepted_endpoints,1180
 cru_1g5,exceptions,19
-cru_1g5,hold_slack_ns,0.010393
+cru_1g5,hold_slack_ns,0.004237
 cru_1g5,latency_spread,0
 cru_1g5,max_delays_ns,0.667
 cru_1g5,period_ns,0.667
-cru_1g5,power_mw,90.3591
-cru_1g5,setup_slack_ns,0.012532
-cru_1g5,synth_cells,85470
-cru_1g5,timed_endpoints,77248
-cru_1g5,wire_length_um,358041
+cru_1g5,power_mw,89.542
+cru_1g5,setup_slack_ns,0.012251
+cru_1g5,synth_cells,86105
+cru_1g5,timed_endpoints,77264
+cru_1g5,wire_length_um,352607
 cru_1g5_eco,bench_latency_cycles,2333
 cru_1g5_eco,bench_symbols_per_cycle,2
 cru_1g5_eco,cell_area_um2,14461.6
@@ -65,17 +65,17 @@ cru_eco,timed_endpoints,74860
 cru_eco,wire_length_um,347905
 cru_w,bench_latency_cycles,2333
 cru_w,bench_symbols_per_cycle,2
-cru_w,cell_area_um2,14415.9
+cru_w,cell_area_um2,14476.1
 cru_w,core_area_um2,31870.7
 cru_w,die_area_um2,33463.5
 cru_w,excepted_endpoints,1180
 cru_w,exceptions,19
-cru_w,hold_slack_ns,0.01004
+cru_w,hold_slack_ns,0.01042
 cru_w,latency_spread,0
 cru_w,max_delays_ns,0.667
 cru_w,period_ns,0.667
-cru_w,power_mw,86.8313
-cru_w,setup_slack_ns,0.011572
-cru_w,synth_cells,84540
-cru_w,timed_endpoints,77966
-cru_w,wire_length_um,349928
+cru_w,power_mw,87.0419
+cru_w,setup_slack_ns,0.012291
+cru_w,synth_cells,84683
+cru_w,timed_endpoints,77982
+cru_w,wire_length_um,353773

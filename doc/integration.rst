@@ -9,11 +9,15 @@ interface manual (doc/interface.rst).
 Hand-off views
 --------------
 
-The current release is 1.6, a new layout of release 1.5's function: the
-three-outlier lock rule and ID 0x43525502 (runs/run22_respin.rst). Its
-outline, pins and LEF are release 1.5's, the LEF byte for byte, and release
-1.5's are release 1.3's, so the top level's floorplan and routing stand. Its
-timing models are new (Changes from release 1.5).
+The current release is 1.8, release 1.7's function with the repair of the
+register port: a request raised in the ``cfg_clk`` cycle after ``rst_cfg_n``
+falls is now served after the reset (interface manual, Requests that meet).
+The ID stays 0x43525502. Both configurations were laid out again, the
+product in run 31 and the derivative in run 32 (run record "Runs 24 to 32:
+release 1.8, the register-port repair in both designs"). The outline, pins
+and LEF of both are release 1.5's, the LEF byte for byte, and release 1.5's
+are release 1.3's, so the top level's floorplan and routing stand. The
+timing models are new (Changes from release 1.6).
 
 The top level takes the views from ``build/handoff``. ``make handoff`` builds
 that folder from the sources: it runs synthesis and the layout where they
@@ -118,13 +122,13 @@ delay does.
    ``clk_core``, ``cfg_clk``                                    insertion delay, minimum period, minimum pulse width
    ===========================================================  ===============================================================
 
-.. table:: Insertion delay in the models, at the least clock slew
+.. table:: Insertion delay in the product's models (run 31), at the least clock slew
 
    ============  ==================  ==================
    clock         SS                  FF
    ============  ==================  ==================
-   ``clk_core``  155.2 to 187.7 ps   98.5 to 124.2 ps
-   ``cfg_clk``   42.5 to 48.4 ps     27.9 to 31.6 ps
+   ``clk_core``  177.3 to 207.9 ps   106.0 to 130.3 ps
+   ``cfg_clk``   50.9 to 58.3 ps     30.9 to 35.3 ps
    ============  ==================  ==================
 
 The build checks that every input has a setup and a hold arc, every output a
@@ -140,12 +144,13 @@ holds the 254 signal pins and the VDD and VSS straps on M8 and M9.
 Committed views
 ~~~~~~~~~~~~~~~
 
-``views/`` holds release 1.6's ``cru.lef``, ``cru_ss.lib`` and ``cru_ff.lib``,
-for a top level that starts before the block is built, and
-``views/release_1.5/`` to ``views/release_1.0/`` hold those of the earlier
-releases. Release 1.6's LEF is release 1.5's, byte for byte, and so release
-1.4's and 1.3's. Each file begins with a comment that names the make target
-and the script that wrote it. The files are never edited by hand; they are
+``views/`` holds release 1.8's ``cru.lef``, ``cru_ss.lib`` and ``cru_ff.lib``
+(run 31), for a top level that starts before the block is built, and
+``views/release_1.6/`` to ``views/release_1.0/`` hold those of the earlier
+releases. Release 1.7 shipped release 1.6's product views. Release 1.8's
+LEF is release 1.5's, byte for byte, and so that of every earlier release.
+Each file begins with a comment that names the make target and the script
+that wrote it. The files are never edited by hand; they are
 copies of ``build/handoff``. The sign-off compares the committed models with
 a new build, and the new LEF with release 1.5's. Two builds of the same
 layout give identical files.
@@ -153,16 +158,18 @@ layout give identical files.
 Wide-word derivative
 --------------------
 
-The derivative ``cru_w`` (release 1.7, run 23) fits the product's slot: its
-abstract is the product's, byte for byte (outline, the 256 pins, the M8 and
-M9 straps and the obstruction of every occupied layer over the die), and
+The derivative ``cru_w`` (first delivered in release 1.7, laid out for
+release 1.8 in run 32) fits the product's slot: its abstract is the
+product's, byte for byte (outline, the 256 pins, the M8 and M9 straps and
+the obstruction of every occupied layer over the die), and
 ``make compare-lef-pins`` holds its pins and size to ``views/cru.lef``. Its
 function is the product's, port for port and cycle for cycle on every
 testbench run (``make DESIGN=designs/cru_w.json compare-ports``), with the
 same ID, latency and throughput. Its views are built by ``make handoff``
 into ``build/cru_w/handoff``, whose manifest names ``designs/cru_w.json``,
-``signoff/cru_w.toml``, run 23 and ``fakeram_256x128``, and are committed in
-``views/cru_w/``.
+``signoff/cru_w.toml``, the run record of release 1.8 and
+``fakeram_256x128``, and are committed in ``views/cru_w/``. Release 1.7's
+derivative views (run 23) are in ``views/release_1.7/cru_w/``.
 
 What differs is inside the block, and a top level that takes the
 derivative must take its timing models and power figures:
@@ -170,23 +177,23 @@ derivative must take its timing models and power figures:
 .. table:: Product and derivative at the block's boundary
 
    ===============================  ==========================  ==========================
-   figure                           product (release 1.6)       derivative (run 23)
+   figure                           product (run 31)            derivative (run 32)
    ===============================  ==========================  ==========================
    SRAM macros                      ten ``fakeram_256x64``      five ``fakeram_256x128``
-   power, workload at TT            90.36 mW                    86.83 mW
+   power, workload at TT            89.54 mW                    87.04 mW
    SRAMs in that                    32.26 mW                    28.80 mW
-   worst clock to output, SS        ``dm_data`` 325.3 ps        ``dm_data`` 304.3 ps
-   worst clock to output, FF        ``dm_data`` 181.8 ps        ``dm_data`` 170.9 ps
-   static IR drop, worst rail       1.03%                       IRDROP
+   worst clock to output, SS        ``dm_data`` 307.5 ps        ``dm_data`` 328.9 ps
+   worst clock to output, FF        ``dm_data`` 173.4 ps        ``dm_data`` 185.1 ps
+   static IR drop, worst rail       0.87% (VDD)                 1.16% (VDD)
    ===============================  ==========================  ==========================
 
-Every ``dm_*`` and ``st_*`` group leaves the derivative 3.6 to 24.2 ps
-earlier at SS and 4.6 to 10.9 ps earlier at FF than the product, because its
-clock tree is shorter (insertion 241 ps against 246 ps at SS). The input
-arcs differ by the placement of the port registers' clock pins. The
-derivative's IR drop and power are estimates for the same reason as the
-product's (the SRAM views are typical only), and its SRAM power is the
-Liberty model's with one bank clocked per cycle.
+Every ``dm_*`` and ``st_*`` group leaves the derivative 11.6 to 24.2 ps
+later at SS and 7.9 to 12.6 ps later at FF than the product, because its
+clock tree is longer (registers reached by 263.5 ps in run 32 against 238.4
+ps in run 31 at SS). The input arcs differ by the placement of the port
+registers' clock pins. The derivative's IR drop and power are estimates for
+the same reason as the product's (the SRAM views are typical only), and its
+SRAM power is the Liberty model's with one bank clocked per cycle.
 
 Clocks and budgets
 ------------------
@@ -196,9 +203,9 @@ the block's insertion delay is part of their flop-to-flop paths. The port
 budgets inside the block count from the mean clock arrival at the block's
 registers, and the top level balances its own flops to the arrival at the
 port registers below. The figures come from ``scripts/report_boundary.tcl``
-on the routed database of run 17 with its extracted parasitics, in functional
-mode, as late arrivals with the 5% late derate. Run 18 has run 17's clock
-tree.
+on the routed DEF of run 31 (product) and run 32 (derivative), each with
+its hand-off extraction, in functional mode, as late arrivals with the 5%
+late derate.
 
 .. table:: Port budgets
 
@@ -213,19 +220,23 @@ tree.
    ``rst_core_n``, ``rst_cfg_n``      asynchronous            synchronized inside
    =================================  ======================  ==========================
 
-.. table:: Clock arrival at the port registers (run 17)
+.. table:: Clock arrival at the port registers (runs 31 and 32)
 
-   ============  =========  ===========================  ===========================
-   clock         registers  SS: min / mean / max (ps)    FF: min / mean / max (ps)
-   ============  =========  ===========================  ===========================
-   ``clk_core``  140        201.1 / 204.8 / 207.5        128.5 / 130.0 / 132.0
-   ``cfg_clk``   75         64.1 / 64.6 / 65.0           38.2 / 38.7 / 39.1
-   ============  =========  ===========================  ===========================
+   ===================  ============  =========  ===========================  ===========================
+   design               clock         registers  SS: min / mean / max (ps)    FF: min / mean / max (ps)
+   ===================  ============  =========  ===========================  ===========================
+   product, run 31      ``clk_core``  140        228.8 / 233.4 / 235.4        130.5 / 135.1 / 137.6
+   product, run 31      ``cfg_clk``   75         75.1 / 75.8 / 76.7           41.7 / 42.6 / 43.5
+   derivative, run 32   ``clk_core``  140        251.9 / 256.4 / 261.1        142.4 / 147.9 / 151.7
+   derivative, run 32   ``cfg_clk``   75         74.2 / 74.8 / 75.3           41.8 / 42.2 / 42.7
+   ===================  ============  =========  ===========================  ===========================
 
 The latest ``clk_core`` sink of the whole tree, gated branches included, is
-reached after 212.1 ps at SS and 138.5 ps at FF, against the cap of 380 ps.
-The SRAM clock pins, each behind its bank gate, are reached after 200.0 to
-202.3 ps at SS and 125.8 to 128.4 ps at FF.
+reached after 238.4 ps at SS and 141.6 ps at FF in run 31 and after 263.5
+and 157.8 ps in run 32, against the cap of 380 ps (``make check-insertion``).
+The SRAM clock pins, each behind its bank gate, are reached after 227.8 to
+232.3 ps at SS and 131.6 to 136.6 ps at FF in run 31, and after 250.2 to
+255.0 ps and 143.8 to 149.9 ps in run 32.
 
 The 1.5 GHz grade (release 1.3) runs ``clk_core`` at 667 ps with the same
 uncertainty, derates and port budgets as release 1.2, and ``cfg_clk`` and
@@ -389,6 +400,54 @@ model's load points of 2.88 and 11.52 fF bracket the 4 fF of the check. The
 ECO stage now drives every output port with the port buffer (``BUFx2``).
 Release 1.2's models, whose ports had the same hold cells, were 4.5 ps early
 on ``dm_data[13]``.
+
+Changes from release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 is release 1.6's function, ports and ID (0x43525502) with the
+repair of the register port, which adds two ``cfg_clk`` registers in
+``u_cfg`` (``request_before`` and ``request_earlier``), in a new layout on
+the same outline and pins. Its LEF is release 1.6's byte for byte, so it
+drops into the same place. Its timing models are new, and a top level must
+take them. The table compares release 1.6's models (``views/release_1.6/``)
+with release 1.8's (run 31) by ``scripts/compare_models.py``, in ps at the
+least slew and load. The insertion rows take the later and the earlier of
+the rise and fall tables.
+
+.. table:: Port arcs of release 1.8 against release 1.6
+
+   ===============================  ======================  ======================
+   arc                              SS: 1.6 to 1.8          FF: 1.6 to 1.8
+   ===============================  ======================  ======================
+   ``clk_core`` insertion, latest   216.9 to 207.9          138.5 to 130.3
+   ``clk_core`` insertion,          180.3 to 177.3          105.8 to 106.0
+   earliest
+   clock to output, worst change    196.2 to 253.6          99.5 to 122.0
+                                    (``cfg_rdata[16]``)     (``cfg_rdata[16]``)
+   ``cfg_clk`` minimum period       1,092.8 to 1,076.0      541.9 to 541.3
+   ===============================  ======================  ======================
+
+The leaves of the clock tree now aim at a slew of 50 ps. The insertion delay
+of ``clk_core`` is 3.0 to 9.0 ps shorter at SS, and a top level that
+balances its own tree against the block's must take the new figures. The
+worst clock to output of every ``dm_*`` and ``st_*`` group fell, by 2.5 to
+24.5 ps at SS and 3.5 to 8.4 ps at FF (``scripts/port_arcs.py``), most for
+``st_slip``, ``st_lock``, ``st_frame_error`` and ``dm_data`` (17.8 to
+24.5 ps at SS). The register port's arcs, ``cfg_rdata[16]``'s among them,
+stay far inside its 5 ns budgets.
+
+Against release 1.7's models (run 23, ``views/release_1.7/cru_w/``), the
+derivative's models of run 32 give a ``clk_core`` insertion of 199.1 to
+230.3 ps at SS (177.1 to 210.7 ps in release 1.7) and 118.3 to 147.3 ps at
+FF (105.8 to 134.4 ps). The ``dm_*`` and ``st_*`` groups' worst clock to
+output is 13.3 to 26.0 ps later at SS and 8.5 to 14.2 ps later at FF, and the
+``cfg_clk`` minimum period falls from 1,008.9 to 975.8 ps at SS and from
+504.7 to 482.7 ps at FF. The largest change of clock to output is
+``cfg_rdata[12]``, 250.1 to 195.1 ps at SS. Among the inputs the setup of
+``scan_en`` to ``cfg_clk`` fell from 391.3 to 306.1 ps at SS, and the hold
+of ``eq_data``, ``eq_valid`` and ``eq_sof`` grew by 14.0 to 18.5 ps.
+
+The 34 spare clusters of the product are whole (850 cells, none in use).
 
 Changes from release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -609,10 +668,11 @@ and their hold rises by about the same amount, because the path from the pin
 to the port register is short: ``eq_sof``'s hold grows by 73.0 ps at SS and
 ``eq_valid``'s by 56.4 ps. The hold that the model asks stays far under the
 arrival of a top level's data, which leaves its own flops no earlier than the
-port registers' clock arrival (204.8 ps on average at SS) plus their clock to
-output, and the sign-off checks hold at the ports with an input delay of
-0 ps against that arrival. ``st_slip``'s clock to output falls by 87.7 ps
-and ``st_frame_error``'s by 111.2 ps, the far loads that release 1.2 showed.
+port registers' clock arrival (233.4 ps on average at SS in run 31, 256.4 ps
+in run 32) plus their clock to output, and the sign-off checks hold at the
+ports with an input delay of 0 ps against that arrival. ``st_slip``'s clock
+to output falls by 87.7 ps and ``st_frame_error``'s by 111.2 ps, the far
+loads that release 1.2 showed.
 ``dm_sof`` and ``dm_valid`` grow by 21.9 and 17.5 ps at release 1.2's least
 load: their registers stand by the east pins, away from their scan
 neighbours, so their QN nets are longer (81.1 against 66.8 ps for
@@ -718,14 +778,16 @@ internal power domain.
    VDD     M9     x = 9.56 + 10.8 k, k = 0 to 19             y 2.15 to 147.97
    ======  =====  =========================================  =====================
 
-The sign-off drop of the block (release 1.6, run 22) is 1.006% on VDD
-(7.04 mV) and 1.03% on VSS (7.21 mV), static, with the workload's power and
-each M9 strap held at the ideal supply; release 1.4 and 1.5 (run 19) had
-0.55% and 0.48%. The worst spot is a clock buffer on a rail end that no M5
-strap reaches, in the strip east of the SRAM row (run record "Run 22: the
-static IR drop of release 1.6"). The top level and the block share 3% of the
-supply, so the top level's grid and bumps may drop at most 1.97% up to the
-block's M9 straps, and must feed every one of them.
+The sign-off drop of the block (release 1.8) is 0.87% on VDD and 0.83% on
+VSS in the product (run 31), and 1.16% and 0.97% in the derivative (run 32),
+static, with the workload's power and each M9 strap held at the ideal
+supply. Release 1.6 (run 22) had 1.006% on VDD and 1.03% on VSS, at a clock
+buffer on a rail end that no M5 strap reaches, in the strip east of the
+SRAM row (run record "Run 22: the static IR drop of release 1.6"), and
+releases 1.4 and 1.5 (run 19) 0.55% and 0.48%. The top level and the block
+share 3% of the supply, so the top level's grid and bumps may drop at most
+1.84% up to the block's M9 straps (3% less the derivative's 1.16%, the larger
+of the two), and must feed every one of them.
 
 Test
 ----
@@ -733,21 +795,23 @@ Test
 ``scan_en`` high shifts every chain and opens every clock gate, and
 ``scan_en`` low is functional mode and capture. It changes only between
 clock edges and must settle at the block's pin before the next edge by the
-setup of the boundary table (165.1 ps to ``clk_core`` and 270.6 ps to
-``cfg_clk`` at SS), and stay for its hold after it. In shift both clocks run
-at 10 ns and every scan port, ``scan_en`` among them, has a 5 ns budget. Chain 16 shifts on ``cfg_clk``, the others on
-``clk_core``. While ``scan_en`` is low every scan output is held at 0 by an
-AND gate, so the outputs need no functional timing at the top.
+setup in the timing models (at SS and the least slew, 115.5 ps to
+``clk_core`` and 316.3 ps to ``cfg_clk`` in run 31, 91.1 and 306.1 ps in
+run 32), and stay for its hold after it. In shift both clocks run at 10 ns
+and every scan port, ``scan_en`` among them, has a 5 ns budget. Chain 16
+shifts on ``cfg_clk``, the others on ``clk_core``. While ``scan_en`` is low
+every scan output is held at 0 by an AND gate, so the outputs need no
+functional timing at the top.
 
-.. table:: Scan chains (``build/handoff/scan_chains.txt``)
+.. table:: Scan chains of the product (``build/handoff/scan_chains.txt``, run 31)
 
-   ===========  ============  ======  ==========
-   chains       clock         length  inverting
-   ===========  ============  ======  ==========
-   0            ``clk_core``  1,129   yes
-   1 to 15      ``clk_core``  1,130   no
-   16           ``cfg_clk``   218     no
-   ===========  ============  ======  ==========
+   ===============  ============  ======  ==========
+   chains           clock         length  inverting
+   ===============  ============  ======  ==========
+   0 to 6, 8 to 14  ``clk_core``  1,169   yes
+   7, 15            ``clk_core``  1,170   no
+   16               ``cfg_clk``   220     no
+   ===============  ============  ======  ==========
 
 The ASAP7 scan flip-flop has only an inverted output, so a chain inverts
 where it holds an odd number of inversions. The file gives the flops of each
@@ -758,8 +822,8 @@ Spare cells
 
 The layout holds 34 clusters of spare cells for metal-only changes, 850
 cells in all (68 flip-flops, 714 gates and 68 tie cells, 96.67 um2). They
-are placed before the first global placement (release 1.6; after it in
-releases 1.4 and 1.5) and fixed. Thirty-two clusters
+are placed before the first global placement (since release 1.6; after it
+in releases 1.4 and 1.5) and fixed. Thirty-two clusters
 form a grid of 8 columns and 4 rows over the logic, and two stand in the
 strip east of the SRAM row. No cell site of the core is more than 20 um from
 a cluster centre. The farthest point is on the top edge of the core at
@@ -952,11 +1016,26 @@ What was not analysed
 The following figures are estimates:
 
 * every path into and out of the SRAMs, whose timing view is typical only
-  and carries a 10% derate either way at every corner (worst slack 103.6 ps
-  setup and 90.3 ps hold at SS, 268.3 ps setup and 13.6 ps hold at FF);
+  and carries a 10% derate either way at every corner (slacks in the table
+  below);
 * the SRAM power and therefore the static IR drop;
 * power without glitches, from a zero-delay simulation;
 * on-chip variation as a flat 5% derate on cells and nets.
+
+.. table:: Worst slack of the paths into and out of the SRAMs (ps, ``make check-boundary``)
+
+   ==========  ======  ======  ======
+   check       floor   run 31  run 32
+   ==========  ======  ======  ======
+   setup, SS   80.0    129.1   135.5
+   hold, FF    16.7    29.0    24.2
+   hold, SS            97.6    105.4
+   setup, FF           249.7   267.6
+   ==========  ======  ======  ======
+
+The setup slack at SS is set by a path from a read-data pin in run 31 and
+by a path into a write-data pin in run 32. The hold slack at FF is set by a
+path into a write-data pin in both.
 
 Frame alignment
 ---------------

@@ -98,8 +98,11 @@ Clock tree
 ----------
 
 ``clk_core`` enters at the middle of the north edge. The tree builder buffers
-it with SLVT buffers on M5 wiring down to the sinks, with the skew bounded at
-30 ps. The clock gates stand at lane-group level: one gate for each of the ten
+it with LVT buffers on M5 wiring down to the sinks, with the skew bounded at
+30 ps, and its leaves aim at a slew of 50 ps at the register clock pins
+(``clock_leaf_slew``), where the libraries' own pace gave 37 to 42 ps and
+16% to 51% more tree buffers (run 23's trials, runs 24 and 25). The clock
+gates stand at lane-group level: one gate for each of the ten
 lane groups (two test phases each, lanes and windows), one for the spine
 (symbol pipeline, coarse derotation, select and slip), one for the rotator and
 one for the pilot estimator. Release 1.2 adds a gate for the frame records,

@@ -1508,3 +1508,35 @@ would be read) and the kept queue, which also loses reads and pushes into a
 full queue. The faults of the gate bench, ``bank_read_ahead_dropped_w``,
 ``bank_write_early_w`` and ``bank_gate_open_w``, fail every seed too, at
 cycles 5,556, 180 and 68 of seed 1.
+
+Release 1.8
+-----------
+
+Release 1.8 repairs the register port for a request raised just after
+``rst_cfg_n`` falls (Register reset trials) and adds register copies in the
+rotator and the pilot estimator for the fanout limit (Register
+duplication). The twelve bench runs pass on both designs, the register reset
+trials among them, and the fault ``request_after_fall_dropped`` plants the
+earlier rule in both sign-off configurations at a release. The record runs
+of both configurations (runs/run24_request.rst, Sign-off) gave these
+figures for the default draw of mutants:
+
+.. table:: Coverage and mutants of release 1.8, default draw
+
+   ======================  ======================  ======================
+   figure                  product                 ``cru_w``
+   ======================  ======================  ======================
+   lines                   99.4% (1,443 of 1,451)  99.5% (1,495 of 1,503)
+   branches                99.4% (954 of 960)      99.3% (981 of 988)
+   all modules, all        30 of 30                29 of 30
+   all modules, main       28 of 30                27 of 30
+   control, all            19 of 20                19 of 20
+   control, main           18 of 20                18 of 20
+   ======================  ======================  ======================
+
+The lines and branches left out include ``rtl/cru_cfg.v`` 264 and 265, the
+branch for a register reset that the core sees while a commit request is
+still high, as in earlier releases. The survivors are ``cru_input.v:208``
+in both designs (table of survivors) and, in the derivative, a bank's chip
+enable stuck high (``cru_sram_w.v:10``), argued by reasoning in run 23's
+record. The seeds 7, 13 and 21 were not drawn on release 1.8.

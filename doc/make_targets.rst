@@ -38,9 +38,10 @@ Main targets
                                   with 12 cores or more
    ``make signoff``               for each design: the layout from the sources, the
                                   hand-off views, equivalence, the flow check and the
-                                  project checks, then the whole sign-off run of its
-                                  configuration; one design after the other unless
-                                  ``SIGNOFF_JOBS=2``
+                                  project checks, for the product the rehearsal (whose
+                                  GDS a release run's fault needs), then the whole
+                                  sign-off run of its configuration; one design after
+                                  the other unless ``SIGNOFF_JOBS=2``
    ``make handoff``               the hand-off folders ``build/handoff`` and
                                   ``build/cru_w/handoff``
    ``make compare-ports``         every output port of ``DESIGN`` against the

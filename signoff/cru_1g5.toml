@@ -86,7 +86,7 @@ release = true
 name = "copies_merged"
 build = "openroad -threads 1 -exit -no_splash tests/faults/merge_copies.tcl"
 command = "make check-fanout"
-says = "FAIL 109 registers drive more than 32 sinks"
+says = "FAIL 118 registers drive more than 32 sinks"
 needs = ["build/layout/final.def"]
 release = true
 
@@ -110,7 +110,7 @@ release = true
 name = "spare_moves_unknown"
 patch = "tests/faults/spare_moves_unknown.patch"
 command = "make check-spares SPARE_MOVES=eco/rehearsal.moves"
-says = "FAIL eco/rehearsal.moves:8: no instance spare_r0c4_or2_1 in build/layout/final.def"
+says = "FAIL eco/rehearsal.moves:8: no instance spare_r0c2_nand2_2 in build/layout/final.def"
 needs = ["build/layout/final.def", "build/layout/final.odb", "build/layout/scan_chains.txt", "build/layout/cru_slow.spef"]
 release = true
 
@@ -128,7 +128,7 @@ release = true
 name = "far_result"
 build = "openroad -threads 1 -exit -no_splash tests/faults/far_result.tcl && python3 tests/faults/splice_spef.py build/faults/far_result.spef build/faults/far_result.nets build/handoff_work/cru.spef"
 command = "make stage-fill"
-says = "FAIL 4 stages under 65% or failing setup: rotator 2: VIOLATED, rotator 3: VIOLATED, rotator 4: VIOLATED, rotator 5: VIOLATED"
+says = "FAIL 2 stages under 65% or failing setup: rotator 4: VIOLATED, rotator 5: VIOLATED"
 needs = ["build/layout/final.def", "build/handoff_work/cru.spef"]
 release = true
 
@@ -136,7 +136,7 @@ release = true
 name = "far_tree_buffers"
 build = "openroad -threads 1 -exit -no_splash tests/faults/far_tree_buffers.tcl && python3 tests/faults/splice_spef.py build/faults/far_tree_buffers.spef build/faults/far_tree_buffers.nets build/handoff_work/cru.spef"
 command = "make check-insertion"
-says = "FAIL 11355 sinks of clk_core over 380 ps in func at the slow corner"
+says = "FAIL 10473 sinks of clk_core over 380 ps in func at the slow corner"
 needs = ["build/layout/final.def", "build/handoff_work/cru.spef"]
 release = true
 
@@ -145,7 +145,7 @@ release = true
 name = "sram_read_far"
 build = "openroad -threads 1 -exit -no_splash tests/faults/sram_read_far.tcl && python3 tests/faults/splice_spef.py build/faults/sram_read_far.spef build/faults/sram_read_far.nets build/handoff_work/cru.spef"
 command = "make check-boundary"
-says = "FAIL out of SRAM, setup, slow: u_delay.bank[5].u_sram.bank/rd_out[40] -> u_delay.read_east[40]$_DFF_P_/D at -175.2 ps, under the 80.0 ps floor"
+says = "FAIL out of SRAM, setup, slow: u_delay.bank[6].u_sram.bank/rd_out[40] -> u_delay.read_east[40]$_DFF_P_/D at -190.3 ps, under the 80.0 ps floor"
 needs = ["build/layout/final.def", "build/handoff_work/cru.spef"]
 release = true
 
@@ -229,7 +229,7 @@ says = "ERROR cycle 2523: clock gate u_record_gate (frame records and measuremen
 name = "scan_si_removed"
 build = "openroad -threads 1 -exit -no_splash tests/faults/scan_si_removed.tcl"
 command = "make scan-shift"
-says = "chain  3 clk_core 1169 flops, inverting 1: BROKEN (clk_core alone, output unknown in 65 of the 65 steps after the chain is full)"
+says = "chain  3 clk_core 1169 flops, inverting 1: BROKEN (clk_core alone, output unknown in 66 of the 66 steps after the chain is full)"
 needs = ["build/layout/final.def", "build/layout/scan_chains.txt"]
 release = true
 
@@ -237,7 +237,7 @@ release = true
 name = "scan_other_clock"
 build = "openroad -threads 1 -exit -no_splash tests/faults/scan_other_clock.tcl"
 command = "make scan-shift"
-says = "chain 16 cfg_clk   218 flops, inverting 0: MIXED CLOCKS (cfg_clk alone, output unknown in 65 of the 65 steps after the chain is full)"
+says = "chain 16 cfg_clk   220 flops, inverting 0: MIXED CLOCKS (cfg_clk alone, output unknown in 65 of the 65 steps after the chain is full)"
 needs = ["build/layout/final.def", "build/layout/scan_chains.txt"]
 release = true
 
@@ -291,7 +291,7 @@ release = true
 name = "abstract_table_raised"
 build = "tclsh tests/faults/raise_abstract_table.tcl build/handoff/cru_ss.lib"
 command = "make check-abstract"
-says = "FAIL lib: eq_sof setup to clk_core (data rise) at the second point is -38.2 ps in the model"
+says = "FAIL lib: eq_sof setup to clk_core (data rise) at the second point is -43.4 ps in the model"
 needs = ["build/layout/final.def", "build/handoff/cru.lef", "build/handoff/cru_ss.lib", "build/handoff/cru_ff.lib", "build/handoff/cru_model_ss.sdc", "build/handoff/cru_model_ff.sdc", "build/handoff/cru_ss.spef", "build/handoff/cru_ff.spef"]
 release = true
 

@@ -21,10 +21,53 @@ Register port).
    1.6      1.5 GHz   21, 22    a new layout of release 1.5's function            `Run 22: release 1.6 <run22_respin.rst>`__
    1.7      1.5 GHz   22, 23    the product of 1.6 and the derivative ``cru_w``   `Run 23: the wide-word derivative cru_w
                                 with five 256x128 SRAMs                           <run23_wide.rst>`__
+   1.8      1.5 GHz   24 to 32  the register-port repair, both designs laid out   `Runs 24 to 32: release 1.8
+                                anew                                              <run24_request.rst>`__
    =======  ========  ========  ================================================  ================================================
 
 The commit, command and sign-off configuration of every release are in the
 release table of the README (`Drumheller-CRU <../README.rst>`__, Releases).
+
+Release 1.8
+-----------
+
+Release 1.8 lays out both configurations anew with the register-port repair
+(runs 31 and 32). The release commit is 4f4732c. Its sources, flow and
+configurations are 646e85b's but for the expected messages of the product's
+faults, so the clean clones built at 646e85b stand for it.
+
+.. table:: Clean-clone runs of release 1.8
+
+   =========================================  ============  =========================================
+   run                                        commit        result
+   =========================================  ============  =========================================
+   ``make signoff-cru``, empty build          646e85b       every step before the sign-off run
+                                                            passed in 48 minutes, DEF run 31's byte
+                                                            for byte; the sign-off run was ended by
+                                                            the kernel's out-of-memory killer
+   ``make signoff-cru_w``, empty build        646e85b       every step before the sign-off run
+                                                            passed in 47 minutes, DEF run 32's byte
+                                                            for byte; the sign-off run was ended by
+                                                            the out-of-memory killer
+   release run of ``signoff/cru_w.toml``      646e85b,      SIGNOFF PASS, 31 checks, 9 of 9 faults,
+                                              same build    record matched, 23 minutes
+   release run of ``signoff/cru_1g5.toml``    646e85b,      SIGNOFF FAIL: 30 checks passed, faults 22
+                                              same build    of 30; seven faults printed run 31's
+                                                            figures where run 22's were expected, and
+                                                            one patch no longer applied to the new
+                                                            rehearsal moves; 33 minutes
+   release run of ``signoff/cru_1g5.toml``    4f4732c,      SIGNOFF PASS, 31 checks, 30 of 30 faults,
+                                              same build    record matched, 38 minutes
+   CI (``.ci/run``, empty HOME)               646e85b       passed in 17 minutes 38 seconds
+   =========================================  ============  =========================================
+
+The two clean clones ran side by side, and their sign-off runs started
+within a minute of each other. Together they outgrew the machine's 47 GB,
+and the kernel ended one process of each. ``make signoff`` runs the designs
+one after the other (``SIGNOFF_JOBS = 1``), which this did not. The release
+runs, one after the other in the same builds, are whole sign-off runs with
+the record compared and the release faults planted. CI ran beside the two
+clones, which slowed it.
 
 Release 1.7
 -----------
@@ -57,6 +100,10 @@ design's steps in order, which CI needed: the first CI rehearsal on 44baaeb
 ran the product's rehearsal and its flow check at once under ``make -j2``
 and failed. The derivative's record run in the working tree ended FAIL on
 one fault patch's first line (run 23's record, Sign-off).
+
+``make signoff`` builds the product's rehearsal from 0fe19a8 on, and
+release 1.8's release runs planted ``gds_cell_moved`` in the rehearsal's
+GDS. The product's release run of release 1.7 itself was not repeated.
 
 Release 1.6
 -----------

@@ -59,6 +59,7 @@ faults, so the clean clones built at 646e85b stand for it.
    release run of ``signoff/cru_1g5.toml``    4f4732c,      SIGNOFF PASS, 31 checks, 30 of 30 faults,
                                               same build    record matched, 38 minutes
    CI (``.ci/run``, empty HOME)               646e85b       passed in 17 minutes 38 seconds
+   CI (``.ci/run``, empty HOME)               fddf70e       passed in 14 minutes 54 seconds
    =========================================  ============  =========================================
 
 The two clean clones ran side by side, and their sign-off runs started

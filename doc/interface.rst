@@ -162,7 +162,11 @@ Requests that meet
                                              after the reset. An access already under way may
                                              still be acknowledged up to 3 ``cfg_clk`` cycles
                                              after the fall. A request raised in the cycle of
-                                             the fall may be served or dropped
+                                             the fall may be served or dropped, so the host
+                                             holds it until ``cfg_ack`` or until 15
+                                             ``cfg_clk`` cycles after ``rst_cfg_n`` rises
+                                             (after ``rst_core_n`` rises, if the core leaves
+                                             reset later) before it drops it
    request raised during ``rst_cfg_n``       served after the register side leaves reset
    ``STATUS`` read while the core is in      acknowledged with 0x80000000; the register side
    reset or meeting a core reset             sees the core reset 2 to 3 ``cfg_clk`` cycles late
